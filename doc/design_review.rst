@@ -1,0 +1,224 @@
+Plan review
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding gives the failing case that was
+shown, its severity, the fix now in the specification, and the test or run
+that covers it. A second review of the plan added the cases S1 to S4. Where a
+covering test has not run yet, the status column says so.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the first outline the channel under the macro span held the
+       candidate array, three CORDICs and the bank slices: about 74,500
+       cells in 1.00 mm2, 96% local density, while edge rows and macro gaps
+       held almost nothing.
+     - High
+     - No edge rows (port 1 unused, 5 um margin for its ties), 30 um macro
+       gaps, density budgeted by region (62% planned, 65% checked), the
+       unwrapper head and the first and last candidates in the ends.
+     - Density per region at the first placement, and the floorplan check
+       in CI.
+   * - R2
+     - Reading the three slots in step with the final pass puts all 1,920
+       words into that pass. A sink taking one word in two cycles then
+       stretches it to about 3,780 cycles, 0.926 pairs per cycle.
+     - High
+     - The readout uses port 0 in cycles the loops leave free, arbitrated at
+       the head of one operation bus, so each pixel has a one-pass read
+       window. The sink rule is a window of 1,920 words in about 3,800
+       cycles.
+     - Bench runs sink_half (at least 0.98333) and sink_third (the stall
+       shows).
+   * - R3
+     - Saturating the 12-bit amplitude at 4,095 made a = 2,100 and a = 4,000
+       read the same, and with a two-quad reference clipping began at
+       a = 1,024.
+     - Medium
+     - Shift the magnitude right by one plus log2 of the reference slot's
+       quad count, then saturate.
+     - Bench run amplitude (cases amp_one_quad, amp_two_quad) and the
+       model's tests.
+   * - R4
+     - Bands run back to back, so a schedule rewrite at pass 5 made passes 6
+       to 11 accumulate into the wrong slot, and a lattice rewrite
+       overlapped a readout.
+     - High
+     - Configuration is written only while the lane is disabled and idle;
+       any other write gets ERROR and changes nothing.
+     - Bench runs registers and amplitude (reconfiguration between runs).
+   * - R5
+     - Reset synchronizer flops were scan flops. A 0011 pattern put a 0 on
+       the domain reset within four shifts and cleared every chain.
+     - High
+     - In test mode each reset synchronizer passes its pin straight through.
+     - Scan shift simulation with a 0011 pattern (not run yet: scan is
+       inserted with the flow).
+   * - R6
+     - A beat dropped in pass 11 left the readout waiting for a write that
+       never came while pass 0 of the next band waited on the interlock, a
+       deadlock that only core_rst_n cleared. fs_rst_n alone mid-pass gave
+       the same case.
+     - High
+     - Band abort on a tag error, an fs reset or a disable: the accumulator
+       waits for the next start of pass 0, the readout gives up the band and
+       releases the interlock, and bands never mix.
+     - Bench run tag_errors.
+   * - R7
+     - Raising test_mode and scan_en together 0.5 ns after a core_clk edge
+       cut the clock to a 0.5 ns pulse, and test_mode reached the gate
+       unsynchronized.
+     - High
+     - test_mode reaches the gate through a synchronizer, and the tester's
+       order is stated in the interface specification.
+     - The controllers' pulse simulation on the RTL (tests/pulse), and later
+       on the routed netlist at ss and ff.
+   * - R8
+     - core_rst_n between the two hclk synchronizer edges of the acknowledge
+       returned OKAY with cleared read data; hresetn between two core
+       cycles of a write wrote 0 to register 0.
+     - High
+     - The bridge resets only request, acknowledge and state flops, and
+       decides OKAY or ERROR from one sampled acknowledge.
+     - Bench run resets, and the bridge unit test's reset sweeps.
+   * - R9
+     - A synchronizer on hresetn kept the slave in reset for the first two
+       accesses after reset, which completed with reset values.
+     - Medium
+     - hresetn is used as delivered, with recovery and removal timed.
+     - Bench run resets (access in the first cycle after hresetn ends).
+   * - R10
+     - End-fed 1.6 um met5 straps at the stock pitch gave 3.1% drop at
+       ss_100C_1v60, above the 3% limit.
+     - High
+     - Twice the met5 straps (27 um pitch) and four met4 straps per rail in
+       each macro gap, planned at 2%.
+     - Sign-off's drop check with the met5 strap ends as the only sources
+       (not run yet).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With ranges 60,000, 7,500 and 6,000 and a 15 degree error on slot 0,
+       the right candidate (differences 2,500, 2,500, 0) and one at 10,000
+       units (32,500, 32,500, 0) both saturate to 2,047, 2,047, 0 and tie,
+       so the lane reports 2.5 m for a target at 10 m.
+     - High
+     - A configured difference shift ahead of the saturation, set so that
+       no difference of the loaded lattice saturates.
+     - Bench run tie and the model's tie test.
+   * - S2
+     - Pass 11 (slot 2) followed by pass 0 (slot 0): slot 2 still writes
+       pixels 1,917 to 1,919 while a delayed readout wants bank 1. An
+       arbiter that checks only the slot being accumulated lets the read
+       and the write meet on one port.
+     - High
+     - The arbiter checks the bank of every loop in flight (issued at T or
+       T-3), in any slot.
+     - Bench run arbiter_sweep and the memory unit test's port assertion.
+   * - S3
+     - Disabling the lane in mid-band could never reach idle, so no
+       configuration write would ever be accepted again without a reset.
+     - Medium
+     - Clearing enable aborts the band being accumulated, a complete band is
+       still read out, and beats are discarded until a start of pass 0
+       after re-enable.
+     - Bench run disable.
+   * - S4
+     - With test_mode high the hclk flops could only see scan_clk, which is
+       not pulsed in capture, so the hclk chain shifted out what went in and
+       no fault in the AHB logic was ever seen.
+     - Medium
+     - The hclk mux is selected by test_mode AND scan_en, and the tester
+       pulses hclk in capture (held low at every switch).
+     - The capture constraints time hclk; the pulse simulation covers the
+       hclk mux.
+
+Minor points
+------------
+
+All were taken into the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 45
+
+   * - Id
+     - Finding
+     - Taken as
+   * - M1
+     - About 7.0 ns of logic per stage; five fa_1 levels take 6.7 ns.
+     - Stages planned at four adder levels.
+   * - M2
+     - core_clk insertion expected at about 3.8 ns against a 4.0 ns limit.
+     - Controller in the middle of the strip, trunk planned.
+   * - M3
+     - The depth output has about 4 ns from clock pin to port.
+     - Output registers at the east pins.
+   * - M4
+     - The SRAM view is typical only.
+     - Half-cycle read budgeted at 1.8 times the typical delay; figures on
+       it are estimates.
+   * - M5
+     - Tap cells would swamp a placed-cell count.
+     - The 88,000 excludes taps, fill and decap.
+   * - M6
+     - The cell list lacked the scaling multipliers, readout, control and
+       buffers.
+     - Added to the size estimate.
+   * - M7
+     - With two frequencies slot 2 is never written, so X reaches the
+       residual in four-state simulation.
+     - Slot 2 is not read, its CORDIC input is zero and its pair terms are
+       zero.
+   * - M8
+     - I and Q reach 16,380, so the CORDIC's x grows to about 38,200.
+     - 20-bit datapath with two guard bits.
+   * - M9
+     - Saturating to -2,048 to 2,047 is asymmetric.
+     - Saturation to plus or minus 2,047.
+   * - M10
+     - A signed 16-bit clamp halves the range.
+     - Distance clamped to 0 to 65,535.
+   * - M11
+     - A schedule that is not whole quads wraps I.
+     - The register file refuses to enable with it.
+   * - M12
+     - A clock gate with its test enable high is opened by scan_en.
+     - The controller's gate has its test enable tied low.
+   * - M13
+     - The controllers' flops stay on the functional clocks in shift.
+     - The shift constraints define those clocks for them, with a reason.
+   * - M14
+     - The mux's unequal rise and fall delays take about 0.4 ns of the
+       macro read's half period.
+     - Budgeted.
+   * - M15
+     - A first pass that wrote only its half would leave the previous band's
+       other half.
+     - The first pass writes the whole word.
+   * - M16
+     - A reset of one side cleared the FIFO's other side asynchronously,
+       inside its setup window.
+     - Each side takes the other's reset through a synchronizer.

@@ -1,0 +1,442 @@
+Bagley-DML specification
+========================
+
+Bagley-DML is one demodulation lane of the iToF depth-camera processor. It
+takes a band of three sensor rows (640 columns) from the frame store as twelve
+subframe passes, accumulates each pixel's I and Q per modulation frequency in
+twelve SRAM banks, and on the band's last pass turns every pixel into a phase
+and an amplitude per frequency. It then picks the wrap candidate with the
+smallest weighted residual and sends distance and amplitude out. The chip
+places two copies of the lane, one per sensor head, and both use this layout.
+
+The block is one flat level, ``bagley_dml``, on sky130hd with twelve
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (683.1 x 416.54 um each). The core
+clock is 112.5 MHz. Ports, registers and the rules that a user of the block
+must follow are in the interface specification (doc/interface.rst). This
+document covers how the lane works, its arithmetic, its floorplan and clocking,
+and how the main sizes and margins follow.
+
+Names
+-----
+
+=================  ==========================================================
+Item               Name
+=================  ==========================================================
+Level              ``bagley_dml``
+Clocks             ``core_clk`` 8.888 ns, ``fs_clk`` 10.0 ns, ``hclk`` 20.0 ns,
+                   ``scan_clk`` 40.0 ns
+Modes              ``func``, ``shift``, ``capture``
+Resets             ``core_rst_n``, ``fs_rst_n`` (asserted asynchronously,
+                   released through a synchronizer in their own domain),
+                   ``hresetn`` (AHB-Lite reset, used as delivered)
+Sizing parameter   ``NCAND``, the wrap candidate count (8 to 20)
+=================  ==========================================================
+
+Data flow
+---------
+
+A band is 3 x 640 = 1,920 pixels. Each pass carries the band once for one
+subframe, two pixels a beat, 960 beats, in raster order (row 0 column 0
+first). The core takes one pixel (one tap pair) per core cycle, so a band takes
+12 x 1,920 = 23,040 core cycles. VGA at 30 depth frames per second with twelve
+subframes needs 110.59 M tap pairs per second. That is 0.98304 of the core
+rate, and at most one stall in 60 core cycles (0.98333) is allowed.
+
+=====================  ===================  ==================================================
+Unit                   Instance             Function
+=====================  ===================  ==================================================
+``dml_ingest``         ``u_ingest``         Asynchronous FIFO of 16 beats from fs_clk to
+                                            core_clk, tag check, beat split, tap difference
+``dml_accum``          ``u_accum``          Pass schedule, pixel counter, operation bus head
+                                            with the arbiter and the readout interlock
+``dml_bank``           ``u_bank_S_B`` (12)  Read-add-write loop and readout read on port 0
+``dml_sram``           inside each bank     Wrapper of the SRAM macro
+``dml_readout``        ``u_readout``        Readout sequencer, word alignment, output credits
+``dml_cordic``         ``u_cordic_S`` (3)   Vectoring CORDIC, phase and magnitude
+``dml_unwrap``         ``u_unwrap``         Distance scaling, pair differences, candidate
+                                            array, running minimum, output word
+``dml_cand``           inside the unwrapper One wrap candidate: residual bit heap
+``dml_out``            ``u_out``            Output FIFO and valid/ready
+``dml_ahb``            ``u_ahb``            AHB-Lite slave and bridge to core_clk
+``dml_regs``           ``u_regs``           Register file and configuration bus
+``dml_occ``            ``u_occ_core``,      On-chip clock controllers
+                       ``u_occ_fs``
+``dml_test_clock_mux`` ``u_tmux_h``         hclk or scan_clk for the hclk domain
+``dml_reset_sync``     per domain           Reset synchronizer with test bypass
+=====================  ===================  ==================================================
+
+SRAMs, clock gates (``dml_clock_gate``) and synchronizers (``dml_sync``) sit
+behind wrappers, so that the rest of the RTL holds no kit cell.
+
+Ingest
+~~~~~~
+
+Each beat carries ``fs_data`` = {pixel 1 tap B, pixel 1 tap A, pixel 0 tap B,
+pixel 0 tap A} (12 bits each, unsigned) and ``fs_tag`` = {start of pass, pass
+index}. The beats cross into core_clk through a 16-entry FIFO with Gray
+pointers. The core side pops one beat every two cycles and emits pixel 0, then
+pixel 1, each as the 13-bit signed tap difference d = tap A - tap B.
+
+The core side checks the tag sequence. Out of a band it discards beats until
+one carries start of pass with pass index 0, which begins a band. In a band the
+first beat of each pass must carry start of pass and the next pass index
+(0 to 11 in order), and every other beat must carry start of pass low and the
+same pass index. A pass has exactly 960 beats. Any other beat is a tag error:
+the band is aborted, and the offending beat is judged again as if out of a band
+(so a start of pass 0 begins a new band at once).
+
+Accumulation and the bank schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is one modulation frequency of the frequency set. Slot s owns four
+macros. Pixel p (row r, column c) lives in bank b = c mod 4 at address
+a = r x 160 + c / 4 (0 to 479), as the word {I[15:0], Q[15:0]} in two's
+complement. Three slots use 5,760 of the 6,144 words.
+
+The pass schedule maps each pass index to a slot and a phase (0, 90, 180 or
+270 degrees). Each slot's passes come in whole quads, one quad of each phase
+being one quad, and each slot has zero, one or two quads. The accepted
+schedules have quad counts (1, 1, 1) or, with two frequencies, (1, 2, 0) or
+(2, 1, 0) for slots 0, 1 and 2. The register file refuses to enable the lane
+with any other schedule.
+
+For each pixel, a pass of phase 0 adds d to I, 180 subtracts d from I, 90 adds
+d to Q and 270 subtracts d from Q. The swapped-tap subframe therefore cancels
+the tap mismatch. The first pass of a slot in a band (its lowest pass index)
+writes the whole word without reading: the term in its half and zero in the
+other. Later passes read, add and write. Two quads reach at most
+4 x 4,095 = 16,380, so 16 bits hold I and Q without overflow.
+
+The accumulate loop runs on port 0 with a fixed latency. At edge A the macro
+samples the read. Read data arrives after the falling edge and is captured at
+A+1 in flops that sit at the macro pins with no logic in front of them. The sum
+is registered at A+2, and the macro samples the write at A+3. Consecutive
+pixels go to consecutive banks, so a bank is revisited at A+4 at the earliest,
+and the loop is within four cycles with read and write included. A stall only
+delays the next read, so a loop that has started always finishes.
+
+Operation bus and arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readout also uses port 0, in cycles that the accumulate loops leave free.
+Port 1 is not used, because its pins face the die edge. Its inputs are tied
+(csb1 high, clk1 and addr1 low). One operation bus from ``u_accum``, pipelined
+east, carries both kinds of operation to the twelve slices, so their relative
+timing at every slice is the same as at the head, where the arbiter decides.
+
+An accumulate operation issued at head cycle T occupies port 0 of its slot and
+bank at T (the read, for a pass that reads) and at T+3 (the write). A readout
+read of pixel p issued at T reads bank (p mod 4) of every active slot. The
+arbiter issues it only if no accumulate operation issued at T or at T-3 names
+the same bank, in any slot. It therefore checks every loop in flight, including
+the last writes of the previous pass or band, and not only the slot being
+accumulated. Accumulate operations have priority. With accumulation running
+at full rate, the banks at T and T-3 are b and b+1, so the readout finds its
+bank free within two cycles and then keeps pace at one pixel a cycle.
+
+Readout and interlock
+~~~~~~~~~~~~~~~~~~~~~
+
+The readout of a band starts with its pass 11. It reads pixel p only after the
+pass 11 write of p has been sampled (at least one cycle after T+3), and must
+read it before the next band's pass 0 writes p. The accumulator holds a pass 0
+operation for pixel q until the readout of the previous band has issued its
+read of q, or has finished or given up. No later pass needs the interlock,
+because it cannot start before pass 0 has finished. Each pixel therefore has a
+read window of one pass (1,920 cycles), and a sink that accepts the band's
+1,920 words within about 3,800 cycles of the start of its pass 11 never stalls
+the ingest. A slower sink stalls the ingest through the interlock, and a
+stopped sink holds the lane with no loss.
+
+The readout issues a read only when the output FIFO has a free credit for the
+word that the read will become. Credits return when the sink takes a word.
+
+Each read returns one word from each active slot. The words travel different
+distances and are aligned by delay before they enter the three CORDICs
+together. With two frequencies slot 2 is neither read nor used.
+
+Band abort
+~~~~~~~~~~
+
+A band is aborted on a tag error, when the fs domain is reset, and when
+software clears the enable bit while the band is being accumulated. The
+accumulator then waits for the next start of pass 0. If the aborted band is
+already in readout (the abort falls in its pass 11), the readout gives up the
+rest of it and releases the interlock. Pixels already read still leave the
+lane. A band that is complete (its pass 11 finished) is never affected by a
+later abort. The output therefore shows an aborted band as a band-first word
+that is not followed by a band-last word before the next band-first word, or
+shows nothing of it, and never mixes words of two bands.
+
+CORDIC
+~~~~~~
+
+Each slot's I and Q go through a vectoring CORDIC that gives phase (a fraction
+of a turn, 16 bits) and magnitude once per cycle. The arithmetic, which the
+reference model copies bit for bit, is:
+
+1. If I < 0, x0 = -I, y0 = -Q and z0 = 32,768 (half a turn). Otherwise
+   x0 = I, y0 = Q, z0 = 0. Then x0 and y0 are shifted left by two guard bits.
+2. For i = 0 to 15: if y >= 0, x = x + (y >>> i), y = y - (x >>> i),
+   z = z + A(i); otherwise x = x - (y >>> i), y = y + (x >>> i),
+   z = z - A(i). The shifts are arithmetic and use the values from before the
+   iteration. z is taken modulo 65,536.
+3. The phase is z after iteration 15. The magnitude is
+   (x x 39,797) >> 18, where 39,797 is 1/K (0.6072529) in 16 fractional bits
+   and the remaining two bits of the shift remove the guard bits.
+
+A(i) = round(atan(2^-i) x 65,536 / 2 pi): 8192, 4836, 2555, 1297, 651, 326,
+163, 81, 41, 20, 10, 5, 3, 1, 1, 0. I and Q reach 16,380, so x grows to about
+38,200 before the guard bits, and the datapath is 20 bits signed. A zero
+vector gives magnitude 0 and the phase that the iterations leave (18,182),
+which the model copies. Its distance has no meaning, and the amplitude flag
+marks it.
+
+Unwrapper
+~~~~~~~~~
+
+For each active slot s the unwrapper scales the phase to distance:
+D_s = (((phase_s - offset_s) mod 65,536) x R_s) >> 16, where R_s is the slot's
+unambiguous range in distance units of 0.25 mm (16 bits, up to 16.38 m), so
+D_s lies in 0 to R_s - 1.
+
+Candidate k (0 to NCAND - 1) holds one wrap offset O(k, s) = n(k, s) x R_s per
+slot, 18 bits signed, loaded from the lattice table. For each slot pair
+p = (i, j) among (0, 1), (0, 2) and (1, 2) the candidate forms
+
+    Delta(k, p) = (D_i + O(k, i)) - (D_j + O(k, j))
+
+shifts it right arithmetically by the configured difference shift (0 to 7),
+and saturates the result symmetrically to plus or minus 2,047. With two
+frequencies Delta is zero for the pairs (0, 2) and (1, 2). The residual is
+
+    r_k = w01 x Delta(k, 01)^2 + w02 x Delta(k, 02)^2 + w12 x Delta(k, 12)^2
+
+with 8-bit pair weights, 32 bits unsigned. The three weighted squares are one
+bit heap per candidate. The heap is reduced by a carry-save tree of full and
+half adders to two rows and then one carry-propagate adder, counted column by
+column as in the reference document on GPC compressor trees (its sections on
+dot diagrams and compressor-tree stages). Its FPGA counter mappings do not
+carry over to standard cells, so the tree uses the kit's fa and ha cells.
+
+The difference shift exists because saturation alone can make a far-off
+candidate tie with the right one. With frequencies of 10, 80 and 100 MHz
+(R = 60,000, 7,500 and 6,000), a target at 40,000 units and a 15 degree phase
+error on slot 0, the right candidate has differences 2,500, 2,500 and 0 and a
+candidate at 10,000 units has 32,500, 32,500 and 0. Both saturate to 2,047,
+2,047 and 0 and tie, so the lower index wins. With a shift of 4 they become
+156, 156, 0 and 2,031, 2,031, 0, and the right candidate wins. Software sets
+the shift so that no difference that the loaded lattice can produce saturates
+(5 bits cover 65,535).
+
+The candidates form a systolic array. The pixel's pair differences and the
+running minimum (residual, index and the reference slot's offset) move one
+candidate per cycle, so wires stay local along the channel. A candidate
+replaces the running minimum only with a strictly smaller residual, so ties
+keep the lower index.
+
+The distance is D_ref + O(k*, ref) plus the signed distance offset, clamped
+to 0 to 65,535, where ref is the reference slot and k* the winning candidate.
+Delta and the distance sum are formed at full width (20 bits signed), so
+nothing wraps before the shift, the saturation or the clamp.
+The amplitude is the reference slot's magnitude shifted right by one plus log2
+of that slot's quad count, which maps full scale (8,190 for one quad, 16,380
+for two) to 4,095, then saturated to 4,095. The output word carries flags for
+amplitude below its threshold, residual above its threshold, and the band's
+first and last pixel. The amplitude flag is set when the 12-bit amplitude is
+strictly below AMP_THRESHOLD, and the residual flag when the winning residual
+is strictly above RESID_THRESHOLD.
+
+Register file and bridge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave runs on hclk. Each access crosses to core_clk by a
+four-phase request and acknowledge, with the address, write data and direction
+held in hclk flops while the request is high, and the read data held in core
+flops while the acknowledge is high. The register file on core_clk holds every
+register but the lattice table, which each candidate keeps next to its own
+logic and which is reached over a configuration bus. Configuration can be
+written only while the lane is disabled and idle.
+
+Clocks, controllers and modes
+-----------------------------
+
+=========  =========  =======  ===================  ==================  ============  ==========
+Mode       test_mode  scan_en  core flops           fs flops            hclk flops    Uncertainty
+=========  =========  =======  ===================  ==================  ============  ==========
+func       0          0        core_clk             fs_clk              hclk          0.30 / 0.05
+shift      1          1        scan_clk             scan_clk            scan_clk      1.0 / 0.05
+capture    1          0        two core_clk pulses  two fs_clk pulses   hclk pulses   0.30 / 0.05
+=========  =========  =======  ===================  ==================  ============  ==========
+
+Uncertainty is given as setup / hold in ns.
+
+Each controller (``dml_occ``) is a clock gate on its functional clock, with
+its test enable tied low, followed by a clock mux whose select is test_mode
+AND scan_en from the pins. Case analysis on those two pins therefore stops the
+unselected clock in each mode. The gate's enable is computed by a few
+non-scan flops on the ungated functional clock. In functional mode the gate is
+open. When test_mode rises, a synchronizer closes the gate within three
+functional cycles, and only then may scan_en rise (with scan_clk low), so that
+the mux switches while both of its inputs are low. When scan_en falls in test
+mode (scan_clk stopped low), a synchronizer sees it and the gate opens for
+exactly two functional cycles, then stays closed until scan_en has risen and
+fallen again. Leaving test mode reverses the order.
+
+The hclk domain has a plain mux (``u_tmux_h``) with the same select. In
+capture its flops take the hclk pulses that the tester gives; the tester holds
+hclk low whenever scan_en changes. Every domain therefore captures a response
+in capture mode.
+
+The controllers' flops stay on the functional clocks in shift, so the shift
+constraints define core_clk and fs_clk for them alone. Because the mux's rise
+and fall delays differ, the controller costs some duty cycle, and that loss
+comes out of the half period left for the macro read.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+================  ==============================================================
+Crossing          Scheme
+================  ==============================================================
+Ingest FIFO       Gray pointers through two-flop synchronizers; FIFO words are
+                  read only behind the synchronized write pointer
+AHB bridge        Level request and acknowledge through two-flop synchronizers;
+                  address, data and direction held while the request is high,
+                  read data held while the acknowledge is high
+core reset        Seen by the fs side of the FIFO and by the hclk side of the
+                  bridge through reset synchronizers
+fs reset          Seen by the core side of the FIFO through a reset synchronizer
+Lane enable       Not crossed: the core side discards beats while disabled
+Test pins         test_mode and scan_en into each controller's synchronizers
+================  ==============================================================
+
+Each crossing path has ``set_max_delay -ignore_clock_latency`` of at most the
+destination period together with ``set_false_path -hold``, with its reason
+written beside it. There are no multicycle paths and no false paths within a
+clock.
+
+In test mode each reset synchronizer passes its pin straight through, so no
+scan flop drives a reset, and a scan pattern cannot clear a domain in the
+middle of a shift.
+
+Scan
+~~~~
+
+Scan uses muxed scan flops in 16 chains, each within one clock domain: 14 on
+core_clk, one on fs_clk and one on hclk. Flops are swapped after the floorplan
+and stitched by location after the first global placement. No chain ends on
+the first stage of a synchronizer. The controllers' flops are not scanned.
+scan_en gets a buffer tree.
+
+Floorplan
+---------
+
+The outline is 4.5 times as long as it is tall. Its area is the macro area
+plus the standard-cell area over 0.55, and it is fixed at RTL freeze from the
+synthesized cell area. With the planning estimate of 1.14 mm2 of cells and
+3.41 mm2 of macros it is about 5.49 mm2, 4.97 x 1.10 mm.
+
+=======================================  ===============
+Band (from south)                        Height
+=======================================  ===============
+Routing margin, no rows (port 1 ties)    about 5 um
+South macro row, FS, port 0 north        416.54 um
+Channel                                  about 262 um
+North macro row, N, port 0 south         416.54 um
+Routing margin, no rows                  about 5 um
+=======================================  ===============
+
+Port 0 faces the channel. Six macro columns span about 4.31 mm, 30 um apart,
+with a gap of about 90 um in the middle of the north row for the core clock
+entry. That leaves about 330 um of full-height logic at each end. Slot s owns
+columns 2s and 2s + 1, slot 0 in the west. In column 2s + m the north macro is
+bank m and the south macro is bank m + 2.
+
+Density is budgeted by region, because the macro gaps and margins hold few
+cells. The channel and the two ends hold about 1.09 mm2 of cells, so each is
+planned at no more than 62%, and the floorplan check holds every region to
+65%. A channel that held the whole candidate array, the CORDICs and the bank
+slices would be at 96%.
+
+The west end holds the fs pins and controller, the ingest FIFO, the accumulator
+head, the unwrapper's scaling and pair differences and the first candidates.
+The bank slices line the channel's two edges at the port 0 pins, and CORDIC s
+sits beside slot s. The candidate array runs east along the middle of the
+channel and into the east end, where the running minimum meets the output
+FIFO. The AHB pins, bridge and registers are at the east end, and the output
+registers sit at the east pins with their clock near the mean arrival.
+
+Pins: frame-store interface and fs_clk on the west edge, output on the east,
+AHB-Lite, core_clk, hclk and test pins on the north, none on the south, which
+faces the other lane. Signals use met1 to met4, and the grid uses met4 and
+met5.
+
+Clock tree
+~~~~~~~~~~
+
+core_clk enters in the middle gap of the north row, where its controller
+sits, and a planned trunk runs both ways along the channel so that no arm is
+longer than about 2.5 mm. fs_clk and hclk trees stay within their ends.
+Insertion delay on core_clk and fs_clk is at most 4.0 ns and skew at most
+0.6 ns per domain in every mode, macro clock pins included. About 1.1 ns is in
+the controller and about 2.7 ns in a 2.5 mm arm and two fan-out levels, so
+about 3.8 ns is expected.
+
+Power grid
+~~~~~~~~~~
+
+met4 straps run north to south and met5 straps east to west, met5 crossing the
+macros to reach their met4 rings. The chip feeds the lane only at the east and
+west ends of its met5 straps. Drop is judged at ss_100C_1v60, where about
+88 mA flow (37.5 mA of it in the twelve macros at 5 mW each). Over the macros
+only met5 conducts, and the channel reaches those straps through met4 in the
+macro gaps. A grid of 1.6 um met5 straps at the stock pitch drops about 3.1%,
+so the grid uses about twice the met5 straps (27 um pitch) and four met4 straps
+per rail in each gap, which gives about 1.7% and leaves the chip a share of
+the 3% limit.
+
+Budgets
+-------
+
+=============================  ================================================
+Item                           Budget
+=============================  ================================================
+Logic per core_clk stage (ss)  (8.888 - 0.30 - 0.50) / 1.05 - 0.71 = about
+                               7.0 ns. Five fa_1 levels take 6.7 ns, so stages
+                               are planned at four adder levels.
+Macro read capture             Half a period, 4.44 ns, less the read delay,
+                               uncertainty, setup and the controller's duty
+                               cycle loss. The macro has a typical view only,
+                               derated by 10%; the plan budgets 1.8 times its
+                               0.53 ns and leaves about 2.5 ns for the wire.
+                               Figures on this view are estimates.
+core_clk insertion, skew       4.0 ns and 0.6 ns in every mode
+Depth output                   3.2 ns of output delay leaves about 4 ns from
+                               the clock pin to the port, so the output
+                               registers sit at the east pins
+Sustained rate                 at least 0.98333 tap pairs per core cycle
+Output FIFO depth              readout-to-output latency plus 8 words
+IR drop                        at most 3% per rail, planned at 2%
+=============================  ================================================
+
+Size
+~~~~
+
+NCAND is set after the first synthesis so that placed cells (no taps, fill or
+decap) come nearest 88,000. The planning estimate is about 3,700 cells per
+candidate (59,000 for 16), 10,500 for three CORDICs, 3,000 for the three
+scaling multipliers, 5,000 for the bank slices, 2,500 for the ingest FIFO,
+3,500 for the output FIFO and 4,500 for the registers, bridge, readout and
+control, before clock-tree and repair buffers (6 to 10% more).
+
+Verification
+------------
+
+A bit-exact Python model (model/) gives the expected output of every pixel
+from the taps and the configuration, and writes the testbench's vectors into
+tests/cases/. The self-checking testbench (tb/) is written from this
+specification and the interface specification. Its workload run sends at
+least three whole bands back to back with fs_valid and out_ready always high
+and prints ``FIGURE pairs_per_cycle X``, the tap pairs accepted at the
+frame-store port over the core cycles elapsed.
