@@ -1,0 +1,363 @@
+// Register file on the core clock and the configuration outputs. Each request
+// is decoded and answered in the cycle after reg_req; a lattice read waits for
+// lat_rvalid, and a schedule or reference slot write holds reg_done two more
+// cycles, until the schedule flags that gate the enable have followed it.
+// reg_addr, reg_write and reg_wdata come from another clock domain and are
+// used only in the reg_req cycle.
+module dml_regs import dml_pkg::*; (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_done,
+  output logic        reg_error,
+  output logic [31:0] reg_rdata,
+  output logic        cfg_enable,
+  output logic [47:0] cfg_sched,
+  output logic [2:0]  cfg_active,
+  output logic [5:0]  cfg_quads,
+  output logic [1:0]  cfg_ref_slot,
+  output logic [1:0]  cfg_ref_quads,
+  output logic [47:0] cfg_range,
+  output logic [47:0] cfg_phase_offset,
+  output logic [23:0] cfg_weight,
+  output logic [2:0]  cfg_shift,
+  output logic [15:0] cfg_dist_offset,
+  output logic [11:0] cfg_amp_threshold,
+  output logic [31:0] cfg_resid_threshold,
+  output logic        lat_write,
+  output logic        lat_read,
+  output logic [4:0]  lat_cand,
+  output logic [1:0]  lat_slot,
+  output logic [17:0] lat_wdata,
+  input  logic        lat_rvalid,
+  input  logic [17:0] lat_rdata,
+  input  logic        tag_error,
+  input  logic        band_abort,
+  input  logic        band_done,
+  input  logic        stall,
+  input  logic        accumulating,
+  input  logic        readout_busy,
+  input  logic        unwrap_busy
+);
+
+  // Word addresses
+  localparam logic [9:0] WORD_ID              = 10'h000;
+  localparam logic [9:0] WORD_CTRL            = 10'h001;
+  localparam logic [9:0] WORD_STATUS          = 10'h002;
+  localparam logic [9:0] WORD_BAND_COUNT      = 10'h003;
+  localparam logic [9:0] WORD_ABORT_COUNT     = 10'h004;
+  localparam logic [9:0] WORD_STALL_COUNT     = 10'h005;
+  localparam logic [9:0] WORD_SCHED0          = 10'h008;
+  localparam logic [9:0] WORD_SCHED1          = 10'h009;
+  localparam logic [9:0] WORD_RANGE0          = 10'h00C;
+  localparam logic [9:0] WORD_RANGE1          = 10'h00D;
+  localparam logic [9:0] WORD_RANGE2          = 10'h00E;
+  localparam logic [9:0] WORD_PHASE_OFFSET0   = 10'h010;
+  localparam logic [9:0] WORD_PHASE_OFFSET1   = 10'h011;
+  localparam logic [9:0] WORD_PHASE_OFFSET2   = 10'h012;
+  localparam logic [9:0] WORD_WEIGHTS         = 10'h014;
+  localparam logic [9:0] WORD_REF_SLOT        = 10'h015;
+  localparam logic [9:0] WORD_DIST_OFFSET     = 10'h016;
+  localparam logic [9:0] WORD_AMP_THRESHOLD   = 10'h017;
+  localparam logic [9:0] WORD_RESID_THRESHOLD = 10'h018;
+
+  // Lattice block: 0x100 + 16k + 4s
+  localparam logic [7:0] LATTICE_FIRST = 8'h10;
+  localparam logic [7:0] LATTICE_END = LATTICE_FIRST + 8'(NCAND);
+
+  localparam logic [31:0] ID_VALUE = {ID_CODE, ID_VERSION, 8'(NCAND)};
+
+  // Registers
+  logic        enable;
+  logic [31:0] schedule_low;
+  logic [15:0] schedule_high;
+  logic [15:0] range [SLOTS];
+  logic [15:0] phase_offset [SLOTS];
+  logic [26:0] weights;
+  logic [1:0]  ref_slot;
+  logic [15:0] dist_offset;
+  logic [11:0] amp_threshold;
+  logic [31:0] resid_threshold;
+  logic        tag_error_seen;
+  logic        band_abort_seen;
+  logic [31:0] band_count;
+  logic [31:0] abort_count;
+  logic [31:0] stall_count;
+
+  // Decode
+  logic [9:0]  word;
+  logic [7:0]  lattice_row;
+  logic        lattice_hit;
+  logic        mapped;
+  logic        read_only;
+  logic        configuration;
+  logic        settle_write;
+  logic [31:0] read_value;
+  logic        idle;
+  logic        refused;
+  logic        write_accept;
+  logic        status_clear;
+  logic        lattice_wait;
+  logic [1:0]  settle;
+
+  // Schedule flags
+  logic [3:0]  pass_count [SLOTS][4];
+  logic [1:0]  quads [SLOTS];
+  logic        schedule_ok;
+  logic [1:0]  quads_next [SLOTS];
+  logic [2:0]  active_next;
+  logic        accepted_next;
+  logic [1:0]  ref_quads_next;
+
+  assign idle = !accumulating & !readout_busy & !unwrap_busy;
+
+  // Address decode and read mux
+  assign word = reg_addr[11:2];
+  assign lattice_row = reg_addr[11:4];
+  assign lattice_hit = (lattice_row >= LATTICE_FIRST) & (lattice_row < LATTICE_END) & (reg_addr[3:2] != 2'd3);
+
+  always_comb begin
+    read_value = '0;
+    mapped = 1'b1;
+    read_only = 1'b0;
+    configuration = 1'b1;
+    settle_write = 1'b0;
+    case (word)
+      WORD_ID: begin
+        read_value = ID_VALUE;
+        read_only = 1'b1;
+        configuration = 1'b0;
+      end
+      WORD_CTRL: begin
+        read_value = {31'd0, enable};
+        configuration = 1'b0;
+      end
+      WORD_STATUS: begin
+        read_value = {22'd0, band_abort_seen, tag_error_seen, 5'd0, readout_busy, accumulating, idle};
+        configuration = 1'b0;
+      end
+      WORD_BAND_COUNT: begin
+        read_value = band_count;
+        read_only = 1'b1;
+        configuration = 1'b0;
+      end
+      WORD_ABORT_COUNT: begin
+        read_value = abort_count;
+        read_only = 1'b1;
+        configuration = 1'b0;
+      end
+      WORD_STALL_COUNT: begin
+        read_value = stall_count;
+        read_only = 1'b1;
+        configuration = 1'b0;
+      end
+      WORD_SCHED0: begin
+        read_value = schedule_low;
+        settle_write = 1'b1;
+      end
+      WORD_SCHED1: begin
+        read_value = {16'd0, schedule_high};
+        settle_write = 1'b1;
+      end
+      WORD_RANGE0: read_value = {16'd0, range[0]};
+      WORD_RANGE1: read_value = {16'd0, range[1]};
+      WORD_RANGE2: read_value = {16'd0, range[2]};
+      WORD_PHASE_OFFSET0: read_value = {16'd0, phase_offset[0]};
+      WORD_PHASE_OFFSET1: read_value = {16'd0, phase_offset[1]};
+      WORD_PHASE_OFFSET2: read_value = {16'd0, phase_offset[2]};
+      WORD_WEIGHTS: read_value = {5'd0, weights};
+      WORD_REF_SLOT: begin
+        read_value = {30'd0, ref_slot};
+        settle_write = 1'b1;
+      end
+      WORD_DIST_OFFSET: read_value = {16'd0, dist_offset};
+      WORD_AMP_THRESHOLD: read_value = {20'd0, amp_threshold};
+      WORD_RESID_THRESHOLD: read_value = resid_threshold;
+      default: begin
+        mapped = lattice_hit;
+        configuration = lattice_hit;
+      end
+    endcase
+  end
+
+  // Access rules
+  assign refused = !mapped
+                 | read_only
+                 | (configuration & (enable | !idle))
+                 | ((word == WORD_CTRL) & reg_wdata[0] & !schedule_ok);
+  assign write_accept = reg_req & reg_write & !refused;
+  assign status_clear = write_accept & (word == WORD_STATUS);
+
+  // Writable registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      schedule_low <= 32'hD951_C840;
+      schedule_high <= 16'hEA62;
+      range <= '{default: '0};
+      phase_offset <= '{default: '0};
+      weights <= '0;
+      ref_slot <= '0;
+      dist_offset <= '0;
+      amp_threshold <= '0;
+      resid_threshold <= 32'hFFFF_FFFF;
+    end else if (write_accept) begin
+      case (word)
+        WORD_CTRL: enable <= reg_wdata[0];
+        WORD_SCHED0: schedule_low <= reg_wdata;
+        WORD_SCHED1: schedule_high <= reg_wdata[15:0];
+        WORD_RANGE0: range[0] <= reg_wdata[15:0];
+        WORD_RANGE1: range[1] <= reg_wdata[15:0];
+        WORD_RANGE2: range[2] <= reg_wdata[15:0];
+        WORD_PHASE_OFFSET0: phase_offset[0] <= reg_wdata[15:0];
+        WORD_PHASE_OFFSET1: phase_offset[1] <= reg_wdata[15:0];
+        WORD_PHASE_OFFSET2: phase_offset[2] <= reg_wdata[15:0];
+        WORD_WEIGHTS: weights <= reg_wdata[26:0];
+        WORD_REF_SLOT: ref_slot <= reg_wdata[1:0];
+        WORD_DIST_OFFSET: dist_offset <= reg_wdata[15:0];
+        WORD_AMP_THRESHOLD: amp_threshold <= reg_wdata[11:0];
+        WORD_RESID_THRESHOLD: resid_threshold <= reg_wdata;
+        default: ;
+      endcase
+    end
+  end
+
+  // Status flags
+  // An event in the same cycle as a clear wins, so the flag stays set.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_error_seen <= 1'b0;
+      band_abort_seen <= 1'b0;
+    end else begin
+      tag_error_seen <= tag_error | (tag_error_seen & !(status_clear & reg_wdata[8]));
+      band_abort_seen <= band_abort | (band_abort_seen & !(status_clear & reg_wdata[9]));
+    end
+  end
+
+  // Counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_count <= '0;
+      abort_count <= '0;
+      stall_count <= '0;
+    end else begin
+      if (band_done) begin
+        band_count <= band_count + 32'd1;
+      end
+      if (band_abort) begin
+        abort_count <= abort_count + 32'd1;
+      end
+      if (stall) begin
+        stall_count <= stall_count + 32'd1;
+      end
+    end
+  end
+
+  // Schedule flags, first stage: passes of each slot and phase
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        pass_count[slot][phase] <= count_passes({schedule_high, schedule_low}, 2'(phase), 2'(slot));
+      end
+    end
+  end
+
+  // Schedule flags, second stage: quad counts and the enable check
+  // A slot's quad count is its pass count when that is equal for all four
+  // phases, which bounds it to 3; otherwise the slot counts as inactive.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if ((pass_count[slot][0] == pass_count[slot][1])
+          && (pass_count[slot][0] == pass_count[slot][2])
+          && (pass_count[slot][0] == pass_count[slot][3])) begin
+        quads_next[slot] = pass_count[slot][0][1:0];
+      end else begin
+        quads_next[slot] = 2'd0;
+      end
+      active_next[slot] = (quads_next[slot] != 2'd0);
+    end
+    accepted_next = ((quads_next[0] == 2'd1) && (quads_next[1] == 2'd1) && (quads_next[2] == 2'd1))
+                  || ((quads_next[0] == 2'd1) && (quads_next[1] == 2'd2) && (quads_next[2] == 2'd0))
+                  || ((quads_next[0] == 2'd2) && (quads_next[1] == 2'd1) && (quads_next[2] == 2'd0));
+    case (ref_slot)
+      2'd0: ref_quads_next = quads_next[0];
+      2'd1: ref_quads_next = quads_next[1];
+      2'd2: ref_quads_next = quads_next[2];
+      default: ref_quads_next = 2'd0;
+    endcase
+  end
+
+  // The reference slot must be active, which slot 3 never is
+  always_ff @(posedge clk) begin
+    quads <= quads_next;
+    cfg_active <= active_next;
+    cfg_ref_quads <= ref_quads_next;
+    schedule_ok <= accepted_next & (ref_quads_next != 2'd0);
+  end
+
+  // Request sequencing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_done <= 1'b0;
+      lat_read <= 1'b0;
+      lat_write <= 1'b0;
+      lattice_wait <= 1'b0;
+      settle <= '0;
+    end else begin
+      reg_done <= (reg_req & !(lattice_hit & !reg_write) & !(write_accept & settle_write))
+                | settle[1]
+                | (lattice_wait & lat_rvalid);
+      lat_read <= reg_req & !reg_write & lattice_hit;
+      lat_write <= write_accept & lattice_hit;
+      lattice_wait <= (reg_req & !reg_write & lattice_hit) | (lattice_wait & !lat_rvalid);
+      settle <= {settle[0], write_accept & settle_write};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_req) begin
+      reg_rdata <= read_value;
+      reg_error <= !mapped | (reg_write & refused);
+      lat_cand <= 5'(lattice_row - LATTICE_FIRST);
+      lat_slot <= reg_addr[3:2];
+      lat_wdata <= reg_wdata[17:0];
+    end else if (lattice_wait & lat_rvalid) begin
+      reg_rdata <= {{14{lat_rdata[17]}}, lat_rdata};
+    end
+  end
+
+  // Configuration outputs
+  assign cfg_enable = enable;
+  assign cfg_sched = {schedule_high, schedule_low};
+  assign cfg_quads = {quads[2], quads[1], quads[0]};
+  assign cfg_ref_slot = ref_slot;
+  assign cfg_range = {range[2], range[1], range[0]};
+  assign cfg_phase_offset = {phase_offset[2], phase_offset[1], phase_offset[0]};
+  assign cfg_weight = weights[23:0];
+  assign cfg_shift = weights[26:24];
+  assign cfg_dist_offset = dist_offset;
+  assign cfg_amp_threshold = amp_threshold;
+  assign cfg_resid_threshold = resid_threshold;
+
+  // Passes of one slot and phase, summed as a tree of pairs
+  function automatic logic [3:0] count_passes(input logic [47:0] schedule, input logic [1:0] phase,
+                                              input logic [1:0] slot);
+    logic [11:0] match;
+    logic [1:0]  pair [6];
+    logic [2:0]  quarter [3];
+    for (int pass = 0; pass < PASSES; pass++) begin
+      match[pass] = (schedule[4*pass +: 4] == {phase, slot});
+    end
+    for (int index = 0; index < 6; index++) begin
+      pair[index] = {1'b0, match[2*index]} + {1'b0, match[2*index+1]};
+    end
+    for (int index = 0; index < 3; index++) begin
+      quarter[index] = {1'b0, pair[2*index]} + {1'b0, pair[2*index+1]};
+    end
+    return {1'b0, quarter[0]} + {1'b0, quarter[1]} + {1'b0, quarter[2]};
+  endfunction
+
+endmodule
