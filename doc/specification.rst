@@ -215,9 +215,11 @@ frequencies Delta is zero for the pairs (0, 2) and (1, 2). The residual is
 with 8-bit pair weights, 32 bits unsigned. The three weighted squares are one
 bit heap per candidate. The heap is reduced by a carry-save tree of full and
 half adders to two rows and then one carry-propagate adder, counted column by
-column as in the reference document on GPC compressor trees (its sections on
-dot diagrams and compressor-tree stages). Its FPGA counter mappings do not
-carry over to standard cells, so the tree uses the kit's fa and ha cells.
+column in a dot diagram as in the reference document on GPC-based compressor
+trees for FPGAs (IEEE Access, vol. 7, 2019), Sections III.A (dot diagram) and
+III.C (compressor tree stages). Its FPGA counter mappings do not
+carry over to standard cells, so the tree is written as full and half adders,
+which map to the kit's fa and ha cells.
 
 The difference shift exists because saturation alone can make a far-off
 candidate tie with the right one. With frequencies of 10, 80 and 100 MHz

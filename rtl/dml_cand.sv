@@ -1,0 +1,258 @@
+// One wrap candidate of the unwrapper's systolic array. It adds its pair
+// constants O(k,i) - O(k,j) to the pixel's pair base differences, shifts and
+// saturates them, and sums the weighted squares as one bit heap into the
+// residual, which it compares with the running minimum from the candidate
+// before. It also holds its lattice offsets and passes the lattice bus on.
+module dml_cand #(
+  parameter int INDEX = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [1:0]       cfg_ref_slot,
+  input  logic [2:0][7:0]  cfg_weight,        // per pair 01, 02, 12
+  input  logic [2:0]       cfg_shift,
+  input  logic [2:0][16:0] base_in,           // D_i - D_j per pair 01, 02, 12
+  output logic [2:0][16:0] base_out,
+  input  logic [31:0]      min_residual_in,
+  input  logic [17:0]      min_offset_in,     // O(k, ref) of the running minimum
+  output logic [31:0]      min_residual_out,
+  output logic [17:0]      min_offset_out,
+  input  logic             bus_write_in,
+  input  logic             bus_read_in,
+  input  logic [4:0]       bus_cand_in,
+  input  logic [1:0]       bus_slot_in,
+  input  logic [17:0]      bus_data_in,
+  output logic             bus_write_out,
+  output logic             bus_read_out,
+  output logic [4:0]       bus_cand_out,
+  output logic [1:0]       bus_slot_out,
+  output logic [17:0]      bus_data_out
+);
+
+  // Heap geometry
+  localparam int MAGNITUDE_BITS = 11;
+  localparam int SQUARE_COLUMNS = 2 * MAGNITUDE_BITS;
+  localparam int WEIGHT_BITS = 8;
+  localparam int RESIDUAL_COLUMNS = 32;
+
+  function automatic int square_products(int column);
+    int first;
+    int last;
+    first = column > MAGNITUDE_BITS ? column - MAGNITUDE_BITS : 0;
+    last = (column - 2) / 2;
+    return column >= 2 && last >= first ? last - first + 1 : 0;
+  endfunction
+
+  function automatic int square_diagonal(int column);
+    return column % 2 == 0 && column / 2 < MAGNITUDE_BITS ? 1 : 0;
+  endfunction
+
+  function automatic int square_offset(int column);
+    int total;
+    total = 0;
+    for (int c = 0; c < column; c++) begin
+      total += square_diagonal(c) + square_products(c);
+    end
+    return total;
+  endfunction
+
+  function automatic logic [8*SQUARE_COLUMNS-1:0] square_heights();
+    logic [8*SQUARE_COLUMNS-1:0] heights;
+    for (int c = 0; c < SQUARE_COLUMNS; c++) begin
+      heights[8*c +: 8] = 8'(square_diagonal(c) + square_products(c));
+    end
+    return heights;
+  endfunction
+
+  function automatic int residual_rows(int column);
+    int first;
+    int last;
+    first = column > SQUARE_COLUMNS - 1 ? column - (SQUARE_COLUMNS - 1) : 0;
+    last = column < WEIGHT_BITS - 1 ? column : WEIGHT_BITS - 1;
+    return last >= first ? last - first + 1 : 0;
+  endfunction
+
+  function automatic int residual_offset(int column);
+    int total;
+    total = 0;
+    for (int c = 0; c < column; c++) begin
+      total += 3 * residual_rows(c);
+    end
+    return total;
+  endfunction
+
+  function automatic logic [8*RESIDUAL_COLUMNS-1:0] residual_heights();
+    logic [8*RESIDUAL_COLUMNS-1:0] heights;
+    for (int c = 0; c < RESIDUAL_COLUMNS; c++) begin
+      heights[8*c +: 8] = 8'(3 * residual_rows(c));
+    end
+    return heights;
+  endfunction
+
+  localparam int SQUARE_BITS = square_offset(SQUARE_COLUMNS);
+  localparam int RESIDUAL_BITS = residual_offset(RESIDUAL_COLUMNS);
+
+  // Lattice offsets
+  logic [2:0][17:0] offset;
+  logic             selected;
+  logic [17:0]      offset_slot;
+  logic [17:0]      offset_ref;
+
+  assign selected = bus_cand_in == 5'(INDEX);
+  assign offset_slot = bus_slot_in[1] ? offset[2] : offset[bus_slot_in[0]];
+  assign offset_ref = cfg_ref_slot[1] ? offset[2] : offset[cfg_ref_slot[0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= '0;
+    end else if (bus_write_in && selected && bus_slot_in != 2'd3) begin
+      offset[bus_slot_in] <= bus_data_in;
+    end
+  end
+
+  // Lattice bus
+  // A read takes the addressed offset into the data field, which then travels
+  // to the end of the array like the write data does.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_write_out <= 1'b0;
+      bus_read_out <= 1'b0;
+    end else begin
+      bus_write_out <= bus_write_in;
+      bus_read_out <= bus_read_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_cand_out <= bus_cand_in;
+    bus_slot_out <= bus_slot_in;
+    bus_data_out <= bus_read_in && selected ? offset_slot : bus_data_in;
+  end
+
+  // Pair base differences to the next candidate
+  always_ff @(posedge clk) begin
+    base_out <= base_in;
+  end
+
+  // Pair differences, shift, saturation
+  logic signed [18:0] pair_constant [3];
+  logic signed [19:0] difference [3];
+  logic signed [19:0] shifted [3];
+  logic [2:0]         negative;
+  logic [2:0]         saturated;
+  logic [10:0]        magnitude [3];
+
+  assign pair_constant[0] = {offset[0][17], offset[0]} - {offset[1][17], offset[1]};
+  assign pair_constant[1] = {offset[0][17], offset[0]} - {offset[2][17], offset[2]};
+  assign pair_constant[2] = {offset[1][17], offset[1]} - {offset[2][17], offset[2]};
+
+  for (genvar p = 0; p < 3; p++) begin : pair
+    always_ff @(posedge clk) begin
+      difference[p] <= {{3{base_in[p][16]}}, base_in[p]} + {pair_constant[p][18], pair_constant[p]};
+    end
+
+    assign shifted[p] = difference[p] >>> cfg_shift;
+    assign negative[p] = shifted[p][19];
+    assign saturated[p] = negative[p] ? !(&shifted[p][18:11] && |shifted[p][10:0]) : |shifted[p][18:11];
+
+    always_ff @(posedge clk) begin
+      if (saturated[p]) begin
+        magnitude[p] <= 11'd2047;
+      end else if (negative[p]) begin
+        magnitude[p] <= -shifted[p][10:0];
+      end else begin
+        magnitude[p] <= shifted[p][10:0];
+      end
+    end
+  end
+
+  // Squares
+  // Column c holds bit c/2 of the magnitude for even c and every product
+  // a[i] & a[j] with i < j and i + j + 1 = c.
+  logic [SQUARE_COLUMNS-1:0] square_first [3];
+  logic [SQUARE_COLUMNS-1:0] square_second [3];
+  logic [SQUARE_COLUMNS-1:0] square [3];
+
+  for (genvar p = 0; p < 3; p++) begin : square_heap
+    logic [SQUARE_BITS-1:0] bits;
+
+    for (genvar c = 0; c < SQUARE_COLUMNS; c++) begin : column
+      localparam int BASE = square_offset(c);
+      localparam int DIAGONAL = square_diagonal(c);
+      localparam int FIRST = c > MAGNITUDE_BITS ? c - MAGNITUDE_BITS : 0;
+
+      if (DIAGONAL == 1) begin : diagonal
+        assign bits[BASE] = magnitude[p][c / 2];
+      end
+
+      for (genvar n = 0; n < square_products(c); n++) begin : product
+        assign bits[BASE + DIAGONAL + n] = magnitude[p][FIRST + n] & magnitude[p][c - 1 - FIRST - n];
+      end
+    end
+
+    dml_bit_heap #(
+      .COLUMNS    (SQUARE_COLUMNS),
+      .HEIGHTS    (square_heights()),
+      .BITS       (SQUARE_BITS),
+      .REGISTERED (16'h0008)
+    ) u_heap (
+      .clk        (clk),
+      .bits       (bits),
+      .first_row  (square_first[p]),
+      .second_row (square_second[p])
+    );
+
+    always_ff @(posedge clk) begin
+      square[p] <= square_first[p] + square_second[p];
+    end
+  end
+
+  // Weighted squares as one heap
+  // Column c holds w_p[b] & square_p[c - b] for every pair p and weight bit b.
+  // The heap is registered after its fourth stage (height 6) and its seventh.
+  logic [RESIDUAL_BITS-1:0]    residual_bits;
+  logic [RESIDUAL_COLUMNS-1:0] residual_first;
+  logic [RESIDUAL_COLUMNS-1:0] residual_second;
+  logic [31:0]                 residual;
+
+  for (genvar c = 0; c < RESIDUAL_COLUMNS; c++) begin : residual_column
+    localparam int BASE = residual_offset(c);
+    localparam int ROWS = residual_rows(c);
+    localparam int FIRST = c > SQUARE_COLUMNS - 1 ? c - (SQUARE_COLUMNS - 1) : 0;
+
+    for (genvar p = 0; p < 3; p++) begin : pair
+      for (genvar n = 0; n < ROWS; n++) begin : row
+        assign residual_bits[BASE + p * ROWS + n] = cfg_weight[p][FIRST + n] & square[p][c - FIRST - n];
+      end
+    end
+  end
+
+  dml_bit_heap #(
+    .COLUMNS    (RESIDUAL_COLUMNS),
+    .HEIGHTS    (residual_heights()),
+    .BITS       (RESIDUAL_BITS),
+    .REGISTERED (16'h0090)
+  ) u_residual_heap (
+    .clk        (clk),
+    .bits       (residual_bits),
+    .first_row  (residual_first),
+    .second_row (residual_second)
+  );
+
+  always_ff @(posedge clk) begin
+    residual <= residual_first + residual_second;
+  end
+
+  // Running minimum
+  // Only a strictly smaller residual replaces it, so ties keep the lower index.
+  always_ff @(posedge clk) begin
+    if (residual < min_residual_in) begin
+      min_residual_out <= residual;
+      min_offset_out <= offset_ref;
+    end else begin
+      min_residual_out <= min_residual_in;
+      min_offset_out <= min_offset_in;
+    end
+  end
+
+endmodule
