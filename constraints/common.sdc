@@ -1,0 +1,58 @@
+# Shared by the three modes, after their clocks and case analysis
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Port groups
+set clock_port_names {core_clk fs_clk hclk scan_clk}
+set fs_inputs [get_ports {fs_valid fs_data* fs_tag*}]
+set fs_outputs [get_ports fs_ready]
+set out_inputs [get_ports out_ready]
+set out_outputs [get_ports {out_valid out_data*}]
+set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
+
+# Scan chains 0 to 13 are on core_clk, 14 on fs_clk and 15 on hclk
+proc scan_ports {name first last} {
+  set ports {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend ports [get_ports "$name\[$bit\]"]
+  }
+  return $ports
+}
+set core_scan_inputs [scan_ports scan_in 0 13]
+set core_scan_outputs [scan_ports scan_out 0 13]
+set fs_scan_inputs [scan_ports scan_in 14 14]
+set fs_scan_outputs [scan_ports scan_out 14 14]
+set ahb_scan_inputs [scan_ports scan_in 15 15]
+set ahb_scan_outputs [scan_ports scan_out 15 15]
+
+# Drivers and loads
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_port_names} {
+    lappend data_inputs $port
+  }
+}
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports $clock_port_names]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $data_inputs
+set_load 0.020 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The bank macros have a typical view only, so their delays carry 10% each way.
+set sram_cell [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay $sram_cell
+set_timing_derate -late 1.10 -cell_delay $sram_cell
+
+# Slew limit
+# The bank macros' view allows 0.04 ns on address and mask, which no cell meets at the slow corner, and
+# 0.5 ns on its other inputs; its tables do not move with slew. Every net is held to 0.5 ns.
+set_max_transition 0.5 [current_design]
+
+source /opt/signoff/sdc.tcl
