@@ -1,0 +1,238 @@
+# Floorplan: outline, macros, pins, taps, power grid and scan flops
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_root/flow/helpers.tcl
+set_thread_count $thread_count
+
+read_design_views
+read_verilog $netlist
+link_design $design
+set block [ord::get_db_block]
+
+# Cell area: as synthesized, and with the flops that the scan swap replaces at their twins' area
+set cell_area 0.0
+set scan_cell_area 0.0
+set cell_count 0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] ne "CORE"} continue
+  set twin [scan_twin [$master getName]]
+  set scan_area $area
+  if {$twin ne "" && ![scan_excluded [$inst getName]]} {
+    set scan_area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set scan_cell_area [expr {$scan_cell_area + $scan_area}]
+  incr cell_count
+}
+set outline_cell_area [expr {$outline_with_scan ? $scan_cell_area : $cell_area}]
+set banks [sram_instances]
+if {[llength $banks] != 2 * $sram_columns} {
+  error "expected [expr {2 * $sram_columns}] bank macros, found [llength $banks]"
+}
+
+# Outline
+set area_target [expr {$macro_area + $outline_cell_area / $cell_utilization}]
+set height_target [expr {sqrt($area_target / $outline_aspect)}]
+set width_target [expr {$outline_aspect * $height_target}]
+set rows_target [expr {round(($height_target - $margin_north - $margin_south) / $row_height)}]
+
+# Row count: within a few rows of the target, the one that puts the north macros' top edge, like the
+# south ones', nearest the offset above the period that routed on this kit
+proc edge_error {y} {
+  set offset [expr {fmod($y, $::sram_edge_period)}]
+  return [expr {abs($offset - $::sram_edge_offset)}]
+}
+set core_ly $margin_south
+set south_edge [expr {$core_ly + $sram_height}]
+set best_rows {}
+set first_rows [expr {$rows_target - $sram_edge_row_search}]
+for {set rows $first_rows} {$rows <= $rows_target + $sram_edge_row_search} {incr rows} {
+  set north_edge [expr {$core_ly + $rows * $row_height}]
+  set error [expr {max([edge_error $south_edge], [edge_error $north_edge])}]
+  set distance [expr {abs($rows - $rows_target)}]
+  set better [expr {$best_rows eq "" || $error < $best_error - 1e-6}]
+  set as_good [expr {$best_rows ne "" && abs($error - $best_error) < 1e-6 && $distance < $best_distance}]
+  if {$better || $as_good} {
+    set best_rows $rows
+    set best_error $error
+    set best_distance $distance
+  }
+}
+set core_rows $best_rows
+set core_uy [expr {$core_ly + $core_rows * $row_height}]
+set die_height [expr {$core_uy + $margin_north}]
+set die_width [snap $width_target $site_width]
+set core_lx $margin_west
+set core_ux [expr {$die_width - $margin_east}]
+set channel_height [expr {$core_rows * $row_height - 2 * $sram_height}]
+
+puts [format "Floorplan: %d cells, cell area %.0f um2 synthesized, %.0f um2 with scan flops" \
+  $cell_count $cell_area $scan_cell_area]
+puts [format "Floorplan: macro area %.0f um2" $macro_area]
+puts [format "Floorplan: target die %.0f um2, %.2f x %.2f um" $area_target $width_target $height_target]
+puts [format "Floorplan: die %.2f x %.2f um, area %.0f um2, aspect %.3f" \
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+puts [format "Floorplan: core %.2f %.2f %.2f %.2f, %d rows (target %d), channel height %.2f um" \
+  $core_lx $core_ly $core_ux $core_uy $core_rows $rows_target $channel_height]
+puts [format "Floorplan: macro top edges %.2f and %.2f um, %.2f and %.2f above a multiple of %.1f" \
+  $south_edge $core_uy [expr {fmod($south_edge, $sram_edge_period)}] \
+  [expr {fmod($core_uy, $sram_edge_period)}] $sram_edge_period]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $tracks_tcl
+
+# Macros
+set gap [snap $column_gap $site_width]
+set gap_middle [snap $middle_gap $site_width]
+set span [expr {$sram_columns * $sram_width + ($sram_columns - 2) * $gap + $gap_middle}]
+set column_x [expr {$core_lx + [snap [expr {($core_ux - $core_lx - $span) / 2.0}] $site_width]}]
+set column_lx {}
+for {set column 0} {$column < $sram_columns} {incr column} {
+  lappend column_lx $column_x
+  set column_x [expr {$column_x + $sram_width + ($column == $sram_columns / 2 - 1 ? $gap_middle : $gap)}]
+}
+foreach entry $banks {
+  lassign $entry inst slot bank
+  lassign [sram_slot_place $slot $bank] column row
+  set x [lindex $column_lx $column]
+  if {$row eq "north"} {
+    set y [expr {$core_uy - $sram_height}]
+    set orient R0
+  } else {
+    set y $core_ly
+    set orient MX
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  puts [format "Floorplan: %s column %d %s %s at %.2f %.2f" [$inst getName] $column $row \
+    [expr {$orient eq "R0" ? "N" : "FS"}] $x $y]
+}
+puts [format "Floorplan: macro span %.2f um from x %.2f, gaps %.2f and %.2f um" \
+  $span [lindex $column_lx 0] $gap $gap_middle]
+
+# Pins
+set groups {west {} east {} ahb {} middle {} scan_in {} scan_out {}}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  dict lappend groups [port_group [$bterm getName]] [$bterm getName]
+}
+lassign [ahb_region] ahb_lx ahb_ux
+lassign [middle_region] middle_lx middle_ux
+set_io_pin_constraint -pin_names [dict get $groups west] -region left:*
+set_io_pin_constraint -pin_names [dict get $groups east] -region right:*
+set_io_pin_constraint -pin_names [dict get $groups ahb] -region top:$ahb_lx-$ahb_ux
+set_io_pin_constraint -pin_names [dict get $groups middle] -region top:$middle_lx-$middle_ux
+
+# Scan pins until the chains are ordered: core chains over even strips of the core, the fs chain at
+# the west end and the hclk chain at the east end
+set used_north {}
+set openings [scan_openings]
+for {set chain 0} {$chain < $scan_chains_core + 2} {incr chain} {
+  if {$chain == $scan_chain_fs} {
+    set x $core_lx
+  } elseif {$chain == $scan_chain_hclk} {
+    set x $core_ux
+  } else {
+    set x [expr {$core_lx + ($chain + 0.5) * ($core_ux - $core_lx) / $scan_chains_core}]
+  }
+  lassign [scan_opening_near $x $openings] name lx ux
+  place_north_pin "scan_in\[$chain\]" [north_pin_place $lx $ux used_north]
+  place_north_pin "scan_out\[$chain\]" [north_pin_place $lx $ux used_north]
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -exclude bottom:* -corner_avoidance 20
+
+# Taps, also in the short rows of the macro gaps
+tapcell -distance $tap_distance -tapcell_master $tap_master \
+  -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y
+
+# Power grid
+source $flow_root/flow/pdn.tcl
+
+# Scan flops
+source $flow_root/flow/scan_swap.tcl
+
+# Density by region
+# The gaps take the share of the cells that would lift the channel and the ends above the planned
+# density; global placement caps them there with blockages.
+set region_rows {}
+foreach region [core_regions] {
+  lassign $region name lx ly ux uy
+  dict set region_rows $name 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set width [expr {min([microns [$box xMax]], $ux) - max([microns [$box xMin]], $lx)}]
+    set height [expr {min([microns [$box yMax]], $uy) - max([microns [$box yMin]], $ly)}]
+    if {$width > 0 && $height > 0} {
+      dict set region_rows $name [expr {[dict get $region_rows $name] + $width * $height}]
+    }
+  }
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE CORE_WELLTAP}} {
+    set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCE] ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set tree_master [[ord::get_db] findMaster $scan_buffer_master]
+# The scan_en tree: a buffer for each leaf cluster and about a fifth more above them
+set tree_area [expr {1.2 * $scan_flops / $scan_tree_leaf_fanout * \
+  [microns [$tree_master getWidth]] * [microns [$tree_master getHeight]]}]
+set placed_area [expr {$placed_area + $tree_area}]
+set main_rows 0.0
+set gap_rows 0.0
+dict for {name area} $region_rows {
+  if {[string match gap_* $name]} {
+    set gap_rows [expr {$gap_rows + $area}]
+  } else {
+    set main_rows [expr {$main_rows + $area}]
+  }
+}
+set gap_share [expr {max(0.0, $placed_area - $density_plan * $main_rows) / $gap_rows}]
+set gap_density [expr {min($gap_density_cap, max($gap_density_floor, ceil(100 * $gap_share) / 100.0))}]
+set main_density [expr {($placed_area - $gap_density * $gap_rows) / $main_rows}]
+puts [format "Floorplan: rows %.0f um2 in the channel and ends, %.0f um2 in the gaps" $main_rows $gap_rows]
+puts [format "Floorplan: cells, taps and scan_en tree %.0f um2" $placed_area]
+puts [format "Floorplan: gaps capped at %.0f%%, channel and ends planned at %.1f%%" \
+  [expr {100 * $gap_density}] [expr {100 * $main_density}]]
+if {$main_density > $density_plan} {
+  puts [format "Floorplan: the channel and ends are planned over %.0f%%, with the gaps at their cap" \
+    [expr {100 * $density_plan}]]
+}
+
+# Figures for the check
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+set file [open $results_dir/floorplan_plan.tcl w]
+puts $file "set plan_cell_area $cell_area"
+puts $file "set plan_scan_cell_area $scan_cell_area"
+puts $file "set plan_macro_area $macro_area"
+puts $file "set plan_core_area $core_area"
+puts $file "set plan_placed_area $placed_area"
+puts $file "set plan_utilization [expr {$placed_area / ($core_area - $macro_area)}]"
+puts $file "set plan_gap_density $gap_density"
+puts $file "set plan_main_density $main_density"
+foreach entry $banks {
+  set inst [lindex $entry 0]
+  set place [list {*}[microns_point [$inst getLocation]] [$inst getOrient]]
+  puts $file [list set plan_macro([$inst getName]) $place]
+}
+close $file
+
+write_db $results_dir/1_floorplan.odb
+write_def $results_dir/1_floorplan.def

@@ -1,0 +1,283 @@
+# Database queries shared by the flow stages
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDefUnits])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDefUnits]}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc read_design_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::sram_lef
+  read_liberty $::cell_lib
+  read_liberty $::sram_lib
+}
+
+# Bank macros as {instance slot bank}, by master name and instance name
+proc sram_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    if {![regexp $::sram_instance_pattern [$inst getName] -> slot bank]} {
+      error "bank macro [$inst getName] has no slot and bank in its name"
+    }
+    lappend found [list $inst $slot $bank]
+  }
+  return $found
+}
+
+# Column and row of a bank: slot s owns columns 2s and 2s+1, banks 0 and 1 in the north row
+proc sram_slot_place {slot bank} {
+  set column [expr {2 * $slot + $bank % 2}]
+  set row [expr {$bank < 2 ? "north" : "south"}]
+  return [list $column $row]
+}
+
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+}
+
+proc die_box {} {
+  set die [[ord::get_db_block] getDieArea]
+  return [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+}
+
+# x spans of the placed macro columns, west to east
+proc macro_columns {} {
+  set spans {}
+  foreach entry [sram_instances] {
+    set box [[lindex $entry 0] getBBox]
+    set span [list [microns [$box xMin]] [microns [$box xMax]]]
+    if {$span ni $spans} {
+      lappend spans $span
+    }
+  }
+  return [lsort -real -index 0 $spans]
+}
+
+# Stretches of the north edge that lie over no macro: {name lx ux}, west to east
+proc north_openings {} {
+  lassign [core_box] core_lx core_ly core_ux core_uy
+  set columns [macro_columns]
+  set openings [list [list west_end $core_lx [lindex $columns 0 0]]]
+  for {set column 0} {$column < [llength $columns] - 1} {incr column} {
+    lappend openings [list gap_$column [lindex $columns $column 1] [lindex $columns $column+1 0]]
+  }
+  lappend openings [list east_end [lindex $columns end 1] $core_ux]
+  return $openings
+}
+
+# Regions of the core between the macro rows and beside them: {name lx ly ux uy}
+proc core_regions {} {
+  lassign [core_box] core_lx core_ly core_ux core_uy
+  set columns [macro_columns]
+  set channel_ly [expr {$core_ly + $::sram_height}]
+  set channel_uy [expr {$core_uy - $::sram_height}]
+  set regions [list \
+    [list west_end $core_lx $core_ly [lindex $columns 0 0] $core_uy] \
+    [list channel [lindex $columns 0 0] $channel_ly [lindex $columns end 1] $channel_uy] \
+    [list east_end [lindex $columns end 1] $core_ly $core_ux $core_uy]]
+  for {set column 0} {$column < [llength $columns] - 1} {incr column} {
+    set lx [lindex $columns $column 1]
+    set ux [lindex $columns $column+1 0]
+    lappend regions [list gap_south_$column $lx $core_ly $ux $channel_ly]
+    lappend regions [list gap_north_$column $lx $channel_uy $ux $core_uy]
+  }
+  return $regions
+}
+
+# Pin places on the north edge, handed out from the middle of an opening outwards
+proc north_pin_place {opening_lx opening_ux used_name} {
+  upvar #0 $used_name used
+  set middle [expr {($opening_lx + $opening_ux) / 2.0}]
+  set step [expr {6 * $::site_width}]
+  for {set index 0} {$index < 200} {incr index} {
+    set offset [expr {($index % 2 ? 1 : -1) * (($index + 1) / 2) * $step}]
+    set x [expr {[snap [expr {$middle + $offset}] $::site_width] + $::site_width / 2.0}]
+    if {$x < $opening_lx + 5.0 || $x > $opening_ux - 5.0} continue
+    if {$x in $used} continue
+    lappend used $x
+    return $x
+  }
+  error "no free pin place between $opening_lx and $opening_ux"
+}
+
+proc place_north_pin {name x} {
+  lassign [die_box] die_lx die_ly die_ux die_uy
+  place_pin -pin_name $name -layer $::pin_layer_vertical -location [list $x $die_uy] -force_to_die_boundary
+}
+
+# Opening nearest to x on the north edge that scan pins may use
+proc scan_opening_near {x openings} {
+  set best {}
+  set best_distance 1e30
+  foreach opening $openings {
+    lassign $opening name lx ux
+    set distance [expr {$x < $lx ? $lx - $x : ($x > $ux ? $x - $ux : 0.0)}]
+    if {$distance < $best_distance} {
+      set best $opening
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# North edge use: AHB-Lite over the east end, clock and test pins over the middle gap, scan pins over
+# the other openings and the rest of those two
+set ahb_reserve 100.0
+set middle_reserve 20.0
+
+proc middle_opening {} {
+  set openings [north_openings]
+  return [lindex $openings [expr {[llength $openings] / 2}]]
+}
+
+proc ahb_region {} {
+  lassign [lindex [north_openings] end] name lx ux
+  return [list [expr {$lx + $::ahb_reserve}] [expr {$ux - 10.0}]]
+}
+
+proc middle_region {} {
+  lassign [middle_opening] name lx ux
+  set middle [expr {($lx + $ux) / 2.0}]
+  return [list [expr {$middle - $::middle_reserve}] [expr {$middle + $::middle_reserve}]]
+}
+
+proc scan_openings {} {
+  set middle_name [lindex [middle_opening] 0]
+  set openings {}
+  foreach opening [north_openings] {
+    lassign $opening name lx ux
+    if {$name eq $middle_name} {
+      lassign [middle_region] reserved_lx reserved_ux
+      lappend openings [list ${name}_west $lx $reserved_lx] [list ${name}_east $reserved_ux $ux]
+    } elseif {$name eq "east_end"} {
+      lappend openings [list $name $lx [expr {$lx + $::ahb_reserve}]]
+    } else {
+      lappend openings $opening
+    }
+  }
+  return $openings
+}
+
+# Scan twin of a flop master, or nothing for other cells
+proc scan_twin {master_name} {
+  if {![regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+)_([0-9]+)$} $master_name -> prefix base drive]} {
+    return {}
+  }
+  foreach strength [list $drive 1 2 4] {
+    set twin [[ord::get_db] findMaster ${prefix}s${base}_$strength]
+    if {$twin ne "NULL"} {
+      return $twin
+    }
+  }
+  error "flop $master_name has no scan twin"
+}
+
+proc scan_excluded {name} {
+  foreach pattern $::scan_excluded_patterns {
+    if {[regexp $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Timing at the slow corner before the clock tree: the SDC with the expected insertion as ideal latency
+proc read_timing_setup {} {
+  read_sdc $::sdc_file
+  source $::rc_tcl
+  set_clock_latency $::expected_insertion [get_clocks {core_clk fs_clk}]
+  set_timing_derate -early $::derate_early
+  set_timing_derate -late $::derate_late
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_of {object} {
+  set net [$object getNet]
+  if {$net eq "NULL"} {
+    error "[$object getName] has no net"
+  }
+  return $net
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# Clock domain of a flop: its clock pin traced back through buffers, inverters and clock gates to a
+# root, with each clock net's answer kept, since the nets are large
+proc clock_domain {inst} {
+  return [net_clock_domain [[$inst findITerm CLK] getNet] 0]
+}
+
+proc net_clock_domain {net depth} {
+  if {$net eq "NULL" || $depth > 64} {
+    return {}
+  }
+  set name [$net getName]
+  if {[info exists ::net_domain($name)]} {
+    return $::net_domain($name)
+  }
+  set domain {}
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    set source [$driver getInst]
+    dict for {root_domain root} $::scan_clock_roots {
+      if {[$source getName] eq $root} {
+        set domain $root_domain
+      }
+    }
+    if {$domain eq ""} {
+      set inputs {}
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      set clock_input [$source findITerm CLK]
+      if {$clock_input ne "NULL"} {
+        set inputs [list $clock_input]
+      }
+      if {[llength $inputs] == 1} {
+        set domain [net_clock_domain [[lindex $inputs 0] getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  set ::net_domain($name) $domain
+  return $domain
+}
+
+proc microns_point {point} {
+  return [list [microns [lindex $point 0]] [microns [lindex $point 1]]]
+}
+
+# Edge group of a port, as the floorplan places it
+proc port_group {name} {
+  regsub {\[[0-9]+\]$} $name {} base
+  switch -glob -- $base {
+    fs_* { return west }
+    out_* { return east }
+    h* { return ahb }
+    core_clk - core_rst_n - scan_clk - scan_en - test_mode { return middle }
+    scan_in - scan_out { return $base }
+  }
+  error "port $name has no edge"
+}

@@ -1,0 +1,128 @@
+# Layout settings shared by the flow stages and the floorplan check
+
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+
+proc flow_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Design and inputs
+set design bagley_dml
+set netlist [flow_env FLOW_NETLIST $flow_root/build/synth/bagley_dml.v]
+set sdc_file [flow_env FLOW_SDC $flow_root/constraints/func.sdc]
+set results_dir [flow_env FLOW_RESULTS $flow_root/build/flow]
+set views_dir $results_dir/views
+set thread_count [flow_env FLOW_THREADS 8]
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set tracks_tcl $platform_dir/make_tracks.tcl
+set rc_tcl $platform_dir/setRC.tcl
+set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site_name unithd
+set site_width 0.46
+set row_height 2.72
+set manufacturing_grid 0.005
+
+# Bank macro
+# The flow reads run-time copies of the macro's views: the LEF with antenna gate area on its inputs
+# and the Liberty without the 0.04 ns slew limit on address and mask, which no cell meets.
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $views_dir/$sram_master.lef
+set sram_lib $views_dir/${sram_master}_TT_1p8V_25C.lib
+set sram_width 683.1
+set sram_height 416.54
+set sram_instance_pattern {u_bank_([0-9]+)_([0-9]+)}
+
+# Cells
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+set scan_buffer_master sky130_fd_sc_hd__buf_4
+set scan_tree_master sky130_fd_sc_hd__buf_8
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+}
+
+# Layers
+set min_signal_layer met1
+set max_signal_layer met4
+set min_clock_layer met3
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# Outline
+set outline_aspect 4.5
+set cell_utilization 0.55
+# The outline counts each flop at the area of the scan twin that replaces it in this flow; from the
+# synthesized area alone the channel and ends would come to 71%, with the gaps at their cap.
+set outline_with_scan 1
+set margin_north 5.44
+set margin_south 5.44
+# Ten sites east and west keep the edge pins' landing and the met5 strap ends, where the chip feeds
+# the grid, clear of the rails and cells
+set margin_east 4.6
+set margin_west 4.6
+# Macro edges at this offset above a multiple of the period routed on sky130; the search for the row
+# count keeps within a few rows of the area's own count.
+set sram_edge_period 6.9
+set sram_edge_offset 0.8
+set sram_edge_row_search 3
+
+# Macro columns
+set sram_columns 6
+set column_gap 30.0
+set middle_gap 90.0
+set sram_halo_x 2.76
+set sram_halo_y 2.72
+
+# Density, from the region budget
+set density_plan 0.62
+set density_limit 0.65
+set density_window 100.0
+set gap_density_floor 0.10
+set gap_density_cap 0.45
+# Global placement ends at 5% overflow, which keeps the windows within the limit
+set placement_overflow 0.05
+# The scan port buffers come on top of the planned cells
+set utilization_tolerance 0.02
+
+# Taps: the kit allows 15 um from a tap along each well
+set tap_distance 14.0
+set tap_rule 15.0
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_pitch 27.0
+set met5_width 1.6
+set gap_straps_per_rail 4
+
+# Scan
+set scan_chains_core 14
+set scan_chain_fs 14
+set scan_chain_hclk 15
+set scan_clock_roots {core u_occ_core.u_mux.u_cell fs u_occ_fs.u_mux.u_cell hclk u_tmux_h.u_cell}
+set scan_excluded_patterns {
+  {^u_occ_core\.}
+  {^u_occ_fs\.}
+  {(^|[./])u_rst_[^./]*[./]}
+  {(^|[./])stage_first}
+  {(^|[./])stage_last}
+}
+set scan_column_width 16.0
+set scan_tree_leaf_fanout 16
+set scan_tree_fanout 8
+set scan_tree_root_fanout 4
+set chains_file $results_dir/chains.txt
+
+# Timing at placement
+set expected_insertion 3.8
+set derate_early 0.95
+set derate_late 1.05
