@@ -1,6 +1,20 @@
 """Bit-exact reference model of the Bagley-DML demodulation lane."""
 
+import re
 from dataclasses import dataclass
+from pathlib import Path
+
+PACKAGE = Path(__file__).resolve().parents[1] / "rtl" / "dml_pkg.sv"
+
+
+def package_parameter(name):
+    """Integer localparam of the RTL package, so that the package stays the only place it is set."""
+    pattern = rf"^\s*localparam\s+int\s+{name}\s*=\s*(\d+)\s*;"
+    values = re.findall(pattern, PACKAGE.read_text(), re.MULTILINE)
+    if len(values) != 1:
+        raise ValueError(f"{name} is not set exactly once in {PACKAGE}")
+    return int(values[0])
+
 
 # Band geometry
 COLUMNS = 640
@@ -10,7 +24,7 @@ PASSES = 12
 BEATS_PER_PASS = PIXELS // 2
 BEATS_PER_BAND = PASSES * BEATS_PER_PASS
 SLOTS = 3
-NCAND = 16
+NCAND = package_parameter("NCAND")
 
 # Tags
 START = 0x10
@@ -390,8 +404,8 @@ def apply_writes(writes, ncand=NCAND):
     return registers
 
 
-def expected_words(registers, beats):
+def run_beats(registers, beats):
     lane = Lane(decode(registers))
     for tag, data in beats:
         lane.take(tag, data)
-    return lane.output
+    return lane

@@ -91,10 +91,14 @@ def wrap_counts(ranges):
     return [tuple(start // range_ if range_ else 0 for range_ in ranges) for start in starts]
 
 
-def lattice(ranges, candidates=model.NCAND):
+def lattice(ranges, candidates=model.NCAND, nearest=False):
+    """Wrap offsets of every hypothesis, nearest first; with nearest set, only the nearest ones
+    when they do not all fit."""
     counts = wrap_counts(ranges)
     if len(counts) > candidates:
-        raise ValueError(f"{len(counts)} hypotheses do not fit {candidates} candidates")
+        if not nearest:
+            raise ValueError(f"{len(counts)} hypotheses do not fit {candidates} candidates")
+        counts = counts[:candidates]
 
     # Spare candidates repeat the last hypothesis; a tie keeps the lower index, so they never win.
     offsets = [tuple(n * range_ for n, range_ in zip(row, ranges)) for row in counts]

@@ -1,7 +1,7 @@
 package dml_pkg;
 
   // Sizing
-  localparam int NCAND = 16;
+  localparam int NCAND = 13;
 
   // Band geometry
   localparam int COLUMNS = 640;

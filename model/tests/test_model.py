@@ -82,7 +82,7 @@ def test_cordic_axes_exact():
 def test_accumulation_cancels_tap_mismatch(schedule):
     rng = random.Random(11)
     quads = model.quad_counts(schedule)
-    ranges = (60000, 7500, 6000) if quads[2] else (12000, 10000, 0)
+    ranges = gen_cases.THREE_RANGES if quads[2] else gen_cases.TWO_RANGES
     clean = []
     skewed = []
     for _ in range(model.PIXELS):
@@ -111,15 +111,44 @@ def test_first_pass_writes_without_reading():
 
 # Lattice
 
+def test_ncand_from_package():
+    text = model.PACKAGE.read_text()
+    assert f"localparam int NCAND = {model.NCAND};" in text
+    assert 8 <= model.NCAND <= 20
+    assert model.Registers().ncand == model.NCAND
+    with pytest.raises(ValueError):
+        model.package_parameter("NO_SUCH_PARAMETER")
+
+
 def test_lattice_three_frequencies():
-    ranges = (60000, 7500, 6000)
+    ranges = gen_cases.THREE_RANGES
+    counts = scene.wrap_counts(ranges)
+    assert len(counts) == 12
+    assert counts[2] == (0, 1, 1)
+    assert counts[8] == (0, 5, 3)
+    offsets = scene.lattice(ranges)
+    assert len(offsets) == model.NCAND
+    assert len(set(offsets)) == 12
+    assert scene.difference_shift(ranges, offsets) == 5
+
+
+def test_lattice_tie_keeps_nearest():
+    ranges = gen_cases.TIE_RANGES
     counts = scene.wrap_counts(ranges)
     assert len(counts) == 16
     assert counts[2] == (0, 1, 1)
     assert counts[10] == (0, 5, 6)
-    offsets = scene.lattice(ranges)
-    assert len(set(offsets)) == 16
-    assert scene.difference_shift(ranges, offsets) == 5
+    if len(counts) > model.NCAND:
+        with pytest.raises(ValueError):
+            scene.lattice(ranges)
+
+    offsets = scene.lattice(ranges, nearest=True)
+    loaded = min(len(counts), model.NCAND)
+    assert len(offsets) == model.NCAND
+    assert len(set(offsets)) == loaded
+    assert offsets[:loaded] == [tuple(n * r for n, r in zip(row, ranges)) for row in counts[:loaded]]
+    assert offsets.index(gen_cases.TIE_FAR) == 2
+    assert offsets.index(gen_cases.TIE_RIGHT) == 10
 
 
 def test_lattice_two_frequencies_repeats_last():
@@ -139,9 +168,9 @@ def breakpoints(ranges):
 @pytest.mark.parametrize(
     "schedule, ranges, ref_slot",
     [
-        (gen_cases.RESET_SCHEDULE, (60000, 7500, 6000), 1),
-        (gen_cases.RESET_SCHEDULE, (60000, 7500, 6000), 2),
-        (tuple(gen_cases.quad(0) + gen_cases.quad(1) * 2), (12000, 10000, 0), 1),
+        (gen_cases.RESET_SCHEDULE, gen_cases.THREE_RANGES, 1),
+        (gen_cases.RESET_SCHEDULE, gen_cases.THREE_RANGES, 2),
+        (tuple(gen_cases.quad(0) + gen_cases.quad(1) * 2), gen_cases.TWO_RANGES, 1),
     ],
 )
 def test_unwrapper_clean_scene(schedule, ranges, ref_slot):
@@ -180,13 +209,17 @@ def test_difference_saturates_symmetrically():
 
 def test_tie_needs_difference_shift():
     setup, beats = gen_cases.tie()
+    right = setup.lattice.index(gen_cases.TIE_RIGHT)
+    far = setup.lattice.index(gen_cases.TIE_FAR)
+    assert far < right
+
     lane = gen_cases.run(setup, beats)
     assert all(abs(pixel.distance - 40000) <= 8 for pixel in lane.pixels)
-    assert {pixel.candidate for pixel in lane.pixels} == {10}
+    assert {pixel.candidate for pixel in lane.pixels} == {right}
 
     unshifted = gen_cases.run(replace(setup, shift=0), beats)
     assert all(abs(pixel.distance - 10000) <= 8 for pixel in unshifted.pixels)
-    assert {pixel.candidate for pixel in unshifted.pixels} == {2}
+    assert {pixel.candidate for pixel in unshifted.pixels} == {far}
 
 
 # Amplitude
@@ -194,8 +227,8 @@ def test_tie_needs_difference_shift():
 @pytest.mark.parametrize(
     "schedule, ranges",
     [
-        (gen_cases.RESET_SCHEDULE, (60000, 7500, 6000)),
-        (tuple(gen_cases.quad(0) * 2 + gen_cases.quad(1)), (12000, 10000, 0)),
+        (gen_cases.RESET_SCHEDULE, gen_cases.THREE_RANGES),
+        (tuple(gen_cases.quad(0) * 2 + gen_cases.quad(1)), gen_cases.TWO_RANGES),
     ],
 )
 def test_amplitude_mapping(schedule, ranges):
@@ -297,9 +330,12 @@ def test_register_masks_and_refused_writes():
     registers = model.Registers()
     assert registers.write(model.REF_SLOT, 0xFFFFFFFF)
     assert registers.read(model.REF_SLOT) == 3
-    assert registers.write(model.lattice_address(15, 2), 0xFFFFFFFF)
-    assert model.decode(registers).lattice[15][2] == -1
-    assert not registers.write(model.lattice_address(16, 0), 1)
+    last = model.NCAND - 1
+    assert registers.write(model.lattice_address(last, 2), 0xFFFFFFFF)
+    assert model.decode(registers).lattice[last][2] == -1
+    assert len(model.decode(registers).lattice) == model.NCAND
+    assert not registers.write(model.lattice_address(model.NCAND, 0), 1)
+    assert not registers.write(model.lattice_address(last, 3), 1)
     assert not registers.write(model.LATTICE + 12, 1)
     assert not registers.write(0x004, 1)
     registers.write(model.DIST_OFFSET, 0x8000)
@@ -310,7 +346,7 @@ def test_register_masks_and_refused_writes():
 
 @pytest.fixture(scope="module")
 def clean_band():
-    ranges = (60000, 7500, 6000)
+    ranges = gen_cases.THREE_RANGES
     lattice = scene.lattice(ranges)
     setup = gen_cases.Setup(schedule=gen_cases.RESET_SCHEDULE, ranges=ranges, lattice=lattice, shift=5, ref_slot=1)
     rng = random.Random(17)
@@ -395,6 +431,8 @@ def test_generated_case(name):
     assert all(value < 1 << 53 for value in beats)
 
     writes = [(value >> 32, value & 0xFFFFFFFF) for value in regs]
+    lattice_writes = {address for address, _ in writes if address >= model.LATTICE}
+    assert lattice_writes == {model.lattice_address(k, s) for k in range(model.NCAND) for s in range(model.SLOTS)}
     registers = model.apply_writes(writes)
     config = model.decode(registers)
     check = CASE_CHECKS[name]
@@ -403,13 +441,20 @@ def test_generated_case(name):
     assert config.shift == check["shift"]
     assert len(beats) == check["bands"] * model.BEATS_PER_BAND
     assert len(expect) == check["bands"] * model.PIXELS
+    hypotheses = len(set(config.lattice))
     if name == "three_freq":
-        assert len(set(config.lattice)) == model.NCAND
+        assert hypotheses == len(scene.wrap_counts(config.ranges)) == 12
         assert len(set(config.weights)) > 1
         assert all(config.phase_offsets) and config.dist_offset != 0
     if name == "tie":
         assert len(set(config.weights)) == 1
-        assert config.ranges == (60000, 7500, 6000)
+        assert config.ranges == gen_cases.TIE_RANGES
+        assert config.lattice.index(gen_cases.TIE_FAR) < config.lattice.index(gen_cases.TIE_RIGHT)
 
     split = [(value >> 48, value & ((1 << 48) - 1)) for value in beats]
-    assert model.expected_words(registers, split) == expect
+    lane = model.run_beats(registers, split)
+    assert lane.output == expect
+    if name in ("three_freq", "two_freq"):
+        assert {pixel.candidate for pixel in lane.pixels} == set(range(hypotheses))
+        assert 0 < sum(pixel.alow for pixel in lane.pixels) < len(expect)
+        assert 0 < sum(pixel.rhigh for pixel in lane.pixels) < len(expect)
