@@ -1,0 +1,134 @@
+// Readout sequencer: reads a band out of the banks, one pixel a read, from the
+// start of its pass 11. Pixel p is requested once its pass 11 write has been
+// sampled and an output credit is free; each granted read returns one word per
+// active slot six cycles later, which is registered into the CORDIC inputs.
+// The pixel flags follow the words through the CORDIC latency to the unwrapper.
+module dml_readout import dml_pkg::*; (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [2:0]            cfg_active,
+
+  input  logic                  last_pass_op,
+  input  logic                  last_pass_start,
+  input  logic                  readout_abort,
+  output logic                  read_pending,
+  output logic [10:0]           read_next,
+  output logic                  read_request,
+  input  logic                  read_grant,
+
+  input  logic [2:0][3:0][31:0] bank_data,
+
+  input  logic                  pop,
+
+  output logic [47:0]           cordic_i,
+  output logic [47:0]           cordic_q,
+  output logic                  out_valid,
+  output logic                  out_first,
+  output logic                  out_last,
+
+  output logic                  band_done,
+  output logic                  busy
+);
+
+  // Grant, head, two bus stages, pin flops, macro sample, capture
+  localparam int CAPTURE_DELAY = 6;
+  localparam int FLAG_STAGES = CAPTURE_DELAY + 1 + CORDIC_LATENCY;
+  localparam int LAST_PIXEL = PIXELS - 1;
+
+  logic [1:0]                   written_delay;
+  logic [10:0]                  written;
+  logic [6:0]                   credits;
+  logic                         read_last;
+  logic [FLAG_STAGES-1:0]       flag_valid;
+  logic [FLAG_STAGES-1:0]       flag_first;
+  logic [FLAG_STAGES-1:0]       flag_last;
+  logic [CAPTURE_DELAY-1:0][1:0] flag_bank;
+  logic [1:0]                   capture_bank;
+  logic                         capture_valid;
+
+  // Pass 11 writes sampled: an operation issued at T is counted from T+4
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_delay <= '0;
+      written <= '0;
+    end else begin
+      written_delay <= {written_delay[0], last_pass_op};
+      if (last_pass_start) begin
+        written <= '0;
+      end else if (written_delay[1]) begin
+        written <= written + 11'd1;
+      end
+    end
+  end
+
+  // Sequence and credits
+  assign read_request = read_pending && read_next < written && credits != 7'd0;
+  assign read_last = read_next == 11'(LAST_PIXEL);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_next <= '0;
+      band_done <= 1'b0;
+    end else begin
+      band_done <= read_grant && read_last;
+      if (last_pass_start) begin
+        read_pending <= 1'b1;
+        read_next <= '0;
+      end else if (readout_abort) begin
+        read_pending <= 1'b0;
+      end else if (read_grant) begin
+        read_pending <= !read_last;
+        read_next <= read_next + 11'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= 7'(OUT_DEPTH);
+    end else if (read_grant && !pop) begin
+      credits <= credits - 7'd1;
+    end else if (pop && !read_grant) begin
+      credits <= credits + 7'd1;
+    end
+  end
+
+  // Pixel flags, from the grant to the unwrapper
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_valid <= '0;
+    end else begin
+      flag_valid <= {flag_valid[FLAG_STAGES-2:0], read_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flag_first <= {flag_first[FLAG_STAGES-2:0], read_next == 11'd0};
+    flag_last <= {flag_last[FLAG_STAGES-2:0], read_last};
+    flag_bank <= {flag_bank[CAPTURE_DELAY-2:0], read_next[1:0]};
+  end
+
+  assign capture_valid = flag_valid[CAPTURE_DELAY-1];
+  assign capture_bank = flag_bank[CAPTURE_DELAY-1];
+
+  // Words into the CORDICs, zero where no slot word is valid
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (capture_valid && cfg_active[s]) begin
+        cordic_i[16*s +: 16] <= bank_data[s][capture_bank][31:16];
+        cordic_q[16*s +: 16] <= bank_data[s][capture_bank][15:0];
+      end else begin
+        cordic_i[16*s +: 16] <= '0;
+        cordic_q[16*s +: 16] <= '0;
+      end
+    end
+  end
+
+  assign out_valid = flag_valid[FLAG_STAGES-1];
+  assign out_first = flag_first[FLAG_STAGES-1];
+  assign out_last = flag_last[FLAG_STAGES-1];
+  assign busy = read_pending || flag_valid != '0;
+
+endmodule
