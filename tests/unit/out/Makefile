@@ -1,0 +1,20 @@
+# Unit test of dml_out
+
+ROOT := $(abspath ../../..)
+RTL ?= $(ROOT)/rtl
+BUILD ?= $(ROOT)/build/unit_infra/out
+SEED ?= 1
+SOURCES := $(RTL)/dml_pkg.sv $(RTL)/dml_out.sv tb_out.sv
+
+.PHONY: run clean
+
+run: $(BUILD)/Vtb_out
+	$< +verilator+seed+$(SEED) +verilator+rand+reset+2
+
+$(BUILD)/Vtb_out: $(SOURCES)
+	mkdir -p $(BUILD)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+	  --x-assign unique --x-initial unique --top-module tb_out --Mdir $(BUILD) $(SOURCES)
+
+clean:
+	rm -rf $(BUILD)
