@@ -4,8 +4,9 @@
 # The Gray write pointer changes one bit a beat and is sampled by two-flop synchronizers on core_clk.
 set_max_delay 8.888 -ignore_clock_latency -from [get_clocks fs_clk] -to [get_pins u_ingest.g_write_sync*stage_first*/D]
 set_false_path -hold -from [get_clocks fs_clk] -to [get_pins u_ingest.g_write_sync*stage_first*/D]
-# The Gray read pointer goes back the same way into synchronizers on fs_clk.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_ingest.g_read_sync*stage_first*/D]
+# The Gray read pointer goes back the same way into synchronizers on fs_clk. It can step every core
+# cycle while beats are discarded, so the bound is the core period rather than the fs period.
+set_max_delay 8.888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_ingest.g_read_sync*stage_first*/D]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_ingest.g_read_sync*stage_first*/D]
 # A FIFO word is popped into the beat register only once the synchronized write pointer has passed
 # it, at least two core cycles after it was written. The bound names the beat register, not the

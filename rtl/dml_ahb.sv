@@ -1,7 +1,8 @@
 // AHB-Lite slave on hclk and its bridge to the core clock. A served transfer
 // holds its address, direction and write data in hclk flops and raises a level
-// request; the core side passes it to the register file as one reg_req pulse,
-// holds the read data and error in core flops and raises a level acknowledge.
+// request; the core side copies the transfer into core flops, passes it to the
+// register file as one reg_req pulse, holds the read data and error in core
+// flops and raises a level acknowledge.
 // The hclk side answers from one sampled acknowledge, lowers the request, and
 // raises the next one only after it has seen the acknowledge low.
 module dml_ahb (
@@ -54,6 +55,7 @@ module dml_ahb (
   typedef enum logic [2:0] {
     WAIT_LOW,
     IDLE,
+    ISSUE,
     ACCESS,
     DROPPED,
     ANSWER
@@ -64,6 +66,10 @@ module dml_ahb (
   logic        request;
   logic        request_seen;
   logic        acknowledge;
+  logic        capture;
+  logic [11:0] core_address;
+  logic        core_write;
+  logic [31:0] core_write_data;
   logic [31:0] read_data_held;
   logic        error_held;
 
@@ -174,8 +180,11 @@ module dml_ahb (
       end
       IDLE: begin
         if (request_seen) begin
-          core_state_next = ACCESS;
+          core_state_next = ISSUE;
         end
+      end
+      ISSUE: begin
+        core_state_next = ACCESS;
       end
       ACCESS: begin
         if (reg_done) begin
@@ -203,24 +212,38 @@ module dml_ahb (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_state <= WAIT_LOW;
+      reg_req <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       core_state <= core_state_next;
+      reg_req <= (core_state_next == ISSUE);
       acknowledge <= (core_state_next == ANSWER);
     end
   end
+
+  // Held transfer and read data, core side
+  // The transfer is copied when the request is seen, a cycle before reg_req,
+  // so that the crossing paths end on these flops and not in the register
+  // file's decode. Like the hclk side's held values they are never reset.
+  // Their names must not begin with address or write, which the crossing
+  // constraints take for the hclk side's held values.
+  assign capture = (core_state == IDLE) & request_seen;
 
   always_ff @(posedge clk) begin
     if (reg_done) begin
       read_data_held <= reg_rdata;
       error_held <= reg_error;
     end
+    if (capture) begin
+      core_address <= address;
+      core_write <= write;
+      core_write_data <= write_data;
+    end
   end
 
   // Register file request
-  assign reg_req = (core_state == IDLE) & request_seen;
-  assign reg_write = write;
-  assign reg_addr = address;
-  assign reg_wdata = write_data;
+  assign reg_write = core_write;
+  assign reg_addr = core_address;
+  assign reg_wdata = core_write_data;
 
 endmodule

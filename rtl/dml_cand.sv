@@ -2,15 +2,19 @@
 // constants O(k,i) - O(k,j) to the pixel's pair base differences, shifts and
 // saturates them, and sums the weighted squares as one bit heap into the
 // residual, which it compares with the running minimum from the candidate
-// before. It also holds its lattice offsets and passes the lattice bus on.
+// before. It also holds its lattice offsets and passes the lattice bus and
+// its copy of the configuration on.
 module dml_cand #(
   parameter int INDEX = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [1:0]       cfg_ref_slot,
-  input  logic [2:0][7:0]  cfg_weight,        // per pair 01, 02, 12
-  input  logic [2:0]       cfg_shift,
+  input  logic [1:0]       cfg_ref_slot_in,
+  input  logic [2:0][7:0]  cfg_weight_in,     // per pair 01, 02, 12
+  input  logic [2:0]       cfg_shift_in,
+  output logic [1:0]       cfg_ref_slot_out,
+  output logic [2:0][7:0]  cfg_weight_out,
+  output logic [2:0]       cfg_shift_out,
   input  logic [2:0][16:0] base_in,           // D_i - D_j per pair 01, 02, 12
   output logic [2:0][16:0] base_out,
   input  logic [31:0]      min_residual_in,
@@ -92,6 +96,23 @@ module dml_cand #(
   localparam int SQUARE_BITS = square_offset(SQUARE_COLUMNS);
   localparam int RESIDUAL_BITS = residual_offset(RESIDUAL_COLUMNS);
 
+  // Configuration copy
+  // The heap and the minimum read this local copy rather than the input, so
+  // that no configuration wire spans more than one candidate.
+  logic [1:0]      ref_slot;
+  logic [2:0][7:0] weight;
+  logic [2:0]      shift;
+
+  always_ff @(posedge clk) begin
+    ref_slot <= cfg_ref_slot_in;
+    weight <= cfg_weight_in;
+    shift <= cfg_shift_in;
+  end
+
+  assign cfg_ref_slot_out = ref_slot;
+  assign cfg_weight_out = weight;
+  assign cfg_shift_out = shift;
+
   // Lattice offsets
   logic [2:0][17:0] offset;
   logic             selected;
@@ -100,7 +121,7 @@ module dml_cand #(
 
   assign selected = bus_cand_in == 5'(INDEX);
   assign offset_slot = bus_slot_in[1] ? offset[2] : offset[bus_slot_in[0]];
-  assign offset_ref = cfg_ref_slot[1] ? offset[2] : offset[cfg_ref_slot[0]];
+  assign offset_ref = ref_slot[1] ? offset[2] : offset[ref_slot[0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,7 +172,7 @@ module dml_cand #(
       difference[p] <= {{3{base_in[p][16]}}, base_in[p]} + {pair_constant[p][18], pair_constant[p]};
     end
 
-    assign shifted[p] = difference[p] >>> cfg_shift;
+    assign shifted[p] = difference[p] >>> shift;
     assign negative[p] = shifted[p][19];
     assign saturated[p] = negative[p] ? !(&shifted[p][18:11] && |shifted[p][10:0]) : |shifted[p][18:11];
 
@@ -222,7 +243,7 @@ module dml_cand #(
 
     for (genvar p = 0; p < 3; p++) begin : pair
       for (genvar n = 0; n < ROWS; n++) begin : row
-        assign residual_bits[BASE + p * ROWS + n] = cfg_weight[p][FIRST + n] & square[p][c - FIRST - n];
+        assign residual_bits[BASE + p * ROWS + n] = weight[p][FIRST + n] & square[p][c - FIRST - n];
       end
     end
   end

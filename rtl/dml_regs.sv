@@ -325,7 +325,7 @@ module dml_regs import dml_pkg::*; (
       lat_slot <= reg_addr[3:2];
       lat_wdata <= reg_wdata[17:0];
     end else if (lattice_wait & lat_rvalid) begin
-      reg_rdata <= {{14{lat_rdata[17]}}, lat_rdata};
+      reg_rdata <= {14'b0, lat_rdata};
     end
   end
 

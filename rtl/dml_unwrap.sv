@@ -44,14 +44,20 @@ module dml_unwrap
   localparam int ARRAY_DELAY = CANDIDATES + CANDIDATE_STAGES - 1;
   localparam int LATENCY = 5 + ARRAY_DELAY + 2;
 
-  // Pair weights
+  // Candidate configuration head
   // With two frequencies the pairs with slot 2 get zero weight, which gives
   // the same residual as forcing their differences to zero.
-  logic [2:0][7:0] weight;
+  logic [2:0][7:0] head_weight;
+  logic [2:0]      head_shift;
+  logic [1:0]      head_ref_slot;
 
-  assign weight[0] = cfg_weight[7:0];
-  assign weight[1] = cfg_active[2] ? cfg_weight[15:8] : 8'd0;
-  assign weight[2] = cfg_active[2] ? cfg_weight[23:16] : 8'd0;
+  always_ff @(posedge clk) begin
+    head_weight[0] <= cfg_weight[7:0];
+    head_weight[1] <= cfg_active[2] ? cfg_weight[15:8] : 8'd0;
+    head_weight[2] <= cfg_active[2] ? cfg_weight[23:16] : 8'd0;
+    head_shift <= cfg_shift;
+    head_ref_slot <= cfg_ref_slot;
+  end
 
   // Phase offset, reference amplitude
   logic [2:0][15:0] turn;
@@ -134,7 +140,14 @@ module dml_unwrap
   // and each candidate registers the running minimum once, so the residual of
   // candidate k reaches its compare in the same cycle as the minimum that
   // candidate k - 1 passes on. Lattice reads come out of the far end.
+  // The weights, shift and reference slot pass through a register in each
+  // candidate and reach the last one CANDIDATES + 1 cycles after a change,
+  // which is harmless because configuration changes only while the lane is
+  // idle and a band's first pixel arrives thousands of cycles after the enable.
   logic [2:0][16:0] chain_base [CANDIDATES+1];
+  logic [2:0][7:0]  chain_weight [CANDIDATES+1];
+  logic [2:0]       chain_shift [CANDIDATES+1];
+  logic [1:0]       chain_ref_slot [CANDIDATES+1];
   logic [31:0]      chain_residual [CANDIDATES+1];
   logic [17:0]      chain_offset [CANDIDATES+1];
   logic             chain_write [CANDIDATES+1];
@@ -144,6 +157,9 @@ module dml_unwrap
   logic [17:0]      chain_data [CANDIDATES+1];
 
   assign chain_base[0] = base;
+  assign chain_weight[0] = head_weight;
+  assign chain_shift[0] = head_shift;
+  assign chain_ref_slot[0] = head_ref_slot;
   assign chain_residual[0] = '1;
   assign chain_offset[0] = '0;
   assign chain_write[0] = lat_write;
@@ -158,9 +174,12 @@ module dml_unwrap
     ) u_cand (
       .clk              (clk),
       .rst_n            (rst_n),
-      .cfg_ref_slot     (cfg_ref_slot),
-      .cfg_weight       (weight),
-      .cfg_shift        (cfg_shift),
+      .cfg_ref_slot_in  (chain_ref_slot[k]),
+      .cfg_weight_in    (chain_weight[k]),
+      .cfg_shift_in     (chain_shift[k]),
+      .cfg_ref_slot_out (chain_ref_slot[k+1]),
+      .cfg_weight_out   (chain_weight[k+1]),
+      .cfg_shift_out    (chain_shift[k+1]),
       .base_in          (chain_base[k]),
       .base_out         (chain_base[k+1]),
       .min_residual_in  (chain_residual[k]),

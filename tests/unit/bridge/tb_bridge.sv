@@ -822,8 +822,8 @@ module tb_bridge;
       for (int slot = 0; slot < 3; slot++) begin
         lattice_delay = (candidate + slot) % 5;
         expect_read(LATTICE + 12'(16 * candidate + 4 * slot),
-                    {{14{values[candidate][slot][17]}}, values[candidate][slot]},
-                    $sformatf("lattice %0d,%0d read, sign-extended (delay %0d)", candidate, slot, lattice_delay));
+                    {14'b0, values[candidate][slot]},
+                    $sformatf("lattice %0d,%0d read, zero-extended (delay %0d)", candidate, slot, lattice_delay));
       end
     end
     lattice_delay = 1;
@@ -844,7 +844,7 @@ module tb_bridge;
               write_item(LATTICE + 12'h24, 32'h0002_0005), read_item(LATTICE + 12'h24), read_item(LATTICE + 12'h0C),
               write_item(RANGE0, 32'h0000_4444), read_item(RANGE0)};
     expected = '{0, 32'h1111, 0, 0, 32'h2222, 32'h3333, 0, 32'h8765_4321, 0, 0, ID_VALUE, 0, 32'h1111,
-                 0, 32'hFFFE_0005, 0, 0, 32'h4444};
+                 0, 32'h0002_0005, 0, 0, 32'h4444};
     expected_error = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 0, 0, 0, 0, 0, 1, 0, 0};
     item = read_item(RANGE1);
     item.size = 3'b001;
@@ -1013,7 +1013,7 @@ module tb_bridge;
         end
         default: begin
           item = read_item(SWEEP_LATTICE);
-          expected = 32'hFFFE_0000 | value;
+          expected = 32'h0002_0000 | value;
         end
       endcase
       fork
@@ -1103,7 +1103,7 @@ module tb_bridge;
       end else begin
         completed++;
         check(!result.error && result.form_ok
-              && (kind == REGISTER_WRITE || result.data == ((kind == LATTICE_READ) ? (32'hFFFE_0000 | old_value) : old_value)),
+              && (kind == REGISTER_WRITE || result.data == ((kind == LATTICE_READ) ? (32'h0002_0000 | old_value) : old_value)),
               $sformatf("%s completed before hresetn", kind_name(kind)));
       end
       if (kind == REGISTER_WRITE) begin

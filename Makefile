@@ -1,0 +1,46 @@
+# Bagley-DML: model, bench, synthesis, layout and sign-off
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/bagley_dml.toml
+
+include tools/make.mk
+include tools/flow.mk
+
+.PHONY: test ci model-test cases unit pulse bench early signoff clean
+
+# What CI runs, and the README's test command
+test: ci
+ci: model-test bench synth place check-floorplan early
+
+# Reference model
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Unit benches of the RTL
+UNITS := bridge cordic ingest memory out unwrap
+unit:
+	for unit in $(UNITS); do $(MAKE) -C tests/unit/$$unit run || exit 1; done
+
+# Clock controllers: two pulses per capture, no glitch on a mode change
+pulse:
+	$(MAKE) -C tests/pulse run
+
+# Sign-off groups that need only the sources
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+# Constraints and taps on the placed layout
+early: $(FLOW_RESULTS)/2_2_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/2_2_place.def
+
+# Every check, on the finished layout
+signoff:
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf build/synth build/flow build/signoff
