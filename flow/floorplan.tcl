@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 set cell_area 0.0
 set scan_cell_area 0.0
 set cell_count 0
+set swap_count 0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -26,19 +27,36 @@ foreach inst [$block getInsts] {
   set scan_area $area
   if {$twin ne "" && ![scan_excluded [$inst getName]]} {
     set scan_area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+    incr swap_count
   }
   set cell_area [expr {$cell_area + $area}]
   set scan_cell_area [expr {$scan_cell_area + $scan_area}]
   incr cell_count
 }
+
+# Cells that layout adds: the scan_en tree, a buffer for each leaf cluster and about a fifth more
+# above them, and the repair at its measured share
+set tree_master [[ord::get_db] findMaster $scan_buffer_master]
+set tree_area [expr {1.2 * $swap_count / $scan_tree_leaf_fanout * \
+  [microns [$tree_master getWidth]] * [microns [$tree_master getHeight]]}]
+set repair_area [expr {$repair_growth * $scan_cell_area}]
+# Taps take the share of the rows that the tap rule gives, one in twice the tap distance along a row,
+# so the other cells fill the utilization less that share.
+set tap_cell [[ord::get_db] findMaster $tap_master]
+set tap_share [expr {[microns [$tap_cell getWidth]] / (2.0 * $tap_distance)}]
 set outline_cell_area [expr {$outline_with_scan ? $scan_cell_area : $cell_area}]
+set outline_utilization $cell_utilization
+if {$outline_with_layout_cells} {
+  set outline_cell_area [expr {$outline_cell_area + $tree_area + $repair_area}]
+  set outline_utilization [expr {$cell_utilization - $tap_share}]
+}
 set banks [sram_instances]
 if {[llength $banks] != 2 * $sram_columns} {
   error "expected [expr {2 * $sram_columns}] bank macros, found [llength $banks]"
 }
 
 # Outline
-set area_target [expr {$macro_area + $outline_cell_area / $cell_utilization}]
+set area_target [expr {$macro_area + $outline_cell_area / $outline_utilization}]
 set height_target [expr {sqrt($area_target / $outline_aspect)}]
 set width_target [expr {$outline_aspect * $height_target}]
 set rows_target [expr {round(($height_target - $margin_north - $margin_south) / $row_height)}]
@@ -69,14 +87,40 @@ set core_rows $best_rows
 set core_uy [expr {$core_ly + $core_rows * $row_height}]
 set die_height [expr {$core_uy + $margin_north}]
 set die_width [snap $width_target $site_width]
+
+# Width for the density budget: where the gaps at their cap leave the channel and the ends above the
+# planned density, the die grows in width, which adds rows to the ends alone. Each macro row blocks
+# whole rows up to its halo, but for the gaps between its columns.
+proc region_rows {die_width core_height} {
+  set core_width [expr {$die_width - $::margin_west - $::margin_east}]
+  set band [expr {ceil(($::sram_height + $::sram_halo_y) / $::row_height - 1e-6) * $::row_height}]
+  set gaps [expr {($::sram_columns - 2) * [snap $::column_gap $::site_width] + [snap $::middle_gap $::site_width]}]
+  set span [expr {$::sram_columns * $::sram_width + $gaps + 2 * $::sram_halo_x}]
+  set inner_gaps [expr {$gaps - 2 * $::sram_halo_x * ($::sram_columns - 1)}]
+  set gap_rows [expr {$inner_gaps * 2 * $::sram_height}]
+  set main_rows [expr {$core_width * $core_height - 2 * $band * ($span - $inner_gaps) - $gap_rows}]
+  return [list $main_rows $gap_rows]
+}
+set core_height [expr {$core_rows * $row_height}]
+lassign [region_rows $die_width $core_height] main_rows_estimate gap_rows_estimate
+set budget_area [expr {$outline_cell_area + $tap_share * ($main_rows_estimate + $gap_rows_estimate)}]
+set main_rows_needed [expr {($budget_area - $gap_density_cap * $gap_rows_estimate) / $density_plan}]
+set widening 0.0
+if {$outline_with_layout_cells && $main_rows_needed > $main_rows_estimate} {
+  set widening [expr {ceil(($main_rows_needed - $main_rows_estimate) / $core_height / $site_width) * $site_width}]
+  set die_width [expr {$die_width + $widening}]
+}
 set core_lx $margin_west
 set core_ux [expr {$die_width - $margin_east}]
 set channel_height [expr {$core_rows * $row_height - 2 * $sram_height}]
 
 puts [format "Floorplan: %d cells, cell area %.0f um2 synthesized, %.0f um2 with scan flops" \
   $cell_count $cell_area $scan_cell_area]
+puts [format "Floorplan: scan_en tree %.0f um2, repair %.0f um2, taps %.1f%% of the rows" \
+  $tree_area $repair_area [expr {100 * $tap_share}]]
 puts [format "Floorplan: macro area %.0f um2" $macro_area]
 puts [format "Floorplan: target die %.0f um2, %.2f x %.2f um" $area_target $width_target $height_target]
+puts [format "Floorplan: widened by %.2f um for the density budget" $widening]
 puts [format "Floorplan: die %.2f x %.2f um, area %.0f um2, aspect %.3f" \
   $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 puts [format "Floorplan: core %.2f %.2f %.2f %.2f, %d rows (target %d), channel height %.2f um" \
@@ -184,17 +228,8 @@ foreach inst [$block getInsts] {
     set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
-    incr scan_flops
-  }
-}
-set tree_master [[ord::get_db] findMaster $scan_buffer_master]
-# The scan_en tree: a buffer for each leaf cluster and about a fifth more above them
-set tree_area [expr {1.2 * $scan_flops / $scan_tree_leaf_fanout * \
-  [microns [$tree_master getWidth]] * [microns [$tree_master getHeight]]}]
 set placed_area [expr {$placed_area + $tree_area}]
+set repaired_area [expr {$placed_area + $repair_area}]
 set main_rows 0.0
 set gap_rows 0.0
 dict for {name area} $region_rows {
@@ -204,14 +239,23 @@ dict for {name area} $region_rows {
     set main_rows [expr {$main_rows + $area}]
   }
 }
-set gap_share [expr {max(0.0, $placed_area - $density_plan * $main_rows) / $gap_rows}]
+set gap_share [expr {max(0.0, $repaired_area - $density_plan * $main_rows) / $gap_rows}]
 set gap_density [expr {min($gap_density_cap, max($gap_density_floor, ceil(100 * $gap_share) / 100.0))}]
-set main_density [expr {($placed_area - $gap_density * $gap_rows) / $main_rows}]
+set main_density [expr {($repaired_area - $gap_density * $gap_rows) / $main_rows}]
+
+# Global placement places the cells before repair at the same shares of the regions, so that the
+# spreading after repair moves them little
+set placement_scale [expr {$placed_area / $repaired_area}]
+set placement_gap_density [expr {$gap_density * $placement_scale}]
+set placement_main_density [expr {$main_density * $placement_scale}]
 puts [format "Floorplan: rows %.0f um2 in the channel and ends, %.0f um2 in the gaps" $main_rows $gap_rows]
-puts [format "Floorplan: cells, taps and scan_en tree %.0f um2" $placed_area]
-puts [format "Floorplan: gaps capped at %.0f%%, channel and ends planned at %.1f%%" \
+puts [format "Floorplan: cells, taps and scan_en tree %.0f um2, %.0f um2 with repair" \
+  $placed_area $repaired_area]
+puts [format "Floorplan: after repair the gaps are capped at %.0f%%, the channel and ends planned at %.1f%%" \
   [expr {100 * $gap_density}] [expr {100 * $main_density}]]
-if {$main_density > $density_plan} {
+puts [format "Floorplan: global placement at %.1f%% in the channel and ends, %.1f%% in the gaps" \
+  [expr {100 * $placement_main_density}] [expr {100 * $placement_gap_density}]]
+if {$main_density > $density_plan + 0.005} {
   puts [format "Floorplan: the channel and ends are planned over %.0f%%, with the gaps at their cap" \
     [expr {100 * $density_plan}]]
 }
@@ -223,10 +267,12 @@ puts $file "set plan_cell_area $cell_area"
 puts $file "set plan_scan_cell_area $scan_cell_area"
 puts $file "set plan_macro_area $macro_area"
 puts $file "set plan_core_area $core_area"
-puts $file "set plan_placed_area $placed_area"
-puts $file "set plan_utilization [expr {$placed_area / ($core_area - $macro_area)}]"
+puts $file "set plan_placed_area $repaired_area"
+puts $file "set plan_utilization [expr {$repaired_area / ($core_area - $macro_area)}]"
 puts $file "set plan_gap_density $gap_density"
 puts $file "set plan_main_density $main_density"
+puts $file "set plan_placement_gap_density $placement_gap_density"
+puts $file "set plan_placement_main_density $placement_main_density"
 foreach entry $banks {
   set inst [lindex $entry 0]
   set place [list {*}[microns_point [$inst getLocation]] [$inst getOrient]]

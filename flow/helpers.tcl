@@ -192,8 +192,8 @@ proc scan_excluded {name} {
 }
 
 # Timing at the slow corner before the clock tree: the SDC with the expected insertion as ideal latency
-proc read_timing_setup {} {
-  read_sdc $::sdc_file
+proc read_timing_setup {{sdc ""}} {
+  read_sdc [expr {$sdc eq "" ? $::sdc_file : $sdc}]
   source $::rc_tcl
   set_clock_latency $::expected_insertion [get_clocks {core_clk fs_clk}]
   set_timing_derate -early $::derate_early
@@ -280,4 +280,89 @@ proc port_group {name} {
     scan_in - scan_out { return $base }
   }
   error "port $name has no edge"
+}
+
+# Clusters of nearby loads {iterm x y} of at most limit each, cut in halves across the longer side
+proc split_by_place {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set clusters [expr {([llength $sorted] + $limit - 1) / $limit}]
+  set cut [expr {[llength $sorted] * ($clusters / 2) / $clusters}]
+  return [concat [split_by_place [lrange $sorted 0 $cut-1] $limit] \
+    [split_by_place [lrange $sorted $cut end] $limit]]
+}
+
+# Buffer tree by location: each cluster of loads on a buffer at its centre, level by level, until
+# root_limit drivers are left for the net itself. Returns the buffer count of each level.
+proc build_location_tree {net loads prefix leaf_master master leaf_limit limit root_limit} {
+  set block [ord::get_db_block]
+  set counts {}
+  set level 0
+  set level_master $leaf_master
+  set level_limit $leaf_limit
+  while {[llength $loads] > $root_limit} {
+    set drivers {}
+    set index 0
+    foreach cluster [split_by_place $loads $level_limit] {
+      set name "${prefix}_${level}_$index"
+      set cluster_net [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $level_master ${name}_buffer]
+      set x 0
+      set y 0
+      foreach load $cluster {
+        lassign $load iterm load_x load_y
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect $cluster_net
+        incr x $load_x
+        incr y $load_y
+      }
+      [$buffer findITerm X] connect $cluster_net
+      set x [expr {$x / [llength $cluster]}]
+      set y [expr {$y / [llength $cluster]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend drivers [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+    lappend counts $index
+    set loads $drivers
+    set level_master $master
+    set level_limit $limit
+    incr level
+  }
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    if {[$iterm getNet] ne $net} {
+      $iterm connect $net
+    }
+  }
+  return $counts
+}
+
+# Caps on the macro gaps for global placement: one blockage a gap, at the gaps' density over the
+# placement target, since the placer fills a capped area only to its target
+proc gap_blockages {gap_density target_density} {
+  set blockages {}
+  foreach region [core_regions] {
+    lassign $region name lx ly ux uy
+    if {[string match gap_* $name]} {
+      lappend blockages [create_blockage -region [list $lx $ly $ux $uy] \
+        -max_density [expr {min(100, round(100 * $gap_density / $target_density))}]]
+    }
+  }
+  return $blockages
+}
+
+proc remove_blockages {blockages} {
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
 }

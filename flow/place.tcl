@@ -1,51 +1,179 @@
-# Placement: global, scan stitching by location, detailed
+# Placement repair: tie cells, buffer trees by location, slew and load repair, spreading and legalizing
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_root/flow/helpers.tcl
 set_thread_count $thread_count
+set start [clock seconds]
 
 read_liberty $cell_lib
 read_liberty $sram_lib
-read_db $results_dir/1_floorplan.odb
+read_db $results_dir/2_1_place_stitched.odb
 source $results_dir/floorplan_plan.tcl
 read_timing_setup
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_dont_use $dont_use_cells
+set block [ord::get_db_block]
 
-# Global placement
-# Timing weights the nets, but the placer's own buffering and sizing stay off: they would fill the room
-# that the density budget keeps for the repair after placement, and take scan_en, which the stitching
-# buffers by location.
-# The gaps' density cap holds for global placement only, since the checker refuses the taps under it.
-# The placer fills a capped area only to its target density, so the cap is raised by that share.
-set start [clock seconds]
-set gap_blockages {}
-foreach region [core_regions] {
-  lassign $region name lx ly ux uy
-  if {[string match gap_* $name]} {
-    lappend gap_blockages [create_blockage -region [list $lx $ly $ux $uy] \
-      -max_density [expr {min(100, round(100 * $plan_gap_density / $density_plan))}]]
+proc cell_figures {} {
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr count
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return [list $count $area]
+}
+lassign [cell_figures] count_before area_before
+
+# Tie cells: one beside each load, instead of buffers behind a shared one
+repair_tie_fanout
+
+# Buffer trees by location
+# Clock nets are left to the tree builder, and scan_en has its tree from the stitching. The trees are
+# built on the spread placement, so that the spreading does not stretch their wires and a single
+# repair pass buffers them.
+proc is_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tree_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] <= $::net_tree_min_loads} continue
+    if {[string match scan_en* [$net getName]] || [is_clock_net $net]} continue
+    set box [$net getTermBBox]
+    if {[microns [expr {max([$box dx], [$box dy])}]] < $::net_tree_min_span} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+# A tree's driver moves to the centre of its loads, with the registers that feed only it (a reset
+# synchronizer behind its test bypass), so that no arm of the tree is longer than half the spread.
+proc driver_chain {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return {}
+  }
+  set chain {}
+  set queue [list [$driver getInst]]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    if {[$inst isFixed]} continue
+    lappend chain $inst
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set input [$iterm getNet]
+      set source [driver_of $input]
+      if {$source eq "" || [llength [$input getITerms]] != 2} continue
+      set feeder [$source getInst]
+      if {[$feeder findITerm CLK] ne "NULL" && ![[$feeder getMaster] isBlock]} {
+        lappend queue $feeder
+      }
+    }
+  }
+  return $chain
+}
+
+# Nets into a driver chain, which its move lengthens
+proc chain_inputs {chain} {
+  set names {}
+  foreach inst $chain {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![is_clock_net [$iterm getNet]]} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc build_net_trees {nets} {
+  set index 0
+  foreach net $nets {
+    set box [$net getTermBBox]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[inst_centre [$iterm getInst]]]
+      }
+    }
+    set driver [driver_of $net]
+    set source [expr {$driver eq "" ? "a port" : [[$driver getInst] getName]}]
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / double([llength $loads]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / double([llength $loads]))}]
+    foreach inst [driver_chain $net] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    set levels [build_location_tree $net $loads net_tree_$index \
+      [[ord::get_db] findMaster $::net_tree_leaf_master] [[ord::get_db] findMaster $::net_tree_master] \
+      $::net_tree_leaf_fanout $::net_tree_fanout $::net_tree_root_fanout]
+    puts [format "Place: tree on %s from %s, %d loads over %.0f x %.0f um, buffers by level %s" \
+      [$net getName] $source [llength $loads] [microns [$box dx]] [microns [$box dy]] $levels]
+    incr index
   }
 }
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $density_plan \
-  -overflow $placement_overflow
-foreach blockage $gap_blockages {
-  odb::dbBlockage_destroy $blockage
+
+# Slew and load repair
+# The scan_en tree stays as the stitching built it, and the nets that get trees wait for them.
+set kept_nets {}
+set kept_insts {}
+foreach net [$block getNets] {
+  if {[string match scan_en_tree_* [$net getName]]} {
+    lappend kept_nets [$net getName]
+    lappend kept_insts [[[driver_of $net] getInst] getName]
+  }
 }
-puts "Place: global placement [expr {[clock seconds] - $start}] s"
-write_db $results_dir/2_1_place_global.odb
-write_def $results_dir/2_1_place_global.def
+set tree_names {}
+set waiting_names {}
+foreach net [tree_nets] {
+  lappend tree_names [$net getName]
+  lappend waiting_names [$net getName] {*}[chain_inputs [driver_chain $net]]
+}
+set_dont_touch $kept_nets
+set_dont_touch $kept_insts
+if {[llength $waiting_names]} {
+  set_dont_touch $waiting_names
+}
+estimate_parasitics -placement
+repair_design
+lassign [cell_figures] count_repaired area_repaired
 
-# Scan chains
-source $flow_root/flow/scan_stitch.tcl
+# Spreading
+# Repair grows the cells most where long wires leave the bank slices and the candidates, by up to a
+# sixth of a window there against under a twentieth in the ends. The cells are spread again to the
+# planned densities, and the nets that this lengthens are repaired once more.
+set blockages [gap_blockages $plan_gap_density $plan_main_density]
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -skip_routability \
+  -density $plan_main_density -overflow $spreading_overflow
+remove_blockages $blockages
+if {[llength $waiting_names]} {
+  unset_dont_touch $waiting_names
+  build_net_trees [lmap name $tree_names { $block findNet $name }]
+}
+estimate_parasitics -placement
+repair_design
+unset_dont_touch $kept_nets
+unset_dont_touch $kept_insts
 
-# Detailed placement
-set start [clock seconds]
+# Legalizing
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 check_placement
-puts "Place: detailed placement [expr {[clock seconds] - $start}] s"
+
+lassign [cell_figures] count_after area_after
+puts [format "Place: cells %d, %.0f um2 before repair; %d, %.0f um2 after the first pass; %d, %.0f um2 (%+.1f%%) after the second" \
+  $count_before $area_before $count_repaired $area_repaired $count_after $area_after \
+  [expr {100 * ($area_after - $area_before) / $area_before}]]
 write_db $results_dir/2_2_place.odb
 write_def $results_dir/2_2_place.def
-
-source $flow_root/flow/report_timing.tcl
+puts "Place repair: [expr {[clock seconds] - $start}] s"

@@ -10,7 +10,9 @@ set block [ord::get_db_block]
 lassign [die_box] die_lx die_ly die_ux die_uy
 
 set file [open $output w]
-puts $file "# Under \[power\]: both ends of each met5 strap, at the die's west and east edges"
+# The limits file holds the [power] table, so the project's file takes these as dotted keys ahead
+# of its first table.
+puts $file "# Feed points: both ends of each met5 strap, at the die's west and east edges"
 foreach net [$block getNets] {
   if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
   set points {}
@@ -31,7 +33,7 @@ foreach net [$block getNets] {
   if {[llength $points] == 0} {
     error "net [$net getName] has no met5 strap across the die"
   }
-  puts $file "sources.[$net getName] = \["
+  puts $file "power.sources.[$net getName] = \["
   puts $file "  [join $points ",\n  "],"
   puts $file "\]"
   puts "Power sources: [$net getName] [llength $points] points on [expr {[llength $points] / 2}] met5 straps"

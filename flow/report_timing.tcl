@@ -1,41 +1,100 @@
-# Setup timing at the slow corner for func, with the expected clock insertion as ideal latency
+# Setup timing of the placed design in each mode, at the slow corner with the expected clock insertion
 
 source [file join [file dirname [info script]] settings.tcl]
-if {[ord::get_db_block] eq "NULL"} {
-  source $flow_root/flow/helpers.tcl
-  read_liberty $cell_lib
-  read_liberty $sram_lib
-  read_db [flow_env FLOW_TIMING_DB $results_dir/2_2_place.odb]
-  read_timing_setup
+source $flow_root/flow/helpers.tcl
+set_thread_count $thread_count
+set start [clock seconds]
+
+read_liberty $cell_lib
+read_liberty $sram_lib
+read_db [flow_env FLOW_TIMING_DB $results_dir/2_2_place.odb]
+set prefix [flow_env FLOW_TIMING_PREFIX $results_dir/2_2_place_timing]
+
+# Modes
+# Each mode's constraints go into a mode of their own, so that one set of parasitics serves all three.
+foreach mode $timing_modes {
+  set_mode $mode
+  read_timing_setup $flow_root/constraints/$mode.sdc
+  define_scene ${mode}_slow -mode $mode -liberty [list $cell_lib $sram_lib]
+}
+estimate_parasitics -placement
+
+# Worst and total negative slack of the late paths that a clock captures, over its endpoints
+proc clock_slack {clock scenes} {
+  set worst {}
+  set total 0.0
+  set failing 0
+  foreach path [find_timing_paths -path_delay max -scenes $scenes -to [get_clocks $clock] \
+                  -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    set total [expr {$total + $slack}]
+    incr failing
+  }
+  foreach path [find_timing_paths -path_delay max -scenes $scenes -to [get_clocks $clock] \
+                  -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [list $worst $total $failing]
 }
 
-proc report_clock_slack {title report} {
-  estimate_parasitics -placement
-  foreach clock {core_clk fs_clk hclk} {
-    set worst {}
-    foreach path [find_timing_paths -path_delay max -to [get_clocks $clock]] {
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
+# Endpoints of the worst paths that a clock captures, one path each
+proc worst_endpoints {clock scenes count} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -scenes $scenes -to [get_clocks $clock] \
+                  -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [list [get_property $path slack] [get_property $path endpoint]]
+  }
+  return [lrange [lsort -real -index 0 $ends] 0 $count-1]
+}
+
+set summary {}
+foreach mode $timing_modes {
+  set_mode $mode
+  set scenes [get_scenes -modes $mode]
+  set report $prefix\_$mode.txt
+  set file [open $report w]
+  puts $file "Mode $mode, [file tail $cell_lib], derates $derate_early / $derate_late,\
+    ideal latency $expected_insertion ns on core_clk and fs_clk, parasitics from placement"
+  puts $file ""
+  puts $file [format "%-10s %10s %12s %8s" clock "WNS (ns)" "TNS (ns)" failing]
+  set clocks {}
+  foreach clock [all_clocks] {
+    lappend clocks [get_full_name $clock]
+  }
+  foreach clock $clocks {
+    lassign [clock_slack $clock $scenes] worst total failing
+    if {$worst eq ""} {
+      puts $file [format "%-10s %10s %12s %8s" $clock - - -]
+      lappend summary [list $mode $clock - - -]
+      continue
     }
-    set total 0.0
-    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                    -to [get_clocks $clock] -slack_max 0] {
-      set total [expr {$total + [get_property $path slack]}]
+    puts $file [format "%-10s %10.3f %12.3f %8d" $clock $worst $total $failing]
+    lappend summary [list $mode $clock [format %.3f $worst] [format %.3f $total] $failing]
+  }
+  close $file
+  foreach clock $clocks {
+    foreach entry [worst_endpoints $clock $scenes 3] {
+      set endpoint [lindex $entry 1]
+      set file [open $report a]
+      puts $file "\n==== $mode $clock: [get_full_name $endpoint]"
+      close $file
+      report_checks -path_delay max -scenes $scenes -to $endpoint -fields {slew cap fanout} \
+        -digits 3 >> $report
     }
-    set line [format "Timing %s: %s WNS %.3f ns TNS %.1f ns" $title $clock $worst $total]
-    puts $line
-    puts $report $line
   }
 }
 
-# As placed, and after the electrical repair that the next stage runs first, since synthesis leaves
-# the buffering of large nets to layout. The repaired design is not saved.
-set report [open $results_dir/2_2_place_timing.txt w]
-report_clock_slack placed $report
-report_checks -path_delay max -group_path_count 1 -digits 3 > $results_dir/2_2_place_paths.txt
-repair_design
-report_clock_slack repaired $report
-close $report
-report_checks -path_delay max -group_path_count 1 -digits 3 > $results_dir/2_2_place_repaired_paths.txt
+# Summary over the modes
+set file [open $prefix.txt w]
+puts $file [format "%-8s %-10s %10s %12s %8s" mode clock "WNS (ns)" "TNS (ns)" failing]
+foreach entry $summary {
+  puts $file [format "%-8s %-10s %10s %12s %8s" {*}$entry]
+}
+close $file
+foreach entry $summary {
+  puts [format "Timing: %-8s %-10s WNS %8s ns TNS %12s ns, %s failing" {*}$entry]
+}
+puts "Timing: [expr {[clock seconds] - $start}] s"

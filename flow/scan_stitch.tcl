@@ -175,21 +175,6 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 
 # scan_en tree: clusters of nearby loads, each on a buffer at its centre, level by level up to the port
-proc split_by_place {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set clusters [expr {([llength $sorted] + $limit - 1) / $limit}]
-  set cut [expr {[llength $sorted] * ($clusters / 2) / $clusters}]
-  return [concat [split_by_place [lrange $sorted 0 $cut-1] $limit] \
-    [split_by_place [lrange $sorted $cut end] $limit]]
-}
-
 set scan_en_net [net_of [$block findBTerm scan_en]]
 set loads {}
 foreach iterm [$scan_en_net getITerms] {
@@ -207,42 +192,9 @@ if {[llength $loads] != $enable_count} {
   error "scan_en reaches [llength $loads] of $enable_count scan enables directly:\
     it was buffered before stitching"
 }
-set level 0
-set master $buffer_master
-set limit $scan_tree_leaf_fanout
-while {[llength $loads] > $scan_tree_root_fanout} {
-  set drivers {}
-  set index 0
-  foreach cluster [split_by_place $loads $limit] {
-    set name "scan_en_tree_${level}_$index"
-    set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block $master ${name}_buffer]
-    set x 0
-    set y 0
-    foreach load $cluster {
-      lassign $load iterm load_x load_y
-      if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-      }
-      $iterm connect $net
-      incr x $load_x
-      incr y $load_y
-    }
-    [$buffer findITerm X] connect $net
-    set x [expr {$x / [llength $cluster]}]
-    set y [expr {$y / [llength $cluster]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend drivers [list [$buffer findITerm A] $x $y]
-    incr index
-  }
-  puts "Scan stitch: scan_en tree level $level, $index buffers"
-  set loads $drivers
-  set master $tree_master
-  set limit $scan_tree_fanout
-  incr level
-}
-foreach load $loads {
-  [lindex $load 0] connect $scan_en_net
+set levels [build_location_tree $scan_en_net $loads scan_en_tree $buffer_master $tree_master \
+  $scan_tree_leaf_fanout $scan_tree_fanout $scan_tree_root_fanout]
+for {set level 0} {$level < [llength $levels]} {incr level} {
+  puts "Scan stitch: scan_en tree level $level, [lindex $levels $level] buffers"
 }
 global_connect

@@ -61,6 +61,12 @@ set cell_utilization 0.55
 # The outline counts each flop at the area of the scan twin that replaces it in this flow; from the
 # synthesized area alone the channel and ends would come to 71%, with the gaps at their cap.
 set outline_with_scan 1
+# It also counts the cells that layout adds: the scan_en tree, the taps, and the buffers and larger
+# drivers of the repair at placement, at their measured share of the cell area with scan flops.
+# Without them the channel and the ends would come to 63% after repair, with the gaps at their cap.
+# Both repair passes and the tie cells came to 7.6 to 8.2% of that area at NCAND = 13.
+set outline_with_layout_cells 1
+set repair_growth 0.082
 set margin_north 5.44
 set margin_south 5.44
 # Ten sites east and west keep the edge pins' landing and the met5 strap ends, where the chip feeds
@@ -81,15 +87,32 @@ set sram_halo_x 2.76
 set sram_halo_y 2.72
 
 # Density, from the region budget
-set density_plan 0.62
+# The channel and the ends are planned at 60% after repair: repair and legalizing leave the worst
+# window up to 5 points over its region's mean, where the bank slices crowd the macro pins, and the
+# check holds every window to 65%. The gaps take the rest, up to their cap.
+set density_plan 0.60
 set density_limit 0.65
 set density_window 100.0
 set gap_density_floor 0.10
-set gap_density_cap 0.45
-# Global placement ends at 5% overflow, which keeps the windows within the limit
+# The routing probe set the gaps' cap: at 30% and over their mouths overflowed on met2 and met4,
+# where four straps a rail take about half of met4 and the macros' side pins come in; at 20% few did.
+set gap_density_cap 0.20
+# Global placement ends at 5% overflow, which keeps the windows within the limit; the spreading after
+# repair ends at 3%, which takes a point off the worst windows
 set placement_overflow 0.05
+set spreading_overflow 0.03
 # The scan port buffers come on top of the planned cells
 set utilization_tolerance 0.02
+
+# Buffer trees by location, before repair, for nets with this many loads over this span (the core
+# reset), which slew repair would string through buffers in series
+set net_tree_min_loads 128
+set net_tree_min_span 1000.0
+set net_tree_leaf_master sky130_fd_sc_hd__buf_4
+set net_tree_master sky130_fd_sc_hd__buf_8
+set net_tree_leaf_fanout 16
+set net_tree_fanout 8
+set net_tree_root_fanout 4
 
 # Taps: the kit allows 15 um from a tap along each well
 set tap_distance 14.0
@@ -122,7 +145,11 @@ set scan_tree_fanout 8
 set scan_tree_root_fanout 4
 set chains_file $results_dir/chains.txt
 
+# Global routing probe
+set groute_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+
 # Timing at placement
+set timing_modes {func shift capture}
 set expected_insertion 3.8
 set derate_early 0.95
 set derate_late 1.05
