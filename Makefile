@@ -30,9 +30,9 @@ unit:
 pulse:
 	$(MAKE) -C tests/pulse run
 
-# Sign-off groups that need only the sources
+# Sign-off groups that need only the sources, mutants included
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
 # Constraints and taps on the placed layout
 early: $(FLOW_RESULTS)/2_2_place.def
