@@ -1,7 +1,7 @@
 # Floorplan and scan check of a placed DEF: one line per violation, exit status 1 if any
 
 source [file join [file dirname [info script]] settings.tcl]
-source $flow_root/flow/helpers.tcl
+source $flow_root/flow/procs.tcl
 
 set def_file [flow_env FLOW_CHECK_DEF $results_dir/2_2_place.def]
 set plan_file [flow_env FLOW_CHECK_PLAN $results_dir/floorplan_plan.tcl]

@@ -1,7 +1,7 @@
 # Floorplan: outline, macros, pins, taps, power grid and scan flops
 
 source [file join [file dirname [info script]] settings.tcl]
-source $flow_root/flow/helpers.tcl
+source $flow_root/flow/procs.tcl
 set_thread_count $thread_count
 
 read_design_views

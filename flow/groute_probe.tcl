@@ -1,7 +1,7 @@
 # Global routing of the placed design as a probe of congestion: overflow by layer and the gcell figures
 
 source [file join [file dirname [info script]] settings.tcl]
-source $flow_root/flow/helpers.tcl
+source $flow_root/flow/procs.tcl
 set_thread_count $thread_count
 set start [clock seconds]
 

@@ -1,7 +1,7 @@
 # Placement repair: tie cells, buffer trees by location, slew and load repair, spreading and legalizing
 
 source [file join [file dirname [info script]] settings.tcl]
-source $flow_root/flow/helpers.tcl
+source $flow_root/flow/procs.tcl
 set_thread_count $thread_count
 set start [clock seconds]
 

@@ -1,7 +1,7 @@
 # Global placement
 
 source [file join [file dirname [info script]] settings.tcl]
-source $flow_root/flow/helpers.tcl
+source $flow_root/flow/procs.tcl
 set_thread_count $thread_count
 set start [clock seconds]
 

@@ -1,7 +1,7 @@
 # Scan stitching by location on the global placement, then legalizing
 
 source [file join [file dirname [info script]] settings.tcl]
-source $flow_root/flow/helpers.tcl
+source $flow_root/flow/procs.tcl
 set_thread_count $thread_count
 set start [clock seconds]
 

@@ -2,7 +2,7 @@
 # joins the lane at its east and west edges
 
 source [file join [file dirname [info script]] settings.tcl]
-source $flow_root/flow/helpers.tcl
+source $flow_root/flow/procs.tcl
 
 read_db [flow_env FLOW_POWER_DB $results_dir/1_floorplan.odb]
 set output [flow_env FLOW_POWER_SOURCES $results_dir/power_sources.toml]

@@ -1,7 +1,7 @@
 # Setup timing of the placed design in each mode, at the slow corner with the expected clock insertion
 
 source [file join [file dirname [info script]] settings.tcl]
-source $flow_root/flow/helpers.tcl
+source $flow_root/flow/procs.tcl
 set_thread_count $thread_count
 set start [clock seconds]
 
