@@ -23,7 +23,7 @@ FLOW_ENV = FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) FLOW_NETLIST=$(abspath $(FLOW
 $(FLOW_RESULTS)/views/$(SRAM_NAME).lef: $(FLOW_ROOT)/flow/sram_views.py
 	$(PYTHON) $< $(SRAM_KIT)/lef/$(SRAM_NAME).lef $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib $(FLOW_RESULTS)/views
 
-FLOW_COMMON = $(addprefix $(FLOW_ROOT)/flow/,settings.tcl helpers.tcl)
+FLOW_COMMON = $(addprefix $(FLOW_ROOT)/flow/,settings.tcl procs.tcl)
 
 floorplan: $(FLOW_RESULTS)/1_floorplan.odb
 
