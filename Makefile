@@ -30,6 +30,20 @@ unit:
 pulse:
 	$(MAKE) -C tests/pulse run
 
+.PHONY: xprop scan-sim pulse-netlist
+
+# Four-state reset simulation of the RTL: no control output is X once its reset has acted
+xprop:
+	$(MAKE) -C tests/xprop run
+
+# Scan shift through every chain of the layout's netlist (NETLIST names another one)
+scan-sim:
+	$(MAKE) -C tests/scan run
+
+# Clock controllers on the layout's netlist with delays at ss and ff
+pulse-netlist:
+	$(MAKE) -C tests/pulse netlist
+
 # Sign-off groups that need only the sources, mutants included
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants

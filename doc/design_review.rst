@@ -63,8 +63,10 @@ Serious findings
        the domain reset within four shifts and cleared every chain.
      - High
      - In test mode each reset synchronizer passes its pin straight through.
-     - Scan shift simulation with a 0011 pattern (not run yet: scan is
-       inserted with the flow).
+     - Scan shift simulation with a 0011 pattern (tests/scan). On the
+       placed and stitched netlist all 16 chains gave the pattern after
+       exactly their listed lengths, with the resets held high. It is to be
+       repeated on the routed netlist.
    * - R6
      - A beat dropped in pass 11 left the readout waiting for a write that
        never came while pass 0 of the next band waited on the interlock, a
@@ -82,8 +84,11 @@ Serious findings
      - High
      - test_mode reaches the gate through a synchronizer, and the tester's
        order is stated in the interface specification.
-     - The controllers' pulse simulation on the RTL (tests/pulse), and later
-       on the routed netlist at ss and ff.
+     - The controllers' pulse simulation (tests/pulse) passes on the RTL and
+       on the placed netlist without delays. With the placed design's delays
+       at ss and ff only the hclk mux passes, because the core and fs muxes
+       drive their whole clock nets before the clock tree. The run with
+       delays is to be repeated on the routed netlist.
    * - R8
      - core_rst_n between the two hclk synchronizer edges of the acknowledge
        returned OKAY with cleared read data; hresetn between two core

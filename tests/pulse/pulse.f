@@ -3,4 +3,5 @@
 ../../rtl/dml_clock_gate.sv
 ../../rtl/dml_test_clock_mux.sv
 ../../rtl/dml_occ.sv
+pulse_dut.sv
 tb_pulse.sv

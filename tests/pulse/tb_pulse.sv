@@ -10,7 +10,6 @@ module tb_pulse;
   localparam realtime CORE_PHASE = 1.0;
   localparam realtime FS_PHASE = 2.345;
   localparam realtime STEP = 0.25;
-  localparam realtime TOLERANCE = 0.01;
   localparam int      SHIFT_PULSES = 3;
   localparam int      HCLK_CAPTURE_PULSES = 2;
 
@@ -32,30 +31,14 @@ module tb_pulse;
   wire  fs_out;
   wire  hclk_out;
 
-  dml_occ u_occ_core (
-    .clk      (core_clk),
-    .rst_n    (rst_n),
-    .scan_clk (scan_clk),
-    .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .clk_out  (core_out)
-  );
+  pulse_dut dut (.*);
 
-  dml_occ u_occ_fs (
-    .clk      (fs_clk),
-    .rst_n    (rst_n),
-    .scan_clk (scan_clk),
-    .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .clk_out  (fs_out)
-  );
-
-  dml_test_clock_mux u_tmux_h (
-    .clk_func(hclk),
-    .clk_test(scan_clk),
-    .select  (test_mode && scan_en),
-    .clk_out (hclk_out)
-  );
+  // Netlist runs with delays widen the tolerance (+tolerance=NS) and take
+  // each output's insertion delay off its edges (+deskew), measured on the
+  // functional clock before the checks start
+  realtime tolerance = 0.01;
+  bit      deskew = 1'b0;
+  realtime latency[3] = '{0.0, 0.0, 0.0};
 
   int errors = 0;
 
@@ -126,7 +109,7 @@ module tb_pulse;
   // clocks that meet at an output is a glitch
   function automatic void note_edge(int which, logic level);
     realtime now;
-    now = $realtime;
+    now = which < 3 ? $realtime - latency[which] : $realtime;
     if (!checking) begin
       return;
     end
@@ -134,7 +117,7 @@ module tb_pulse;
       fail($sformatf("%s output is %b", names[which], level));
       return;
     end
-    if (last_edge[which] >= 0.0 && now - last_edge[which] < narrowest[which] - TOLERANCE) begin
+    if (last_edge[which] >= 0.0 && now - last_edge[which] < narrowest[which] - tolerance) begin
       fail($sformatf("%s: %s time of %0.3f ns", names[which], level ? "low" : "high", now - last_edge[which]));
     end
     last_edge[which] = now;
@@ -197,8 +180,8 @@ module tb_pulse;
       return;
     end
     for (int i = 0; i < count; i++) begin
-      if (rise(which, start, i) - rise(source, start, i) > TOLERANCE ||
-          rise(source, start, i) - rise(which, start, i) > TOLERANCE) begin
+      if (rise(which, start, i) - rise(source, start, i) > tolerance ||
+          rise(source, start, i) - rise(which, start, i) > tolerance) begin
         fail($sformatf("%s, %s: rise at %0.3f ns, %s at %0.3f ns", names[which], window,
                        rise(which, start, i), names[source], rise(source, start, i)));
       end
@@ -213,7 +196,7 @@ module tb_pulse;
     count = 0;
     clock_edge = aligned(start, period, phase, 0.0);
     while (clock_edge < stop) begin
-      if (rise(which, clock_edge - TOLERANCE, 0) < 0.0 || rise(which, clock_edge - TOLERANCE, 0) > clock_edge + TOLERANCE) begin
+      if (rise(which, clock_edge - tolerance, 0) < 0.0 || rise(which, clock_edge - tolerance, 0) > clock_edge + tolerance) begin
         fail($sformatf("%s, %s: clock clock_edge at %0.3f ns missing", names[which], window, clock_edge));
         return;
       end
@@ -242,10 +225,10 @@ module tb_pulse;
     // test_mode rise: the gate closes within three functional cycles
     count = count_rises(which, test_on, shift_on);
     last = count > 0 ? rise(which, test_on, count - 1) : -1.0;
-    if (last < test_on + 2 * period - TOLERANCE || last > test_on + 3 * period + TOLERANCE) begin
+    if (last < test_on + 2 * period - tolerance || last > test_on + 3 * period + tolerance) begin
       fail($sformatf("%s: last pulse %0.3f ns after test_mode rose", names[which], last - test_on));
     end else begin
-      follows_clock(which, period, phase, test_on, last + TOLERANCE, "closing");
+      follows_clock(which, period, phase, test_on, last + tolerance, "closing");
     end
 
     same_rises(which, 3, shift_on, capture, "first shift");
@@ -255,11 +238,11 @@ module tb_pulse;
 
     // test_mode fall: the gate opens again within four functional cycles
     last = rise(which, test_off, 0);
-    if (last < test_off || last > test_off + 4 * period + TOLERANCE) begin
+    if (last < test_off || last > test_off + 4 * period + tolerance) begin
       fail($sformatf("%s: first pulse %0.3f ns after test_mode fell", names[which], last - test_off));
     end else begin
-      follows_clock(which, period, phase, last - TOLERANCE, stop, "reopened");
-      if (count_rises(which, test_off, last - TOLERANCE) != 0) begin
+      follows_clock(which, period, phase, last - tolerance, stop, "reopened");
+      if (count_rises(which, test_off, last - tolerance) != 0) begin
         fail($sformatf("%s: pulse before the gate reopened", names[which]));
       end
     end
@@ -277,7 +260,7 @@ module tb_pulse;
     end
     first = rise(which, start, 0);
     second = rise(which, start, 1);
-    if (first < start + 3 * period - TOLERANCE || first > start + 4 * period + TOLERANCE) begin
+    if (first < start + 3 * period - tolerance || first > start + 4 * period + tolerance) begin
       fail($sformatf("%s: first capture pulse %0.3f ns after scan_en fell", names[which], first - start));
     end
     if ((first - start) / period < first_pulse_min[which]) begin
@@ -286,7 +269,7 @@ module tb_pulse;
     if ((first - start) / period > first_pulse_max[which]) begin
       first_pulse_max[which] = (first - start) / period;
     end
-    if (second - first > period + TOLERANCE || second - first < period - TOLERANCE) begin
+    if (second - first > period + tolerance || second - first < period - tolerance) begin
       fail($sformatf("%s: capture pulses %0.3f ns apart", names[which], second - first));
     end
     if (!on_edge(first, period, phase) || !on_edge(second, period, phase)) begin
@@ -326,6 +309,35 @@ module tb_pulse;
       fail("scan_en changed with scan_clk or hclk high");
     end
     scan_en = value;
+  endtask
+
+  task automatic measure_latency(int which);
+    realtime source_rise;
+    latency[which] = -1.0;
+    fork
+      begin
+        case (which)
+          0: @(posedge core_clk);
+          1: @(posedge fs_clk);
+          default: @(posedge hclk);
+        endcase
+        source_rise = $realtime;
+        case (which)
+          0: @(posedge core_out);
+          1: @(posedge fs_out);
+          default: @(posedge hclk_out);
+        endcase
+        latency[which] = $realtime - source_rise;
+      end
+      #(10 * HCLK_PERIOD);
+    join_any
+    disable fork;
+    if (latency[which] < 0.0) begin
+      fail($sformatf("%s: no rise within %0.1f ns of its clock", names[which], 10 * HCLK_PERIOD));
+      latency[which] = 0.0;
+    end else begin
+      $display("%s: insertion delay %0.3f ns", names[which], latency[which]);
+    end
   endtask
 
   int sequences = 0;
@@ -398,12 +410,20 @@ module tb_pulse;
   initial begin
     $timeformat(-9, 3, " ns", 0);
 
+    void'($value$plusargs("tolerance=%f", tolerance));
+    deskew = $test$plusargs("deskew");
+
     // Reset, then let every output settle before the checks start
     #0.1;
     rst_n = 1'b0;
     #50.0;
     rst_n = 1'b1;
     #50.0;
+    if (deskew) begin
+      for (int which = 0; which < 3; which++) begin
+        measure_latency(which);
+      end
+    end
     checking = 1'b1;
     #50.0;
 
