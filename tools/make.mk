@@ -21,3 +21,5 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_RTL) $(wildcard constraints/*.sdc)
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep 'FLOW-040' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/area.txt
+
+include tools/eqcheck.mk

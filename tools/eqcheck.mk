@@ -1,0 +1,60 @@
+# Equivalence of a netlist to the RTL: make eqcheck [NETLIST=FILE], the routed netlist by default
+
+NETLIST ?= build/flow/final.v
+EQUIV_NAME ?= $(basename $(notdir $(NETLIST)))
+EQUIV_THREADS ?= 4
+EQUIV_WALL ?= 900
+EQUIV_MEMORY ?= 8
+EQUIV_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# Functional mode: scan off and the test pins low
+EQUIV_HELD ?= scan_en: 0, test_mode: 0
+
+# The reads that may pass the end of their array, whose x the job lets take any value
+EQUIV_PAST_END ?= cfg_sched first_pass mem
+
+EQUIV_REF := build/equivalence/reference/ref.v
+
+# The netlist's copy loses the scan_out port, whose nets stay as plain wires on the chain ends
+EQUIV_NO_SCAN_OUT = perl -0777 -pe 's{^(module\s+\w+\s*\()(.*?)(\)\s*;)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}mse; s{^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;}{$${1}wire$$2 scan_out;}m'
+
+# Reference without the scan outputs, which the RTL ties low and layout stitches to the chains
+$(EQUIV_REF): $(SYNTH_RTL)
+	mkdir -p $(@D)
+	$(GATESYN) ref --top bagley_dml $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
+	  --threads $(EQUIV_THREADS) --findings $@.findings -o $@ $(SYNTH_RTL) \
+	  > $(@D)/ref.log 2>&1 || { tail -n 20 $(@D)/ref.log; exit 1; }
+	if grep -E '^(z|undriven|latch|full_case|parallel_case|stop) ' $@.findings; then \
+	  echo "equivalence: the reference holds values that the job cannot judge"; rm -f $@; exit 1; fi
+	reads="$$(sed -n 's/.*this read of \([^ ]*\) can pass the end.*/\1/p' $@.findings | LC_ALL=C sort -u | xargs)"; \
+	if [ "$$reads" != "$(strip $(sort $(EQUIV_PAST_END)))" ]; then \
+	  echo "equivalence: reads past an end are '$$reads', the job allows for '$(strip $(sort $(EQUIV_PAST_END)))'"; \
+	  rm -f $@; exit 1; fi
+
+# eqcheck refuses a path through a symbolic link and inputs in its working folder, so the run
+# folder is the real one behind build/ and the inputs are copied one folder below it.
+.PHONY: eqcheck
+eqcheck: $(EQUIV_REF) $(SYNTH_NETLIST) $(NETLIST) tools/eqcheck.yaml
+	@set -e; \
+	run="$$(mkdir -p build && cd build && pwd -P)/equivalence/runs/$(EQUIV_NAME)"; \
+	rm -rf "$$run"; mkdir -p "$$run/in"; \
+	cp $(EQUIV_REF) $(EQUIV_REF).boxes "$$run/in/"; \
+	cp -r $(SYNTH_DIR)/stages "$$run/in/st"; \
+	$(EQUIV_NO_SCAN_OUT) $(NETLIST) > "$$run/in/net.v"; \
+	sed -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBERTY),'$(lib)',)|; s|,]|]|" \
+	  -e "s|@CONSTANTS@|$(EQUIV_HELD)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@WALL@|$(EQUIV_WALL)|" -e "s|@MEMORY@|$(EQUIV_MEMORY)|" tools/eqcheck.yaml > "$$run/job.yaml"; \
+	echo "equivalence: $(NETLIST) in $$run"; \
+	cd "$$run"; \
+	start=$$(date +%s); \
+	status=0; \
+	timeout $$(( $(EQUIV_WALL) + 120 )) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	verdict="$$(grep -o 'Verdict: .*' eqcheck.out | tail -n 1)"; \
+	printf 'netlist %s\nexit %s\nwall %s s\n%s\n' "$(abspath $(NETLIST))" $$status $$seconds "$$verdict" > result.txt; \
+	echo "equivalence: exit $$status after $$seconds s"; \
+	echo "$${verdict:-no verdict, see $$run/eqcheck.out}"; \
+	if [ $$status -ne 0 ]; then \
+	  echo "equivalence: FAIL (1 not equal, 2 no answer, 3 netlist refused, 4 job refused, 5 could not run, 124 timed out)"; \
+	  exit 1; fi
