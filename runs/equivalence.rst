@@ -99,6 +99,16 @@ taken as free values instead of don't-care, the synthesized netlist gave no
 answer after 300 s, because the reads past an array end really are free in
 the netlist.
 
+Later layout stages
+-------------------
+
+Two databases of the clock-tree and global-routing stages, which were being
+written beside this work and are not in the repository at this commit, were
+also checked by writing their netlists with the flow's netlist script. The
+clock-tree netlist (102,836 cells and 26,736 taps) was equal in 19 s, and the
+global-routing netlist (105,818 cells, 49 of them antenna diodes, which count
+as loads only) in 20 s.
+
 A stand-in for the routed netlist, the placed netlist with a delay buffer on
 one flop's data input, a clock buffer on its clock pin, an antenna diode, a
 decap and two fill cells, was equal in 21 s. The fill and decap cells were
