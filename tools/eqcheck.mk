@@ -20,7 +20,7 @@ EQUIV_REF := build/equivalence/reference/ref.v
 EQUIV_NO_SCAN_OUT = perl -0777 -pe 's{^(module\s+\w+\s*\()(.*?)(\)\s*;)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}mse; s{^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;}{$${1}wire$$2 scan_out;}m'
 
 # Reference without the scan outputs, which the RTL ties low and layout stitches to the chains
-$(EQUIV_REF): $(SYNTH_RTL)
+$(EQUIV_REF): $(SYNTH_RTL) tools/eqcheck.mk
 	mkdir -p $(@D)
 	$(GATESYN) ref --top bagley_dml $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
 	  --threads $(EQUIV_THREADS) --findings $@.findings -o $@ $(SYNTH_RTL) \
