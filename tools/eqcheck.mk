@@ -1,4 +1,4 @@
-# Equivalence of a netlist to the RTL: make eqcheck [NETLIST=FILE], the routed netlist by default
+# Equivalence of a netlist to the RTL: make equivalence [NETLIST=FILE], the routed netlist by default
 
 NETLIST ?= build/flow/final.v
 EQUIV_NAME ?= $(basename $(notdir $(NETLIST)))
@@ -34,8 +34,8 @@ $(EQUIV_REF): $(SYNTH_RTL) tools/eqcheck.mk
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so the run
 # folder is the real one behind build/ and the inputs are copied one folder below it.
-.PHONY: eqcheck
-eqcheck: $(EQUIV_REF) $(SYNTH_NETLIST) $(NETLIST) tools/eqcheck.yaml
+.PHONY: equivalence
+equivalence: $(EQUIV_REF) $(SYNTH_NETLIST) $(NETLIST) tools/eqcheck.yaml
 	@set -e; \
 	run="$$(mkdir -p build && cd build && pwd -P)/equivalence/runs/$(EQUIV_NAME)"; \
 	rm -rf "$$run"; mkdir -p "$$run/in"; \
