@@ -2,7 +2,7 @@ Equivalence checks
 ==================
 
 We proved the synthesized netlist and the placed, scan-stitched netlist equal
-to the RTL with ``make eqcheck``, on the RTL of commit be3d070. The netlists
+to the RTL with ``make equivalence``, on the RTL of commit be3d070. The netlists
 came from ``make synth`` and ``make place`` with 4 threads, and the placed
 netlist was written from ``build/flow/2_2_place.odb`` by the flow's netlist
 script. Each check held the lane in functional mode (scan_en and test_mode
@@ -55,8 +55,8 @@ copies of ``build/flow/2_2_place.v`` with one gate changed, made as follows:
    sed -e '370106s/sky130_fd_sc_hd__buf_8 load_slew104263/sky130_fd_sc_hd__inv_8 load_slew104263/' \
      -e '370107s/\.X(out_data\[5\])/.Y(out_data[5])/' \
      build/flow/2_2_place.v > build/mutated/2_2_place_inv.v
-   make eqcheck NETLIST=build/mutated/2_2_place_nor.v
-   make eqcheck NETLIST=build/mutated/2_2_place_inv.v
+   make equivalence NETLIST=build/mutated/2_2_place_nor.v
+   make equivalence NETLIST=build/mutated/2_2_place_inv.v
 
 The reference rule was given an RTL copy with one line taken out, and then a
 list of reads past an end that lacks one:
