@@ -4,6 +4,7 @@
 // readout read goes out in the same cycle when no loop in flight uses its bank.
 // The bus reaches every slice through the same number of stages, one copy per
 // slot, so the timing the arbiter sees at the head holds at every slice.
+// Pixels come in through a skid register, so px_ready is a flop.
 module dml_accum import dml_pkg::*; (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -45,6 +46,20 @@ module dml_accum import dml_pkg::*; (
   localparam int LAST_PIXEL = PIXELS - 1;
   localparam int LAST_PASS = PASSES - 1;
 
+  logic               enable;
+  logic [47:0]        sched;
+  logic [2:0]         active;
+
+  logic               held_valid;
+  logic signed [12:0] held_d;
+  logic [3:0]         held_pass;
+  logic               held_first;
+  logic               cur_valid;
+  logic signed [12:0] cur_d;
+  logic [3:0]         cur_pass;
+  logic               cur_first;
+  logic               take;
+
   logic [PASSES-1:0]  first_next;
   logic [PASSES-1:0]  first_pass;
   logic               in_band;
@@ -57,6 +72,10 @@ module dml_accum import dml_pkg::*; (
   logic [1:0]         phase;
   logic               first;
   logic [1:0]         bank;
+  logic [1:0]         following_slot;
+  logic [1:0]         following_phase;
+  logic               following_first;
+  logic               pass_end;
 
   logic               start_px;
   logic               drop;
@@ -91,12 +110,26 @@ module dml_accum import dml_pkg::*; (
   logic [2:0][1:0]    near_read_bank;
   logic [2:0][8:0]    near_read_addr;
 
+  // Configuration from the east end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+    end else begin
+      enable <= cfg_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sched <= cfg_sched;
+    active <= cfg_active;
+  end
+
   // Schedule decode: a slot's first pass is its lowest pass index
   always_comb begin
     for (int p = 0; p < PASSES; p++) begin
       first_next[p] = 1'b1;
       for (int q = 0; q < p; q++) begin
-        if (cfg_sched[4*q +: 2] == cfg_sched[4*p +: 2]) begin
+        if (sched[4*q +: 2] == sched[4*p +: 2]) begin
           first_next[p] = 1'b0;
         end
       end
@@ -111,10 +144,36 @@ module dml_accum import dml_pkg::*; (
   // address = row x 160 + column / 4 = pixel / 4.
   assign bank = pixel[1:0];
 
+  // Skid register
+  // A pixel that the head cannot take waits here, and the ingest waits while
+  // it is full. A band abort drops it, as the ingest drops its own pixel: it
+  // would have been dropped there had it not moved on.
+  assign cur_valid = held_valid ? !band_abort : px_valid;
+  assign cur_d = held_valid ? held_d : px_d;
+  assign cur_pass = held_valid ? held_pass : px_pass;
+  assign cur_first = held_valid ? held_first : px_first;
+  assign px_ready = !held_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= cur_valid && !take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!held_valid) begin
+      held_d <= px_d;
+      held_pass <= px_pass;
+      held_first <= px_first;
+    end
+  end
+
   // Pixel intake
-  assign start_px = px_valid && px_first && px_pass == 4'd0 && cfg_enable;
-  assign drop = in_band && (band_abort || !cfg_enable || start_px);
-  assign band_px = px_valid && in_band && !drop;
+  assign start_px = cur_valid && cur_first && cur_pass == 4'd0 && enable;
+  assign drop = in_band && (band_abort || !enable || start_px);
+  assign band_px = cur_valid && in_band && !drop;
   assign begin_px = start_px && !in_band;
   assign want = band_px || begin_px;
 
@@ -134,7 +193,7 @@ module dml_accum import dml_pkg::*; (
   end
 
   assign issue = want && !interlock && !loop_busy;
-  assign px_ready = !(want && (interlock || loop_busy)) && !(start_px && in_band);
+  assign take = cur_valid && !(want && (interlock || loop_busy)) && !(start_px && in_band);
 
   // Arbiter: the readout read uses port 0 of its bank in every active slot
   // now, where loops issued now read and loops issued three cycles ago write.
@@ -175,12 +234,29 @@ module dml_accum import dml_pkg::*; (
     end
   end
 
-  // The pass's slot and phase are registered from the next pass, so that
-  // px_ready and the arbiter do not wait for the schedule multiplexer.
+  // Slot and phase of the pass
+  // The entry of the pass after this one is looked up ahead, so that the
+  // schedule multiplexer is off the issue path. It settles a cycle after each
+  // pass change, and the next change is a whole pass later.
+  assign pass_end = issue && pixel == 11'(LAST_PIXEL);
+
   always_ff @(posedge clk) begin
-    slot <= cfg_sched[4*pass_next +: 2];
-    phase <= cfg_sched[4*pass_next+2 +: 2];
-    first <= first_pass[pass_next];
+    following_slot <= pass == 4'(LAST_PASS) ? sched[1:0] : sched[4*(pass+4'd1) +: 2];
+    following_phase <= pass == 4'(LAST_PASS) ? sched[3:2] : sched[4*(pass+4'd1)+2 +: 2];
+    following_first <= pass == 4'(LAST_PASS) ? first_pass[0] : first_pass[pass+4'd1];
+  end
+
+  // Out of a band the pass is 0, so the head holds pass 0's entry.
+  always_ff @(posedge clk) begin
+    if (drop || !in_band) begin
+      slot <= sched[1:0];
+      phase <= sched[3:2];
+      first <= first_pass[0];
+    end else if (pass_end) begin
+      slot <= following_slot;
+      phase <= following_phase;
+      first <= following_first;
+    end
   end
 
   // Head and history. The history holds the slot and bank of the last three
@@ -211,7 +287,7 @@ module dml_accum import dml_pkg::*; (
       head_first <= first;
       head_half <= phase[0];
       head_negate <= phase[1];
-      head_d <= px_d;
+      head_d <= cur_d;
     end
     if (read_grant) begin
       head_read_pixel <= read_next;
@@ -233,7 +309,7 @@ module dml_accum import dml_pkg::*; (
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         near_acc_valid[s] <= head_acc_valid;
-        near_read_valid[s] <= head_read_valid && cfg_active[s];
+        near_read_valid[s] <= head_read_valid && active[s];
       end
       bus_acc_valid <= near_acc_valid;
       bus_read_valid <= near_read_valid;

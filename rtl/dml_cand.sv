@@ -98,20 +98,23 @@ module dml_cand #(
 
   // Configuration copy
   // The heap and the minimum read this local copy rather than the input, so
-  // that no configuration wire spans more than one candidate.
-  logic [1:0]      ref_slot;
-  logic [2:0][7:0] weight;
-  logic [2:0]      shift;
+  // that no configuration wire spans more than one candidate. Each pair has
+  // its own copy of the shift, which selects across a 20-bit shifter.
+  logic [1:0]       ref_slot;
+  logic [2:0][7:0]  weight;
+  logic [2:0][2:0]  shift;
 
   always_ff @(posedge clk) begin
     ref_slot <= cfg_ref_slot_in;
     weight <= cfg_weight_in;
-    shift <= cfg_shift_in;
+    for (int p = 0; p < 3; p++) begin
+      shift[p] <= cfg_shift_in;
+    end
   end
 
   assign cfg_ref_slot_out = ref_slot;
   assign cfg_weight_out = weight;
-  assign cfg_shift_out = shift;
+  assign cfg_shift_out = shift[0];
 
   // Lattice offsets
   logic [2:0][17:0] offset;
@@ -156,23 +159,35 @@ module dml_cand #(
   end
 
   // Pair differences, shift, saturation
-  logic signed [18:0] pair_constant [3];
+  // D_i - D_j + O(k,i) - O(k,j) is one carry-save level and one carry chain:
+  // the +1 of the negated O(k,j) fills the free low bit of the carry row.
   logic signed [19:0] difference [3];
   logic signed [19:0] shifted [3];
   logic [2:0]         negative;
   logic [2:0]         saturated;
   logic [10:0]        magnitude [3];
-
-  assign pair_constant[0] = {offset[0][17], offset[0]} - {offset[1][17], offset[1]};
-  assign pair_constant[1] = {offset[0][17], offset[0]} - {offset[2][17], offset[2]};
-  assign pair_constant[2] = {offset[1][17], offset[1]} - {offset[2][17], offset[2]};
+  logic [19:0]        term_base [3];
+  logic [19:0]        term_plus [3];
+  logic [19:0]        term_minus [3];
+  logic [19:0]        save_sum [3];
+  logic [19:0]        save_carry [3];
 
   for (genvar p = 0; p < 3; p++) begin : pair
+    localparam int PLUS = p == 2 ? 1 : 0;
+    localparam int MINUS = p == 0 ? 1 : 2;
+
+    assign term_base[p] = {{3{base_in[p][16]}}, base_in[p]};
+    assign term_plus[p] = {{2{offset[PLUS][17]}}, offset[PLUS]};
+    assign term_minus[p] = ~{{2{offset[MINUS][17]}}, offset[MINUS]};
+    assign save_sum[p] = term_base[p] ^ term_plus[p] ^ term_minus[p];
+    assign save_carry[p] = (term_base[p] & term_plus[p]) | (term_base[p] & term_minus[p])
+                         | (term_plus[p] & term_minus[p]);
+
     always_ff @(posedge clk) begin
-      difference[p] <= {{3{base_in[p][16]}}, base_in[p]} + {pair_constant[p][18], pair_constant[p]};
+      difference[p] <= save_sum[p] + {save_carry[p][18:0], 1'b1};
     end
 
-    assign shifted[p] = difference[p] >>> shift;
+    assign shifted[p] = difference[p] >>> shift[p];
     assign negative[p] = shifted[p][19];
     assign saturated[p] = negative[p] ? !(&shifted[p][18:11] && |shifted[p][10:0]) : |shifted[p][18:11];
 
@@ -266,8 +281,23 @@ module dml_cand #(
 
   // Running minimum
   // Only a strictly smaller residual replaces it, so ties keep the lower index.
+  // The compare is a tree over bit groups rather than a ripple from the top.
+  function automatic logic smaller(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] less;
+    logic [31:0] equal;
+    less = ~a & b;
+    equal = ~(a ^ b);
+    for (int width = 1; width < 32; width *= 2) begin
+      for (int i = 0; i + width < 32; i += 2 * width) begin
+        less[i] = less[i + width] | (equal[i + width] & less[i]);
+        equal[i] = equal[i + width] & equal[i];
+      end
+    end
+    return less[0];
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (residual < min_residual_in) begin
+    if (smaller(residual, min_residual_in)) begin
       min_residual_out <= residual;
       min_offset_out <= offset_ref;
     end else begin

@@ -63,6 +63,7 @@ module dml_ingest import dml_pkg::*; (
   logic [11:0]             tap_b;
 
   // Band state and judgement
+  logic                    enable_seen;
   logic                    in_band;
   logic                    next_start;
   logic [3:0]              next_pass;
@@ -165,10 +166,19 @@ module dml_ingest import dml_pkg::*; (
     end
   end
 
+  // Enable from the east end, in step with the accumulator's copy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_seen <= 1'b0;
+    end else begin
+      enable_seen <= enable;
+    end
+  end
+
   // Judgement
   assign tag_start = beat[52];
   assign tag_pass = beat[51:48];
-  assign active = enable && fifo_up;
+  assign active = enable_seen && fifo_up;
   assign fresh = beat_valid && !beat_second;
   assign tag_match = tag_start == next_start && tag_pass == next_pass;
   assign band_begin = tag_start && tag_pass == 4'd0;

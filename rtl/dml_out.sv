@@ -1,8 +1,9 @@
-// Output FIFO of OUT_DEPTH words: OUT_DEPTH - 1 words of storage behind the
+// Output FIFO of OUT_DEPTH words: storage behind a prefetch register and the
 // output register, so that out_valid and out_data come straight from flops at
-// the pins. A word that finds the FIFO empty goes straight into the output
-// register. The readout sends a word only against a credit, so no word
-// arrives while the FIFO is full.
+// the pins and out_ready only enables flops. The prefetch register always
+// holds the next word when there is one, from the storage or straight from
+// the input. The readout sends a word only against a credit, so no word
+// arrives while the FIFO is full; pop returns each credit from a flop.
 module dml_out import dml_pkg::*; (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,7 +15,7 @@ module dml_out import dml_pkg::*; (
   output logic        pop
 );
 
-  localparam int STORE_DEPTH = OUT_DEPTH - 1;
+  localparam int STORE_DEPTH = OUT_DEPTH - 2;
   localparam int POINTER_BITS = $clog2(STORE_DEPTH);
   localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
 
@@ -23,16 +24,19 @@ module dml_out import dml_pkg::*; (
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   stored;
   logic                    store_empty;
-  logic                    head_free;
+  logic                    next_valid;
+  logic [31:0]             next_data;
+  logic                    advance;
+  logic                    refill;
   logic                    take_stored;
   logic                    take_input;
   logic                    store_input;
 
-  assign pop = out_valid && out_ready;
   assign store_empty = stored == '0;
-  assign head_free = !out_valid || out_ready;
-  assign take_stored = head_free && !store_empty;
-  assign take_input = head_free && store_empty && in_valid;
+  assign advance = !out_valid || out_ready;
+  assign refill = !next_valid || advance;
+  assign take_stored = refill && !store_empty;
+  assign take_input = refill && store_empty && in_valid;
   assign store_input = in_valid && !take_input;
 
   // Output register
@@ -40,13 +44,32 @@ module dml_out import dml_pkg::*; (
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_data <= '0;
-    end else if (head_free) begin
-      out_valid <= !store_empty || in_valid;
-      if (take_stored) begin
-        out_data <= mem[read_pointer];
-      end else if (take_input) begin
-        out_data <= in_data;
-      end
+    end else if (advance) begin
+      out_valid <= next_valid;
+      out_data <= next_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop <= 1'b0;
+    end else begin
+      pop <= out_valid && out_ready;
+    end
+  end
+
+  // Prefetch register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (refill) begin
+      next_valid <= !store_empty || in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill) begin
+      next_data <= store_empty ? in_data : mem[read_pointer];
     end
   end
 

@@ -15,9 +15,15 @@ package dml_pkg;
 
   // Pipeline latencies that other units align to
   localparam int CORDIC_LATENCY = 12;
+  localparam int UNWRAP_LATENCY = NCAND + 14;
 
   // Output FIFO
-  localparam int OUT_DEPTH = 64;
+  // A credit is out for 51 cycles at NCAND 13: seven from the grant to the
+  // CORDIC inputs, the CORDIC and the unwrapper, two through the prefetch and
+  // output registers, and three back to the readout. Eight words on top keep
+  // a sink at full rate from ever waiting for a credit.
+  localparam int CREDIT_LOOP = 7 + CORDIC_LATENCY + UNWRAP_LATENCY + 5;
+  localparam int OUT_DEPTH = CREDIT_LOOP + 8;
 
   // Register file
   localparam logic [15:0] ID_CODE = 16'h444C;

@@ -3,6 +3,8 @@
 // sampled and an output credit is free; each granted read returns one word per
 // active slot six cycles later, which is registered into the CORDIC inputs.
 // The pixel flags follow the words through the CORDIC latency to the unwrapper.
+// Credits come back from the output FIFO at the east end through a flop at
+// each end, two cycles after the sink takes a word.
 module dml_readout import dml_pkg::*; (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -46,6 +48,9 @@ module dml_readout import dml_pkg::*; (
   logic [CAPTURE_DELAY-1:0][1:0] flag_bank;
   logic [1:0]                   capture_bank;
   logic                         capture_valid;
+  logic [2:0]                   active;
+  logic                         taken;
+  logic                         pending_next;
 
   // Pass 11 writes sampled: an operation issued at T is counted from T+4
   always_ff @(posedge clk or negedge rst_n) begin
@@ -62,9 +67,33 @@ module dml_readout import dml_pkg::*; (
     end
   end
 
+  // Configuration and credit returns from the east end
+  always_ff @(posedge clk) begin
+    active <= cfg_active;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= pop;
+    end
+  end
+
   // Sequence and credits
   assign read_request = read_pending && read_next < written && credits != 7'd0;
   assign read_last = read_next == 11'(LAST_PIXEL);
+
+  always_comb begin
+    pending_next = read_pending;
+    if (last_pass_start) begin
+      pending_next = 1'b1;
+    end else if (readout_abort) begin
+      pending_next = 1'b0;
+    end else if (read_grant) begin
+      pending_next = !read_last;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,14 +101,11 @@ module dml_readout import dml_pkg::*; (
       read_next <= '0;
       band_done <= 1'b0;
     end else begin
+      read_pending <= pending_next;
       band_done <= read_grant && read_last;
       if (last_pass_start) begin
-        read_pending <= 1'b1;
         read_next <= '0;
-      end else if (readout_abort) begin
-        read_pending <= 1'b0;
-      end else if (read_grant) begin
-        read_pending <= !read_last;
+      end else if (!readout_abort && read_grant) begin
         read_next <= read_next + 11'd1;
       end
     end
@@ -88,9 +114,9 @@ module dml_readout import dml_pkg::*; (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= 7'(OUT_DEPTH);
-    end else if (read_grant && !pop) begin
+    end else if (read_grant && !taken) begin
       credits <= credits - 7'd1;
-    end else if (pop && !read_grant) begin
+    end else if (taken && !read_grant) begin
       credits <= credits + 7'd1;
     end
   end
@@ -116,7 +142,7 @@ module dml_readout import dml_pkg::*; (
   // Words into the CORDICs, zero where no slot word is valid
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (capture_valid && cfg_active[s]) begin
+      if (capture_valid && active[s]) begin
         cordic_i[16*s +: 16] <= bank_data[s][capture_bank][31:16];
         cordic_q[16*s +: 16] <= bank_data[s][capture_bank][15:0];
       end else begin
@@ -129,6 +155,13 @@ module dml_readout import dml_pkg::*; (
   assign out_valid = flag_valid[FLAG_STAGES-1];
   assign out_first = flag_first[FLAG_STAGES-1];
   assign out_last = flag_last[FLAG_STAGES-1];
-  assign busy = read_pending || flag_valid != '0;
+  // Busy, as a flop for the register file: the next read_pending or flag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= pending_next || flag_valid[FLAG_STAGES-2:0] != '0 || read_grant;
+    end
+  end
 
 endmodule

@@ -3,7 +3,10 @@
 // lat_rvalid, and a schedule or reference slot write holds reg_done two more
 // cycles, until the schedule flags that gate the enable have followed it.
 // reg_addr, reg_write and reg_wdata come from another clock domain and are
-// used only in the reg_req cycle.
+// used only in the reg_req cycle. The file sits at the east end, so every
+// configuration output that crosses the strip leaves from a flop of its own,
+// and every event and state from the west end is taken into a flop here
+// before it is counted or decoded.
 module dml_regs import dml_pkg::*; (
   input  logic        clk,
   input  logic        rst_n,
@@ -112,7 +115,40 @@ module dml_regs import dml_pkg::*; (
   logic        accepted_next;
   logic [1:0]  ref_quads_next;
 
-  assign idle = !accumulating & !readout_busy & !unwrap_busy;
+  // Events and state from across the strip
+  // They arrive a cycle late, and the enable reaches the lane two cycles after
+  // its write. Two requests are at least twelve cycles apart (two
+  // synchronizers each way in the bridge), so a write never meets a state
+  // that is still catching up with the write before it.
+  logic        tag_event;
+  logic        abort_event;
+  logic        done_event;
+  logic        stall_event;
+  logic        accumulating_seen;
+  logic        readout_busy_seen;
+  logic        unwrap_busy_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_event <= 1'b0;
+      abort_event <= 1'b0;
+      done_event <= 1'b0;
+      stall_event <= 1'b0;
+      accumulating_seen <= 1'b0;
+      readout_busy_seen <= 1'b0;
+      unwrap_busy_seen <= 1'b0;
+    end else begin
+      tag_event <= tag_error;
+      abort_event <= band_abort;
+      done_event <= band_done;
+      stall_event <= stall;
+      accumulating_seen <= accumulating;
+      readout_busy_seen <= readout_busy;
+      unwrap_busy_seen <= unwrap_busy;
+    end
+  end
+
+  assign idle = !accumulating_seen & !readout_busy_seen & !unwrap_busy_seen;
 
   // Address decode and read mux
   assign word = reg_addr[11:2];
@@ -136,7 +172,7 @@ module dml_regs import dml_pkg::*; (
         configuration = 1'b0;
       end
       WORD_STATUS: begin
-        read_value = {22'd0, band_abort_seen, tag_error_seen, 5'd0, readout_busy, accumulating, idle};
+        read_value = {22'd0, band_abort_seen, tag_error_seen, 5'd0, readout_busy_seen, accumulating_seen, idle};
         configuration = 1'b0;
       end
       WORD_BAND_COUNT: begin
@@ -232,8 +268,8 @@ module dml_regs import dml_pkg::*; (
       tag_error_seen <= 1'b0;
       band_abort_seen <= 1'b0;
     end else begin
-      tag_error_seen <= tag_error | (tag_error_seen & !(status_clear & reg_wdata[8]));
-      band_abort_seen <= band_abort | (band_abort_seen & !(status_clear & reg_wdata[9]));
+      tag_error_seen <= tag_event | (tag_error_seen & !(status_clear & reg_wdata[8]));
+      band_abort_seen <= abort_event | (band_abort_seen & !(status_clear & reg_wdata[9]));
     end
   end
 
@@ -244,13 +280,13 @@ module dml_regs import dml_pkg::*; (
       abort_count <= '0;
       stall_count <= '0;
     end else begin
-      if (band_done) begin
+      if (done_event) begin
         band_count <= band_count + 32'd1;
       end
-      if (band_abort) begin
+      if (abort_event) begin
         abort_count <= abort_count + 32'd1;
       end
-      if (stall) begin
+      if (stall_event) begin
         stall_count <= stall_count + 32'd1;
       end
     end
@@ -330,16 +366,29 @@ module dml_regs import dml_pkg::*; (
   end
 
   // Configuration outputs
-  assign cfg_enable = enable;
-  assign cfg_sched = {schedule_high, schedule_low};
+  // Flops of their own for the outputs that cross the strip, so that the
+  // registers stay beside the read mux. The threshold and the distance offset
+  // are used at this end.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_enable <= 1'b0;
+    end else begin
+      cfg_enable <= enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_sched <= {schedule_high, schedule_low};
+    cfg_ref_slot <= ref_slot;
+    cfg_range <= {range[2], range[1], range[0]};
+    cfg_phase_offset <= {phase_offset[2], phase_offset[1], phase_offset[0]};
+    cfg_weight <= weights[23:0];
+    cfg_shift <= weights[26:24];
+    cfg_amp_threshold <= amp_threshold;
+  end
+
   assign cfg_quads = {quads[2], quads[1], quads[0]};
-  assign cfg_ref_slot = ref_slot;
-  assign cfg_range = {range[2], range[1], range[0]};
-  assign cfg_phase_offset = {phase_offset[2], phase_offset[1], phase_offset[0]};
-  assign cfg_weight = weights[23:0];
-  assign cfg_shift = weights[26:24];
   assign cfg_dist_offset = dist_offset;
-  assign cfg_amp_threshold = amp_threshold;
   assign cfg_resid_threshold = resid_threshold;
 
   // Passes of one slot and phase, summed as a tree of pairs

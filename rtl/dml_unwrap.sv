@@ -44,12 +44,18 @@ module dml_unwrap
   localparam int ARRAY_DELAY = CANDIDATES + CANDIDATE_STAGES - 1;
   localparam int LATENCY = 5 + ARRAY_DELAY + 2;
 
-  // Candidate configuration head
-  // With two frequencies the pairs with slot 2 get zero weight, which gives
-  // the same residual as forcing their differences to zero.
-  logic [2:0][7:0] head_weight;
-  logic [2:0]      head_shift;
-  logic [1:0]      head_ref_slot;
+  // Configuration head
+  // The head is at the west end and the register file at the east end, so
+  // everything the head uses arrives through a flop here. With two frequencies
+  // the pairs with slot 2 get zero weight, which gives the same residual as
+  // forcing their differences to zero.
+  logic [2:0][7:0]  head_weight;
+  logic [2:0]       head_shift;
+  logic [1:0]       head_ref_slot;
+  logic [1:0]       head_ref_quads;
+  logic [47:0]      head_range;
+  logic [47:0]      head_phase_offset;
+  logic [11:0]      head_amp_threshold;
 
   always_ff @(posedge clk) begin
     head_weight[0] <= cfg_weight[7:0];
@@ -57,6 +63,33 @@ module dml_unwrap
     head_weight[2] <= cfg_active[2] ? cfg_weight[23:16] : 8'd0;
     head_shift <= cfg_shift;
     head_ref_slot <= cfg_ref_slot;
+    head_ref_quads <= cfg_ref_quads;
+    head_range <= cfg_range;
+    head_phase_offset <= cfg_phase_offset;
+    head_amp_threshold <= cfg_amp_threshold;
+  end
+
+  // Lattice bus into the head of the array
+  logic        head_lat_write;
+  logic        head_lat_read;
+  logic [4:0]  head_lat_cand;
+  logic [1:0]  head_lat_slot;
+  logic [17:0] head_lat_wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_lat_write <= 1'b0;
+      head_lat_read <= 1'b0;
+    end else begin
+      head_lat_write <= lat_write;
+      head_lat_read <= lat_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_lat_cand <= lat_cand;
+    head_lat_slot <= lat_slot;
+    head_lat_wdata <= lat_wdata;
   end
 
   // Phase offset, reference amplitude
@@ -65,12 +98,12 @@ module dml_unwrap
   logic [14:0]      magnitude_scaled;
   logic [11:0]      amplitude_1;
 
-  assign magnitude_ref = cfg_ref_slot[1] ? in_mag[47:32] : (cfg_ref_slot[0] ? in_mag[31:16] : in_mag[15:0]);
-  assign magnitude_scaled = cfg_ref_quads == 2'd2 ? {1'b0, magnitude_ref[15:2]} : magnitude_ref[15:1];
+  assign magnitude_ref = head_ref_slot[1] ? in_mag[47:32] : (head_ref_slot[0] ? in_mag[31:16] : in_mag[15:0]);
+  assign magnitude_scaled = head_ref_quads == 2'd2 ? {1'b0, magnitude_ref[15:2]} : magnitude_ref[15:1];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 3; s++) begin
-      turn[s] <= in_phase[16*s +: 16] - cfg_phase_offset[16*s +: 16];
+      turn[s] <= in_phase[16*s +: 16] - head_phase_offset[16*s +: 16];
     end
     amplitude_1 <= |magnitude_scaled[14:12] ? 12'hFFF : magnitude_scaled[11:0];
   end
@@ -83,11 +116,11 @@ module dml_unwrap
   always_ff @(posedge clk) begin
     for (int s = 0; s < 3; s++) begin
       for (int q = 0; q < 4; q++) begin
-        part[s][q] <= turn[s] * cfg_range[16*s + 4*q +: 4];
+        part[s][q] <= turn[s] * head_range[16*s + 4*q +: 4];
       end
     end
     amplitude_2 <= amplitude_1;
-    amp_low_2 <= amplitude_1 < cfg_amp_threshold;
+    amp_low_2 <= amplitude_1 < head_amp_threshold;
   end
 
   // Scaling partial sums
@@ -130,7 +163,7 @@ module dml_unwrap
     base[0] <= {1'b0, distance[0]} - {1'b0, distance[1]};
     base[1] <= {1'b0, distance[0]} - {1'b0, distance[2]};
     base[2] <= {1'b0, distance[1]} - {1'b0, distance[2]};
-    distance_ref <= cfg_ref_slot[1] ? distance[2] : (cfg_ref_slot[0] ? distance[1] : distance[0]);
+    distance_ref <= head_ref_slot[1] ? distance[2] : (head_ref_slot[0] ? distance[1] : distance[0]);
     amplitude_5 <= amplitude_4;
     amp_low_5 <= amp_low_4;
   end
@@ -141,7 +174,7 @@ module dml_unwrap
   // candidate k reaches its compare in the same cycle as the minimum that
   // candidate k - 1 passes on. Lattice reads come out of the far end.
   // The weights, shift and reference slot pass through a register in each
-  // candidate and reach the last one CANDIDATES + 1 cycles after a change,
+  // candidate and reach the last one CANDIDATES + 2 cycles after a change,
   // which is harmless because configuration changes only while the lane is
   // idle and a band's first pixel arrives thousands of cycles after the enable.
   logic [2:0][16:0] chain_base [CANDIDATES+1];
@@ -162,11 +195,11 @@ module dml_unwrap
   assign chain_ref_slot[0] = head_ref_slot;
   assign chain_residual[0] = '1;
   assign chain_offset[0] = '0;
-  assign chain_write[0] = lat_write;
-  assign chain_read[0] = lat_read;
-  assign chain_cand[0] = lat_cand;
-  assign chain_slot[0] = lat_slot;
-  assign chain_data[0] = lat_wdata;
+  assign chain_write[0] = head_lat_write;
+  assign chain_read[0] = head_lat_read;
+  assign chain_cand[0] = head_lat_cand;
+  assign chain_slot[0] = head_lat_slot;
+  assign chain_data[0] = head_lat_wdata;
 
   for (genvar k = 0; k < CANDIDATES; k++) begin : cand
     dml_cand #(
@@ -229,7 +262,14 @@ module dml_unwrap
     end
   end
 
-  assign busy = |valid_line;
+  // Busy, as a flop for the register file: the next valid_line, not empty
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= in_valid || valid_line[LATENCY-2:0] != '0;
+    end
+  end
   assign out_valid = valid_line[LATENCY-1];
 
   // Tail: reference distance of the winner, residual flag

@@ -258,7 +258,9 @@ module tb_memory;
   // mode the sink starves the readout late in pass 11 and then returns one
   // credit so that a read is requested in the cycle where the loop issued
   // three cycles earlier, in the last pass or the first pass 0 pixels, writes
-  // the read's bank.
+  // the read's bank. The readout registers pop before it counts the credit,
+  // so pop rises as the pixel before the target is taken, and the request is
+  // checked three cycles later.
   int fifo_count = 0;
   int pop_percent = 100;
   int sink_stop = 0;
@@ -322,10 +324,10 @@ module tb_memory;
       directed_boundaries++;
       if (read_request && !read_grant) directed_refusals++;
     end
-    if (starving && taken_index() == target) begin
+    if (starving && taken_index() == target - 1) begin
       starving <= 1'b0;
       pop <= count > 0;
-      check_cycle <= int'(cycle) + 2;
+      check_cycle <= int'(cycle) + 3;
     end else if (starving && queue.size() == 0 && !px_valid && !accumulating) begin
       starving <= 1'b0;
       pop <= 1'b0;

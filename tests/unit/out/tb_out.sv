@@ -51,17 +51,23 @@ module tb_out;
   bit          send_one = 1'b0;
   int          same_cycle_sends = 0;
   int          words_inside;
+  int          arrived_last = 0;
+  bit          take_before = 1'b0;
 
   always @(posedge clk) begin
     cycles++;
-    words_inside = sent.size();
+    // A word takes two cycles to the output register, through the prefetch
+    // register, so the word that came in at the last edge does not count yet.
+    words_inside = sent.size() - arrived_last;
     if (rst_n) begin
       if (words_inside > 0 && !out_valid) begin
         fail($sformatf("out_valid low with %0d words words_inside", words_inside));
       end
-      if (pop !== (out_valid && out_ready)) begin
-        fail("pop is not out_valid & out_ready");
+      if (pop !== take_before) begin
+        fail("pop is not the last cycle's out_valid & out_ready");
       end
+      take_before = out_valid && out_ready;
+      arrived_last = in_valid ? 1 : 0;
       if (held_valid && !(out_valid && out_data == held_data)) begin
         fail("output word changed or withdrawn taken_before it was taken");
       end
@@ -88,6 +94,8 @@ module tb_out;
       held_data = out_data;
     end else begin
       held_valid = 1'b0;
+      take_before = 1'b0;
+      arrived_last = 0;
     end
 
     // Next cycle's drive
@@ -143,7 +151,7 @@ module tb_out;
       fail("out_valid high after reset");
     end
 
-    // Empty: a word into an empty FIFO comes out the next cycle
+    // Empty: a word into an empty FIFO comes out two cycles later
     $display("[%0t] empty", $realtime);
     @(posedge clk);
     send_percent = 0;
@@ -161,8 +169,13 @@ module tb_out;
     end
     @(posedge clk);
     #1;
+    if (out_valid) begin
+      fail("word into an empty FIFO out the next cycle, ahead of the prefetch register");
+    end
+    @(posedge clk);
+    #1;
     if (!out_valid || out_data != sent[0]) begin
-      fail("word into an empty FIFO not out the next cycle");
+      fail("word into an empty FIFO not out two cycles later");
     end
     drain();
 

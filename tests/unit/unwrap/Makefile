@@ -17,6 +17,7 @@ all: run
 build: $(foreach n,$(CANDIDATES),$(BUILD)/n$(n)/tb_unwrap)
 
 $(BUILD)/n%/tb_unwrap: $(SOURCES)
+	mkdir -p $(BUILD)/n$*
 	verilator $(VERILATOR_FLAGS) -GCANDIDATES=$* --Mdir $(BUILD)/n$* -o tb_unwrap $(SOURCES)
 
 run: build
