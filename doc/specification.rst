@@ -149,7 +149,9 @@ the ingest. A slower sink stalls the ingest through the interlock, and a
 stopped sink holds the lane with no loss.
 
 The readout issues a read only when the output FIFO has a free credit for the
-word that the read will become. Credits return when the sink takes a word.
+word that the read will become. A credit returns two cycles after the sink
+takes a word, through a flop at each end of the strip, and the output FIFO is
+deep enough for the whole credit loop (see Budgets).
 
 Each read returns one word from each active slot. The words travel different
 distances and are aligned by delay before they enter the three CORDICs
@@ -231,6 +233,10 @@ candidate at 10,000 units has 32,500, 32,500 and 0. Both saturate to 2,047,
 the shift so that no difference that the loaded lattice can produce saturates
 (5 bits cover 65,535).
 
+The unwrapper's head sits at the west end, so the three CORDIC outputs are
+registered on arrival there before any arithmetic. Slot 2's travel about
+4 mm, which leaves no room for the offset subtraction in the same cycle.
+
 The candidates form a systolic array. The pixel's pair differences and the
 running minimum (residual, index and the reference slot's offset) move one
 candidate per cycle, so wires stay local along the channel. A candidate
@@ -259,6 +265,14 @@ flops while the acknowledge is high. The register file on core_clk holds every
 register but the lattice table, which each candidate keeps next to its own
 logic and which is reached over a configuration bus. Configuration can be
 written only while the lane is disabled and idle.
+
+The register file sits at the east end and the lane's control at the west end,
+so each side registers what crosses the strip. A CTRL write reaches the
+ingest and the accumulator two core cycles after the register takes it, and
+STATUS and the counters see each lane event one core cycle after it happens.
+Two bridge requests are at least twelve core cycles apart (two synchronizers
+each way), so a write never meets status that is still catching up with the
+write before it.
 
 Clocks, controllers and modes
 -----------------------------
@@ -418,7 +432,11 @@ Depth output                   3.2 ns of output delay leaves about 4 ns from
                                the clock pin to the port, so the output
                                registers sit at the east pins
 Sustained rate                 at least 0.98333 tap pairs per core cycle
-Output FIFO depth              readout-to-output latency plus 8 words
+Output FIFO depth              the credit loop plus 8 words. The loop is 7
+                               cycles from the grant to the CORDIC inputs, 12
+                               in the CORDIC, NCAND + 15 in the unwrapper and
+                               5 through the output registers and back, so
+                               52 cycles and 60 words at NCAND 13
 IR drop                        at most 3% per rail, planned at 2%
 =============================  ================================================
 

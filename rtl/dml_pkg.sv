@@ -15,10 +15,10 @@ package dml_pkg;
 
   // Pipeline latencies that other units align to
   localparam int CORDIC_LATENCY = 12;
-  localparam int UNWRAP_LATENCY = NCAND + 14;
+  localparam int UNWRAP_LATENCY = NCAND + 15;
 
   // Output FIFO
-  // A credit is out for 51 cycles at NCAND 13: seven from the grant to the
+  // A credit is out for 52 cycles at NCAND 13: seven from the grant to the
   // CORDIC inputs, the CORDIC and the unwrapper, two through the prefetch and
   // output registers, and three back to the readout. Eight words on top keep
   // a sink at full rate from ever waiting for a credit.

@@ -38,11 +38,11 @@ module dml_unwrap
 );
 
   // Pipeline depths
-  // The head takes five stages to the base differences, a candidate eight
+  // The head takes six stages to the base differences, a candidate eight
   // from its base differences to its running minimum, and the tail two.
   localparam int CANDIDATE_STAGES = 8;
   localparam int ARRAY_DELAY = CANDIDATES + CANDIDATE_STAGES - 1;
-  localparam int LATENCY = 5 + ARRAY_DELAY + 2;
+  localparam int LATENCY = 6 + ARRAY_DELAY + 2;
 
   // Configuration head
   // The head is at the west end and the register file at the east end, so
@@ -92,18 +92,29 @@ module dml_unwrap
     head_lat_wdata <= lat_wdata;
   end
 
+  // Arrival
+  // The CORDICs sit beside their slots along the strip, so their outputs are
+  // registered here before any logic: slot 2's travel about 4 mm.
+  logic [47:0] arrival_phase;
+  logic [47:0] arrival_mag;
+
+  always_ff @(posedge clk) begin
+    arrival_phase <= in_phase;
+    arrival_mag <= in_mag;
+  end
+
   // Phase offset, reference amplitude
   logic [2:0][15:0] turn;
   logic [15:0]      magnitude_ref;
   logic [14:0]      magnitude_scaled;
   logic [11:0]      amplitude_1;
 
-  assign magnitude_ref = head_ref_slot[1] ? in_mag[47:32] : (head_ref_slot[0] ? in_mag[31:16] : in_mag[15:0]);
+  assign magnitude_ref = head_ref_slot[1] ? arrival_mag[47:32] : (head_ref_slot[0] ? arrival_mag[31:16] : arrival_mag[15:0]);
   assign magnitude_scaled = head_ref_quads == 2'd2 ? {1'b0, magnitude_ref[15:2]} : magnitude_ref[15:1];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 3; s++) begin
-      turn[s] <= in_phase[16*s +: 16] - head_phase_offset[16*s +: 16];
+      turn[s] <= arrival_phase[16*s +: 16] - head_phase_offset[16*s +: 16];
     end
     amplitude_1 <= |magnitude_scaled[14:12] ? 12'hFFF : magnitude_scaled[11:0];
   end
@@ -272,6 +283,15 @@ module dml_unwrap
   end
   assign out_valid = valid_line[LATENCY-1];
 
+  // Tail configuration
+  logic [15:0] tail_dist_offset;
+  logic [31:0] tail_resid_threshold;
+
+  always_ff @(posedge clk) begin
+    tail_dist_offset <= cfg_dist_offset;
+    tail_resid_threshold <= cfg_resid_threshold;
+  end
+
   // Tail: reference distance of the winner, residual flag
   logic signed [18:0] near_distance;
   logic               resid_high;
@@ -281,7 +301,7 @@ module dml_unwrap
   always_ff @(posedge clk) begin
     near_distance <= {3'b000, reference_line[ARRAY_DELAY-1][28:13]}
                      + {chain_offset[CANDIDATES][17], chain_offset[CANDIDATES]};
-    resid_high <= chain_residual[CANDIDATES] > cfg_resid_threshold;
+    resid_high <= chain_residual[CANDIDATES] > tail_resid_threshold;
     tail_amplitude <= reference_line[ARRAY_DELAY-1][12:1];
     tail_amp_low <= reference_line[ARRAY_DELAY-1][0];
   end
@@ -291,7 +311,7 @@ module dml_unwrap
   logic [15:0]        clamped_distance;
   logic [29:0]        out_word;
 
-  assign full_distance = near_distance + {{3{cfg_dist_offset[15]}}, cfg_dist_offset};
+  assign full_distance = near_distance + {{3{tail_dist_offset[15]}}, tail_dist_offset};
 
   always_comb begin
     if (full_distance[18]) begin

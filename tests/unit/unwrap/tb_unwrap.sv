@@ -6,7 +6,7 @@ module tb_unwrap;
   parameter int ROUNDS = 40;
   parameter int PIXELS = 300;
 
-  localparam longint LATENCY = longint'(CANDIDATES) + 14;
+  localparam longint LATENCY = longint'(CANDIDATES) + 15;
   localparam longint READ_LIMIT = 64;
 
   // Clock, reset
