@@ -1,4 +1,4 @@
-# Placement repair: tie cells, buffer trees by location, slew and load repair, spreading and legalizing
+# Placement repair: tie cells, buffer trees by location, slew and load repair, spreading, timing repair and legalizing
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_root/flow/procs.tcl
@@ -162,6 +162,16 @@ if {[llength $waiting_names]} {
 }
 estimate_parasitics -placement
 repair_design
+lassign [cell_figures] count_design area_design
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end
+
+# Timing repair
+# Slew repair strings a long wire through small buffers at its slew limit, which costs about 2 ns a
+# millimetre at ss, so a flop-to-flop path across the strip missed by 2.4 ns. The late paths are
+# buffered again and sized against the expected clock insertion.
+repair_timing -setup
 unset_dont_touch $kept_nets
 unset_dont_touch $kept_insts
 
@@ -171,8 +181,9 @@ detailed_placement
 check_placement
 
 lassign [cell_figures] count_after area_after
-puts [format "Place: cells %d, %.0f um2 before repair; %d, %.0f um2 after the first pass; %d, %.0f um2 (%+.1f%%) after the second" \
-  $count_before $area_before $count_repaired $area_repaired $count_after $area_after \
+puts [format "Place: cells %d, %.0f um2 before repair; %d, %.0f um2 after the first pass; %d, %.0f um2 after the second" \
+  $count_before $area_before $count_repaired $area_repaired $count_design $area_design]
+puts [format "Place: cells %d, %.0f um2 (%+.1f%%) after timing repair" $count_after $area_after \
   [expr {100 * ($area_after - $area_before) / $area_before}]]
 write_db $results_dir/2_2_place.odb
 write_def $results_dir/2_2_place.def

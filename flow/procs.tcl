@@ -366,3 +366,149 @@ proc remove_blockages {blockages} {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# Boxes of the plan's units as {name lx ly ux uy pattern}, in microns, with the pattern that names
+# each unit's registers. Boxes may overlap.
+proc plan_boxes {} {
+  lassign [core_box] core_lx core_ly core_ux core_uy
+  set columns [macro_columns]
+  set west_ux [lindex $columns 0 0]
+  set east_lx [lindex $columns end 1]
+  set channel_ly [expr {$core_ly + $::sram_height}]
+  set channel_uy [expr {$core_uy - $::sram_height}]
+  set channel_height [expr {$channel_uy - $channel_ly}]
+  set array_lx [expr {($core_lx + $west_ux) / 2.0}]
+  set array_ux [expr {($east_lx + $core_ux) / 2.0}]
+  set array_ly [expr {$channel_ly + $::plan_cordic_share * $channel_height}]
+  set array_uy [expr {$channel_uy - $::plan_array_margin * $channel_height}]
+  set control_uy [expr {$channel_uy + $::plan_control_height}]
+  set boxes {}
+
+  # West end
+  lappend boxes [list frame_store $core_lx $channel_uy $array_lx $core_uy $::plan_frame_store_pattern]
+  lappend boxes [list unwrap_head $core_lx $channel_ly $array_lx $channel_uy $::plan_head_pattern]
+  lappend boxes [list lane_control $array_lx $channel_uy $west_ux $control_uy $::plan_control_pattern]
+
+  # Channel
+  set count [candidate_count]
+  set pitch [expr {($array_ux - $array_lx) / $count}]
+  for {set index 0} {$index < $count} {incr index} {
+    set lx [expr {$array_lx + $index * $pitch}]
+    lappend boxes [list candidate_$index $lx $array_ly [expr {$lx + $pitch}] $array_uy \
+      "^u_unwrap\\.cand\\\\?\\\[$index\\\\?\\\]\\."]
+  }
+  for {set slot 0} {$slot < [llength $columns] / 2} {incr slot} {
+    lappend boxes [list cordic_$slot [lindex $columns [expr {2 * $slot}] 0] $channel_ly \
+      [lindex $columns [expr {2 * $slot + 1}] 1] $array_ly "^u_cordic_$slot\\."]
+  }
+
+  # East end
+  # The output FIFO gets a square box about the output pins, as wide as the end
+  lassign [port_span_y out_data] out_ly out_uy
+  set out_middle [expr {($out_ly + $out_uy) / 2.0}]
+  set out_half [expr {max($out_uy - $out_ly, $core_ux - $east_lx) / 2.0}]
+  set out_ly [expr {$out_middle - $out_half}]
+  set out_uy [expr {$out_middle + $out_half}]
+  lappend boxes [list unwrap_tail $array_ux $channel_ly $core_ux $channel_uy $::plan_tail_pattern]
+  lappend boxes [list output $east_lx $out_ly $core_ux $out_uy {^u_out\.}]
+  lappend boxes [list registers $east_lx $channel_uy $core_ux $core_uy {^u_(regs|ahb|rst_core_h)\.}]
+  return $boxes
+}
+
+proc candidate_count {} {
+  set highest -1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_unwrap\.cand\\?\[([0-9]+)\\?\]\.} [$inst getName] -> index] && $index > $highest} {
+      set highest $index
+    }
+  }
+  if {$highest < 0} {
+    error "no candidate found in the netlist"
+  }
+  return [expr {$highest + 1}]
+}
+
+# Lowest and highest y of the ports whose names start with base
+proc port_span_y {base} {
+  set ys {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $base* [$bterm getName]]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend ys [microns $y]
+    }
+  }
+  if {![llength $ys]} {
+    error "no placed port named $base"
+  }
+  return [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Anchors for the second global placement
+# Each unit's registers keep the order that a first placement gave them, but are moved and, where
+# they spread wider than their box, shrunk into it. They stay fixed while the other cells are placed
+# around them, and are then released. A fence would have kept every other cell, the units' own logic
+# included, out of the box.
+proc plan_anchors {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+      lappend registers $inst
+    }
+  }
+  set anchored {}
+  set report {}
+  foreach box [plan_boxes] {
+    lassign $box name lx ly ux uy pattern
+    set members {}
+    foreach inst $registers {
+      if {![info exists taken([$inst getName])] && [regexp $pattern [$inst getName]]} {
+        lappend members $inst
+        set taken([$inst getName]) $name
+      }
+    }
+    if {![llength $members]} {
+      error "plan box $name holds no register"
+    }
+    set xs [lsort -real [lmap inst $members { microns [lindex [inst_centre $inst] 0] }]]
+    set ys [lsort -real [lmap inst $members { microns [lindex [inst_centre $inst] 1] }]]
+    set count [llength $members]
+    set low [expr {$count / 20}]
+    set high [expr {$count - 1 - $count / 20}]
+    set x_scale [anchor_scale [lindex $xs $low] [lindex $xs $high] $lx $ux]
+    set y_scale [anchor_scale [lindex $ys $low] [lindex $ys $high] $ly $uy]
+    set x_mean [expr {[tcl::mathop::+ {*}$xs] / $count}]
+    set y_mean [expr {[tcl::mathop::+ {*}$ys] / $count}]
+    foreach inst $members {
+      lassign [inst_centre $inst] x y
+      set master [$inst getMaster]
+      set x [expr {($lx + $ux) / 2.0 + ([microns $x] - $x_mean) * $x_scale}]
+      set y [expr {($ly + $uy) / 2.0 + ([microns $y] - $y_mean) * $y_scale}]
+      set x [expr {min(max($x, $lx), $ux) - [microns [$master getWidth]] / 2.0}]
+      set y [expr {min(max($y, $ly), $uy) - [microns [$master getHeight]] / 2.0}]
+      $inst setLocation [dbu $x] [dbu $y]
+      $inst setPlacementStatus FIRM
+      lappend anchored $inst
+    }
+    lappend report [list $name $lx $ly $ux $uy $count $x_mean $y_mean]
+  }
+  return [list $anchored $report]
+}
+
+proc anchor_scale {low high box_low box_high} {
+  set spread [expr {$high - $low}]
+  set room [expr {$box_high - $box_low}]
+  return [expr {$spread > $room ? $room / $spread : 1.0}]
+}
+
+proc release_anchors {anchored} {
+  foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc report_plan_anchors {report} {
+  foreach entry $report {
+    puts [format "Place: %-13s %7.1f %7.1f %7.1f %7.1f, %4d registers from %7.1f %7.1f" {*}$entry]
+  }
+}

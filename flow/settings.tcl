@@ -44,8 +44,11 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
 set scan_buffer_master sky130_fd_sc_hd__buf_4
 set scan_tree_master sky130_fd_sc_hd__buf_8
+# The floorplan check traces the scan chains through cells named buf and inv only, so the repairs
+# keep to those and leave the inverting and double buffers out.
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__bufinv_* sky130_fd_sc_hd__bufbuf_*
 }
 
 # Layers
@@ -103,6 +106,20 @@ set placement_overflow 0.05
 set spreading_overflow 0.03
 # The scan port buffers come on top of the planned cells
 set utilization_tolerance 0.02
+
+# Plan anchors at global placement
+# The CORDICs take the channel's south fifth beside their slots and the candidates the middle of it,
+# clear of the north fifth, where the bank slices of the north row crowd the macro pins. The
+# accumulator head and the readout sequencer sit in the west end just north of the channel, and the
+# frame-store clock controller and the FIFO's reset synchronizers north of them, by the fs_clk and
+# fs_rst_n pins. The test pins in the middle of the north edge would otherwise pull them there.
+set plan_cordic_share 0.2
+set plan_array_margin 0.2
+set plan_control_height 200.0
+set plan_head_pattern {^u_unwrap\.(arrival|turn|part|low_sum|high_sum|distance|base|head_|amplitude_[1-5]|amp_low_[2-5])}
+set plan_frame_store_pattern {^u_(occ_fs|rst_fifo_fs|rst_fifo_core)\.}
+set plan_tail_pattern {^u_unwrap\.(near_distance|resid_high|tail_|out_word)}
+set plan_control_pattern {^u_accum\.(?!near_|bus_)|^u_readout\.(credits|read_next|read_pending|written|taken|band_done)}
 
 # Buffer trees by location, before repair, for nets with this many loads over this span (the core
 # reset), which slew repair would string through buffers in series
