@@ -234,8 +234,9 @@ the shift so that no difference that the loaded lattice can produce saturates
 (5 bits cover 65,535).
 
 The unwrapper's head sits at the west end, so the three CORDIC outputs are
-registered on arrival there before any arithmetic. Slot 2's travel about
-4 mm, which leaves no room for the offset subtraction in the same cycle.
+registered on arrival there before any arithmetic. The outputs of slot 2
+travel about 4 mm, which leaves no room for the offset subtraction in the
+same cycle.
 
 The candidates form a systolic array. The pixel's pair differences and the
 running minimum (residual, index and the reference slot's offset) move one

@@ -94,7 +94,7 @@ module dml_unwrap
 
   // Arrival
   // The CORDICs sit beside their slots along the strip, so their outputs are
-  // registered here before any logic: slot 2's travel about 4 mm.
+  // registered here before any logic. Slot 2's outputs travel about 4 mm.
   logic [47:0] arrival_phase;
   logic [47:0] arrival_mag;
 
