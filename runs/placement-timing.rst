@@ -3,7 +3,7 @@ Timing at placement and the cell counts
 
 These runs took the landed placement at NCAND 13 (core_clk -2.811 ns in func
 and capture, runs/placement.rst) to setup closure at placement, and then
-counted cells at NCAND 13, 12 and 11. Every run is
+counted cells at NCAND 13, 12, 11, 9 and 8. Every run is
 ``make place timing SYNTH_THREADS=4 FLOW_THREADS=4``: synthesis, floorplan,
 global placement, scan stitching, repair and legalizing, then the timing
 report at ss_100C_1v60 with 5% derates, 3.8 ns of ideal latency on core_clk
@@ -112,13 +112,16 @@ NCAND  Synthesized  Before repair     After slew repair     After timing       c
 13     84,263       85,594            106,259               108,998 (+17.6%)   +0.425
 12     80,669       81,942            102,645               105,025 (+19.1%)   +0.420
 11     76,679       77,893            97,919                99,940 (+19.0%)    +0.495
+9      68,665       69,761            88,136                90,429 (+19.5%)    +0.588
+8      64,744       65,782            83,872                85,787 (+19.8%)    +0.289
 =====  ===========  ================  ====================  =================  ========
 
-A candidate costs about 3,800 synthesized and 4,000 to 5,100 placed cells,
-and the growth in the percentage column is of cell area. None of the three
-comes near 88,000 placed cells. At about 4,500 placed cells a candidate,
-NCAND 9 would give about 91,000 and NCAND 8 about 86,400; those two were not
-run and are estimates.
+A candidate costs about 4,000 synthesized and 4,000 to 5,100 placed cells,
+and the percentage is the growth of cell area over the synthesized netlist
+with its scan flops. NCAND 8 (85,787, 2,213 under) and NCAND 9 (90,429,
+2,429 over) come nearest 88,000 placed cells. The core_clk figure at NCAND 8
+is capture's; func has +0.661 ns. Every clock meets in every mode at each
+NCAND.
 
 What failed or was not checked
 ------------------------------
@@ -129,7 +132,14 @@ What failed or was not checked
   area, and repair with timing closed takes 17.6%. A trial with that figure
   in the outline (die 5086.22 x 1131.52 um) met the utilization (55.7%) but
   still had 81 windows over 65%, with the channel at 65.3%. The outline and
-  its repair figure are to be set again with NCAND.
+  its repair figure are to be set again with NCAND. At NCAND 9 and 8 the
+  check gives 59.8% and 59.6% against 54.2% and 53.9% planned, with the
+  channel at 68.8% and 69.2%. The scan chains pass at every NCAND.
+- Of the buffers that the repairs add at NCAND 13, about 3,500 sit on the
+  configuration and lattice wires from the register file at the east end to
+  the accumulator and the unwrapper's head at the west end, and about 8,600
+  are single buffers on short nets, which the 0.5 ns slew limit at ss asks
+  for.
 - ``signoff run --early`` on the placed DEF ends SIGNOFF PARTIAL with
   placement, exceptions, constrained and sdc passing.
 - Hold, the clock tree, routing and extracted parasitics were not run, and
