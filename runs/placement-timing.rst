@@ -138,8 +138,7 @@ What failed or was not checked
 - Of the buffers that the repairs add at NCAND 13, about 3,500 sit on the
   configuration and lattice wires from the register file at the east end to
   the accumulator and the unwrapper's head at the west end, and about 8,600
-  are single buffers on short nets, which the 0.5 ns slew limit at ss asks
-  for.
+  nets take a single buffer each. The slew limit is 0.5 ns at ss.
 - ``signoff run --early`` on the placed DEF ends SIGNOFF PARTIAL with
   placement, exceptions, constrained and sdc passing.
 - Hold, the clock tree, routing and extracted parasitics were not run, and
