@@ -135,6 +135,14 @@ What failed or was not checked
   its repair figure are to be set again with NCAND. At NCAND 9 and 8 the
   check gives 59.8% and 59.6% against 54.2% and 53.9% planned, with the
   channel at 68.8% and 69.2%. The scan chains pass at every NCAND.
+- Trials at NCAND 9 with the repair counted at 19.5% in the outline (die
+  4977.20 x 1082.56 um) met the utilization (54.7% to 55.3% against 54.7%)
+  but not the windows. The ends came to 55% and the channel to 65%, with up
+  to 92 windows over 65% (worst 76.7%) in the channel's north and south
+  bands, where the bank slices sit at the macro pins. Spreading to 1%
+  overflow instead of 3% changed nothing. A timing repair ahead of the
+  spreading as well as after it left 47 windows (worst 77.4%) for 6,000
+  more cells. None of these trials is committed.
 - Of the buffers that the repairs add at NCAND 13, about 3,500 sit on the
   configuration and lattice wires from the register file at the east end to
   the accumulator and the unwrapper's head at the west end, and about 8,600
