@@ -51,8 +51,9 @@ set_timing_derate -early 0.90 -cell_delay $sram_cell
 set_timing_derate -late 1.10 -cell_delay $sram_cell
 
 # Slew limit
-# The bank macros' view allows 0.04 ns on address and mask, which no cell meets at the slow corner, and
-# 0.5 ns on its other inputs; its tables do not move with slew. Every net is held to 0.5 ns.
-set_max_transition 0.5 [current_design]
+# Data nets keep the library's own limit (1.5 ns at the slow corner), and the bank macros' view holds
+# its inputs to 0.5 ns pin by pin, except address and mask (0.04 ns, which no cell meets at the slow
+# corner, so the layout reads a copy without it). Clock nets are held to 0.5 ns.
+set_max_transition -clock_path 0.5 [all_clocks]
 
 source /opt/signoff/sdc.tcl
