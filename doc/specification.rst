@@ -42,28 +42,28 @@ first). The core takes one pixel (one tap pair) per core cycle, so a band takes
 subframes needs 110.59 M tap pairs per second. That is 0.98304 of the core
 rate, and at most one stall in 60 core cycles (0.98333) is allowed.
 
-=====================  ===================  ==================================================
-Unit                   Instance             Function
-=====================  ===================  ==================================================
-``dml_ingest``         ``u_ingest``         Asynchronous FIFO of 16 beats from fs_clk to
-                                            core_clk, tag check, beat split, tap difference
-``dml_accum``          ``u_accum``          Pass schedule, pixel counter, operation bus head
-                                            with the arbiter and the readout interlock
-``dml_bank``           ``u_bank_S_B`` (12)  Read-add-write loop and readout read on port 0
-``dml_sram``           inside each bank     Wrapper of the SRAM macro
-``dml_readout``        ``u_readout``        Readout sequencer, word alignment, output credits
-``dml_cordic``         ``u_cordic_S`` (3)   Vectoring CORDIC, phase and magnitude
-``dml_unwrap``         ``u_unwrap``         Distance scaling, pair differences, candidate
-                                            array, running minimum, output word
-``dml_cand``           inside the unwrapper One wrap candidate: residual bit heap
-``dml_out``            ``u_out``            Output FIFO and valid/ready
-``dml_ahb``            ``u_ahb``            AHB-Lite slave and bridge to core_clk
-``dml_regs``           ``u_regs``           Register file and configuration bus
-``dml_occ``            ``u_occ_core``,      On-chip clock controllers
-                       ``u_occ_fs``
-``dml_test_clock_mux`` ``u_tmux_h``         hclk or scan_clk for the hclk domain
-``dml_reset_sync``     per domain           Reset synchronizer with test bypass
-=====================  ===================  ==================================================
+======================  ====================  ==================================================
+Unit                    Instance              Function
+======================  ====================  ==================================================
+``dml_ingest``          ``u_ingest``          Asynchronous FIFO of 16 beats from fs_clk to
+                                              core_clk, tag check, beat split, tap difference
+``dml_accum``           ``u_accum``           Pass schedule, pixel counter, operation bus head
+                                              with the arbiter and the readout interlock
+``dml_bank``            ``u_bank_S_B`` (12)   Read-add-write loop and readout read on port 0
+``dml_sram``            inside each bank      Wrapper of the SRAM macro
+``dml_readout``         ``u_readout``         Readout sequencer, word alignment, output credits
+``dml_cordic``          ``u_cordic_S`` (3)    Vectoring CORDIC, phase and magnitude
+``dml_unwrap``          ``u_unwrap``          Distance scaling, pair differences, candidate
+                                              array, running minimum, output word
+``dml_cand``            inside the unwrapper  One wrap candidate: residual bit heap
+``dml_out``             ``u_out``             Output FIFO and valid/ready
+``dml_ahb``             ``u_ahb``             AHB-Lite slave and bridge to core_clk
+``dml_regs``            ``u_regs``            Register file and configuration bus
+``dml_occ``             ``u_occ_core``,       On-chip clock controllers
+                        ``u_occ_fs``
+``dml_test_clock_mux``  ``u_tmux_h``          hclk or scan_clk for the hclk domain
+``dml_reset_sync``      per domain            Reset synchronizer with test bypass
+======================  ====================  ==================================================
 
 SRAMs, clock gates (``dml_clock_gate``) and synchronizers (``dml_sync``) sit
 behind wrappers, so that the rest of the RTL holds no kit cell.
