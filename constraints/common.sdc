@@ -51,9 +51,11 @@ set_timing_derate -early 0.90 -cell_delay $sram_cell
 set_timing_derate -late 1.10 -cell_delay $sram_cell
 
 # Slew limit
-# Data nets keep the library's own limit (1.5 ns at the slow corner), and the bank macros' view holds
-# its inputs to 0.5 ns pin by pin, except address and mask (0.04 ns, which no cell meets at the slow
-# corner, so the layout reads a copy without it). Clock nets are held to 0.5 ns.
+# Data nets are held to the library's own 1.5 ns. The bank macros' view holds their inputs to 0.5 ns
+# pin by pin, except address and mask, whose 0.04 ns no cell meets at the slow corner: the layout
+# reads a copy of the view without that line, so those pins are repaired to the view's 0.5 ns too.
+# Clock nets are held to 0.5 ns.
+set_max_transition 1.5 [current_design]
 set_max_transition -clock_path 0.5 [all_clocks]
 
 source /opt/signoff/sdc.tcl

@@ -17,8 +17,8 @@ def lef_with_antenna(text):
 
 
 def lib_without_pin_slew(text):
-    # The 0.04 ns limit on address and mask stops slew repair at the slow corner; the SDC holds every
-    # net to 0.5 ns instead.
+    # The 0.04 ns limit on address and mask stops slew repair at the slow corner. Without it those
+    # pins fall back to the view's default of 0.5 ns.
     return re.sub(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", text, flags=re.MULTILINE)
 
 

@@ -192,7 +192,13 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 [[timing.macro_pin]]
 name = ["u_bank_*addr0", "u_bank_*wmask0", "u_bank_*addr1"]
-reason = "the bank macro's view limits address and mask slew to 0.04 ns, which no cell meets at the slow corner; its tables do not change with slew, and the SDC holds every net to 0.5 ns, the view's limit on the macro's other inputs"
+reason = "the bank macro's view limits address and mask slew to 0.04 ns, which no cell meets at the slow corner; its tables do not change with slew. The layout repairs them to the 0.5 ns that the view gives its other inputs, and the SDC holds data nets to 1.5 ns"
+
+# Inputs that nothing reads
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite's htrans[0] tells SEQ from NONSEQ; the slave treats both alike, so only htrans[1] is read"
 
 # Crossings
 
