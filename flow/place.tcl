@@ -9,7 +9,15 @@ read_liberty $cell_lib
 read_liberty $sram_lib
 read_db $results_dir/2_1_place_stitched.odb
 source $results_dir/floorplan_plan.tcl
-read_timing_setup
+
+# Modes
+# Repair sees all three modes. With func alone it left the capture recovery from core_rst_n through
+# the reset synchronizer's test bypass 0.9 ns short.
+foreach mode $timing_modes {
+  set_mode $mode
+  read_timing_setup $flow_root/constraints/$mode.sdc
+  define_scene ${mode}_slow -mode $mode -liberty [list $cell_lib $sram_lib]
+}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -98,6 +106,7 @@ proc chain_inputs {chain} {
 
 proc build_net_trees {nets} {
   set index 0
+  set built {}
   foreach net $nets {
     set box [$net getTermBBox]
     set loads {}
@@ -119,8 +128,25 @@ proc build_net_trees {nets} {
       $::net_tree_leaf_fanout $::net_tree_fanout $::net_tree_root_fanout]
     puts [format "Place: tree on %s from %s, %d loads over %.0f x %.0f um, buffers by level %s" \
       [$net getName] $source [llength $loads] [microns [$box dx]] [microns [$box dy]] $levels]
+    lappend built net_tree_$index
     incr index
   }
+  return $built
+}
+
+# Nets and buffers of the built trees, by prefix
+proc tree_parts {prefixes} {
+  set nets {}
+  set insts {}
+  foreach prefix $prefixes {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[string match ${prefix}_* [$net getName]]} {
+        lappend nets [$net getName]
+        lappend insts [[[driver_of $net] getInst] getName]
+      }
+    }
+  }
+  return [list $nets $insts]
 }
 
 # Slew and load repair
@@ -156,9 +182,15 @@ set blockages [gap_blockages $plan_gap_density $plan_main_density]
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -skip_routability \
   -density $plan_main_density -overflow $spreading_overflow
 remove_blockages $blockages
+# The trees are then held as built. Repair had restrung them, with slew buffers between levels and leaf
+# buffers in series behind one another, and shrunk their leaves to buf_2.
+set tree_nets {}
+set tree_insts {}
 if {[llength $waiting_names]} {
   unset_dont_touch $waiting_names
-  build_net_trees [lmap name $tree_names { $block findNet $name }]
+  lassign [tree_parts [build_net_trees [lmap name $tree_names { $block findNet $name }]]] tree_nets tree_insts
+  set_dont_touch $tree_nets
+  set_dont_touch $tree_insts
 }
 estimate_parasitics -placement
 repair_design
@@ -174,6 +206,10 @@ report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -forma
 repair_timing -setup
 unset_dont_touch $kept_nets
 unset_dont_touch $kept_insts
+if {[llength $tree_nets]} {
+  unset_dont_touch $tree_nets
+  unset_dont_touch $tree_insts
+}
 
 # Legalizing
 set_placement_padding -masters $tie_master -left 1 -right 1

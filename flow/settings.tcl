@@ -67,9 +67,9 @@ set outline_with_scan 1
 # It also counts the cells that layout adds: the scan_en tree, the taps, and the buffers and larger
 # drivers of the repair at placement, at their measured share of the cell area with scan flops.
 # Without them the channel and the ends would come to 63% after repair, with the gaps at their cap.
-# Both repair passes and the tie cells came to 7.6 to 8.2% of that area at NCAND = 13.
+# Both repair passes, the timing repair and the tie cells came to 4.1% of that area at NCAND = 13.
 set outline_with_layout_cells 1
-set repair_growth 0.082
+set repair_growth 0.041
 set margin_north 5.44
 set margin_south 5.44
 # Ten sites east and west keep the edge pins' landing and the met5 strap ends, where the chip feeds
@@ -122,13 +122,14 @@ set plan_tail_pattern {^u_unwrap\.(near_distance|resid_high|tail_|out_word)}
 set plan_control_pattern {^u_accum\.(?!near_|bus_)|^u_readout\.(credits|read_next|read_pending|written|taken|band_done)}
 
 # Buffer trees by location, before repair, for nets with this many loads over this span (the core
-# reset), which slew repair would string through buffers in series
+# reset), which slew repair would string through buffers in series. Above the leaves each buffer
+# drives four, so that no level's wire runs much beyond a millimetre and repair can leave it alone.
 set net_tree_min_loads 128
 set net_tree_min_span 1000.0
 set net_tree_leaf_master sky130_fd_sc_hd__buf_4
-set net_tree_master sky130_fd_sc_hd__buf_8
+set net_tree_master sky130_fd_sc_hd__buf_16
 set net_tree_leaf_fanout 16
-set net_tree_fanout 8
+set net_tree_fanout 4
 set net_tree_root_fanout 4
 
 # Taps: the kit allows 15 um from a tap along each well
