@@ -361,6 +361,18 @@ proc gap_blockages {gap_density target_density} {
   return $blockages
 }
 
+# Cap on the channel, over the placement target of the ends
+proc channel_blockage {channel_density target_density} {
+  foreach region [core_regions] {
+    lassign $region name lx ly ux uy
+    if {$name eq "channel"} {
+      return [create_blockage -region [list $lx $ly $ux $uy] \
+        -max_density [expr {min(100, round(100 * $channel_density / $target_density))}]]
+    }
+  }
+  error "no channel region"
+}
+
 proc remove_blockages {blockages} {
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage

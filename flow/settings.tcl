@@ -104,6 +104,10 @@ set gap_density_cap 0.20
 # repair ends at 3%, which takes a point off the worst windows
 set placement_overflow 0.05
 set spreading_overflow 0.03
+# The last spreading, after timing repair, holds the channel under the ends: left to the plan's one
+# density for both, the channel came out four points over the ends.
+set final_channel_density 0.595
+set final_end_density 0.615
 # The scan port buffers come on top of the planned cells
 set utilization_tolerance 0.02
 
