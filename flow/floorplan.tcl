@@ -57,9 +57,6 @@ if {[llength $banks] != 2 * $sram_columns} {
 
 # Outline
 set area_target [expr {$macro_area + $outline_cell_area / $outline_utilization}]
-set height_target [expr {sqrt($area_target / $outline_aspect)}]
-set width_target [expr {$outline_aspect * $height_target}]
-set rows_target [expr {round(($height_target - $margin_north - $margin_south) / $row_height)}]
 
 # Row count: within a few rows of the target, the one that puts the north macros' top edge, like the
 # south ones', nearest the offset above the period that routed on this kit
@@ -67,30 +64,29 @@ proc edge_error {y} {
   set offset [expr {fmod($y, $::sram_edge_period)}]
   return [expr {abs($offset - $::sram_edge_offset)}]
 }
-set core_ly $margin_south
-set south_edge [expr {$core_ly + $sram_height}]
-set best_rows {}
-set first_rows [expr {$rows_target - $sram_edge_row_search}]
-for {set rows $first_rows} {$rows <= $rows_target + $sram_edge_row_search} {incr rows} {
-  set north_edge [expr {$core_ly + $rows * $row_height}]
-  set error [expr {max([edge_error $south_edge], [edge_error $north_edge])}]
-  set distance [expr {abs($rows - $rows_target)}]
-  set better [expr {$best_rows eq "" || $error < $best_error - 1e-6}]
-  set as_good [expr {$best_rows ne "" && abs($error - $best_error) < 1e-6 && $distance < $best_distance}]
-  if {$better || $as_good} {
-    set best_rows $rows
-    set best_error $error
-    set best_distance $distance
-  }
-}
-set core_rows $best_rows
-set core_uy [expr {$core_ly + $core_rows * $row_height}]
-set die_height [expr {$core_uy + $margin_north}]
-set die_width [snap $width_target $site_width]
 
-# Width for the density budget: where the gaps at their cap leave the channel and the ends above the
-# planned density, the die grows in width, which adds rows to the ends alone. Each macro row blocks
-# whole rows up to its halo, but for the gaps between its columns.
+proc outline_rows {height_target} {
+  set rows_target [expr {round(($height_target - $::margin_north - $::margin_south) / $::row_height)}]
+  set south_edge [expr {$::margin_south + $::sram_height}]
+  set best_rows {}
+  for {set rows [expr {$rows_target - $::sram_edge_row_search}]} \
+      {$rows <= $rows_target + $::sram_edge_row_search} {incr rows} {
+    set north_edge [expr {$::margin_south + $rows * $::row_height}]
+    set error [expr {max([edge_error $south_edge], [edge_error $north_edge])}]
+    set distance [expr {abs($rows - $rows_target)}]
+    set better [expr {$best_rows eq "" || $error < $best_error - 1e-6}]
+    set as_good [expr {$best_rows ne "" && abs($error - $best_error) < 1e-6 && $distance < $best_distance}]
+    if {$better || $as_good} {
+      set best_rows $rows
+      set best_error $error
+      set best_distance $distance
+    }
+  }
+  return [list $best_rows $rows_target]
+}
+
+# Rows in the channel and the ends, and in the macro gaps. Each macro row blocks whole rows up to its
+# halo, but for the gaps between its columns.
 proc region_rows {die_width core_height} {
   set core_width [expr {$die_width - $::margin_west - $::margin_east}]
   set band [expr {ceil(($::sram_height + $::sram_halo_y) / $::row_height - 1e-6) * $::row_height}]
@@ -101,15 +97,27 @@ proc region_rows {die_width core_height} {
   set main_rows [expr {$core_width * $core_height - 2 * $band * ($span - $inner_gaps) - $gap_rows}]
   return [list $main_rows $gap_rows]
 }
-set core_height [expr {$core_rows * $row_height}]
-lassign [region_rows $die_width $core_height] main_rows_estimate gap_rows_estimate
-set budget_area [expr {$outline_cell_area + $tap_share * ($main_rows_estimate + $gap_rows_estimate)}]
-set main_rows_needed [expr {($budget_area - $gap_density_cap * $gap_rows_estimate) / $density_plan}]
-set widening 0.0
-if {$outline_with_layout_cells && $main_rows_needed > $main_rows_estimate} {
-  set widening [expr {ceil(($main_rows_needed - $main_rows_estimate) / $core_height / $site_width) * $site_width}]
-  set die_width [expr {$die_width + $widening}]
+
+# Growth for the density budget: where the gaps at their cap leave the channel and the ends above the
+# planned density, the outline grows in small steps at its own aspect. The width follows the chosen
+# row count, so that the aspect holds to a site.
+set growth 1.0
+while 1 {
+  set height_target [expr {sqrt($growth * $area_target / $outline_aspect)}]
+  set width_target [expr {$outline_aspect * $height_target}]
+  lassign [outline_rows $height_target] core_rows rows_target
+  set core_uy [expr {$margin_south + $core_rows * $row_height}]
+  set die_height [expr {$core_uy + $margin_north}]
+  set die_width [snap [expr {$outline_aspect * $die_height}] $site_width]
+  set core_height [expr {$core_rows * $row_height}]
+  lassign [region_rows $die_width $core_height] main_rows_estimate gap_rows_estimate
+  set budget_area [expr {$outline_cell_area + $tap_share * ($main_rows_estimate + $gap_rows_estimate)}]
+  set main_rows_needed [expr {($budget_area - $gap_density_cap * $gap_rows_estimate) / $density_plan}]
+  if {!$outline_with_layout_cells || $main_rows_needed <= $main_rows_estimate || $growth > 1.2} break
+  set growth [expr {$growth + 0.002}]
 }
+set core_ly $margin_south
+set south_edge [expr {$core_ly + $sram_height}]
 set core_lx $margin_west
 set core_ux [expr {$die_width - $margin_east}]
 set channel_height [expr {$core_rows * $row_height - 2 * $sram_height}]
@@ -119,8 +127,9 @@ puts [format "Floorplan: %d cells, cell area %.0f um2 synthesized, %.0f um2 with
 puts [format "Floorplan: scan_en tree %.0f um2, repair %.0f um2, taps %.1f%% of the rows" \
   $tree_area $repair_area [expr {100 * $tap_share}]]
 puts [format "Floorplan: macro area %.0f um2" $macro_area]
-puts [format "Floorplan: target die %.0f um2, %.2f x %.2f um" $area_target $width_target $height_target]
-puts [format "Floorplan: widened by %.2f um for the density budget" $widening]
+puts [format "Floorplan: target die %.0f um2, %.2f x %.2f um" $area_target \
+  [expr {sqrt($area_target * $outline_aspect)}] [expr {sqrt($area_target / $outline_aspect)}]]
+puts [format "Floorplan: grown by %.1f%% in area for the density budget" [expr {100 * ($growth - 1)}]]
 puts [format "Floorplan: die %.2f x %.2f um, area %.0f um2, aspect %.3f" \
   $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 puts [format "Floorplan: core %.2f %.2f %.2f %.2f, %d rows (target %d), channel height %.2f um" \
