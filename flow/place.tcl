@@ -208,13 +208,14 @@ repair_timing -setup
 # Spreading by region
 # Repair left the channel about four points denser than the ends, with windows up to 71% where the
 # bank slices crowd the macro pins. The cells are spread once more with the channel held under the
-# ends, which take the rest, and the paths that this lengthens are repaired again.
+# ends, which take the rest, and the nets and paths that this lengthens are repaired again.
 set blockages [concat [gap_blockages $plan_gap_density $final_end_density] \
   [channel_blockage $final_channel_density $final_end_density]]
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -skip_routability \
   -density $final_end_density -overflow $spreading_overflow
 remove_blockages $blockages
 estimate_parasitics -placement
+repair_design
 repair_timing -setup
 unset_dont_touch $kept_nets
 unset_dont_touch $kept_insts

@@ -128,9 +128,11 @@ set plan_control_pattern {^u_accum\.(?!near_|bus_)|^u_readout\.(credits|read_nex
 # Buffer trees by location, before repair, for nets with this many loads over this span (the core
 # reset), which slew repair would string through buffers in series. Above the leaves each buffer
 # drives four, so that no level's wire runs much beyond a millimetre and repair can leave it alone.
+# The leaves are buf_16 as well: where the loads are sparse a leaf's sixteen span up to 2.5 mm, and a
+# buf_4 leaf there had 2.1 ns of slew on 0.51 pF.
 set net_tree_min_loads 128
 set net_tree_min_span 1000.0
-set net_tree_leaf_master sky130_fd_sc_hd__buf_4
+set net_tree_leaf_master sky130_fd_sc_hd__buf_16
 set net_tree_master sky130_fd_sc_hd__buf_16
 set net_tree_leaf_fanout 16
 set net_tree_fanout 4
