@@ -351,22 +351,27 @@ Floorplan
 
 The outline is 4.5 times as long as it is tall. Its area is the macro area
 plus the standard-cell area over 0.55, and it is fixed at RTL freeze from the
-synthesized cell area. With the planning estimate of 1.14 mm2 of cells and
-3.41 mm2 of macros it is about 5.49 mm2, 4.97 x 1.10 mm.
+synthesized cell area with the scan flops, the scan_en tree and the repair at
+placement (4.1% of the cell area at NCAND 13). Where the macro gaps at their
+cap would leave the channel and the ends above their planned density, the
+outline grows at the same aspect until they fit, and its height is a row
+count that keeps the macro edges on the routing grid. At NCAND 13 the die is
+4993.76 x 1109.76 um (5.54 mm2), 1.6% over the area of the rule, and the
+placed utilization is 53.6%.
 
 =======================================  ===============
 Band (from south)                        Height
 =======================================  ===============
 Routing margin, no rows (port 1 ties)    about 5 um
 South macro row, FS, port 0 north        416.54 um
-Channel                                  about 262 um
+Channel                                  about 266 um
 North macro row, N, port 0 south         416.54 um
 Routing margin, no rows                  about 5 um
 =======================================  ===============
 
 Port 0 faces the channel. Six macro columns span about 4.31 mm, 30 um apart,
 with a gap of about 90 um in the middle of the north row for the core clock
-entry. That leaves about 330 um of full-height logic at each end. Slot s owns
+entry. That leaves about 340 um of full-height logic at each end. Slot s owns
 columns 2s and 2s + 1, slot 0 in the west. In column 2s + m the north macro is
 bank m and the south macro is bank m + 2.
 
