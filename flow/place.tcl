@@ -206,9 +206,9 @@ report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -forma
 repair_timing -setup
 
 # Spreading by region
-# Repair left the channel about four points denser than the ends, with windows up to 71% where the
-# bank slices crowd the macro pins. The cells are spread once more with the channel held under the
-# ends, which take the rest, and the nets and paths that this lengthens are repaired again.
+# Repair left the channel about four points denser than the ends, with windows up to 71%. The cells
+# are spread once more with the channel held under the ends, which take the rest, and the nets and
+# paths that this lengthens are repaired again.
 set blockages [concat [gap_blockages $plan_gap_density $final_end_density] \
   [channel_blockage $final_channel_density $final_end_density]]
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -skip_routability \
