@@ -1,0 +1,300 @@
+# Clock tree check: insertion delay and skew per mode, clock, corner and domain, macro clock pins
+# included, and the scan_en tree's slew at the scan enables. Exits 1 on a miss or on anything that it
+# cannot measure.
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_root/flow/settings_route.tcl
+source $flow_root/flow/procs.tcl
+source $flow_root/flow/scenes.tcl
+set_thread_count $thread_count
+
+set database [flow_env FLOW_CHECK_CLOCK_DB $results_dir/3_cts.odb]
+set report_file [flow_env FLOW_CHECK_CLOCK_REPORT $results_dir/3_cts_clock_tree.txt]
+set parasitics [flow_env FLOW_CHECK_CLOCK_PARASITICS placement]
+set insertion_limit [flow_env FLOW_INSERTION_LIMIT $insertion_limit]
+set skew_limit [flow_env FLOW_SKEW_LIMIT $skew_limit]
+
+read_liberty $cell_lib
+read_liberty $fast_lib
+read_liberty $sram_lib
+read_db $database
+read_scenes
+read_scenes_propagated
+
+# Insertion and skew are the tree's own: the SDCs' derates are timing margins and stay in the slack
+# tables, so they are taken off here.
+foreach mode $timing_modes {
+  set_mode $mode
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+}
+switch $parasitics {
+  placement { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+  extraction { extract_parasitics -ext_model_file $rcx_rules -for_timing }
+  default { error "unknown parasitics $parasitics" }
+}
+set block [ord::get_db_block]
+set misses {}
+
+proc miss {text} {
+  lappend ::misses $text
+  puts "Clock tree check: MISS $text"
+}
+
+# Misses of the scan_en tree are counted, and the first few named
+set tree_misses {}
+proc tree_miss {text} {
+  lappend ::tree_misses $text
+}
+
+# Domain of a clock pin: the mux whose tree reaches it, or the controllers for the registers that the
+# clock ports reach ahead of the gates
+proc pin_domain {pin} {
+  set iterm [$::block findITerm [get_full_name $pin]]
+  if {$iterm eq "NULL"} {
+    return {}
+  }
+  set domain [net_clock_domain [$iterm getNet] 0]
+  return [expr {$domain eq "" ? "controllers" : $domain}]
+}
+
+# Rising-edge arrival of a clock at a pin in a scene, early and late, from the timer's own report
+proc pin_arrival {pin clock scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0} {
+    return {}
+  }
+  if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  return [list $early $late]
+}
+
+set sram_pins {}
+foreach entry [sram_instances] {
+  lappend sram_pins [get_pins "[[lindex $entry 0] getName]/clk0"]
+}
+
+set format "%-8s %-9s %-12s %-6s %6s %9s %9s %9s %9s"
+set report [open $report_file w]
+puts $report "Clock tree of [file tail $database], parasitics from $parasitics, no derates;\
+  limits: insertion $insertion_limit ns on core_clk and fs_clk, skew $skew_limit ns in every domain"
+puts $report ""
+puts $report [format $format mode clock domain corner sinks "earliest" "latest" "skew" "macros"]
+
+foreach mode $timing_modes {
+  set_mode $mode
+  set defined [clock_names]
+  dict for {clock groups} [dict get $clock_groups $mode] {
+    if {$clock ni $defined} {
+      miss "$mode: $clock is not defined"
+      continue
+    }
+    # Sinks by domain: register clock pins of rising-edge registers, and the macros' clock pins
+    set first_scene [lindex [get_scenes -modes $mode] 0]
+    set candidates [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins]
+    set names [lmap pin $candidates { get_full_name $pin }]
+    foreach pin $sram_pins {
+      if {[get_full_name $pin] ni $names} {
+        lappend candidates $pin
+      }
+    }
+    set sinks {}
+    foreach pin $candidates {
+      if {[llength [pin_arrival $pin $clock $first_scene]]} {
+        dict lappend sinks [pin_domain $pin] $pin
+      }
+    }
+    foreach domain [dict keys $sinks] {
+      if {$domain ni $groups} {
+        miss "$mode $clock: [llength [dict get $sinks $domain]] sinks in domain '$domain', which it should not reach"
+      }
+    }
+    foreach domain $groups {
+      if {![dict exists $sinks $domain]} {
+        miss "$mode $clock: no sinks in domain $domain"
+        continue
+      }
+      set pins [dict get $sinks $domain]
+      foreach corner [dict keys $corner_libs] {
+        set scene ${mode}_$corner
+        set earliest {}
+        set latest {}
+        set lates {}
+        set earlies {}
+        set macros 0
+        set unread 0
+        foreach pin $pins {
+          set arrival [pin_arrival $pin $clock $scene]
+          if {![llength $arrival]} {
+            incr unread
+            continue
+          }
+          lassign $arrival early late
+          lappend earlies $early
+          lappend lates $late
+          if {$pin in $sram_pins} {
+            incr macros
+          }
+        }
+        if {$unread} {
+          miss "$mode $clock $domain $corner: no arrival read at $unread of [llength $pins] sinks"
+          continue
+        }
+        set earliest [tcl::mathfunc::min {*}$earlies]
+        set latest [tcl::mathfunc::max {*}$lates]
+        set skew [expr {max([tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates], \
+          [tcl::mathfunc::max {*}$earlies] - [tcl::mathfunc::min {*}$earlies])}]
+        puts $report [format $format $mode $clock $domain $corner [llength $pins] \
+          [format %.3f $earliest] [format %.3f $latest] [format %.3f $skew] $macros]
+        if {$clock in {core_clk fs_clk} && $latest > $insertion_limit} {
+          miss [format "%s %s %s %s: insertion %.3f ns over %.3f" $mode $clock $domain $corner $latest $insertion_limit]
+        }
+        if {[llength $pins] > 1 && $skew > $skew_limit} {
+          miss [format "%s %s %s %s: skew %.3f ns over %.3f" $mode $clock $domain $corner $skew $skew_limit]
+        }
+      }
+    }
+  }
+}
+
+# Registers on port paths
+# The port budgets count from the mean arrival at a clock's registers, so the registers behind each
+# port must be clocked near that mean, at every corner: within 2% of the period or 300 ps, whichever is
+# more (with macros on the path, 3% or 500 ps).
+set format "%-8s %-9s %-6s %6s %9s %9s %9s"
+puts $report ""
+puts $report [format $format mode clock corner ports "mean" "lowest" "highest"]
+foreach mode {func capture} {
+  set_mode $mode
+  dict for {clock patterns} $port_clocks {
+    set port_pins {}
+    set inputs [get_ports $patterns -filter "direction == input"]
+    set outputs [get_ports $patterns -filter "direction == output"]
+    set found {}
+    if {[llength $inputs]} {
+      lappend found {*}[get_fanout -from $inputs -endpoints_only]
+    }
+    if {[llength $outputs]} {
+      lappend found {*}[get_fanin -to $outputs -startpoints_only]
+    }
+    foreach pin [get_pins -quiet $found] {
+      set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $pin]]/CLK"]
+      if {[llength $clock_pin]} {
+        lappend port_pins [get_full_name $clock_pin]
+      }
+    }
+    set port_pins [lsort -unique $port_pins]
+    if {![llength $port_pins]} {
+      miss "$mode $clock: no registers found behind its ports"
+      continue
+    }
+    set period [get_property [get_clocks $clock] period]
+    set limit [expr {max(0.02 * $period, 0.3)}]
+    set domain_pins [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins]
+    foreach corner [dict keys $corner_libs] {
+      set scene ${mode}_$corner
+      set sum 0.0
+      set count 0
+      foreach pin $domain_pins {
+        set arrival [pin_arrival $pin $clock $scene]
+        if {[llength $arrival] && [pin_domain $pin] ne "controllers"} {
+          set sum [expr {$sum + [lindex $arrival 1]}]
+          incr count
+        }
+      }
+      if {$count == 0} {
+        miss "$mode $clock $corner: no register arrivals for the mean"
+        continue
+      }
+      set mean [expr {$sum / $count}]
+      set arrivals {}
+      foreach name $port_pins {
+        set arrival [pin_arrival [get_pins $name] $clock $scene]
+        if {![llength $arrival]} {
+          miss "$mode $clock $corner: no arrival at port register $name"
+          continue
+        }
+        set late [lindex $arrival 1]
+        lappend arrivals $late
+        if {abs($late - $mean) > $limit} {
+          miss [format "%s %s %s: port register %s clocked at %.3f ns, %.3f from the mean %.3f" \
+            $mode $clock $corner $name $late [expr {$late - $mean}] $mean]
+        }
+      }
+      if {[llength $arrivals]} {
+        puts $report [format $format $mode $clock $corner [llength $port_pins] [format %.3f $mean] \
+          [format %.3f [tcl::mathfunc::min {*}$arrivals]] [format %.3f [tcl::mathfunc::max {*}$arrivals]]]
+      }
+    }
+  }
+}
+
+# scan_en tree
+# Case analysis holds scan_en in every mode, so the timer leaves its slews out. A mode of its own,
+# with the port's driver and nothing held, gives the slew at every scan enable at the slow corner.
+set_mode scan_enable
+set_driving_cell -lib_cell $scan_buffer_master -pin X [get_ports scan_en]
+set_max_transition $scan_enable_slew_limit [current_design]
+define_scene scan_enable_slow -mode scan_enable -liberty [dict get $corner_libs slow]
+set worst_slew 0.0
+set worst_pin {}
+set enables 0
+set depths {}
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SCE]
+  if {$enable eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [scan_excluded [$inst getName]]} continue
+  incr enables
+  set pin [get_pins "[$inst getName]/SCE"]
+  set slew [get_property $pin slew_max_rise]
+  if {$slew eq "" || ![string is double $slew]} {
+    tree_miss "no slew at [get_full_name $pin]"
+    continue
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+  # Buffers between the port and the enable
+  set depth 0
+  set net [$enable getNet]
+  while {$net ne "NULL" && [$net getName] ne "scan_en" && $depth < 32} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {__(clk)?buf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+      tree_miss "[$inst getName]/SCE is not reached through buffers alone"
+      break
+    }
+    incr depth
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  dict incr depths $depth
+}
+puts $report ""
+puts $report [format "scan_en tree: %d scan enables, buffer levels %s, worst slew %.3f ns at %s (limit %.3f)" \
+  $enables [lsort -integer -stride 2 $depths] $worst_slew $worst_pin $scan_enable_slew_limit]
+if {[llength $tree_misses]} {
+  miss "scan_en: [llength $tree_misses] scan enables missed, the first: [join [lrange $tree_misses 0 4] {; }]"
+}
+if {$enables == 0} {
+  miss "scan_en: no scan enables found"
+} elseif {$worst_slew > $scan_enable_slew_limit} {
+  miss [format "scan_en: slew %.3f ns at %s over %.3f" $worst_slew $worst_pin $scan_enable_slew_limit]
+}
+
+puts $report ""
+if {[llength $misses]} {
+  puts $report "FAIL: [llength $misses] misses"
+  foreach text $misses {
+    puts $report "  $text"
+  }
+} else {
+  puts $report "PASS"
+}
+close $report
+puts "Clock tree check: [llength $misses] misses, report in $report_file"
+if {[llength $misses]} {
+  exit 1
+}

@@ -1,0 +1,280 @@
+# Clock trees: a planned core_clk trunk along the channel with local trees under its taps, local trees
+# at the ends for fs_clk and hclk, the scan clock's path to the three muxes, then repair of setup and
+# hold with the clocks propagated.
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_root/flow/settings_route.tcl
+source $flow_root/flow/procs.tcl
+source $flow_root/flow/scenes.tcl
+set_thread_count $thread_count
+set start [clock seconds]
+
+read_liberty $cell_lib
+read_liberty $fast_lib
+read_liberty $sram_lib
+read_db $results_dir/2_2_place.odb
+read_scenes
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set count_placed [cell_count]
+
+# The scan_en tree stays as stitching built it: case analysis holds scan_en in every mode, so repair
+# would take its buffers for free to rebuild.
+set enable_nets {scan_en}
+set enable_insts {}
+foreach net [$block getNets] {
+  if {[string match scan_en_tree_* [$net getName]]} {
+    lappend enable_nets [$net getName]
+    lappend enable_insts [[[driver_of $net] getInst] getName]
+  }
+}
+set_dont_touch $enable_nets
+set_dont_touch $enable_insts
+
+proc master {name} {
+  return [[ord::get_db] findMaster $name]
+}
+
+proc load_centre {net} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [inst_centre [$iterm getInst]] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    incr count
+  }
+  if {$count == 0} {
+    error "net [$net getName] has no loads"
+  }
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc mux_output {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock mux $name not found"
+  }
+  return [net_of [$inst findITerm X]]
+}
+
+# Controllers at their registers
+# The fs controller and the hclk mux go to the middle of the registers that they clock, so that their
+# trees stay within the ends. The buffers that placement repair put on the scan clock's way to the fs
+# mux go too; the scan clock gets its own path below.
+set fs_net [mux_output $fs_mux]
+set hclk_net [mux_output $hclk_mux]
+lassign [load_centre $fs_net] fs_x fs_y
+lassign [load_centre $hclk_net] hclk_x hclk_y
+set fs_scan_input [[$block findInst $fs_mux] findITerm A1]
+set scan_buffers {}
+set net [net_of $fs_scan_input]
+while {[$net getName] ne "scan_clk"} {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![regexp {__(clk)?buf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+    error "the scan clock reaches $fs_mux through [expr {$driver eq "" ? "no driver" : [[$driver getInst] getName]}]"
+  }
+  lappend scan_buffers [[$driver getInst] getName]
+  set net [net_of [[$driver getInst] findITerm A]]
+}
+if {[llength $scan_buffers]} {
+  remove_buffers $scan_buffers
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[regexp $fs_controller_pattern [$inst getName]]} {
+    place_at $inst $fs_x $fs_y
+    incr moved
+  }
+}
+place_at [$block findInst $hclk_mux] $hclk_x $hclk_y
+puts [format "CTS: fs controller (%d cells) to %.0f %.0f, hclk mux to %.0f %.0f, %d scan clock buffers removed" \
+  $moved [microns $fs_x] [microns $fs_y] [microns $hclk_x] [microns $hclk_y] [llength $scan_buffers]]
+
+# core_clk trunk
+# A tree from the channel's middle, so that every tap is the same wire and cell count from the mux.
+# Where a level branches in two, both buffers below it stand at the middle of its span, so that each
+# buffer drives one wire to one branch point. The last branching level drives a spine along its span
+# with the taps at the middles of their own spans: the short wires of the lowest levels would
+# otherwise each cost a buffer stage (about 0.37 ns at ss) for nothing. The macros' clock pins wait
+# for the tree, since the tree builder would give them a tree of their own, clocked apart from the
+# registers.
+set core_net [mux_output $core_mux]
+set core_sinks {}
+set macro_pins {}
+foreach iterm [$core_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  } else {
+    lappend core_sinks $iterm
+  }
+}
+if {[llength $macro_pins] != 2 * $sram_columns} {
+  error "core_clk reaches [llength $macro_pins] macro clock pins, not [expr {2 * $sram_columns}]"
+}
+foreach iterm [concat $macro_pins $core_sinks] {
+  $iterm disconnect
+}
+
+lassign [core_box] core_lx core_ly core_ux core_uy
+set channel_y [dbu [expr {($core_ly + $core_uy) / 2.0}]]
+set trunk_buffer [master $trunk_master]
+set trunk_insts {}
+set trunk_nets {}
+set taps {}
+
+proc build_trunk {input_net x lx ux level path} {
+  set name $::trunk_prefix$path
+  set inst [odb::dbInst_create $::block $::trunk_buffer $name]
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $::block ${name}_clock]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  place_at $inst $x $::channel_y
+  lappend ::trunk_insts $name
+  lappend ::trunk_nets ${name}_clock
+  if {$level > [llength $::trunk_fanouts]} {
+    lappend ::taps [list $output $lx $ux]
+    return
+  }
+  set fanout [lindex $::trunk_fanouts $level-1]
+  set width [expr {($ux - $lx) / double($fanout)}]
+  for {set branch 0} {$branch < $fanout} {incr branch} {
+    set branch_lx [expr {round($lx + $branch * $width)}]
+    set branch_ux [expr {round($lx + ($branch + 1) * $width)}]
+    set branch_x [expr {$fanout == 2 ? ($lx + $ux) / 2 : ($branch_lx + $branch_ux) / 2}]
+    build_trunk $output $branch_x $branch_lx $branch_ux [expr {$level + 1}] $path$branch
+  }
+}
+
+set core_middle [expr {([dbu $core_lx] + [dbu $core_ux]) / 2}]
+build_trunk $core_net $core_middle [dbu $core_lx] $core_middle 1 _0
+build_trunk $core_net $core_middle $core_middle [dbu $core_ux] 1 _1
+# The registers go to the taps in order of x, an equal count each: the ends are densest and would
+# otherwise give their taps a deeper tree than the channel's.
+set ordered [lsort -integer -index 1 [lmap iterm $core_sinks { list $iterm [lindex [inst_centre [$iterm getInst]] 0] }]]
+set tap_loads {}
+set first 0
+for {set index 0} {$index < [llength $taps]} {incr index} {
+  set last [expr {($index + 1) * [llength $ordered] / [llength $taps] - 1}]
+  foreach entry [lrange $ordered $first $last] {
+    [lindex $entry 0] connect [lindex $taps $index 0]
+  }
+  lappend tap_loads [format %.0f-%.0f [microns [lindex $ordered $first 1]] [microns [lindex $ordered $last 1]]]
+  set first [expr {$last + 1}]
+}
+puts "CTS: core_clk trunk of [llength $trunk_insts] buffers, [llength $taps] taps of\
+  [expr {[llength $ordered] / [llength $taps]}] registers, spans in x: $tap_loads"
+
+# The trunk's long nets keep twice the spacing from their neighbours
+create_ndr -name clock_trunk -spacing *2
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+set tap_nets [lmap tap $taps { [lindex $tap 0] getName }]
+set_dont_touch $trunk_insts
+set_dont_touch [lmap name $trunk_nets { expr {$name in $tap_nets ? [continue] : $name} }]
+
+# Trees
+# Built in func mode on the trunk's taps and behind the fs and hclk muxes. The clock ports drive the
+# controllers' few registers and their gates directly, which keeps a buffer off the way into the trees.
+set_mode func
+set tree_nets $tap_nets
+lappend tree_nets [$fs_net getName] [$hclk_net getName]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -apply_ndr none {*}[flow_env FLOW_CTS_OPTIONS ""]
+
+# Each tap buffer only repeats the trunk into the root buffer of its tree, which stands at the centre
+# of the tap's registers, a stage of about 0.37 ns at ss. The trunk drives the roots directly instead.
+set handed 0
+foreach tap $taps {
+  set tap_net [lindex $tap 0]
+  set loads [lmap iterm [$tap_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} {
+    error "tap [$tap_net getName] drives [llength $loads] pins after the tree, not its root alone"
+  }
+  set tap_inst [[driver_of $tap_net] getInst]
+  set trunk_net [net_of [$tap_inst findITerm A]]
+  unset_dont_touch [$tap_inst getName]
+  set trunk_insts [lsearch -all -inline -not -exact $trunk_insts [$tap_inst getName]]
+  set trunk_nets [lsearch -all -inline -not -exact $trunk_nets [$tap_net getName]]
+  [lindex $loads 0] disconnect
+  unset_dont_touch [$trunk_net getName]
+  [lindex $loads 0] connect $trunk_net
+  odb::dbInst_destroy $tap_inst
+  odb::dbNet_destroy $tap_net
+  set_dont_touch [$trunk_net getName]
+  incr handed
+}
+puts "CTS: $handed tap buffers taken out, the trunk drives the roots of the trees"
+
+# Each macro clock pin joins the leaf net whose driver stands nearest to it
+set leaves {}
+foreach net [$block getNets] {
+  if {[net_clock_domain $net 0] ne "core"} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || [$driver getInst] eq [$block findInst $core_mux]} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm Q] ne "NULL"} {
+      lappend leaves [list $net {*}[inst_centre [$driver getInst]]]
+      break
+    }
+  }
+}
+foreach iterm $macro_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "CTS: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+}
+
+# Scan clock
+# In shift mode the tree builder takes the scan clock from its port to the three muxes, and balances
+# the ways by the trees behind them, so that the chains of all three domains shift on one edge.
+set_mode shift
+clock_tree_synthesis -clk_nets scan_clk -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -apply_ndr none {*}[flow_env FLOW_CTS_OPTIONS ""]
+set_mode func
+
+global_connect
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+check_placement
+set count_tree [cell_count]
+
+# Repair with the trees
+read_scenes_propagated
+estimate_parasitics -placement
+write_slack_table $results_dir/3_cts_tree_slack.txt "CTS tree"
+repair_design
+repair_timing -setup -repair_tns 0
+repair_timing -hold -hold_margin $hold_margin_cts
+detailed_placement
+check_placement
+estimate_parasitics -placement
+write_slack_table $results_dir/3_cts_slack.txt "CTS repaired"
+
+puts "CTS: cells $count_placed placed, $count_tree with the trees, [cell_count] after repair"
+write_db $results_dir/3_cts.odb
+write_def $results_dir/3_cts.def
+puts "CTS: [expr {[clock seconds] - $start}] s"

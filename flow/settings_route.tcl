@@ -1,0 +1,76 @@
+# Settings of the stages after placement, read after settings.tcl
+
+# Corners
+# Setup is repaired at the slow corner and hold at both. The bank macro has a typical view only, which
+# serves both corners under the SDC's 10% derate on its instances.
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set corner_libs [dict create slow [list $cell_lib $sram_lib] fast [list $fast_lib $sram_lib]]
+set rcx_rules $platform_dir/rcx_patterns.rules
+set corner_rc_rules [dict create \
+  slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+
+# Clock trees
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
+set core_mux u_occ_core.u_mux.u_cell
+set fs_mux u_occ_fs.u_mux.u_cell
+set hclk_mux u_tmux_h.u_cell
+set fs_controller_pattern {^u_occ_fs\.}
+
+# core_clk trunk: from the mux in the middle of the channel, one buffer each way, then the fanout of
+# each level below them, 16 taps in all, each serving the registers and macros nearest to it in x.
+# Each level's wire stays within about 1,250 um, which a clkbuf_16 drives within the 0.5 ns slew limit.
+set trunk_fanouts [flow_env FLOW_TRUNK_FANOUTS {2 4}]
+set trunk_master sky130_fd_sc_hd__clkbuf_16
+set trunk_prefix core_trunk
+
+# Limits of the clock tree check, and the domains that each clock reaches in each mode; the
+# controllers' own registers run on the clock ports ahead of the gates
+set clock_groups {
+  func {core_clk {core controllers} fs_clk {fs controllers} hclk {hclk}}
+  shift {scan_clk {core fs hclk} core_clk {controllers} fs_clk {controllers}}
+  capture {core_clk {core controllers} fs_clk {fs controllers} hclk {hclk} scan_clk {}}
+}
+set insertion_limit 4.0
+# Ports of each clock whose registers are held near the clock's mean arrival
+set port_clocks {
+  core_clk {out_*}
+  fs_clk {fs_valid fs_ready fs_data* fs_tag*}
+  hclk {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*}
+}
+set skew_limit 0.6
+set scan_enable_slew_limit 0.5
+
+# Repair
+set hold_margin_cts 0.1
+set hold_margin_route 0.05
+
+# Global routing
+# met4 keeps half of its capacity for the straps in the macro gaps and the 27 um grid elsewhere, so
+# it takes the least adjustment; met1 loses the most to the cells' own pins.
+set route_adjustments [flow_env FLOW_ROUTE_ADJUSTMENTS {met1 0 met2 0 met3 0 met4 0}]
+set gap_mouth_depth 20.0
+set gap_mouth_density 10
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# Detailed routing
+set droute_end_iteration 64
+
+# Fill
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set decap_cells {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
+
+# GDS
+set klayout_tech $platform_dir/sky130hd.lyt
+set cell_gds $platform_dir/gds/sky130_fd_sc_hd.gds
+set sram_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram_master.gds
+
+# Hand-off views: parasitics of each Liberty model's corner, by its process letters
+set view_rc_rules [dict create \
+  ss $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  tt $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+  ff $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
