@@ -19,6 +19,39 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set count_placed [cell_count]
 
+proc cells_in_gaps {} {
+  set gaps [lmap region [core_regions] { expr {[string match gap_* [lindex $region 0]] ? $region : [continue]} }]
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+    lassign [microns_point [inst_centre $inst]] x y
+    foreach gap $gaps {
+      lassign $gap name lx ly ux uy
+      if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+# Macro gaps emptied
+# The gaps between macros have few vertical tracks left beside the straps and the macros' side pins.
+# The nets of cells placed in them filled those at the mouths, and global routing then led many nets
+# round the macros, far slower than the placement's estimate. The cells are spread out of the gaps
+# into the channel and the ends before the trees.
+source $results_dir/floorplan_plan.tcl
+set gap_cells_before [cells_in_gaps]
+set blockages [gap_blockages $gap_density_trees $plan_main_density]
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -skip_routability \
+  -density $plan_main_density -overflow $spreading_overflow
+remove_blockages $blockages
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+check_placement
+puts "CTS: cells in the macro gaps $gap_cells_before before the spreading, [cells_in_gaps] after"
+
 # The scan_en tree stays as stitching built it: case analysis holds scan_en in every mode, so repair
 # would take its buffers for free to rebuild.
 set enable_nets {scan_en}

@@ -173,6 +173,7 @@ proc write_stage_report {file_name {drc_report ""}} {
       error "no router report $drc_report"
     }
     puts $file "drc_violations [regexp -all -line {^\s*violation type:} [read_text $drc_report]]"
+    puts $file "antenna_violations [check_antennas]"
   }
   close $file
 }

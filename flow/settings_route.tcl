@@ -43,18 +43,24 @@ set port_clocks {
 set skew_limit 0.6
 set scan_enable_slew_limit 0.5
 
+# Macro gaps: cell density left in them before the trees, as a share of the cell rows
+set gap_density_trees 0.02
+
 # Repair
 set hold_margin_cts 0.1
 set hold_margin_route 0.05
 
 # Global routing
-# met4 keeps half of its capacity for the straps in the macro gaps and the 27 um grid elsewhere, so
-# it takes the least adjustment; met1 loses the most to the cells' own pins.
+# No layer is derated: the router already counts the straps, the macros' blockages and the cells'
+# pins, and every derating tried (0.05 to 0.3) left overflow at global route, while the routes at 0
+# closed in detailed routing without a violation.
 set route_adjustments [flow_env FLOW_ROUTE_ADJUSTMENTS {met1 0 met2 0 met3 0 met4 0}]
-set gap_mouth_depth 20.0
-set gap_mouth_density 10
+# Rounds against overflow: without a count the router stops once two rounds gain little, which left
+# a few dozen tracks over at the west end of the channel
+set groute_iterations 100
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+set antenna_iterations 5
 
 # Detailed routing
 set droute_end_iteration 64
