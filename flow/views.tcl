@@ -1,0 +1,53 @@
+# Hand-off views of the final layout: the LEF abstract, or the Liberty model of one mode at one corner
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_root/flow/settings_route.tcl
+source $flow_root/flow/procs.tcl
+set_thread_count $thread_count
+
+set view [flow_env FLOW_VIEW liberty]
+set handoff_dir [flow_env FLOW_HANDOFF $results_dir/../handoff]
+file mkdir $handoff_dir
+
+if {$view eq "lef"} {
+  read_db $results_dir/6_final.odb
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+  puts "Views: $handoff_dir/$design.lef"
+} else {
+  # One mode at one corner in a session of its own: with several corners loaded the fast model would
+  # take the slow clock-to-output, which hides hold misses at the chip top.
+  set mode [flow_env FLOW_VIEW_MODE func]
+  set corner [flow_env FLOW_VIEW_CORNER ss_100C_1v60]
+  set corner_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+  set rc_rules [dict get $view_rc_rules [string range $corner 0 1]]
+  if {![file exists $corner_lib]} {
+    error "no Liberty for corner $corner"
+  }
+  read_liberty $corner_lib
+  read_liberty $sram_lib
+  read_db $results_dir/6_final.odb
+
+  # The constraints are read without their set_driving_cell lines, which name the slow library and
+  # would count a port driver into every arc of the model
+  set sdc_copy [file join $results_dir views_sdc]
+  file mkdir $sdc_copy
+  foreach source_file [glob $flow_root/constraints/*.sdc] {
+    set input [open $source_file]
+    set output [open [file join $sdc_copy [file tail $source_file]] w]
+    foreach line [split [read $input] \n] {
+      if {![regexp {^\s*set_driving_cell\M} $line]} {
+        puts $output $line
+      }
+    }
+    close $input
+    close $output
+  }
+  set clock_tree_built 1
+  read_sdc [file join $sdc_copy $mode.sdc]
+  source $rc_tcl
+  extract_parasitics -ext_model_file $rc_rules -for_timing
+
+  set model_name ${design}_${mode}_$corner
+  write_timing_model -library_name $model_name -cell_name $design $handoff_dir/$model_name.lib
+  puts "Views: $handoff_dir/$model_name.lib"
+}
