@@ -89,3 +89,125 @@ $(FLOW_RESULTS)/placed.png: $(FLOW_RESULTS)/2_2_place.odb $(FLOW_ROOT)/flow/pict
 check-floorplan:
 	$(FLOW_ENV) FLOW_CHECK_DEF=$(abspath $(FLOW_CHECK_DEF)) $(OPENROAD) -exit -no_init \
 	  -log $(FLOW_RESULTS)/logs/check_floorplan.log $(FLOW_ROOT)/flow/check_floorplan.tcl
+
+# Gate-level simulation inputs: the placed netlist, and its SDF at the slow and fast corners with
+# wires estimated from placement
+SIM_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+SIM_CORNER_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
+
+.PHONY: place-netlist place-sdf
+place-netlist: $(FLOW_RESULTS)/2_2_place.v
+place-sdf: $(foreach corner,$(SIM_CORNERS),$(FLOW_RESULTS)/2_2_place_$(corner).sdf)
+
+$(FLOW_RESULTS)/2_2_place.v: $(FLOW_RESULTS)/2_2_place.odb $(FLOW_COMMON) $(FLOW_ROOT)/flow/write_netlist.tcl
+	$(FLOW_ENV) FLOW_NETLIST_DB=$(abspath $<) FLOW_NETLIST_OUT=$(abspath $@) $(LAYPNR) -exit -no_init \
+	  -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/2_2_place_netlist.log $(FLOW_ROOT)/flow/write_netlist.tcl
+
+$(FLOW_RESULTS)/2_2_place_%.sdf: $(FLOW_RESULTS)/2_2_place.odb $(FLOW_SDC) $(FLOW_COMMON) \
+    $(FLOW_ROOT)/tests/pulse/write_sdf.tcl
+	$(FLOW_ENV) PULSE_DB=$(abspath $<) PULSE_LIB=$(call SIM_CORNER_LIB,$*) PULSE_SDF=$(abspath $@) \
+	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/2_2_place_sdf_$*.log \
+	  $(FLOW_ROOT)/tests/pulse/write_sdf.tcl
+
+# Clock trees and repair with propagated clocks, then the tree check
+FLOW_ROUTE_COMMON = $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,settings_route.tcl scenes.tcl)
+FLOW_MODE_SDC = $(addprefix $(FLOW_ROOT)/constraints/,func.sdc shift.sdc capture.sdc common.sdc crossings.sdc)
+
+.PHONY: cts check-clock-tree
+cts: $(FLOW_RESULTS)/3_cts.odb
+
+$(FLOW_RESULTS)/3_cts.odb: $(FLOW_RESULTS)/2_2_place.odb $(FLOW_MODE_SDC) $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/cts.tcl
+	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/3_cts.log \
+	  $(FLOW_ROOT)/flow/cts.tcl
+
+check-clock-tree: $(FLOW_RESULTS)/3_cts.odb $(FLOW_ROOT)/flow/check_clock_tree.tcl
+	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/3_cts_clock_tree.log \
+	  $(FLOW_ROOT)/flow/check_clock_tree.tcl
+
+# Global routing with repair on its parasitics and antenna repair
+.PHONY: groute
+groute: $(FLOW_RESULTS)/4_groute.odb
+
+$(FLOW_RESULTS)/4_groute.odb: $(FLOW_RESULTS)/3_cts.odb $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/groute.tcl
+	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/4_groute.log \
+	  $(FLOW_ROOT)/flow/groute.tcl
+
+# Detailed routing, a timing ECO on the routed database, then decap and fill with the final DEF,
+# netlist and parasitics
+.PHONY: droute route final gds views check-route route-picture
+droute: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_eco.odb
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_groute.odb $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/droute.tcl
+	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_route.log \
+	  $(FLOW_ROOT)/flow/droute.tcl
+
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco.tcl
+	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_eco.log \
+	  $(FLOW_ROOT)/flow/eco.tcl
+
+$(FLOW_RESULTS)/5_eco_checks.txt $(FLOW_RESULTS)/5_eco_slack.txt: $(FLOW_RESULTS)/5_eco.odb ;
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/final.tcl
+	$(FLOW_ENV) FLOW_ROUTED_DB=$(abspath $<) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
+	  -log $(FLOW_RESULTS)/logs/6_final.log $(FLOW_ROOT)/flow/final.tcl
+
+$(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.v: $(FLOW_RESULTS)/6_final.odb ;
+
+# The routed stage's own check: constraints, macros, supplies, wiring, router violations, antennas
+# and slack
+check-route: $(FLOW_RESULTS)/5_eco_checks.txt $(FLOW_RESULTS)/5_eco_slack.txt
+	$(PYTHON) $(FLOW_ROOT)/flow/check_stage.py --routed $^
+
+# KLayout merges the cells' and the macro's GDS into the final DEF
+KLAYOUT ?= klayout
+gds: $(FLOW_RESULTS)/final.gds
+
+$(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.def $(FLOW_ROOT)/flow/gds_merge.py
+	$(KLAYOUT) -zz -r $(FLOW_ROOT)/flow/gds_merge.py -rd def=$(abspath $<) -rd out=$(abspath $@) -rd top=bagley_dml \
+	  -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(FLOW_RESULTS)/views/$(SRAM_NAME).lef)" \
+	  -rd gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM_NAME).gds" \
+	  > $(FLOW_RESULTS)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW_RESULTS)/logs/gds.log; exit 1; }
+	tail -n 1 $(FLOW_RESULTS)/logs/gds.log
+
+# Hand-off: GDS, LEF abstract, Liberty models (func at ss, tt and ff, shift at ss and ff, each in a
+# session of its own), netlist, SPEF and the three SDCs
+HANDOFF ?= build/handoff
+VIEW_MODELS ?= func:ss_100C_1v60 func:tt_025C_1v80 func:ff_n40C_1v95 shift:ss_100C_1v60 shift:ff_n40C_1v95
+VIEW_LIBS = $(foreach model,$(VIEW_MODELS),$(HANDOFF)/bagley_dml_$(subst :,_,$(model)).lib)
+
+views: $(HANDOFF)/bagley_dml.gds $(HANDOFF)/bagley_dml.lef $(VIEW_LIBS) $(HANDOFF)/bagley_dml.v \
+    $(HANDOFF)/bagley_dml_slow.spef $(HANDOFF)/bagley_dml_fast.spef $(HANDOFF)/sdc
+
+$(HANDOFF)/bagley_dml.gds: $(FLOW_RESULTS)/final.gds
+	mkdir -p $(HANDOFF) && cp $< $@
+
+$(HANDOFF)/bagley_dml.v: $(FLOW_RESULTS)/final.v
+	mkdir -p $(HANDOFF) && cp $< $@
+
+$(HANDOFF)/bagley_dml_%.spef: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF) && cp $(FLOW_RESULTS)/final_$*.spef $@
+
+$(HANDOFF)/sdc: $(FLOW_MODE_SDC)
+	mkdir -p $@ && cp $^ $@/
+
+$(HANDOFF)/bagley_dml.lef: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/views.tcl
+	$(FLOW_ENV) FLOW_VIEW=lef FLOW_HANDOFF=$(abspath $(HANDOFF)) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
+	  -log $(FLOW_RESULTS)/logs/views_lef.log $(FLOW_ROOT)/flow/views.tcl
+
+$(HANDOFF)/bagley_dml_func_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_MODE_SDC) $(FLOW_ROOT)/flow/views.tcl
+	$(FLOW_ENV) FLOW_VIEW_MODE=func FLOW_VIEW_CORNER=$* FLOW_HANDOFF=$(abspath $(HANDOFF)) $(LAYPNR) -exit -no_init \
+	  -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/views_func_$*.log $(FLOW_ROOT)/flow/views.tcl
+
+$(HANDOFF)/bagley_dml_shift_%.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_MODE_SDC) $(FLOW_ROOT)/flow/views.tcl
+	$(FLOW_ENV) FLOW_VIEW_MODE=shift FLOW_VIEW_CORNER=$* FLOW_HANDOFF=$(abspath $(HANDOFF)) $(LAYPNR) -exit -no_init \
+	  -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/views_shift_$*.log $(FLOW_ROOT)/flow/views.tcl
+
+# laypnr draws no pictures: openroad reads the final DEF
+route-picture: $(FLOW_RESULTS)/routed.png
+
+$(FLOW_RESULTS)/routed.png: $(FLOW_RESULTS)/final.def $(FLOW_ROOT)/flow/route_picture.tcl
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -log $(FLOW_RESULTS)/logs/route_picture.log \
+	  $(FLOW_ROOT)/flow/route_picture.tcl
