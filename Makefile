@@ -8,11 +8,12 @@ CONFIG := signoff/bagley_dml.toml
 include tools/make.mk
 include tools/flow.mk
 
-.PHONY: test ci model-test cases unit pulse bench early signoff clean
+.PHONY: test ci model-test cases unit pulse bench early signoff handoff clean
 
-# What CI runs, and the README's test command
+# What CI runs, and the README's test command: the layout goes through detailed routing, and the
+# routed stage's report is held to what signoff/pending lists
 test: ci
-ci: model-test bench synth place check-floorplan early
+ci: model-test bench synth place check-floorplan early route check-route
 
 # Reference model
 model-test:
@@ -52,9 +53,12 @@ bench:
 early: $(FLOW_RESULTS)/2_2_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/2_2_place.def
 
+# Hand-off views of the finished layout into build/handoff
+handoff: views
+
 # Every check, on the finished layout
 signoff:
 	$(SIGNOFF) run $(CONFIG)
 
 clean:
-	rm -rf build/synth build/flow build/signoff
+	rm -rf build/synth build/flow build/signoff build/handoff
