@@ -24,6 +24,7 @@ TIE_FAR = (0, 7500, 6000)
 
 RESET_SCHEDULE = model.decode_schedule(0xD951C840, 0x0000EA62)
 FULL_SCALE = 4095.0
+AMP_DISTANCE_OFFSET = 6000
 
 
 def quad(slot, phases=(0, 1, 2, 3)):
@@ -175,6 +176,7 @@ def amp_one_quad():
     return setup, scene_beats([band], THREE_RANGES, setup, rng)
 
 
+# The distance offset pushes the farthest pixels past 65,535, where the distance clamps
 def amp_two_quad():
     rng = random.Random(1004)
     lattice = scene.lattice(TWO_RANGES)
@@ -184,6 +186,7 @@ def amp_two_quad():
         lattice=lattice,
         shift=scene.difference_shift(TWO_RANGES, lattice),
         ref_slot=0,
+        dist_offset=AMP_DISTANCE_OFFSET,
         amp_threshold=1024,
     )
     band = amplitude_band(rng, 60000, TWO_RANGES[0])
@@ -214,12 +217,94 @@ def tie():
     return setup, beats
 
 
+# Twin cases: candidates in twin pairs whose offsets differ by TWIN_STEP in every slot, so that
+# both have the same residual and the lower index must win. Any error in either twin's residual
+# then moves the output distance by TWIN_STEP. The even case pairs candidates 2h and 2h + 1, the
+# odd case 2h - 1 and 2h, so that every candidate is a winner in one and a loser in the other.
+TWIN_STEP = 1000
+TWIN_SHIFT = 2
+TWIN_WEIGHTS = (255, 255, 255)
+TWIN_BASES = model.NCAND // 2 + 1
+
+
+def tiled_offsets(rng, ranges, count):
+    """Offsets whose pair constants spread over the plane of pair base differences
+    (D0 - D1, D1 - D2), so that each candidate is nearest for some of the random pixels."""
+    low_x, high_x = -ranges[1], ranges[0]
+    low_y, high_y = -ranges[2], ranges[1]
+    rows = []
+    for index in range(count):
+        x = low_x + (high_x - low_x) * (index + 0.5) / count + rng.uniform(-2000.0, 2000.0)
+        y = low_y + (high_y - low_y) * ((3 * index) % count + 0.5) / count + rng.uniform(-1000.0, 1000.0)
+        middle = rng.randint(1000, 56000)
+        rows.append((int(middle - x), middle, int(middle + y)))
+    return rows
+
+
+def twin_lattice(bases, odd):
+    rows = [bases[0]] if odd else []
+    for base in bases[1:] if odd else bases:
+        rows += [base, tuple(offset + TWIN_STEP for offset in base)]
+    return rows[:model.NCAND]
+
+
+def random_phase_band(rng, ranges, schedule, offsets):
+    """Each slot sees its own random distance, so that the winning candidate's pair differences
+    range from zero to saturation."""
+    pixels = []
+    for _ in range(model.PIXELS):
+        amplitude = math.exp(rng.uniform(math.log(16.0), math.log(4000.0)))
+        mismatch = rng.randint(-40, 40)
+        ambient = rng.uniform(0.0, scene.TAP_MAX - amplitude - abs(mismatch))
+        pixels.append([scene.ScenePixel(rng.uniform(0.0, 60000.0), amplitude, ambient, mismatch) for _ in ranges])
+    passes = []
+    for slot, phase in schedule:
+        noise = [(rng.gauss(0.0, 1.0), rng.gauss(0.0, 1.0)) for _ in pixels]
+        passes.append([
+            scene.taps(pixel[slot], ranges[slot], phase, offsets[slot], 0.0, noise[index])
+            for index, pixel in enumerate(pixels)
+        ])
+    return scene.band_beats(passes)
+
+
+def twins(odd):
+    rng = random.Random(1007 if odd else 1006)
+    bases = tiled_offsets(random.Random(1008), THREE_RANGES, TWIN_BASES)
+    setup = Setup(
+        schedule=RESET_SCHEDULE,
+        ranges=THREE_RANGES,
+        lattice=twin_lattice(bases, odd),
+        shift=TWIN_SHIFT,
+        ref_slot=1,
+        offsets=(0x0C40, 0x9A10, 0x5E27),
+        weights=TWIN_WEIGHTS,
+        dist_offset=-320,
+        amp_threshold=48,
+    )
+    beats = random_phase_band(rng, THREE_RANGES, setup.schedule, setup.offsets)
+
+    # Residual threshold at the median, so that half the winning residuals exceed it
+    residuals = [pixel.residual for pixel in run(setup, beats).pixels]
+    setup = replace(setup, resid_threshold=flag_threshold(residuals, 0.5))
+    return setup, beats
+
+
+def twins_even():
+    return twins(False)
+
+
+def twins_odd():
+    return twins(True)
+
+
 CASES = {
     "three_freq": three_freq,
     "two_freq": two_freq,
     "amp_one_quad": amp_one_quad,
     "amp_two_quad": amp_two_quad,
     "tie": tie,
+    "twins_even": twins_even,
+    "twins_odd": twins_odd,
 }
 
 
@@ -251,8 +336,17 @@ def main():
             assert {pixel.candidate for pixel in pixels} == set(range(hypotheses))
             assert 0 < sum(pixel.alow for pixel in pixels) < len(pixels)
             assert 0 < sum(pixel.rhigh for pixel in pixels) < len(pixels)
+        if name == "amp_two_quad":
+            assert 0 < sum(pixel.distance == 0xFFFF for pixel in pixels) < len(pixels)
         if name == "tie":
             assert all(abs(pixel.distance - TIE_DISTANCE) <= 8 for pixel in pixels)
+        if name.startswith("twins"):
+            rows = setup.lattice
+            followers = {k for k in range(1, len(rows)) if all(a - b == TWIN_STEP for a, b in zip(rows[k], rows[k - 1]))}
+            winners = {pixel.candidate for pixel in pixels}
+            assert len(followers) == model.NCAND // 2 and not winners & followers
+            assert len(winners) == TWIN_BASES
+            assert 0 < sum(pixel.rhigh for pixel in pixels) < len(pixels)
 
         write_case(name, setup, beats, lane.output)
         size = sum(path.stat().st_size for path in (CASES_DIR / name).iterdir())

@@ -67,6 +67,29 @@ def test_cordic_corners(i, q):
     assert abs(magnitude - math.hypot(i, q)) <= 2
 
 
+def y_after_iterations(i, q, count):
+    x, y = (-i, -q) if i < 0 else (i, q)
+    x <<= model.GUARD_BITS
+    y <<= model.GUARD_BITS
+    for step in range(count):
+        if y >= 0:
+            x, y = x + (y >> step), y - (x >> step)
+        else:
+            x, y = x - (y >> step), y + (x >> step)
+    return y
+
+
+# |y| grows with the input's magnitude, so the edge of the 16-bit square gives its largest values.
+# After iteration 4 it stays within 17,459, so bit 16 of a negative y is always set.
+def test_cordic_y_after_iteration_4_fits_17_bits():
+    edge = range(-32768, 32768)
+    points = [(v, -32768) for v in edge] + [(v, 32767) for v in edge]
+    points += [(-32768, v) for v in edge] + [(32767, v) for v in edge]
+    bound = max(abs(y_after_iterations(i, q, 5)) for i, q in points)
+    assert bound == 17459
+    assert bound < 1 << 16
+
+
 def test_cordic_axes_exact():
     assert model.cordic(8190, 0) == (0, 8190)
     assert model.cordic(0, 8190) == (16384, 8190)
@@ -410,6 +433,8 @@ CASE_CHECKS = {
     "amp_one_quad": dict(bands=1, quads=(1, 1, 1), ref_slot=0, shift=5),
     "amp_two_quad": dict(bands=1, quads=(2, 1, 0), ref_slot=0, shift=4),
     "tie": dict(bands=1, quads=(1, 1, 1), ref_slot=1, shift=4),
+    "twins_even": dict(bands=1, quads=(1, 1, 1), ref_slot=1, shift=2),
+    "twins_odd": dict(bands=1, quads=(1, 1, 1), ref_slot=1, shift=2),
 }
 
 
