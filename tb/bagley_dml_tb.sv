@@ -12,6 +12,7 @@ module bagley_dml_tb;
   localparam int MAX_REGS = 256;
   localparam real FS_PERIOD = 10.0;
   localparam real HCLK_PERIOD = 20.0;
+  localparam real SCAN_PERIOD = 40.0;
   localparam real MIN_RATE = 0.98333;
 
   // Run sizes
@@ -68,6 +69,7 @@ module bagley_dml_tb;
   localparam int SINK_EVERY = 2;
   localparam int SINK_RANDOM = 3;
   localparam int SINK_MISS = 4;
+  localparam int SINK_TEST = 5;
 
   // Tag error kinds and places
   localparam int KIND_WRONG_INDEX = 0;
@@ -149,6 +151,11 @@ module bagley_dml_tb;
   bit failed = 1'b0;
   bit checks_on = 1'b0;
 
+  // Test session: hclk stopped, output taken by the capture check
+  bit hclk_stop = 1'b0;
+  bit test_session = 1'b0;
+  bit test_ready = 1'b0;
+
   // Case data
   logic [31:0] size_mem [0:2];
   logic [43:0] reg_mem [0:MAX_REGS-1];
@@ -173,6 +180,7 @@ module bagley_dml_tb;
   int drv_serial = 0;
   int drv_done = 0;
   bit drv_abort = 1'b0;
+  bit drv_immediate = 1'b0;
   bit gap_mode = 1'b0;
   int beats_total = 0;
   int meas_count = 0;
@@ -182,7 +190,6 @@ module bagley_dml_tb;
   // Sink state
   int sink_mode = SINK_STOP;
   int sink_period = 1;
-  int sink_hold = 0;
   int sink_phase = 0;
   int sink_duty = 100;
   int sink_block = 0;
@@ -251,11 +258,12 @@ module bagley_dml_tb;
     end
   end
 
+  // hclk_stop holds hclk low, as the tester does around scan_en changes
   initial begin : ahb_clock
     hclk = 1'b0;
     #6.53;
     forever begin
-      hclk = 1'b1;
+      hclk = !hclk_stop;
       #(HCLK_PERIOD / 2.0);
       hclk = 1'b0;
       #(HCLK_PERIOD / 2.0);
@@ -622,8 +630,11 @@ module bagley_dml_tb;
     $display("check %s: every register at its reset value: ok", what);
   endtask
 
-  // Power-on style reset of all three domains, longer than the minimum
+  // All three resets together, each at its minimum length, released in an order and at phases
+  // that the seed picks
   task automatic reset_all();
+    real core_hold;
+    real fs_hold;
     drv_abort = 1'b1;
     @(negedge hclk);
     assert_core_reset();
@@ -632,13 +643,23 @@ module bagley_dml_tb;
     hresetn = 1'b0;
     hreset_at = $realtime;
     bus_idle();
-    #(16.0 * core_period + 0.31);
-    release_core_reset();
-    #(2.29);
-    fs_rst_n = 1'b1;
-    fs_release_at = $realtime;
-    @(negedge hclk);
-    hresetn = 1'b1;
+    core_hold = 8.0 * core_period + 0.01 * real'(random_below(900));
+    fs_hold = 8.0 * FS_PERIOD + 0.01 * real'(random_below(900));
+    fork
+      begin
+        #(core_hold);
+        release_core_reset();
+      end
+      begin
+        #(fs_hold);
+        fs_rst_n = 1'b1;
+        fs_release_at = $realtime;
+      end
+      begin
+        repeat (2 + random_below(3)) @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    join
     drv_abort = 1'b0;
     sb_flush();
     check_fs_ready_rises("reset");
@@ -672,7 +693,8 @@ module bagley_dml_tb;
     end
     waited = 0;
     forever begin
-      @(negedge fs_clk);
+      if (drv_immediate) drv_immediate = 1'b0;
+      else @(negedge fs_clk);
       if (drv_abort) begin
         fs_valid = 1'b0;
         return;
@@ -746,39 +768,40 @@ module bagley_dml_tb;
 
   // Sink
 
+  // A constant sink sleeps until its mode changes
   initial begin : sink
     out_ready = 1'b0;
     forever begin
       @(negedge core_clk);
-      if (sink_hold > 0) begin
-        out_ready = 1'b0;
-        sink_hold--;
-      end else begin
-        case (sink_mode)
-          SINK_ALWAYS: out_ready = 1'b1;
-          SINK_STOP: out_ready = 1'b0;
-          SINK_EVERY: begin
-            out_ready = (sink_phase == 0);
-            sink_phase = (sink_phase + 1) % sink_period;
+      case (sink_mode)
+        SINK_ALWAYS, SINK_STOP: begin
+          int mode;
+          mode = sink_mode;
+          out_ready = (mode == SINK_ALWAYS);
+          wait (sink_mode != mode);
+        end
+        SINK_TEST: out_ready = test_ready;
+        SINK_EVERY: begin
+          out_ready = (sink_phase == 0);
+          sink_phase = (sink_phase + 1) % sink_period;
+        end
+        SINK_MISS: begin
+          out_ready = (sink_phase != 0);
+          sink_phase = (sink_phase + 1) % sink_period;
+          sink_window--;
+          if (sink_window <= 0) sink_mode = SINK_ALWAYS;
+        end
+        default: begin
+          if (sink_block == 0) begin
+            int pick;
+            pick = random_below(5);
+            sink_duty = (pick == 0) ? 100 : (pick == 1) ? 90 : (pick == 2) ? 60 : (pick == 3) ? 30 : 0;
+            sink_block = (sink_duty == 0) ? 20 + random_below(200) : 50 + random_below(300);
           end
-          SINK_MISS: begin
-            out_ready = (sink_phase != 0);
-            sink_phase = (sink_phase + 1) % sink_period;
-            sink_window--;
-            if (sink_window <= 0) sink_mode = SINK_ALWAYS;
-          end
-          default: begin
-            if (sink_block == 0) begin
-              int pick;
-              pick = random_below(5);
-              sink_duty = (pick == 0) ? 100 : (pick == 1) ? 90 : (pick == 2) ? 60 : (pick == 3) ? 30 : 0;
-              sink_block = (sink_duty == 0) ? 20 + random_below(200) : 50 + random_below(300);
-            end
-            sink_block--;
-            out_ready = random_below(100) < sink_duty;
-          end
-        endcase
-      end
+          sink_block--;
+          out_ready = random_below(100) < sink_duty;
+        end
+      endcase
     end
   end
 
@@ -857,14 +880,19 @@ module bagley_dml_tb;
 
   // Output and reset monitors
 
+  // Sleeps while there is no word and no reset
   initial begin : output_monitor
     bit held;
     logic [31:0] held_data;
     held = 1'b0;
     held_data = 32'h0;
     forever begin
+      if (!held && out_valid !== 1'b1 && core_rst_n) wait (out_valid === 1'b1 || !core_rst_n);
       @(posedge core_clk);
-      if (!checks_on) continue;
+      if (!checks_on || test_session) begin
+        held = 1'b0;
+        continue;
+      end
       if (!core_rst_n) begin
         if ($realtime - core_reset_at > 0.1 && out_valid !== 1'b0) fail("out_valid not low while core_rst_n is low");
         sb_flush();
@@ -881,6 +909,7 @@ module bagley_dml_tb;
 
   initial begin : fs_monitor
     forever begin
+      if (fs_rst_n && core_rst_n) wait (!fs_rst_n || !core_rst_n);
       @(posedge fs_clk);
       if (!checks_on) continue;
       if ((!fs_rst_n && $realtime - fs_reset_at > 0.1) || (!core_rst_n && $realtime - core_reset_at > 0.1))
@@ -890,6 +919,7 @@ module bagley_dml_tb;
 
   initial begin : ahb_monitor
     forever begin
+      if (hresetn) wait (!hresetn);
       @(posedge hclk);
       if (!checks_on) continue;
       if (!hresetn && $realtime - hreset_at > 0.1 && hreadyout !== 1'b1) fail("hreadyout not high while hresetn is low");
@@ -943,9 +973,10 @@ module bagley_dml_tb;
     stream_bands(0, case_bands);
   endtask
 
-  // Passes 0 and 1 of a band: enough for the band before it to be read out against all of pass 0
+  // Pass 0 of a band and the start of pass 1: enough for the band before it to be read out
+  // against all of pass 0
   task automatic send_opening(input int band);
-    send_band(band % case_bands, 2 * BEATS_PER_PASS, -1, 5'h0);
+    send_band(band % case_bands, BEATS_PER_PASS + 100, -1, 5'h0);
   endtask
 
   // The rate counts from the first beat of band 1, so that the ingest FIFO's initial fill is left out
@@ -970,10 +1001,33 @@ module bagley_dml_tb;
     check_idle_status("workload end");
   endtask
 
+  // out_ready low one cycle in period for SWEEP_WINDOW cycles from beat 900 of pass 11. Once the
+  // readout's spare credits are used, each miss delays its reads by one more cycle, walking them
+  // over the last writes of pass 11 and the first of the next band's pass 0 at every bank phase.
+  // Periods of 12 and 6 place delays of 0 to 12 cycles on the boundary for about 1 to 25 spare
+  // credits.
+  task automatic send_swept(input int band, input int period);
+    int serial;
+    expect_band(band, MODE_FULL, BAND_WORDS);
+    serial = drv_serial + 1;
+    fork
+      send_whole(band);
+      begin
+        wait_beats(serial, 11 * BEATS_PER_PASS + 900);
+        $display("sweep: out_ready low one cycle in %0d for %0d cycles from pass 11 beat 900", period, SWEEP_WINDOW);
+        sink_phase = 0;
+        sink_period = period;
+        sink_window = SWEEP_WINDOW;
+        sink_mode = SINK_MISS;
+      end
+    join
+  endtask
+
+  // The boundary from pass 11 of slot 1 to pass 0 of slot 1
   task automatic run_two_freq();
     start_case("two_freq");
     sink_mode = SINK_ALWAYS;
-    stream_bands(0, 1);
+    send_swept(0, 6);
     send_opening(1);
     finish_run(200000.0);
     check_counters("two_freq counters");
@@ -990,7 +1044,8 @@ module bagley_dml_tb;
     check_counters("gaps counters");
   endtask
 
-  // Band 1 is measured, so that the window holds band 0's readout against band 1's pass 0
+  // Passes 0 and 1 of band 1 are measured: band 0's readout runs against band 1's pass 0, which
+  // is where the interlock would stall the ingest
   task automatic run_sink_half();
     real rate;
     logic [31:0] stalls;
@@ -999,10 +1054,10 @@ module bagley_dml_tb;
     sink_period = 2;
     stream_bands(0, 1);
     measure_start();
-    stream_bands(1, 1);
+    send_band(1, 2 * BEATS_PER_PASS, -1, 5'h0);
     rate = measured_rate();
     finish_run(200000.0);
-    $display("measured %0.5f tap pairs per core cycle over band 1 with out_ready high one cycle in two", rate);
+    $display("measured %0.5f tap pairs per core cycle over passes 0 and 1 of band 1 with out_ready high one cycle in two", rate);
     if (rate < MIN_RATE) fail($sformatf("%0.5f tap pairs per core cycle, below %0.5f", rate, MIN_RATE));
     read_stall_count(stalls);
     if (stalls != 0) fail($sformatf("STALL_COUNT %0d with a sink inside the window", stalls));
@@ -1012,7 +1067,7 @@ module bagley_dml_tb;
 
   task automatic run_sink_third();
     logic [31:0] stalls;
-    start_case("three_freq");
+    start_case("twins_odd");
     sink_mode = SINK_EVERY;
     sink_period = 3;
     stream_bands(0, 1);
@@ -1024,14 +1079,175 @@ module bagley_dml_tb;
     check_counters("sink_third counters");
   endtask
 
+  task automatic expect_word(input int position, input string what);
+    int band;
+    band = sb_band[0];
+    if (out_valid !== 1'b1 || out_data !== expect_mem[band * BAND_WORDS + position]) begin
+      for (int i = position - 4; i <= position + 8; i++)
+        if (i >= 0 && out_data === expect_mem[band * BAND_WORDS + i])
+          fail($sformatf("%s: output at word %0d, expected word %0d", what, i, position));
+      fail($sformatf("%s: out_valid %b, out_data %h, expected word %0d", what, out_valid, out_data, position));
+    end
+  endtask
+
+  task automatic stop_hclk();
+    hclk_stop = 1'b1;
+    if (hclk) @(negedge hclk);
+  endtask
+
+  // Test mode in the tester's order, with scan_clk stopped so that a shift moves nothing. The held
+  // band keeps the output FIFO full and out_ready is high in test mode, so each core pulse takes one
+  // word: a capture takes exactly two, and leaving test mode, which captures once more, two more.
+  task automatic capture_check();
+    int start;
+    int band;
+    start = sb_pos;
+    band = sb_band[0];
+    for (int i = 1; i <= 4; i++)
+      if (expect_mem[band * BAND_WORDS + start + i] == expect_mem[band * BAND_WORDS + start + i - 1])
+        fail("capture check: neighbouring held words are equal");
+    expect_word(start, "held word before test mode");
+    test_session = 1'b1;
+    test_ready = 1'b0;
+    sink_mode = SINK_TEST;
+    @(negedge core_clk);
+
+    // Gates closed within four functional cycles
+    test_mode = 1'b1;
+    repeat (5) @(posedge fs_clk);
+    test_ready = 1'b1;
+    repeat (8) @(posedge core_clk);
+    expect_word(start, "test mode before shift");
+
+    stop_hclk();
+    scan_en = 1'b1;
+    repeat (8) @(posedge core_clk);
+    expect_word(start, "shift with scan_clk stopped");
+
+    // Capture: scan_en low for more than eight cycles of fs_clk
+    scan_en = 1'b0;
+    repeat (12) @(posedge core_clk);
+    expect_word(start + 2, "capture");
+    scan_en = 1'b1;
+    repeat (8) @(posedge core_clk);
+    expect_word(start + 2, "shift after the capture");
+
+    scan_en = 1'b0;
+    repeat (12) @(posedge core_clk);
+    expect_word(start + 4, "capture on leaving test mode");
+    test_ready = 1'b0;
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    hclk_stop = 1'b0;
+    repeat (6) @(posedge fs_clk);
+    expect_word(start + 4, "functional mode, out_ready low");
+    $display("check test mode: no core pulse in shift, two per capture, output word %0d after two captures: ok", start + 4);
+
+    // The four words taken in test mode
+    for (int i = 0; i < 4; i++) take_word(expect_mem[band * BAND_WORDS + start + i]);
+    sink_mode = SINK_STOP;
+    test_session = 1'b0;
+  endtask
+
+  // Test mode at the tail of a held band, once its readout is done and only the output FIFO holds
+  // words, so that no macro is read in shift. Each scan_clk pulse in shift clocks the core domain
+  // and takes one word, and leaving test mode captures two more.
+  task automatic shift_check(input int pulses);
+    int start;
+    int band;
+    start = sb_pos;
+    band = sb_band[0];
+    if (start + pulses + 2 >= BAND_WORDS) fail("shift check: too few words left in the held band");
+    for (int i = 1; i <= pulses + 2; i++)
+      if (expect_mem[band * BAND_WORDS + start + i] == expect_mem[band * BAND_WORDS + start + i - 1])
+        fail("shift check: neighbouring held words are equal");
+    expect_word(start, "held word before test mode");
+    test_session = 1'b1;
+    test_ready = 1'b0;
+    sink_mode = SINK_TEST;
+    @(negedge core_clk);
+
+    test_mode = 1'b1;
+    repeat (5) @(posedge fs_clk);
+    test_ready = 1'b1;
+    repeat (8) @(posedge core_clk);
+    expect_word(start, "test mode before shift");
+
+    // Shift
+    stop_hclk();
+    scan_en = 1'b1;
+    repeat (4) @(posedge core_clk);
+    for (int i = 0; i < pulses; i++) begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
+    end
+    repeat (4) @(posedge core_clk);
+    expect_word(start + pulses, "scan_clk pulses in shift");
+
+    scan_en = 1'b0;
+    repeat (12) @(posedge core_clk);
+    expect_word(start + pulses + 2, "capture on leaving test mode");
+    test_ready = 1'b0;
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    hclk_stop = 1'b0;
+    repeat (6) @(posedge fs_clk);
+    expect_word(start + pulses + 2, "functional mode, out_ready low");
+    $display("check shift: %0d scan_clk pulses took %0d words, leaving test mode two more: ok", pulses, pulses);
+
+    for (int i = 0; i < pulses + 2; i++) take_word(expect_mem[band * BAND_WORDS + start + i]);
+    sink_mode = SINK_STOP;
+    test_session = 1'b0;
+  endtask
+
+  // Disabled but not idle: a complete band held by a stopped sink, then test mode with the band
+  // still held. The band is checked whole once the sink runs again.
+  task automatic held_band_checks();
+    logic [31:0] status;
+    sink_mode = SINK_STOP;
+    expect_band(0, MODE_FULL, BAND_WORDS);
+    send_whole(0);
+    fs_stop();
+    repeat (400) @(posedge core_clk);
+    read_status(status);
+    if (status[ST_IDLE] != 1'b0 || status[ST_READOUT] != 1'b1 || status[ST_ACCUMULATING] != 1'b0)
+      fail($sformatf("STATUS %h with a complete band held by a stopped sink", status));
+    write_expect(ADDR_CTRL, 32'h0, RESP_OKAY, "disable with the readout held");
+    read_status(status);
+    if (status[ST_IDLE] != 1'b0) fail($sformatf("STATUS %h: idle with the readout held", status));
+    foreach (cfg_list[i]) begin
+      logic [11:0] addr;
+      addr = 12'(cfg_list[i]);
+      write_expect(addr, ~shadow[addr[11:2]], RESP_ERROR, "configuration write while disabled but not idle");
+    end
+    check_registers("after configuration writes while not idle");
+    write_expect(ADDR_CTRL, 32'h1, RESP_OKAY, "enable while not idle");
+    write_expect(ADDR_CTRL, 32'h0, RESP_OKAY, "disable while not idle");
+    capture_check();
+    read_status(status);
+    if (status[ST_IDLE] != 1'b0 || status[ST_READOUT] != 1'b1) fail($sformatf("STATUS %h after test mode with the readout held", status));
+
+    // The band's last 40 words wait in the output FIFO, which does not count against idle
+    sink_mode = SINK_ALWAYS;
+    wait (sb_pos >= BAND_WORDS - 40);
+    sink_mode = SINK_STOP;
+    wait_idle(20000.0, "last words of the band in the output FIFO");
+    shift_check(3);
+    sink_mode = SINK_ALWAYS;
+    wait_drained(200000.0, "band held by a stopped sink");
+    wait_idle(20000.0, "after the held band");
+    write_expect(ADDR_DIST_OFFSET, shadow[ADDR_DIST_OFFSET[11:2]] ^ 32'h1, RESP_OKAY, "configuration write once idle");
+    read_expect(ADDR_DIST_OFFSET, shadow[ADDR_DIST_OFFSET[11:2]], "configuration write once idle");
+    $display("check configuration writes while disabled: ERROR until idle, then OKAY: ok");
+    write_error(ADDR_BAND_COUNT, 32'h0, SIZE_WORD, "write of BAND_COUNT");
+    check_counters("amp_one_quad counters");
+  endtask
+
   task automatic run_amplitude();
     start_case("amp_one_quad");
-    sink_mode = SINK_ALWAYS;
-    stream_case_bands();
-    finish_run(200000.0);
-    check_counters("amp_one_quad counters");
-    write_expect(ADDR_CTRL, 32'h0, RESP_OKAY, "disable");
-    wait_idle(20000.0, "disable after amp_one_quad");
+    held_band_checks();
     load_case("amp_two_quad");
     apply_config();
     check_registers("amp_two_quad configuration");
@@ -1050,39 +1266,20 @@ module bagley_dml_tb;
       if (distance < 39000 || distance > 41000) fail($sformatf("tie vectors: word %0d has distance %0d, not about 40,000", i, distance));
     end
     $display("check tie vectors: every expected distance within 40,000 +- 1,000: ok");
-    stream_case_bands();
+
+    // The tie case has the reset schedule, so this is the boundary from slot 2 to slot 0
+    send_swept(0, 6);
+    send_opening(1);
     finish_run(200000.0);
     check_counters("tie counters");
   endtask
 
-  // One sink pattern per band boundary from beat 900 of pass 11. Once the readout's spare credits
-  // are used, each miss delays its reads by one more cycle, walking them over the last writes of
-  // pass 11 and the first of pass 0 at every bank phase; the two periods place delays of 0 to 12
-  // cycles on the boundary for about 1 to 25 spare credits.
+  // The boundary from pass 11 of slot 2 to pass 0 of slot 0; the tie run sweeps it at period 6
   task automatic run_arbiter_sweep();
-    int serial;
-    int periods [$];
-    periods = '{12, 6};
     start_case("three_freq");
     sink_mode = SINK_ALWAYS;
-    foreach (periods[i]) begin
-      int band;
-      band = i % case_bands;
-      expect_band(band, MODE_FULL, BAND_WORDS);
-      serial = drv_serial + 1;
-      fork
-        send_whole(band);
-        begin
-          wait_beats(serial, 11 * BEATS_PER_PASS + 900);
-          $display("sweep: band %0d, out_ready low one cycle in %0d for %0d cycles from pass 11 beat 900", i, periods[i], SWEEP_WINDOW);
-          sink_phase = 0;
-          sink_period = periods[i];
-          sink_window = SWEEP_WINDOW;
-          sink_mode = SINK_MISS;
-        end
-      join
-    end
-    send_opening(periods.size());
+    send_swept(0, 12);
+    send_opening(1);
     finish_run(200000.0);
     check_counters("arbiter_sweep counters");
   endtask
@@ -1090,7 +1287,7 @@ module bagley_dml_tb;
   task automatic run_disable();
     int serial;
     logic [31:0] old_offset;
-    start_case("three_freq");
+    start_case("twins_even");
     sink_mode = SINK_ALWAYS;
     serial = drv_serial + 1;
     fork
@@ -1184,25 +1381,23 @@ module bagley_dml_tb;
     sink_mode = SINK_ALWAYS;
     if (other_band(0) < 0) fail("three_freq bands share their first word");
 
-    // Every kind at every place of a middle pass
-    for (int kind = 0; kind < 3; kind++)
-      for (int where = 0; where < 3; where++) tag_error_case(0, MIDDLE_PASS, kind, where);
-
-    // A start of pass 0 in the middle of a pass begins a new band at once, checked whole
-    send_band(1 % case_bands, MIDDLE_PASS * BEATS_PER_PASS + BEATS_PER_PASS / 2, -1, 5'h0);
-    aborts_expected++;
-    clean_band_after_abort(2 % case_bands, 1'b1, $sformatf("start of pass 0 in the middle of pass %0d", MIDDLE_PASS));
-
     // Pass 11: each kind once, and each of the first, middle and last beat once
-    band = other_band(2 % case_bands);
+    band = 0;
     tag_error_case(band, PASSES - 1, KIND_WRONG_INDEX, AT_FIRST);
     band = other_band(band);
     tag_error_case(band, PASSES - 1, KIND_EXTRA_START, AT_MIDDLE);
     band = other_band(band);
     tag_error_case(band, PASSES - 1, KIND_MISSING_START, AT_LAST);
-    band = other_band(band);
-    expect_band(band, MODE_FULL, BAND_WORDS);
-    send_whole(band);
+
+    // Every kind at every place of a middle pass
+    for (int kind = 0; kind < 3; kind++)
+      for (int where = 0; where < 3; where++) tag_error_case(0, MIDDLE_PASS, kind, where);
+
+    // A start of pass 0 in the middle of a pass begins a new band at once. That band is the first
+    // readout after the pass 11 aborts and is checked whole.
+    send_band(0, MIDDLE_PASS * BEATS_PER_PASS + BEATS_PER_PASS / 2, -1, 5'h0);
+    aborts_expected++;
+    clean_band_after_abort(other_band(band), 1'b1, $sformatf("start of pass 0 in the middle of pass %0d", MIDDLE_PASS));
     finish_run(200000.0);
     check_counters("tag_errors counters");
     check_idle_status("tag_errors end");
@@ -1489,36 +1684,7 @@ module bagley_dml_tb;
     check_abort_status(1'b0, "disable in pass 1");
     enable_lane();
 
-    // Disabled but not idle: a complete band held by a stopped sink
-    sink_mode = SINK_STOP;
-    serial = drv_serial + 1;
-    expect_band(0, MODE_FULL, BAND_WORDS);
-    send_whole(0);
-    fs_stop();
-    repeat (400) @(posedge core_clk);
-    read_status(status);
-    if (status[ST_IDLE] != 1'b0 || status[ST_READOUT] != 1'b1 || status[ST_ACCUMULATING] != 1'b0)
-      fail($sformatf("STATUS %h with a complete band held by a stopped sink", status));
-    write_expect(ADDR_CTRL, 32'h0, RESP_OKAY, "disable with the readout held");
-    read_status(status);
-    if (status[ST_IDLE] != 1'b0) fail($sformatf("STATUS %h: idle with the readout held", status));
-    foreach (cfg_list[i]) begin
-      logic [11:0] addr;
-      addr = 12'(cfg_list[i]);
-      write_expect(addr, ~shadow[addr[11:2]], RESP_ERROR, "configuration write while disabled but not idle");
-    end
-    check_registers("after configuration writes while not idle");
-    write_expect(ADDR_CTRL, 32'h1, RESP_OKAY, "enable while not idle");
-    write_expect(ADDR_CTRL, 32'h0, RESP_OKAY, "disable while not idle");
-    sink_mode = SINK_ALWAYS;
-    wait_drained(200000.0, "band held by a stopped sink");
-    wait_idle(20000.0, "after the held band");
-    write_expect(ADDR_DIST_OFFSET, shadow[ADDR_DIST_OFFSET[11:2]] ^ 32'h1, RESP_OKAY, "configuration write once idle");
-    read_expect(ADDR_DIST_OFFSET, shadow[ADDR_DIST_OFFSET[11:2]], "configuration write once idle");
-    $display("check configuration writes while disabled: ERROR until idle, then OKAY: ok");
-
-    // Counters refuse writes also when not zero
-    write_error(ADDR_BAND_COUNT, 32'h0, SIZE_WORD, "write of BAND_COUNT");
+    // A counter refuses writes also when not zero
     write_error(ADDR_ABORT_COUNT, 32'h0, SIZE_WORD, "write of ABORT_COUNT");
     check_counters("registers counters");
     finish_run(200000.0);
@@ -1526,18 +1692,33 @@ module bagley_dml_tb;
 
   // Resets
 
+  // Length of a served access in hclk rising edges, from its address phase to the edge that
+  // ends it, and in ns from the falling edge that presents it
+  task automatic time_access(input bit write, input logic [11:0] addr, output int cycles, output real length_ns);
+    int resp;
+    logic [31:0] data;
+    real start;
+    @(negedge hclk);
+    start = $realtime;
+    ahb_transfer(write, addr, shadow[addr[11:2]], SIZE_WORD, TRANS_NONSEQ, 1'b1, 1'b1, resp, data);
+    if (resp != RESP_OKAY) fail($sformatf("access to %h got %s", addr, resp_name(resp)));
+    cycles = ahb_waits + 2;
+    length_ns = $realtime - start;
+    $display("%s of %h: %0d hclk cycles, %0.1f ns", write ? "write" : "read", addr, cycles, length_ns);
+  endtask
+
   // hresetn in a cycle of a write, then a read in the first cycle after it
-  task automatic hreset_during_write(input int cycle);
+  task automatic hreset_during_write(input logic [11:0] addr, input int cycle);
     int resp_write;
     int resp_read;
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] first;
     logic [31:0] second;
-    old_value = shadow[ADDR_DIST_OFFSET[11:2]];
+    old_value = shadow[addr[11:2]];
     new_value = 32'h0000_A000 + 32'(cycle);
     fork
-      ahb_write(ADDR_DIST_OFFSET, new_value, resp_write);
+      ahb_write(addr, new_value, resp_write);
       begin
         @(negedge hclk);
         repeat (cycle) @(negedge hclk);
@@ -1545,26 +1726,26 @@ module bagley_dml_tb;
         hreset_at = $realtime;
         repeat (2) @(negedge hclk);
         hresetn = 1'b1;
-        ahb_transfer(1'b0, ADDR_DIST_OFFSET, 32'h0, SIZE_WORD, TRANS_NONSEQ, 1'b1, 1'b1, resp_read, first);
+        ahb_transfer(1'b0, addr, 32'h0, SIZE_WORD, TRANS_NONSEQ, 1'b1, 1'b1, resp_read, first);
       end
     join
-    if (resp_write == RESP_ERROR) fail($sformatf("hresetn in cycle %0d of a write: the write got ERROR", cycle));
-    if (resp_read != RESP_OKAY) fail($sformatf("hresetn in cycle %0d of a write: first access after it got %s", cycle, resp_name(resp_read)));
-    if (first !== old_value && first !== new_value) fail($sformatf("hresetn in cycle %0d of a write: register reads %h", cycle, first));
-    if (resp_write == RESP_OKAY && first !== new_value) fail($sformatf("hresetn in cycle %0d of a write: completed write lost", cycle));
-    read_value(ADDR_DIST_OFFSET, second);
-    if (second !== first) fail($sformatf("hresetn in cycle %0d of a write: register changed later", cycle));
-    shadow[ADDR_DIST_OFFSET[11:2]] = first;
-    $display("check hresetn in cycle %0d of a write: write %s, register %h, next access served: ok", cycle, resp_name(resp_write), first);
+    if (resp_write == RESP_ERROR) fail($sformatf("hresetn in cycle %0d of a write to %h: the write got ERROR", cycle, addr));
+    if (resp_read != RESP_OKAY) fail($sformatf("hresetn in cycle %0d of a write to %h: first access after it got %s", cycle, addr, resp_name(resp_read)));
+    if (first !== old_value && first !== new_value) fail($sformatf("hresetn in cycle %0d of a write to %h: register reads %h", cycle, addr, first));
+    if (resp_write == RESP_OKAY && first !== new_value) fail($sformatf("hresetn in cycle %0d of a write to %h: completed write lost", cycle, addr));
+    read_value(addr, second);
+    if (second !== first) fail($sformatf("hresetn in cycle %0d of a write to %h: register changed later", cycle, addr));
+    shadow[addr[11:2]] = first;
+    $display("check hresetn in cycle %0d of a write to %h: write %s, register %h, next access served: ok", cycle, addr, resp_name(resp_write), first);
   endtask
 
-  task automatic hreset_during_read(input int cycle);
+  task automatic hreset_during_read(input logic [11:0] addr, input int cycle);
     int resp_read;
     int resp_next;
     logic [31:0] value;
     logic [31:0] next;
     fork
-      ahb_read(ADDR_DIST_OFFSET, resp_read, value);
+      ahb_read(addr, resp_read, value);
       begin
         @(negedge hclk);
         repeat (cycle) @(negedge hclk);
@@ -1575,12 +1756,23 @@ module bagley_dml_tb;
         ahb_transfer(1'b0, ADDR_RESID_THRESHOLD, 32'h0, SIZE_WORD, TRANS_NONSEQ, 1'b1, 1'b1, resp_next, next);
       end
     join
-    if (resp_read == RESP_ERROR) fail($sformatf("hresetn in cycle %0d of a read: the read got ERROR", cycle));
-    if (resp_read == RESP_OKAY && value !== shadow[ADDR_DIST_OFFSET[11:2]]) fail($sformatf("hresetn in cycle %0d of a read: read %h", cycle, value));
+    if (resp_read == RESP_ERROR) fail($sformatf("hresetn in cycle %0d of a read of %h: the read got ERROR", cycle, addr));
+    if (resp_read == RESP_OKAY && value !== shadow[addr[11:2]]) fail($sformatf("hresetn in cycle %0d of a read of %h: read %h", cycle, addr, value));
     if (resp_next != RESP_OKAY || next !== shadow[ADDR_RESID_THRESHOLD[11:2]])
-      fail($sformatf("hresetn in cycle %0d of a read: next read %s %h, expected OKAY %h", cycle, resp_name(resp_next), next, shadow[ADDR_RESID_THRESHOLD[11:2]]));
-    read_expect(ADDR_DIST_OFFSET, shadow[ADDR_DIST_OFFSET[11:2]], "after hresetn in a read");
-    $display("check hresetn in cycle %0d of a read: read %s, next access served with its own data: ok", cycle, resp_name(resp_read));
+      fail($sformatf("hresetn in cycle %0d of a read of %h: next read %s %h, expected OKAY %h", cycle, addr, resp_name(resp_next), next, shadow[ADDR_RESID_THRESHOLD[11:2]]));
+    read_expect(addr, shadow[addr[11:2]], "after hresetn in a read");
+    $display("check hresetn in cycle %0d of a read of %h: read %s, next access served with its own data: ok", cycle, addr, resp_name(resp_read));
+  endtask
+
+  // hresetn in every cycle of a write and of a read, and one past the end
+  task automatic hreset_sweep(input logic [11:0] addr);
+    int write_cycles;
+    int read_cycles;
+    real length_ns;
+    time_access(1'b1, addr, write_cycles, length_ns);
+    time_access(1'b0, addr, read_cycles, length_ns);
+    for (int c = 0; c <= write_cycles; c++) hreset_during_write(addr, c);
+    for (int c = 0; c <= read_cycles; c++) hreset_during_read(addr, c);
   endtask
 
   // core_rst_n asserted a number of core cycles into a write or a read
@@ -1610,6 +1802,16 @@ module bagley_dml_tb;
     check_bridge_recovery($sformatf("core_rst_n %0d core cycles into a %s", step, write ? "write" : "read"));
     read_expect(ADDR_DIST_OFFSET, 32'h0, "after core reset in an access");
     $display("check core_rst_n %0d core cycles into a %s: %s, register at reset value: ok", step, write ? "write" : "read", resp_name(resp));
+  endtask
+
+  // core_rst_n from the address phase of a write and of a read to one core cycle past their end
+  task automatic core_reset_sweep();
+    for (int write = 1; write >= 0; write--) begin
+      int cycles;
+      real length_ns;
+      time_access(1'(write), ADDR_DIST_OFFSET, cycles, length_ns);
+      for (int k = 0; k <= int'($ceil(length_ns / core_period)) + 1; k++) core_reset_during_access(1'(write), k);
+    end
   endtask
 
   // fs_rst_n or core_rst_n at one point of the FIFO transfers in pass 0 of the band being sent.
@@ -1654,21 +1856,64 @@ module bagley_dml_tb;
     band = (band + 1) % case_bands;
   endtask
 
+  // A random start for the resets: with every reset released, random beats, random register
+  // writes (enable among them) and a random sink move the lane to a state that the seed picks
+  task automatic scramble(input int beats, input int accesses);
+    checks_on = 1'b0;
+    fork
+      begin
+        #(0.01 * real'(random_below(2000)));
+        release_core_reset();
+      end
+      begin
+        #(0.01 * real'(random_below(2000)));
+        fs_rst_n = 1'b1;
+        fs_release_at = $realtime;
+      end
+      begin
+        repeat (1 + random_below(3)) @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    join
+    sink_mode = SINK_RANDOM;
+    fork
+      for (int i = 0; i < beats; i++) begin
+        bit taken;
+        logic [4:0] tag;
+        tag = (random_below(4) == 0) ? 5'h10 : 5'(random32());
+        send_beat(tag, 48'({random32(), random32()}), taken);
+      end
+      for (int i = 0; i < accesses; i++) begin
+        int resp;
+        logic [31:0] data;
+        logic [11:0] addr;
+        addr = (random_below(3) == 0) ? ADDR_CTRL : 12'(random_below(512) * 4);
+        ahb_transfer(1'(random_below(4) != 0), addr, (addr == ADDR_CTRL) ? 32'h1 : random32(), SIZE_WORD, TRANS_NONSEQ, 1'b1, 1'b0, resp, data);
+      end
+    join
+    fs_stop();
+    repeat (random_below(50)) @(posedge core_clk);
+    sink_mode = SINK_ALWAYS;
+    sb_flush();
+    checks_on = 1'b1;
+  endtask
+
   task automatic run_resets();
     int serial;
     int band;
     int resp;
     logic [31:0] data;
     load_case("three_freq");
+    scramble(600, 24);
     reset_all();
+    check_reset_values("after all three resets at their minimum length from a random state");
     apply_config();
 
     // Bridge sweeps over one write and one read, lane disabled
-    for (int c = 0; c < 6; c++) hreset_during_write(c);
-    for (int c = 0; c < 6; c++) hreset_during_read(c);
+    hreset_sweep(ADDR_DIST_OFFSET);
+    hreset_sweep(lattice_addr(NCAND - 1, 2));
     check_registers("after hresetn sweeps");
-    for (int k = 0; k < 12; k++) core_reset_during_access(1'b1, k);
-    for (int k = 0; k < 12; k++) core_reset_during_access(1'b0, k);
+    core_reset_sweep();
     apply_config();
     enable_lane();
     sink_mode = SINK_ALWAYS;
@@ -1745,10 +1990,11 @@ module bagley_dml_tb;
     check_reset_values("after all three resets");
     enable_lane();
 
-    // Resets swept over consecutive FIFO transfers
+    // Resets swept over one FIFO transfer, from a beat's write to the read pointer's return to the
+    // fs side (about 70 ns)
     band = 2;
-    for (int k = 0; k < 8; k++) fifo_reset_point(1'b1, k, k == 7, band);
-    for (int k = 0; k < 6; k++) fifo_reset_point(1'b0, k, 1'b0, band);
+    for (int k = 0; k < 10; k++) fifo_reset_point(1'b1, k, k == 9, band);
+    for (int k = 0; k < 8; k++) fifo_reset_point(1'b0, k, 1'b0, band);
 
     // fs_rst_n alone, at its minimum length, in pass 11, then a clean band
     begin
@@ -1767,17 +2013,26 @@ module bagley_dml_tb;
         end
       join
     end
+
+    // The next band's first beat is presented in the first fs_clk cycle after the release. Its
+    // pass 0 passes the interlock only if the readout gave up the aborted band, and a lost or
+    // repeated beat would be a tag error.
     drv_abort = 1'b0;
+    drv_immediate = 1'b1;
     aborts_expected++;
-    check_fs_ready_rises("fs_rst_n in pass 11");
-    check_abort_status(1'b0, "fs_rst_n in pass 11");
-    check_registers("after fs_rst_n in pass 11");
     band = other_band(band);
-    expect_band(band, MODE_FULL, BAND_WORDS);
-    send_whole(band);
+    serial = drv_serial + 1;
+    fork
+      send_opening(band);
+      begin
+        wait_beats(serial, 400);
+        check_abort_status(1'b0, "fs_rst_n in pass 11");
+      end
+      check_fs_ready_rises("fs_rst_n in pass 11");
+    join
+    check_registers("after fs_rst_n in pass 11");
     finish_run(200000.0);
     check_counters("resets counters");
-    check_idle_status("resets end");
   endtask
 
   // Main sequence
@@ -1794,7 +2049,7 @@ module bagley_dml_tb;
       "tag_errors": return 4000.0;
       "resets": return 2000.0;
       "tie": return 600.0;
-      "arbiter_sweep": return 2500.0;
+      "arbiter_sweep": return 1000.0;
       "disable": return 1000.0;
       default: return 100.0;
     endcase
