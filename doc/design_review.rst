@@ -39,8 +39,9 @@ Serious findings
        the head of one operation bus, so each pixel has a one-pass read
        window. The sink rule is a window of 1,920 words in about 3,800
        cycles.
-     - Bench runs sink_half (at least 0.98333) and sink_third (the stall
-       shows).
+     - Bench runs sink_half (1.0 pairs per cycle over band 1 with a sink
+       taking one word in two, STALL_COUNT 0) and sink_third (STALL_COUNT
+       above 0, no word lost).
    * - R3
      - Saturating the 12-bit amplitude at 4,095 made a = 2,100 and a = 4,000
        read the same, and with a two-quad reference clipping began at
@@ -48,8 +49,9 @@ Serious findings
      - Medium
      - Shift the magnitude right by one plus log2 of the reference slot's
        quad count, then saturate.
-     - Bench run amplitude (cases amp_one_quad, amp_two_quad) and the
-       model's tests.
+     - Bench run amplitude (cases amp_one_quad and amp_two_quad: full
+       scale, 4,000, 2,100 and about 1,024 with one- and two-quad reference
+       slots) and the model's tests.
    * - R4
      - Bands run back to back, so a schedule rewrite at pass 5 made passes 6
        to 11 accumulate into the wrong slot, and a lattice rewrite
@@ -57,7 +59,9 @@ Serious findings
      - High
      - Configuration is written only while the lane is disabled and idle;
        any other write gets ERROR and changes nothing.
-     - Bench runs registers and amplitude (reconfiguration between runs).
+     - Bench run registers (every configuration register written while
+       enabled: ERROR, all registers unchanged), amplitude (the same while
+       disabled but not idle, then reconfiguration once idle) and disable.
    * - R5
      - Reset synchronizer flops were scan flops. A 0011 pattern put a 0 on
        the domain reset within four shifts and cleared every chain.
@@ -76,7 +80,10 @@ Serious findings
      - Band abort on a tag error, an fs reset or a disable: the accumulator
        waits for the next start of pass 0, the readout gives up the band and
        releases the interlock, and bands never mix.
-     - Bench run tag_errors.
+     - Bench run tag_errors (each error kind at the first, middle and last
+       beat of pass 11 and of pass 1, then a band checked whole) and bench
+       run resets (fs_rst_n alone in pass 11, then the next band's pass 0
+       through the interlock).
    * - R7
      - Raising test_mode and scan_en together 0.5 ns after a core_clk edge
        cut the clock to a 0.5 ns pulse, and test_mode reached the gate
@@ -88,7 +95,10 @@ Serious findings
        on the placed netlist without delays. With the placed design's delays
        at ss and ff only the hclk mux passes, because the core and fs muxes
        drive their whole clock nets before the clock tree. The run with
-       delays is to be repeated on the routed netlist.
+       delays is to be repeated on the routed netlist. The bench run
+       amplitude checks the core controller on the RTL in the tester's
+       order: no core pulse in shift with scan_clk stopped, exactly two per
+       capture, and one per scan_clk pulse in shift.
    * - R8
      - core_rst_n between the two hclk synchronizer edges of the acknowledge
        returned OKAY with cleared read data; hresetn between two core
@@ -96,13 +106,19 @@ Serious findings
      - High
      - The bridge resets only request, acknowledge and state flops, and
        decides OKAY or ERROR from one sampled acknowledge.
-     - Bench run resets, and the bridge unit test's reset sweeps.
+     - Bench run resets: hresetn in every hclk cycle and core_rst_n in
+       every core cycle of a write and a read, each reset alone and all three
+       together in mid-traffic, both core and fs resets over a FIFO
+       transfer, all at their minimum length, and after a random start. The
+       bridge unit test's reset sweeps.
    * - R9
      - A synchronizer on hresetn kept the slave in reset for the first two
        accesses after reset, which completed with reset values.
      - Medium
      - hresetn is used as delivered, with recovery and removal timed.
-     - Bench run resets (access in the first cycle after hresetn ends).
+     - Bench run resets: an AHB access in the first hclk cycle after
+       hresetn and after core_rst_n, and a beat in the first fs_clk cycle
+       after fs_rst_n.
    * - R10
      - End-fed 1.6 um met5 straps at the stock pitch gave 3.1% drop at
        ss_100C_1v60, above the 3% limit.
@@ -141,7 +157,8 @@ Second review
      - High
      - The arbiter checks the bank of every loop in flight (issued at T or
        T-3), in any slot.
-     - Bench run arbiter_sweep and the memory unit test's port assertion.
+     - Bench runs arbiter_sweep (slot 2 to slot 0) and two_freq (slot 1
+       to slot 1), and the memory unit test's port assertion.
    * - S3
      - Disabling the lane in mid-band could never reach idle, so no
        configuration write would ever be accepted again without a reset.
