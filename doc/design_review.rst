@@ -39,9 +39,10 @@ Serious findings
        the head of one operation bus, so each pixel has a one-pass read
        window. The sink rule is a window of 1,920 words in about 3,800
        cycles.
-     - Bench runs sink_half (1.0 pairs per cycle over band 1 with a sink
-       taking one word in two, STALL_COUNT 0) and sink_third (STALL_COUNT
-       above 0, no word lost).
+     - Bench runs sink_half (1.00006 pairs per cycle over passes 0 and 1
+       of band 1, against which band 0 is read out by a sink taking one word
+       in two, and STALL_COUNT 0) and sink_third (STALL_COUNT 1,781, no word
+       lost).
    * - R3
      - Saturating the 12-bit amplitude at 4,095 made a = 2,100 and a = 4,000
        read the same, and with a two-quad reference clipping began at
