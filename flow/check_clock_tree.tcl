@@ -234,30 +234,36 @@ foreach mode {func capture} {
 }
 
 # scan_en tree
-# Case analysis holds scan_en in every mode, so the timer leaves its slews out. A mode of its own,
-# with the port's driver and nothing held, gives the slew at every scan enable at the slow corner.
-set_mode scan_enable
-set_driving_cell -lib_cell $scan_buffer_master -pin X [get_ports scan_en]
-set_max_transition $scan_enable_slew_limit [current_design]
-define_scene scan_enable_slow -mode scan_enable -liberty [dict get $corner_libs slow]
+# Slews at every pin of the scan_en network, the buffers' inputs included, and the depth of each scan
+# enable below the port
+define_scan_enable_mode
 set worst_slew 0.0
 set worst_pin {}
 set enables 0
 set depths {}
+proc note_slew {pin} {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew eq "" || ![string is double $slew]} {
+    tree_miss "no slew at [get_full_name $pin]"
+    return
+  }
+  if {$slew > $::worst_slew} {
+    set ::worst_slew $slew
+    set ::worst_pin [get_full_name $pin]
+  }
+}
+foreach name [lindex [scan_enable_network] 0] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCE"} {
+      note_slew [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
 foreach inst [$block getInsts] {
   set enable [$inst findITerm SCE]
   if {$enable eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [scan_excluded [$inst getName]]} continue
   incr enables
-  set pin [get_pins "[$inst getName]/SCE"]
-  set slew [get_property $pin slew_max_rise]
-  if {$slew eq "" || ![string is double $slew]} {
-    tree_miss "no slew at [get_full_name $pin]"
-    continue
-  }
-  if {$slew > $worst_slew} {
-    set worst_slew $slew
-    set worst_pin [get_full_name $pin]
-  }
+  note_slew [get_pins "[$inst getName]/SCE"]
   # Buffers between the port and the enable
   set depth 0
   set net [$enable getNet]
@@ -273,7 +279,7 @@ foreach inst [$block getInsts] {
   dict incr depths $depth
 }
 puts $report ""
-puts $report [format "scan_en tree: %d scan enables, buffer levels %s, worst slew %.3f ns at %s (limit %.3f)" \
+puts $report [format "scan_en tree: %d scan enables, buffer levels %s, worst slew on the network %.3f ns at %s (limit %.3f)" \
   $enables [lsort -integer -stride 2 $depths] $worst_slew $worst_pin $scan_enable_slew_limit]
 if {[llength $tree_misses]} {
   miss "scan_en: [llength $tree_misses] scan enables missed, the first: [join [lrange $tree_misses 0 4] {; }]"

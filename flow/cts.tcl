@@ -52,16 +52,9 @@ detailed_placement
 check_placement
 puts "CTS: cells in the macro gaps $gap_cells_before before the spreading, [cells_in_gaps] after"
 
-# The scan_en tree stays as stitching built it: case analysis holds scan_en in every mode, so repair
-# would take its buffers for free to rebuild.
-set enable_nets {scan_en}
-set enable_insts {}
-foreach net [$block getNets] {
-  if {[string match scan_en_tree_* [$net getName]]} {
-    lappend enable_nets [$net getName]
-    lappend enable_insts [[[driver_of $net] getInst] getName]
-  }
-}
+# The scan_en tree stays as stitching built it until it is repaired in a mode of its own below, since
+# repair in the three modes would take its buffers, under case analysis, for free to rebuild.
+lassign [scan_enable_network] enable_nets enable_insts
 set_dont_touch $enable_nets
 set_dont_touch $enable_insts
 
@@ -99,6 +92,42 @@ proc mux_output {name} {
   }
   return [net_of [$inst findITerm X]]
 }
+
+# Port buffers
+# Every input that switches gets a buffer at its pin, the clocks a clock buffer, so that the ports'
+# loads are the buffers' own. Repair at placement takes some away; these are kept from it.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name in $held_ports} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set bare 0
+  foreach iterm $loads {
+    if {![regexp $port_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set buffer_master [master [expr {$name in $clock_port_names ? $clock_port_buffer : $data_port_buffer}]]
+  regsub -all {[][]} $name _ base
+  set buffer [odb::dbInst_create $block $buffer_master ${base}_port_buffer]
+  set buffered [odb::dbNet_create $block ${base}_port_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set pin [$bterm getBBox]
+  lassign [core_box] core_lx core_ly core_ux core_uy
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [dbu $core_lx] + [$buffer_master getWidth]), [dbu $core_ux] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [dbu $core_ly] + [$buffer_master getHeight]), [dbu $core_uy] - [$buffer_master getHeight])}]
+  place_at $buffer $x $y
+  lappend port_buffers [$buffer getName]
+}
+set_dont_touch $port_buffers
+puts "CTS: [llength $port_buffers] port buffers added: [lmap name $port_buffers { regsub {_port_buffer$} $name {} }]"
 
 # Controllers at their registers
 # The fs controller and the hclk mux go to the middle of the registers that they clock, so that their
@@ -294,6 +323,20 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 check_placement
 set count_tree [cell_count]
+
+# scan_en tree repaired in its own mode, then kept again
+# Placement estimates read the tree's long nets faster than extraction, so the ECO stage repairs it
+# once more on extracted parasitics.
+define_scan_enable_mode
+unset_dont_touch $enable_nets
+unset_dont_touch $enable_insts
+estimate_parasitics -placement
+repair_design
+lassign [scan_enable_network] enable_nets enable_insts
+set_dont_touch $enable_nets
+set_dont_touch $enable_insts
+set_mode func
+puts "CTS: scan_en network of [llength $enable_insts] buffers after its repair"
 
 # Repair with the trees
 read_scenes_propagated

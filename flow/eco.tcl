@@ -36,10 +36,19 @@ proc net_pins {} {
 set before [net_pins]
 set count_before [cell_count]
 
-# Setup at the slow corner on its parasitics, then hold at the fast corner on its own
+# Slew and load on the slow corner's parasitics, the scan_en network in its own mode included, then
+# setup at the slow corner and hold at the fast corner on its own
 global_route -start_incremental
+lassign [scan_enable_network] enable_nets enable_insts
+unset_dont_touch $enable_nets
+unset_dont_touch $enable_insts
+define_scan_enable_mode
 extract_parasitics -ext_model_file [dict get $corner_rc_rules slow] -for_timing
-repair_design
+repair_design -slew_margin $eco_slew_margin
+lassign [scan_enable_network] enable_nets enable_insts
+set_dont_touch $enable_nets
+set_dont_touch $enable_insts
+set_mode func
 repair_timing -setup -repair_tns 100
 extract_parasitics -ext_model_file [dict get $corner_rc_rules fast] -for_timing
 repair_timing -hold -hold_margin $hold_margin_route

@@ -221,3 +221,31 @@ proc illegal_macros {} {
   }
   return $faults
 }
+
+# Case analysis holds scan_en in every mode, so the timer gives its tree no slews. A mode of its own,
+# with the port's driver and the slew limit and nothing held, times it at the slow corner.
+proc define_scan_enable_mode {{slew_limit ""}} {
+  set_mode scan_enable
+  set_driving_cell -lib_cell $::scan_buffer_master -pin X [get_ports scan_en]
+  set_max_transition [expr {$slew_limit eq "" ? $::scan_enable_slew_limit : $slew_limit}] [current_design]
+  define_scene scan_enable_slow -mode scan_enable -liberty [dict get $::corner_libs slow]
+}
+
+# Nets and buffers from the scan_en port down to the pins that are not buffers
+proc scan_enable_network {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set buffers {}
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+      lappend buffers [$inst getName]
+      lappend queue [[$inst findITerm X] getNet]
+    }
+  }
+  return [list $nets $buffers]
+}

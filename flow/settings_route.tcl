@@ -43,12 +43,22 @@ set port_clocks {
 set skew_limit 0.6
 set scan_enable_slew_limit 0.5
 
+# Port buffers: inputs held by case analysis in every mode do not switch and get none
+set held_ports {scan_en test_mode}
+set clock_port_names {core_clk fs_clk hclk scan_clk}
+set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
+set data_port_buffer sky130_fd_sc_hd__buf_4
+set port_buffer_pattern {__(clk)?buf_[0-9]+$|__(clkdlybuf|dlygate)[0-9a-z]+_[0-9]+$|__diode_}
+
 # Macro gaps: cell density left in them before the trees, as a share of the cell rows
 set gap_density_trees 0.02
 
 # Repair
 set hold_margin_cts 0.1
 set hold_margin_route 0.05
+# Share of the slew limit kept in hand by the ECO's repair, against the small differences between
+# the flow's extraction and sign-off's
+set eco_slew_margin 5
 
 # Global routing
 # No layer is derated: the router already counts the straps, the macros' blockages and the cells'
