@@ -20,16 +20,14 @@ set blockages [gap_blockages $plan_placement_gap_density $plan_placement_main_de
 global_placement -keep_resize_below_overflow 0 -density $plan_placement_main_density \
   -overflow $placement_overflow
 
-# Plan order along the strip
-# Left to itself the placer laid the candidate array from east to west and spread the register
-# file and the accumulator over the middle of the strip. The registers of the planned units are
-# moved into their boxes in the order that the first pass gave them and held there while the second
-# pass places everything else, their logic included.
-lassign [plan_anchors] anchored anchor_report
-report_plan_anchors $anchor_report
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $plan_placement_main_density \
-  -overflow $placement_overflow
-release_anchors $anchored
+# Timing-driven pass
+# Anchoring the planned units' registers in boxes along the strip (the candidates west to east, the
+# accumulator head and the unwrapper's head in the west end) met timing at placement, but crowded the
+# channel's mouth at the west end: global routing then overflowed by 4,000 tracks, with 968 nets to
+# cross 864 tracks there. Unguided, with timing repair after slew repair, the placer meets timing at
+# placement as well and routes.
+global_placement -timing_driven -skip_initial_place -keep_resize_below_overflow 0 \
+  -density $plan_placement_main_density -overflow $placement_overflow
 remove_blockages $blockages
 
 write_db $results_dir/2_1_place_global.odb

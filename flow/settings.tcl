@@ -67,9 +67,9 @@ set outline_with_scan 1
 # It also counts the cells that layout adds: the scan_en tree, the taps, and the buffers and larger
 # drivers of the repair at placement, at their measured share of the cell area with scan flops.
 # Without them the channel and the ends would come to 63% after repair, with the gaps at their cap.
-# Both repair passes, the timing repair and the tie cells came to 4.1% of that area at NCAND = 13.
+# Both repair passes, the timing repair and the tie cells came to 2.9% of that area at NCAND = 13.
 set outline_with_layout_cells 1
-set repair_growth 0.041
+set repair_growth 0.029
 set margin_north 5.44
 set margin_south 5.44
 # Ten sites east and west keep the edge pins' landing and the met5 strap ends, where the chip feeds
@@ -110,20 +110,6 @@ set final_channel_density 0.595
 set final_end_density 0.615
 # The scan port buffers come on top of the planned cells
 set utilization_tolerance 0.02
-
-# Plan anchors at global placement
-# The CORDICs take the channel's south fifth beside their slots and the candidates the middle of it,
-# clear of the north fifth, where the bank slices of the north row crowd the macro pins. The
-# accumulator head and the readout sequencer sit in the west end just north of the channel, and the
-# frame-store clock controller and the FIFO's reset synchronizers north of them, by the fs_clk and
-# fs_rst_n pins. The test pins in the middle of the north edge would otherwise pull them there.
-set plan_cordic_share 0.2
-set plan_array_margin 0.2
-set plan_control_height 200.0
-set plan_head_pattern {^u_unwrap\.(arrival|turn|part|low_sum|high_sum|distance|base|head_|amplitude_[1-5]|amp_low_[2-5])}
-set plan_frame_store_pattern {^u_(occ_fs|rst_fifo_fs|rst_fifo_core)\.}
-set plan_tail_pattern {^u_unwrap\.(near_distance|resid_high|tail_|out_word)}
-set plan_control_pattern {^u_accum\.(?!near_|bus_)|^u_readout\.(credits|read_next|read_pending|written|taken|band_done)}
 
 # Buffer trees by location, before repair, for nets with this many loads over this span (the core
 # reset), which slew repair would string through buffers in series. Above the leaves each buffer
