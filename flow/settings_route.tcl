@@ -41,7 +41,9 @@ set port_clocks {
   hclk {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*}
 }
 set skew_limit 0.6
-set scan_enable_slew_limit 0.5
+# The scan_en network is held to the SDC's data limit. Its own mode sets that limit on every net, so
+# its repair finds only the scan_en nets, which case analysis hides in the other modes.
+set scan_enable_slew_limit 1.5
 
 # Port buffers: inputs held by case analysis in every mode do not switch and get none
 set held_ports {scan_en test_mode}
@@ -56,6 +58,10 @@ set gap_density_trees 0.02
 # Repair
 set hold_margin_cts 0.1
 set hold_margin_route 0.05
+# Setup is repaired at global route on every failing endpoint with this margin in hand: detailed
+# routing and extraction took about 0.2 ns off the worst core_clk paths, which a single ECO round
+# could not win back.
+set setup_margin_route 0.15
 # Share of the slew limit kept in hand by the ECO's repair, against the small differences between
 # the flow's extraction and sign-off's
 set eco_slew_margin 5
