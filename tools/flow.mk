@@ -109,6 +109,19 @@ $(FLOW_RESULTS)/2_2_place_%.sdf: $(FLOW_RESULTS)/2_2_place.odb $(FLOW_SDC) $(FLO
 	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/2_2_place_sdf_$*.log \
 	  $(FLOW_ROOT)/tests/pulse/write_sdf.tcl
 
+# The routed netlist's SDF at the slow and fast corners, on each corner's extracted parasitics
+SIM_CORNER_SPEF = $(FLOW_RESULTS)/final_$(if $(findstring ss_,$(1)),slow,fast).spef
+
+.PHONY: route-sdf
+route-sdf: $(foreach corner,$(SIM_CORNERS),$(FLOW_RESULTS)/final_$(corner).sdf)
+
+$(FLOW_RESULTS)/final_%.sdf: $(FLOW_RESULTS)/6_final.odb $(FLOW_SDC) $(FLOW_COMMON) \
+    $(FLOW_ROOT)/tests/pulse/write_sdf.tcl
+	$(FLOW_ENV) PULSE_DB=$(abspath $<) PULSE_LIB=$(call SIM_CORNER_LIB,$*) PULSE_SDF=$(abspath $@) \
+	  PULSE_SPEF=$(abspath $(call SIM_CORNER_SPEF,$*)) \
+	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/final_sdf_$*.log \
+	  $(FLOW_ROOT)/tests/pulse/write_sdf.tcl
+
 # Clock trees and repair with propagated clocks, then the tree check
 FLOW_ROUTE_COMMON = $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,settings_route.tcl scenes.tcl)
 FLOW_MODE_SDC = $(addprefix $(FLOW_ROOT)/constraints/,func.sdc shift.sdc capture.sdc common.sdc crossings.sdc)
