@@ -12,7 +12,7 @@ EQUIV_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 EQUIV_HELD ?= scan_en: 0, test_mode: 0
 
 # The reads that may pass the end of their array, whose x the job lets take any value
-EQUIV_PAST_END ?= cfg_sched first_pass mem
+EQUIV_PAST_END ?= first_pass mem sched
 
 EQUIV_REF := build/equivalence/reference/ref.v
 
