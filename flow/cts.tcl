@@ -126,6 +126,31 @@ foreach bterm [$block getBTerms] {
   place_at $buffer $x $y
   lappend port_buffers [$buffer getName]
 }
+
+# Every output that switches gets a buffer at its pin as well, so that no port is driven straight by
+# logic or a register. Outputs tied to a constant are left as they are.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  set driver_master [[$driver getInst] getMaster]
+  if {[regexp $port_buffer_pattern [$driver_master getName]] || [$driver_master getName] eq $tie_master} continue
+  set buffer_master [master $data_port_buffer]
+  regsub -all {[][]} $name _ base
+  set buffer [odb::dbInst_create $block $buffer_master ${base}_port_buffer]
+  set driven [odb::dbNet_create $block ${base}_port_driven]
+  $bterm connect $driven
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+  set pin [$bterm getBBox]
+  lassign [core_box] core_lx core_ly core_ux core_uy
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [dbu $core_lx] + [$buffer_master getWidth]), [dbu $core_ux] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [dbu $core_ly] + [$buffer_master getHeight]), [dbu $core_uy] - [$buffer_master getHeight])}]
+  place_at $buffer $x $y
+  lappend port_buffers [$buffer getName]
+}
 set_dont_touch $port_buffers
 puts "CTS: [llength $port_buffers] port buffers added: [lmap name $port_buffers { regsub {_port_buffer$} $name {} }]"
 
