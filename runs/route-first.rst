@@ -10,7 +10,7 @@ machine shared with other runs). Slack in the tables is the flow's own, on place
 tree, global routes at global routing, and per-corner extraction (the kit's
 max rules at ss, min at ff) after detailed routing.
 
-.. image:: routed.png
+.. image:: route-first.png
    :width: 100%
 
 The picture is ``make route-picture`` of the landed run (build/flow/routed.png).
