@@ -4,7 +4,7 @@ First routed layout
 These runs took the placed NCAND 13 database of runs/placement.rst (97,115
 cells) through the clock trees, global routing, detailed routing, the timing
 ECO, fill and the GDS merge. The RTL and the placement scripts are those of
-that record. The last run is the one that landed (``make cts check-clock-tree
+that record. The last run is the one described here (``make cts check-clock-tree
 route check-route final gds route-picture``, 6 threads, 10.5 minutes on a
 machine shared with other runs). Slack in the tables is the flow's own, on placement estimates at the
 tree, global routes at global routing, and per-corner extraction (the kit's
@@ -13,7 +13,7 @@ max rules at ss, min at ff) after detailed routing.
 .. image:: route-first.png
    :width: 100%
 
-The picture is ``make route-picture`` of the landed run (build/flow/routed.png).
+The picture is ``make route-picture`` of the last run (build/flow/routed.png).
 
 Clock trees
 -----------
@@ -27,7 +27,7 @@ short wires (312 and 156 um), and each tap buffer only repeated the trunk into
 the root buffer that the tree builder placed at the centre of its registers.
 
 A trunk of three levels with 8 taps moved nothing (4.008 ns, the deeper tap
-trees took what the trunk saved). The landed trunk has one clkbuf_16 each way
+trees took what the trunk saved). The final trunk has one clkbuf_16 each way
 to the quarter points and then a spine of about 1.1 mm to the taps, and the
 tap buffers are taken out once the trees are built, so the trunk drives the
 trees' roots. That is seven cells from the port to a register.
@@ -40,7 +40,7 @@ Binary, four levels                4.008 ns     3.630 ns    0.378 ns
 Three levels, 8 taps               4.008 ns     3.560 ns    0.448 ns
 Spine below the quarter points     3.899 ns     3.539 ns    0.360 ns
 Same, tap buffers taken out        3.543 ns     3.302 ns    0.241 ns
-Landed (gaps emptied, port         3.670 ns     3.463 ns    0.207 ns
+Final (gaps emptied, port          3.670 ns     3.463 ns    0.207 ns
 buffers)
 =================================  ===========  ==========  ========
 
@@ -90,7 +90,7 @@ Detailed routing and ECO
 Detailed routing took 92 s and ended with 0 violations (16,054 in the first
 pass) and 0 antenna violations. The first routed run left six endpoints at
 -0.141 ns (func core_clk, ss), which the ECO stage closed at +0.042 ns by
-adding 182 cells and routing 479 nets again. In the landed run the route came
+adding 182 cells and routing 479 nets again. In the last run the route came
 out at +0.042 ns, and the ECO, which also repairs the scan_en network on
 extracted parasitics, added 147 cells and routed 407 nets again.
 
@@ -99,7 +99,7 @@ would be repaired too. On a route with the trunk at twice the width the second
 round lost 0.36 ns (-0.168 ns after routing, -0.528 ns after two rounds, and
 -0.474 ns after one), on a long u_accum net that the repair and the antenna
 cure had strung through five buffers. That trunk and the second round were
-dropped, and the landed run is the single round on the spaced trunk.
+dropped, and the last run is the single round on the spaced trunk.
 
 ========  ========  ===========  ===========  ================
 Mode      Check     core_clk     fs_clk       hclk / scan_clk
@@ -138,7 +138,7 @@ clkbuf_16 on the clocks). The tree check measures the slew on the whole
 scan_en network since then, and failed on the old database (2.301 ns at the
 same pin).
 
-On the landed layout the same run (323 s) passes slack in all 72 items, with
+On the last layout the same run (323 s) passes slack in all 72 items, with
 setup +0.0086 ns and hold +0.109 ns, and passes the port buffers and every
 capacitance and fanout item. Electrical still fails on 29 pins over the slew
 limit at ss, none of them in the scan_en network::
@@ -159,10 +159,10 @@ What was not run or not met
   margin is thin.
 - The whole sign-off run, and with it DRC, LVS, antennas, IR drop and the
   clock and port-skew checks of sign-off, was not run.
-- The hand-off views (``make views``) were written from the landed layout.
+- The hand-off views (``make views``) were written from the last layout.
   The Liberty models leave out the crossings' set_max_delay exceptions, as the
   writer warns, and were not read back into a top.
 - The insertion limit is held without derates. With the 5% late derate the
-  landed tree would read about 3.85 ns on placement estimates.
+  last tree would read about 3.85 ns on placement estimates.
 - The equivalence of the routed netlist and the scan shift simulation on it
   were not run here.
