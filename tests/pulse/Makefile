@@ -23,9 +23,11 @@ run:
 	  status=$$?; grep -v 'warning' $(BUILD)/pulse.log; exit $$status
 
 # The layout's netlist with delays from each corner's SDF. The kit's timing
-# models take the SDF, and the bench takes each output's insertion delay off
-# its edges and widens its tolerance to cover the mux's rise and fall. The
-# corner name zero runs the netlist on the functional models with no delay.
+# models take the SDF. The bench measures each path's own delay on the
+# netlist first (each clock to each mux output, and test_mode and scan_en to
+# the synchronizers and mux selects), and its tolerance covers the mux's rise
+# and fall. The corner name zero runs the netlist on the functional models
+# with no delay.
 NETLIST ?= $(ROOT)/build/flow/final.v
 SDF_STEM ?= $(basename $(NETLIST))
 CORNERS ?= ss_100C_1v60 ff_n40C_1v95

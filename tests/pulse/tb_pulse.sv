@@ -30,15 +30,37 @@ module tb_pulse;
   wire  core_out;
   wire  fs_out;
   wire  hclk_out;
+  wire  core_select;
+  wire  fs_select;
+  wire  hclk_select;
+  wire  core_scan_arrival;
+  wire  fs_scan_arrival;
+  wire  core_test_arrival;
+  wire  fs_test_arrival;
+  wire  core_sync_clk;
+  wire  fs_sync_clk;
+  wire  core_mux_func;
+  wire  core_mux_test;
+  wire  fs_mux_func;
+  wire  fs_mux_test;
+  wire  hclk_mux_func;
+  wire  hclk_mux_test;
 
   pulse_dut dut (.*);
 
-  // Netlist runs with delays widen the tolerance (+tolerance=NS) and take
-  // each output's insertion delay off its edges (+deskew), measured on the
-  // functional clock before the checks start
+  // Netlist runs with delays widen the tolerance (+tolerance=NS) and measure
+  // every path's own delay before the checks start (+deskew). An output's
+  // edge is judged against the source that drives it, less that source's
+  // insertion delay to the output. A pin change is judged from the time it
+  // reaches the synchronizer, taken in the frame of the clock's pin.
   realtime tolerance = 0.01;
   bit      deskew = 1'b0;
   realtime latency[3] = '{0.0, 0.0, 0.0};
+  realtime scan_latency[3] = '{0.0, 0.0, 0.0};
+  realtime sync_latency[2] = '{0.0, 0.0};
+  realtime scan_fall_delay[2] = '{0.0, 0.0};
+  realtime test_rise_delay[2] = '{0.0, 0.0};
+  realtime test_fall_delay[2] = '{0.0, 0.0};
 
   int errors = 0;
 
@@ -92,6 +114,7 @@ module tb_pulse;
   localparam int OUTPUTS = 5;
 
   realtime rises[OUTPUTS][$];
+  realtime last_rise[OUTPUTS];
   realtime last_edge[OUTPUTS];
   realtime narrowest[OUTPUTS];
   string   names[OUTPUTS];
@@ -107,9 +130,15 @@ module tb_pulse;
 
   // A high or low time shorter than the narrower half period of the two
   // clocks that meet at an output is a glitch
+  // Rises are kept as they occur, and each check takes off the insertion
+  // delay of the source it compares them with. The high and low times are
+  // those at the output, whichever source drives it.
   function automatic void note_edge(int which, logic level);
     realtime now;
-    now = which < 3 ? $realtime - latency[which] : $realtime;
+    now = $realtime;
+    if (level === 1'b1) begin
+      last_rise[which] = now;
+    end
     if (!checking) begin
       return;
     end
@@ -132,11 +161,25 @@ module tb_pulse;
   always @(scan_clk) note_edge(3, scan_clk);
   always @(hclk) note_edge(4, hclk);
 
+  // A mux may switch only while both of its inputs are low at its own pins.
+  // Otherwise the select, not a clock, makes the output's edge, and the pulse
+  // it cuts or starts is judged here rather than against either clock.
+  function automatic void note_select(int which, logic select, logic func, logic test);
+    if (checking && (func !== 1'b0 || test !== 1'b0)) begin
+      fail($sformatf("%s: select went to %b with its functional input %b and scan_clk %b at the mux", names[which],
+                     select, func, test));
+    end
+  endfunction
+
+  always @(core_select) note_select(0, core_select, core_mux_func, core_mux_test);
+  always @(fs_select) note_select(1, fs_select, fs_mux_func, fs_mux_test);
+  always @(hclk_select) note_select(2, hclk_select, hclk_mux_func, hclk_mux_test);
+
   // Time helpers
   function automatic realtime aligned(realtime earliest, realtime period, realtime phase, realtime offset);
     realtime count;
     count = $ceil((earliest - phase - offset) / period - 1.0e-9);
-    return phase + offset + count * period;
+    return $floor((phase + offset + count * period) * 1000.0 + 0.5) / 1000.0;
   endfunction
 
   function automatic bit on_edge(realtime t, realtime period, realtime phase);
@@ -145,24 +188,40 @@ module tb_pulse;
     return (cycles - $floor(cycles + 0.5)) * period < 0.001 && (cycles - $floor(cycles + 0.5)) * period > -0.001;
   endfunction
 
-  function automatic int count_rises(int which, realtime start, realtime stop);
+  // Insertion delay from the source to an output: the functional clock's, or
+  // scan_clk's where scan is set; none for the sources themselves
+  function automatic realtime insertion(int which, bit scan);
+    if (which >= 3) begin
+      return 0.0;
+    end
+    return scan ? scan_latency[which] : latency[which];
+  endfunction
+
+  // An output's rise less the insertion delay, rounded back to the
+  // simulator's 1 ps. Without the rounding, a rise that lands exactly on a
+  // window's edge can fall on either side of it by a floating-point step.
+  function automatic realtime deskewed(int which, int index, bit scan);
+    return $floor((rises[which][index] - insertion(which, scan)) * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  function automatic int count_rises(int which, realtime start, realtime stop, bit scan = 1'b0);
     int count;
     count = 0;
     for (int i = 0; i < rises[which].size(); i++) begin
-      if (rises[which][i] >= start && rises[which][i] < stop) begin
+      if (deskewed(which, i, scan) >= start && deskewed(which, i, scan) < stop) begin
         count++;
       end
     end
     return count;
   endfunction
 
-  function automatic realtime rise(int which, realtime start, int number);
+  function automatic realtime rise(int which, realtime start, int number, bit scan = 1'b0);
     int seen;
     seen = 0;
     for (int i = 0; i < rises[which].size(); i++) begin
-      if (rises[which][i] >= start) begin
+      if (deskewed(which, i, scan) >= start) begin
         if (seen == number) begin
-          return rises[which][i];
+          return deskewed(which, i, scan);
         end
         seen++;
       end
@@ -170,20 +229,23 @@ module tb_pulse;
     return -1.0;
   endfunction
 
-  // The rises of an output in [start, stop) are those of a source
+  // The rises of an output in [start, stop) are those of a source (3 is
+  // scan_clk, 4 is hclk)
   function automatic void same_rises(int which, int source, realtime start, realtime stop, string window);
     int count;
-    count = count_rises(which, start, stop);
+    bit scan;
+    scan = source == 3;
+    count = count_rises(which, start, stop, scan);
     if (count != count_rises(source, start, stop)) begin
       fail($sformatf("%s, %s: %0d rises where %s had %0d", names[which], window, count, names[source],
                      count_rises(source, start, stop)));
       return;
     end
     for (int i = 0; i < count; i++) begin
-      if (rise(which, start, i) - rise(source, start, i) > tolerance ||
-          rise(source, start, i) - rise(which, start, i) > tolerance) begin
+      if (rise(which, start, i, scan) - rise(source, start, i) > tolerance ||
+          rise(source, start, i) - rise(which, start, i, scan) > tolerance) begin
         fail($sformatf("%s, %s: rise at %0.3f ns, %s at %0.3f ns", names[which], window,
-                       rise(which, start, i), names[source], rise(source, start, i)));
+                       rise(which, start, i, scan), names[source], rise(source, start, i)));
       end
     end
   endfunction
@@ -197,7 +259,7 @@ module tb_pulse;
     clock_edge = aligned(start, period, phase, 0.0);
     while (clock_edge < stop) begin
       if (rise(which, clock_edge - tolerance, 0) < 0.0 || rise(which, clock_edge - tolerance, 0) > clock_edge + tolerance) begin
-        fail($sformatf("%s, %s: clock clock_edge at %0.3f ns missing", names[which], window, clock_edge));
+        fail($sformatf("%s, %s: clock edge at %0.3f ns missing", names[which], window, clock_edge));
         return;
       end
       count++;
@@ -218,15 +280,18 @@ module tb_pulse;
                                            realtime test_on, realtime shift_on, realtime capture, realtime shift_again,
                                            realtime last_capture, realtime test_off, realtime stop);
     realtime last;
+    realtime test_seen;
     int      count;
 
     follows_clock(which, period, phase, base, test_on, "functional");
 
     // test_mode rise: the gate closes within three functional cycles
+    test_seen = test_on + test_rise_delay[which] - sync_latency[which];
     count = count_rises(which, test_on, shift_on);
     last = count > 0 ? rise(which, test_on, count - 1) : -1.0;
-    if (last < test_on + 2 * period - tolerance || last > test_on + 3 * period + tolerance) begin
-      fail($sformatf("%s: last pulse %0.3f ns after test_mode rose", names[which], last - test_on));
+    if (last < test_seen + 2 * period - tolerance || last > test_seen + 3 * period + tolerance) begin
+      fail($sformatf("%s: last pulse %0.3f ns after test_mode rose (%0.3f ns after it reached the synchronizer)",
+                     names[which], last - test_on, last - test_seen));
     end else begin
       follows_clock(which, period, phase, test_on, last + tolerance, "closing");
     end
@@ -237,9 +302,11 @@ module tb_pulse;
     check_capture(which, period, phase, last_capture, test_off);
 
     // test_mode fall: the gate opens again within four functional cycles
+    test_seen = test_off + test_fall_delay[which] - sync_latency[which];
     last = rise(which, test_off, 0);
-    if (last < test_off || last > test_off + 4 * period + tolerance) begin
-      fail($sformatf("%s: first pulse %0.3f ns after test_mode fell", names[which], last - test_off));
+    if (last < test_seen || last > test_seen + 4 * period + tolerance) begin
+      fail($sformatf("%s: first pulse %0.3f ns after test_mode fell (%0.3f ns after it reached the synchronizer)",
+                     names[which], last - test_off, last - test_seen));
     end else begin
       follows_clock(which, period, phase, last - tolerance, stop, "reopened");
       if (count_rises(which, test_off, last - tolerance) != 0) begin
@@ -249,10 +316,11 @@ module tb_pulse;
   endfunction
 
   // Exactly two functional pulses, a period apart, three to four functional
-  // cycles after scan_en falls
+  // cycles after the fall of scan_en reaches the synchronizer
   function automatic void check_capture(int which, realtime period, realtime phase, realtime start, realtime stop);
     realtime first;
     realtime second;
+    realtime seen;
     captures_checked++;
     if (count_rises(which, start, stop) != 2) begin
       fail($sformatf("%s: %0d capture pulses", names[which], count_rises(which, start, stop)));
@@ -260,14 +328,16 @@ module tb_pulse;
     end
     first = rise(which, start, 0);
     second = rise(which, start, 1);
-    if (first < start + 3 * period - tolerance || first > start + 4 * period + tolerance) begin
-      fail($sformatf("%s: first capture pulse %0.3f ns after scan_en fell", names[which], first - start));
+    seen = start + scan_fall_delay[which] - sync_latency[which];
+    if (first < seen + 3 * period - tolerance || first > seen + 4 * period + tolerance) begin
+      fail($sformatf("%s: first capture pulse %0.3f ns after scan_en fell (%0.3f ns after it reached the synchronizer)",
+                     names[which], first - start, first - seen));
     end
-    if ((first - start) / period < first_pulse_min[which]) begin
-      first_pulse_min[which] = (first - start) / period;
+    if ((first - seen) / period < first_pulse_min[which]) begin
+      first_pulse_min[which] = (first - seen) / period;
     end
-    if ((first - start) / period > first_pulse_max[which]) begin
-      first_pulse_max[which] = (first - start) / period;
+    if ((first - seen) / period > first_pulse_max[which]) begin
+      first_pulse_max[which] = (first - seen) / period;
     end
     if (second - first > period + tolerance || second - first < period - tolerance) begin
       fail($sformatf("%s: capture pulses %0.3f ns apart", names[which], second - first));
@@ -340,6 +410,135 @@ module tb_pulse;
     end
   endtask
 
+  // Pin delays, as the pin's last change to the probe's last change
+  localparam int PROBES = 7;
+
+  realtime probe_change[PROBES];
+  string   probe_names[PROBES];
+  realtime clock_rise[2];
+
+  initial begin
+    probe_names = '{"core mux select", "fs mux select", "hclk mux select", "core scan_en synchronizer",
+                    "fs scan_en synchronizer", "core test_mode synchronizer", "fs test_mode synchronizer"};
+    foreach (probe_change[i]) begin
+      probe_change[i] = -1.0;
+    end
+  end
+
+  always @(core_select) probe_change[0] = $realtime;
+  always @(fs_select) probe_change[1] = $realtime;
+  always @(hclk_select) probe_change[2] = $realtime;
+  always @(core_scan_arrival) probe_change[3] = $realtime;
+  always @(fs_scan_arrival) probe_change[4] = $realtime;
+  always @(core_test_arrival) probe_change[5] = $realtime;
+  always @(fs_test_arrival) probe_change[6] = $realtime;
+  always @(posedge core_clk) clock_rise[0] = $realtime;
+  always @(posedge fs_clk) clock_rise[1] = $realtime;
+
+  function automatic logic probe_level(int probe);
+    case (probe)
+      0: return core_select;
+      1: return fs_select;
+      2: return hclk_select;
+      3: return core_scan_arrival;
+      4: return fs_scan_arrival;
+      5: return core_test_arrival;
+      default: return fs_test_arrival;
+    endcase
+  endfunction
+
+  function automatic realtime probe_delay(int probe, logic value, realtime changed, string pin);
+    if (probe_level(probe) !== value || probe_change[probe] < changed) begin
+      fail($sformatf("%s: did not follow %s to %b", probe_names[probe], pin, value));
+      return 0.0;
+    end
+    $display("%s: %s %s after %0.3f ns", probe_names[probe], pin, value ? "rise" : "fall",
+             probe_change[probe] - changed);
+    return probe_change[probe] - changed;
+  endfunction
+
+  // The synchronizers' clock pins, from the clock's pin
+  task automatic measure_sync_latency(int which);
+    sync_latency[which] = -1.0;
+    fork
+      begin
+        if (which == 0) begin
+          @(posedge core_sync_clk);
+        end else begin
+          @(posedge fs_sync_clk);
+        end
+        sync_latency[which] = $realtime - clock_rise[which];
+      end
+      #(10 * HCLK_PERIOD);
+    join_any
+    disable fork;
+    if (sync_latency[which] < 0.0) begin
+      fail($sformatf("%s: synchronizer clock never rose", names[which]));
+      sync_latency[which] = 0.0;
+    end else begin
+      $display("%s: synchronizer clock insertion delay %0.3f ns", names[which], sync_latency[which]);
+    end
+  endtask
+
+  // One unchecked pass through the tester's order that measures each pin's
+  // delay to where it acts, and scan_clk's insertion delay to each output.
+  // Every wait is far longer than any of these delays.
+  task automatic measure_test_paths();
+    realtime changed;
+
+    test_mode = 1'b1;
+    hclk_run = 1'b0;
+    changed = $realtime;
+    #40.0;
+    for (int which = 0; which < 2; which++) begin
+      test_rise_delay[which] = probe_delay(5 + which, 1'b1, changed, "test_mode");
+    end
+    #(GATE_WAIT);
+
+    scan_en = 1'b1;
+    changed = $realtime;
+    #40.0;
+    for (int probe = 0; probe < 5; probe++) begin
+      void'(probe_delay(probe, 1'b1, changed, "scan_en"));
+    end
+
+    scan_clk = 1'b1;
+    changed = $realtime;
+    #(SCAN_PERIOD / 2);
+    for (int which = 0; which < 3; which++) begin
+      if (last_rise[which] < changed) begin
+        fail($sformatf("%s: no rise from scan_clk", names[which]));
+      end else begin
+        scan_latency[which] = last_rise[which] - changed;
+        $display("%s: scan_clk insertion delay %0.3f ns", names[which], scan_latency[which]);
+      end
+    end
+    scan_clk = 1'b0;
+    #(SCAN_PERIOD / 2);
+
+    scan_en = 1'b0;
+    changed = $realtime;
+    #40.0;
+    for (int probe = 0; probe < 5; probe++) begin
+      if (probe >= 3) begin
+        scan_fall_delay[probe - 3] = probe_delay(probe, 1'b0, changed, "scan_en");
+      end else begin
+        void'(probe_delay(probe, 1'b0, changed, "scan_en"));
+      end
+    end
+    #(CAPTURE_HOLD);
+
+    test_mode = 1'b0;
+    changed = $realtime;
+    #40.0;
+    for (int which = 0; which < 2; which++) begin
+      test_fall_delay[which] = probe_delay(5 + which, 1'b0, changed, "test_mode");
+    end
+    #10.0;
+    hclk_run = 1'b1;
+    #(FUNCTIONAL_TIME);
+  endtask
+
   int sequences = 0;
 
   // One pass through the tester's order, each pin change at the given offset
@@ -353,6 +552,7 @@ module tb_pulse;
     realtime last_capture;
     realtime test_off;
     realtime stop;
+    realtime settle;
 
     base = $realtime;
     test_on = aligned(base + 20.0, period, phase, offset);
@@ -386,8 +586,15 @@ module tb_pulse;
     #10.0;
     hclk_run = 1'b1;
 
+    // The checks wait until the last clock edge before stop has reached
+    // every output
     stop = test_off + FUNCTIONAL_TIME;
-    wait_until(stop);
+    settle = tolerance;
+    for (int which = 0; which < 3; which++) begin
+      settle = latency[which] > settle - tolerance ? latency[which] + tolerance : settle;
+      settle = scan_latency[which] > settle - tolerance ? scan_latency[which] + tolerance : settle;
+    end
+    wait_until(stop + settle);
 
     check_controller(0, CORE_PERIOD, CORE_PHASE, base, test_on, shift_on, capture, shift_again, last_capture,
                      test_off, stop);
@@ -423,6 +630,10 @@ module tb_pulse;
       for (int which = 0; which < 3; which++) begin
         measure_latency(which);
       end
+      for (int which = 0; which < 2; which++) begin
+        measure_sync_latency(which);
+      end
+      measure_test_paths();
     end
     checking = 1'b1;
     #50.0;
