@@ -240,6 +240,14 @@ pulses:
    once more, wait eight cycles of the slower clock, then lower test_mode. The
    gates open again within four functional cycles.
 
+After each change of scan_en the tester waits at least one scan_clk period
+(40 ns) before the next scan_clk rise and one hclk period (20 ns) before the
+next hclk rise. scan_en and test_mode reach the clock muxes' selects through
+the layout's buffer trees (up to 13 ns at ss), and a select must not change
+while its clock inputs are high. The controllers' three to four functional
+cycles count from the arrival of scan_en at their synchronizers, which at ss
+comes a few nanoseconds after the pin.
+
 During shift the functional clocks may run or stop. test_mode and scan_en
 change only as listed. The 16 chains have scan_in[n] as input and
 scan_out[n] as output.

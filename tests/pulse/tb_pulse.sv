@@ -17,7 +17,8 @@ module tb_pulse;
   // rises, and scan_en low for eight cycles of the slower one
   localparam realtime GATE_WAIT = 4 * FS_PERIOD;
   localparam realtime CAPTURE_HOLD = 8 * FS_PERIOD;
-  localparam realtime SHIFT_TIME = 10.0 + SHIFT_PULSES * SCAN_PERIOD;
+  localparam realtime SCAN_ENABLE_SETTLE = SCAN_PERIOD;
+  localparam realtime SHIFT_TIME = SCAN_ENABLE_SETTLE + SHIFT_PULSES * SCAN_PERIOD;
   localparam realtime FUNCTIONAL_TIME = 100.0;
 
   logic core_clk = 1'b0;
@@ -355,7 +356,7 @@ module tb_pulse;
   endtask
 
   task automatic scan_pulses(int count);
-    #10.0;
+    #(SCAN_ENABLE_SETTLE);
     repeat (count) begin
       scan_clk = 1'b1;
       #(SCAN_PERIOD / 2);
