@@ -10,10 +10,10 @@ include tools/flow.mk
 
 .PHONY: test ci model-test cases unit pulse bench early signoff handoff clean
 
-# What CI runs, and the README's test command: the layout goes through detailed routing, and the
-# routed stage's report is held to what signoff/pending lists
+# What CI runs, and the README's test command: the layout goes through detailed routing, the routed
+# stage's report is held to what signoff/pending lists, and the routed netlist is proved equal to the RTL
 test: ci
-ci: model-test bench synth place check-floorplan early route check-route
+ci: model-test bench synth place check-floorplan early route check-route final equivalence
 
 # Reference model
 model-test:
@@ -45,9 +45,9 @@ scan-sim:
 pulse-netlist:
 	$(MAKE) -C tests/pulse netlist
 
-# Sign-off groups that need only the sources, mutants included
+# Sign-off groups that need only the sources, mutants and coverage included
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 # Constraints and taps on the placed layout
 early: $(FLOW_RESULTS)/2_2_place.def
@@ -56,8 +56,9 @@ early: $(FLOW_RESULTS)/2_2_place.def
 # Hand-off views of the finished layout into build/handoff
 handoff: views
 
-# Every check, on the finished layout
-signoff:
+# The layout from a clean checkout to GDS, the project's own checks on it, then every sign-off check
+signoff: gds check-floorplan check-clock-tree check-route equivalence route-sdf
+	$(MAKE) xprop scan-sim pulse-netlist
 	$(SIGNOFF) run $(CONFIG)
 
 clean:
