@@ -69,9 +69,9 @@ Serious findings
      - High
      - In test mode each reset synchronizer passes its pin straight through.
      - Scan shift simulation with a 0011 pattern (tests/scan). On the
-       placed and stitched netlist all 16 chains gave the pattern after
-       exactly their listed lengths, with the resets held high. It is to be
-       repeated on the routed netlist.
+       placed and stitched netlist, and again on the routed netlist
+       (runs/route-closure.rst), all 16 chains gave the pattern after
+       exactly their listed lengths, with the resets held high.
    * - R6
      - A beat dropped in pass 11 left the readout waiting for a write that
        never came while pass 0 of the next band waited on the interlock, a
@@ -93,13 +93,14 @@ Serious findings
      - test_mode reaches the gate through a synchronizer, and the tester's
        order is stated in the interface specification.
      - The controllers' pulse simulation (tests/pulse) passes on the RTL and
-       on the placed netlist without delays. With the placed design's delays
-       at ss and ff only the hclk mux passes, because the core and fs muxes
-       drive their whole clock nets before the clock tree. The run with
-       delays is to be repeated on the routed netlist. The bench run
+       on the routed netlist with extracted delays at ss and ff. On the
+       routed netlist scan_en reaches the hclk mux's select up to 13 ns after
+       its pin at ss, so the tester's order now leaves one scan_clk period
+       after each scan_en change (runs/route-closure.rst). The bench run
        amplitude checks the core controller on the RTL in the tester's
        order: no core pulse in shift with scan_clk stopped, exactly two per
-       capture, and one per scan_clk pulse in shift.
+       capture, and that scan_clk pulses in shift reach the core (its outputs
+       move), with no data checked across a shift.
    * - R8
      - core_rst_n between the two hclk synchronizer edges of the acknowledge
        returned OKAY with cleared read data; hresetn between two core
@@ -126,8 +127,8 @@ Serious findings
      - High
      - Twice the met5 straps (27 um pitch) and four met4 straps per rail in
        each macro gap, planned at 2%.
-     - Sign-off's drop check with the met5 strap ends as the only sources
-       (not run yet).
+     - Sign-off's drop check with the met5 strap ends as the only sources:
+       1.42% on VDD and 1.41% on VSS at ss (runs/signoff.rst).
 
 Second review
 -------------
