@@ -140,7 +140,10 @@ foreach bterm [$block getBTerms] {
   set buffer_master [master $data_port_buffer]
   regsub -all {[][]} $name _ base
   set buffer [odb::dbInst_create $block $buffer_master ${base}_port_buffer]
-  set driven [odb::dbNet_create $block ${base}_port_driven]
+  # The port keeps a net of its own name, so that a netlist written from the DEF has no loop
+  # through the buffer
+  $net rename ${base}_port_logic
+  set driven [odb::dbNet_create $block $name]
   $bterm connect $driven
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $driven
