@@ -8,9 +8,21 @@ Synthesis, NCAND 16         synthesis       estimate   -           -      -     
 Placement, NCAND 16         placement       -3.32      -4,050      -      ~25%      -    5.53 mm2 die, 100,527 cells
 Synthesis, NCAND 13         synthesis       estimate   -           -      -         -    84,048 cells, 0.905 mm2
 Placement, NCAND 13         placement       -2.811     -189.4      -      4,894     -    5.57 mm2 die, 97,115 cells
+Placement, 0.5 ns slew      placement       +0.425     0           -      -         -    108,998 cells
+Placement, library slew     placement       -0.911     -40.5       -      -         -    89,407 cells
+Placement, anchored         placement       +0.494     0           -      -         -    5.54 mm2 die, 89,512 cells
+First routed layout         slack group     +0.009     0           +0.11  0         0    105,946 cells (older RTL)
+Anchored, routed            global route    +0.554     -           -      4,010     -    failed: channel mouth
+Unguided, routed            ECO             -0.214     -2.05       +0.12  0         0    87,817 placed cells
+Margin at global route      sign-off        +0.119     0           +0.10  0         0    5.54 mm2 die, 89,617 cells
+Output buffers              sign-off        +0.337     0           +0.12  0         0    stopped: loops at outputs
+@FINALROW@
 ==========================  ==============  =========  ==========  =====  ========  ===  ============================
 
-WNS and TNS are func core_clk at ss with 3.8 ns of ideal clock latency;
-overflow is the global-route probe's, in tracks (or the share of the die over
-capacity). Hold, DRC and the routed figures need the clock tree and routing,
-which have not run. Records: synth-ncand.rst, place-first.rst, placement.rst.
+WNS and TNS are func core_clk at ss: with 3.8 ns of ideal clock latency up
+to placement, on extracted parasitics after routing (the sign-off run's own
+figure where the stage is sign-off, the flow's otherwise). Hold is the worst
+at ff. Overflow is global routing's, in tracks (for the first two placements,
+the probe's). Records: synth-ncand.rst, place-first.rst, placement.rst,
+placement-timing.rst, placement-closure.rst, route-first.rst,
+route-closure.rst, equivalence.rst, signoff.rst.

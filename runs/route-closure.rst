@@ -101,3 +101,19 @@ at ss scan_en reached the hclk mux's select 12.97 ns after the pin, after
 the bench's first scan_clk rise at 10 ns. The bench now measures each path
 of the netlist, and the interface gives the tester's settling time after
 each scan_en change (40 ns). The simulation then passed at ss and ff.
+
+Second whole sign-off run
+-------------------------
+
+The run on the layout with output buffers was stopped after its equivalence
+group failed::
+
+  fail loops: only in the final netlist: the loop through hreadyout, the loop
+    through hresp, the loop through out_valid, the loop through hrdata[0], ...
+
+The tree stage had moved each output port to a new net behind its buffer,
+but the logic's net kept the port's name, so a netlist written from the DEF
+joined the buffer's input and output. The flow's own Verilog kept them apart,
+which is why ``make equivalence`` had passed. The logic's net is now renamed
+and the port keeps a net of its own name. The layout was built again from
+the tree stage, and the third run of runs/signoff.rst is on that layout.
