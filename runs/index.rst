@@ -16,7 +16,7 @@ Anchored, routed            global route    +0.554     -           -      4,010 
 Unguided, routed            ECO             -0.214     -2.05       +0.12  0         0    87,817 placed cells
 Margin at global route      sign-off        +0.119     0           +0.10  0         0    5.54 mm2 die, 89,617 cells
 Output buffers              sign-off        +0.337     0           +0.12  0         0    stopped: loops at outputs
-@FINALROW@
+Final, output port nets     sign-off PASS   +0.386     0           +0.11  0         0    5.54 mm2 die, 91,086 cells
 ==========================  ==============  =========  ==========  =====  ========  ===  ============================
 
 WNS and TNS are func core_clk at ss: with 3.8 ns of ideal clock latency up
