@@ -101,7 +101,7 @@ if {$check eq "lef"} {
   set mode [flow_env FLOW_CHECK_MODE func]
   set corner [flow_env FLOW_CHECK_CORNER ss_100C_1v60]
   set constraints [flow_env FLOW_CHECK_SDC handoff]
-  set spef_corner [dict get {ss slow ff fast} [string range $corner 0 1]]
+  set spef_corner [dict get {ss slow tt typical ff fast} [string range $corner 0 1]]
   read_lef $tech_lef
   read_lef $cell_lef
   read_lef $sram_kit/lef/$sram_master.lef
