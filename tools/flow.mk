@@ -219,9 +219,8 @@ HANDOFF ?= build/handoff
 HANDOFF_VIEWS = $(FLOW_RESULTS)/views_handoff
 VIEW_MODELS ?= func:ss_100C_1v60 func:tt_025C_1v80 func:ff_n40C_1v95 shift:ss_100C_1v60 shift:ff_n40C_1v95 \
   capture:ss_100C_1v60 capture:ff_n40C_1v95
-# Port delays in the SDCs hold the clock arrivals at their corner, so there is one SDC for each corner
-# that has a SPEF
-VIEW_SCENES ?= func:ss_100C_1v60 func:ff_n40C_1v95 shift:ss_100C_1v60 shift:ff_n40C_1v95 \
+# Port delays in the SDCs hold the clock arrivals at their corner, so there is one SDC for each model
+VIEW_SCENES ?= func:ss_100C_1v60 func:tt_025C_1v80 func:ff_n40C_1v95 shift:ss_100C_1v60 shift:ff_n40C_1v95 \
   capture:ss_100C_1v60 capture:ff_n40C_1v95
 VIEW_LIBS = $(foreach model,$(VIEW_MODELS),$(HANDOFF)/bagley_dml_$(subst :,_,$(model)).lib)
 VIEW_SDCS = $(foreach scene,$(VIEW_SCENES),$(HANDOFF)/bagley_dml_$(subst :,_,$(scene)).sdc)
@@ -230,7 +229,7 @@ view_mode = $(firstword $(subst _, ,$(1)))
 view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
 
 views: $(HANDOFF)/bagley_dml.gds $(HANDOFF)/bagley_dml.lef $(VIEW_LIBS) $(VIEW_SDCS) $(HANDOFF)/bagley_dml.v \
-    $(HANDOFF)/bagley_dml_slow.spef $(HANDOFF)/bagley_dml_fast.spef
+    $(foreach corner,slow typical fast,$(HANDOFF)/bagley_dml_$(corner).spef)
 
 # The GDS that sign-off reads
 $(HANDOFF)/bagley_dml.gds: $(FLOW_RESULTS)/final.gds
@@ -240,8 +239,7 @@ $(HANDOFF)/bagley_dml.v: $(FLOW_RESULTS)/final.v
 	mkdir -p $(HANDOFF) && cp $< $@
 
 # openroad extracts the hand-off SPEFs from the final DEF with the kit's via resistance: laypnr's
-# extraction of the same layout read 70 to 95 ps less setup slack than sign-off's. The typical one
-# serves the tt model alone.
+# extraction of the same layout read 70 to 95 ps less setup slack than sign-off's
 HANDOFF_SPEFS = $(foreach corner,slow typical fast,$(HANDOFF_VIEWS)/bagley_dml_$(corner).spef)
 
 $(HANDOFF_VIEWS)/bagley_dml_%.spef: $(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/views/$(SRAM_NAME).lef \
