@@ -7,9 +7,8 @@ source $flow_root/flow/procs.tcl
 set_thread_count $thread_count
 
 set view [flow_env FLOW_VIEW liberty]
-set handoff_dir [flow_env FLOW_HANDOFF $results_dir/../handoff]
 set view_dir $results_dir/views_handoff
-file mkdir $handoff_dir $view_dir
+file mkdir $view_dir
 
 if {$view eq "lef"} {
   # The abstract as written blocks met5 over the whole die; flow/abstract_supplies.py then turns it
@@ -102,7 +101,15 @@ if {$view eq "lef"} {
     read_sdc [file join $sdc_copy $mode.sdc]
 
     set model_name ${design}_${mode}_$corner
-    write_timing_model -library_name $model_name -cell_name $design $handoff_dir/$model_name.lib
-    puts "Views: $handoff_dir/$model_name.lib"
+    write_timing_model -library_name $model_name -cell_name $design $view_dir/${mode}_$corner.lib
+    puts "Views: $view_dir/${mode}_$corner.lib"
+
+    # The same model with ideal clocks, for flow/liberty_bounds.py. The writer leaves out the reset
+    # bounds (-ignore_clock_latency, -to a clock), so its setup arcs of the reset pins take credit for
+    # the clock's insertion delay, which the bounds do not give; with ideal clocks they hold the data
+    # path and the register's setup alone.
+    unset_propagated_clock [all_clocks]
+    write_timing_model -library_name $model_name -cell_name $design $view_dir/${mode}_${corner}_ideal.lib
+    puts "Views: $view_dir/${mode}_${corner}_ideal.lib"
   }
 }
