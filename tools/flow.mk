@@ -261,11 +261,15 @@ $(HANDOFF_VIEWS)/bagley_dml.abstract.lef: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROO
 $(HANDOFF)/bagley_dml.lef: $(HANDOFF_VIEWS)/bagley_dml.abstract.lef $(FLOW_ROOT)/flow/abstract_supplies.py
 	mkdir -p $(HANDOFF) && $(PYTHON) $(FLOW_ROOT)/flow/abstract_supplies.py $< $@
 
+# write_timing_model runs twice, with propagated and with ideal clocks, and the generator takes the
+# arcs of the reset bounds from the second: the writer leaves out their exceptions (LPN-0006)
 $(HANDOFF)/bagley_dml_%.lib: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_SPEFS) $(FLOW_MODE_SDC) $(FLOW_ROUTE_COMMON) \
-    $(FLOW_ROOT)/flow/views.tcl
+    $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/liberty_bounds.py $(FLOW_ROOT)/flow/handoff_sdc.py
 	$(FLOW_ENV) FLOW_VIEW=liberty FLOW_VIEW_MODE=$(call view_mode,$*) FLOW_VIEW_CORNER=$(call view_corner,$*) \
 	  FLOW_HANDOFF=$(abspath $(HANDOFF)) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
 	  -log $(FLOW_RESULTS)/logs/views_$*.log $(FLOW_ROOT)/flow/views.tcl
+	mkdir -p $(HANDOFF) && $(PYTHON) $(FLOW_ROOT)/flow/liberty_bounds.py --model $(HANDOFF_VIEWS)/$*.lib \
+	  --ideal $(HANDOFF_VIEWS)/$*_ideal.lib --constraints $(FLOW_ROOT)/constraints/$(call view_mode,$*).sdc --output $@
 
 # The timer writes back each mode's constraints as read on the final layout with the ports' credits
 # for the shared clock path, and the generator puts the clock arrivals and the credits into the port
