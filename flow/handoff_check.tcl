@@ -146,9 +146,17 @@ if {$check eq "lef"} {
     set row [list port $name $direction]
     foreach delay {max min} {
       if {$direction eq "output"} {
-        set path [lindex [find_timing_paths -path_delay $delay -to $port -group_path_count 1] 0]
+        set paths [find_timing_paths -path_delay $delay -to $port -group_path_count 1]
       } else {
-        set path [lindex [find_timing_paths -path_delay $delay -from $port -group_path_count 1] 0]
+        set paths [find_timing_paths -path_delay $delay -from $port -group_path_count 1]
+      }
+      # One path a group: a reset pin has its recovery checks in one group and its bounded paths to
+      # data pins in another
+      set path ""
+      foreach candidate $paths {
+        if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+          set path $candidate
+        }
       }
       if {$path eq ""} {
         lappend row - -
