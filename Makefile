@@ -53,7 +53,8 @@ bench:
 early: $(FLOW_RESULTS)/2_2_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/2_2_place.def
 
-# Hand-off views of the finished layout into build/handoff, and their read-back (handoff-check)
+# Hand-off views of the finished layout into build/handoff, their read-back (handoff-check) and the
+# Liberty models' port arcs against the flat netlist (handoff-arcs)
 handoff: views
 
 # The layout from a clean checkout to GDS, the project's own checks on it, then every sign-off check
@@ -62,4 +63,4 @@ signoff: gds check-floorplan check-floorplan-routed check-clock-tree-routed chec
 	$(SIGNOFF) run $(CONFIG)
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/handoff build/handoff_check
+	rm -rf build/synth build/flow build/signoff build/handoff build/handoff_check build/handoff_arcs
