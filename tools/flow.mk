@@ -313,6 +313,27 @@ handoff-check: views $(FLOW_ROOT)/flow/handoff_check.tcl $(FLOW_ROOT)/flow/hando
 	  --signoff $(HANDOFF_SIGNOFF) --config $(CONFIG) --tolerance $(HANDOFF_TOLERANCE) \
 	  --models $(subst :,_,$(VIEW_MODELS)) --scenes $(subst :,_,$(VIEW_SCENES))
 
+# Port arcs of each Liberty model against the flat netlist, both under the hand-off SDC of the model's
+# mode and corner: the netlist on its SPEF, and the model in a wrapper whose ports go straight to its
+# pins. A model optimistic beyond HANDOFF_TOLERANCE fails, unless flow/handoff_arcs_gaps.txt lists it.
+HANDOFF_ARCS ?= build/handoff_arcs
+HANDOFF_ARCS_GAPS ?= $(FLOW_ROOT)/flow/handoff_arcs_gaps.txt
+HANDOFF_ARCS_ENV = $(FLOW_ENV) FLOW_HANDOFF=$(abspath $(HANDOFF)) FLOW_CHECK_DIR=$(abspath $(HANDOFF_ARCS))
+
+.PHONY: handoff-arcs
+handoff-arcs: views $(FLOW_ROOT)/flow/handoff_arcs.tcl $(FLOW_ROOT)/flow/handoff_arcs.py $(HANDOFF_ARCS_GAPS)
+	rm -rf $(HANDOFF_ARCS) && mkdir -p $(HANDOFF_ARCS)
+	$(PYTHON) $(FLOW_ROOT)/flow/handoff_arcs.py wrapper --netlist $(HANDOFF)/bagley_dml.v --sdc $(VIEW_SDCS) \
+	  --out $(HANDOFF_ARCS)
+	for scene in $(subst :,_,$(VIEW_MODELS)); do for side in flat model; do \
+	  mode=$${scene%%_*}; corner=$${scene#*_}; log=$(HANDOFF_ARCS)/$${scene}_$$side.log; \
+	  $(HANDOFF_ARCS_ENV) FLOW_ARCS_SIDE=$$side FLOW_CHECK_MODE=$$mode FLOW_CHECK_CORNER=$$corner \
+	    $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $$log $(FLOW_ROOT)/flow/handoff_arcs.tcl > /dev/null \
+	    || { tail -n 20 $$log; exit 1; }; \
+	done; done
+	$(PYTHON) $(FLOW_ROOT)/flow/handoff_arcs.py judge --arcs-dir $(HANDOFF_ARCS) --scenes $(subst :,_,$(VIEW_MODELS)) \
+	  --gaps $(HANDOFF_ARCS_GAPS) --tolerance $(HANDOFF_TOLERANCE) --output $(HANDOFF_ARCS)/arcs.txt
+
 # laypnr draws no pictures: openroad reads the final DEF
 route-picture: $(FLOW_RESULTS)/routed.png
 
