@@ -405,6 +405,63 @@ derate each way. These figures rest on it and are estimates:
   currents and the static drop,
 - the load of the macros' clock pins in the insertion figures.
 
+From release 1.1
+~~~~~~~~~~~~~~~~
+
+From release 1.1 the hand-off also holds the views that time the tt model,
+and the models' reset arcs are written differently. The figures below were
+measured on the layout of release 1.0 (run records "Hand-off views and their
+read-back", section "From release 1.1: the typical corner", and "Hand-off
+model arcs against the flat netlist").
+
+==================  ==============================================  ==============================
+View                File                                            Mode and corner
+==================  ==============================================  ==============================
+SDC                 ``bagley_dml_func_tt_025C_1v80.sdc``            func, tt
+SPEF                ``bagley_dml_typical.spef``                     tt (nominal RC)
+==================  ==============================================  ==============================
+
+The tt SDC with the netlist and the typical SPEF gives +2.3518 ns of setup
+slack and +0.1688 ns of hold slack in func, against sign-off's +2.3513 ns
+and +0.1692 ns. Shift and capture have no tt model or SDC.
+
+Each model was also timed in a wrapper, whose ports go straight to the
+model's pins, against the flat netlist on its SPEF, both under the hand-off
+SDC of the model's mode and corner (``make handoff-arcs``). The table gives,
+for each model, the most optimistic arc and the most pessimistic one, in ps
+(model slack less flat slack).
+
+==========  ==========  ================================  ===========  ================================
+Model       Most        Arc                               Most         Arc
+            optimistic                                    pessimistic
+==========  ==========  ================================  ===========  ================================
+func ss     +0.8        ``hwrite`` hold                   -54.2        ``core_rst_n`` setup, fs_clk
+func tt     +0.4        ``fs_data[20]`` setup             -40.7        ``fs_valid`` setup
+func ff     +0.3        ``scan_out[12]`` output min       -33.7        ``fs_valid`` setup
+shift ss    +7.3        ``fs_data[20]`` setup, scan_clk   -62.3        ``core_rst_n`` setup, core_clk
+shift ff    +2.1        ``scan_out[12]`` output min       -31.9        ``fs_valid`` setup
+capture ss  +0.8        ``hwrite`` hold                   -49.3        ``core_rst_n`` setup, fs_clk
+capture ff  +0.3        ``scan_out[12]`` output min       -33.7        ``fs_valid`` setup
+==========  ==========  ================================  ===========  ================================
+
+The one arc kind beyond 5 ps of optimism is the inputs' setup against
+scan_clk in shift at ss, 5.8 to 7.3 ps (2.5 ps for ``fs_valid``). The
+scan_clk pin carries a 0.097 pF net to the root of its tree, which a
+Liberty pin can only hold as one capacitance, so a driver at the chip top
+reaches the pin a few ps later in the model than in the block. At shift ff
+the same arcs are at most 2.0 ps optimistic.
+
+The constraints bound ``core_rst_n`` and ``fs_rst_n`` to each receiving
+clock with ``set_max_delay -ignore_clock_latency``, which the model writer
+leaves out. Their setup arcs are therefore written with ideal clocks and
+hold the data path and the endpoint's setup or recovery check alone. Under
+such a bound they are 2 to 62 ps pessimistic. Under an ordinary clocked
+check at the chip top, which was not run here, they would count none of the
+block's insertion delay and so be pessimistic by it. The 1.0 models wrote
+these arcs with the insertion delay as credit and were up to 4.1 ns
+optimistic under the bounds. Their hold arcs still hold the insertion delay,
+and every hand-off SDC makes those paths false for hold.
+
 Not checked
 -----------
 
@@ -416,9 +473,14 @@ Item                                               State
 =================================================  ==========================================
 Spacing of the two lanes' south edges              not checked, for the chip's DRC to judge
 Division of the current among the strap ends       not recorded, only the drop per rail
-Timing at tt in a chip top                         the tt model is handed off, but no SDC or
-                                                   SPEF at tt
-Liberty arcs against the flat block                models loaded, arcs not timed against it
+Timing at tt in a chip top                         release 1.0: the tt model without an SDC
+                                                   or SPEF at tt; from 1.1: func at tt read
+                                                   back on its SDC and SPEF, not in a chip top
+Liberty arcs against the flat block                release 1.0: models loaded, arcs not timed
+                                                   against it; from 1.1: timed in a wrapper,
+                                                   inputs against scan_clk at shift ss up to
+                                                   7.3 ps optimistic
+Liberty arcs under a chip top's own constraints    not run
 Abstract placed and routed to in a chip top        not done
 scan_en delay to the hclk mux on this layout       not measured, the pulse simulation passed
 =================================================  ==========================================

@@ -172,3 +172,54 @@ Not read back
 - OpenROAD's timer was not run on the hand-off views of this layout, and no
   separate sign-off timing run was made. Every sign-off figure above is the
   whole run's.
+
+From release 1.1: the typical corner
+------------------------------------
+
+This part applies from release 1.1 on. It was measured on the layout of
+release 1.0 (commit 46d51bf, the same final DEF as above) with
+``make handoff handoff-check FLOW_THREADS=4`` from commit 092269c, and
+``HANDOFF_SIGNOFF`` naming the report of that layout's release sign-off run.
+
+The tt model is now handed off with what times it: the SDC of func at tt,
+written like the others with the arrivals and credits of the typical
+corner, and the typical SPEF, which was already extracted for the model.
+The SDC's reference registers at tt are::
+
+  #   core_clk    u_unwrap.cand[5].u_cand.difference[0][0]$_DFF_P_/CLK           2.030176   2.243879
+  #   fs_clk      u_ingest.mem[7][15]$_DFFE_PP_/CLK                              1.039399   1.148810
+  #   hclk        u_ahb.write_data[28]$_DFFE_PP_/CLK                             1.410449   1.558917
+
+168 of its 416 port delays carry a credit, at most 0.173 ns.
+``make handoff-check`` reads it back with the netlist and the typical SPEF
+as it does the others. The whole check took 36 s:
+
+=======  ==============  ========  ========  ========  ========  ========
+Mode     Corner          Setup     Sign-off  Hold      Sign-off  Credit
+=======  ==============  ========  ========  ========  ========  ========
+func     tt_025C_1v80    +2.3518   +2.3513   +0.1688   +0.1692   0.173
+=======  ==============  ========  ========  ========  ========  ========
+
+The difference is 0.5 ps on setup and 0.4 ps on hold, and every one of the
+216 ports has the slack of the constraint files within 0.01 ps. The six
+other scenes gave the figures of the table above again. The check was seen
+to fail on the tt SDC with the ``-min`` delay of ``out_data[4]`` edited from
+-2.182375 to -1.700000 ns: "min slack of out_data[4] is 0.7893 ns, the
+constraints give 0.3069 ns".
+
+The read-back now takes each port's path of least slack over every path
+group, where it took the first group's. A reset pin has two groups, its
+recovery checks and its bounded paths to data pins. No figure of this
+layout changed.
+
+The Liberty models' port arcs are timed against the flat netlist by
+``make handoff-arcs``, in the run record "Hand-off model arcs against the
+flat netlist". With that and the tt views, two items of the list above
+change from release 1.1 on:
+
+- The tt model has its SDC and SPEF, and func at tt is read back. Shift and
+  capture have no tt model, SDC or read-back.
+- The models' arcs are timed against the flat netlist in a wrapper. The
+  reset pins' setup arcs are now written with ideal clocks, because the
+  writer leaves out their bounds, and the inputs' setup against scan_clk at
+  shift ss is a known gap of up to 7.3 ps.

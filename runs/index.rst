@@ -33,5 +33,6 @@ at ff. Overflow is global routing's, in tracks (for the first two placements,
 the probe's). Records: synth-ncand.rst, place-first.rst, placement.rst,
 placement-timing.rst, placement-closure.rst, route-first.rst,
 route-closure.rst, equivalence.rst, clock-tree.rst, frozen-outline.rst,
-signoff.rst, handoff.rst for the hand-off views of the final layout, and
-release-1.0.rst.
+signoff.rst, handoff.rst for the hand-off views of the final layout,
+release-1.0.rst, and handoff-arcs.rst for the Liberty models' port arcs
+against the flat netlist.
