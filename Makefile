@@ -13,7 +13,7 @@ include tools/flow.mk
 # What CI runs, and the README's test command: the layout goes through detailed routing, the routed
 # stage's report is held to what signoff/pending lists, and the routed netlist is proved equal to the RTL
 test: ci
-ci: model-test bench synth place check-floorplan early route check-route final equivalence
+ci: model-test bench synth place check-floorplan early route check-route final equivalence eco-ci
 
 # Reference model
 model-test:
@@ -53,14 +53,78 @@ bench:
 early: $(FLOW_RESULTS)/2_2_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/2_2_place.def
 
+# Release 1.1 is an ECO of release 1.0's layout. Its sources are release 1.0's with eco/'s patch, in
+# a copy under build/ that the ECO's synthesis, benches and sign-off configuration read.
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/counter-clear.patch
+ECO_CONFIG := signoff/bagley_dml_eco1.toml
+ECO_SOURCES := design.json $(shell find rtl tb model tests -type f -not -name '*.pyc')
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(SYNTH_RTL))
+ECO_FLOW = $(MAKE) FLOW_ECO=1 FLOW_RESULTS=$(ECO_DIR)/flow FLOW_NETLIST=$(ECO_DIR)/synth/bagley_dml.v
+
+.PHONY: eco-src eco-synth eco-route eco-final eco-equivalence eco-ci eco-checks eco-model-test eco-unit \
+  eco-bench eco-signoff
+
+eco-src: $(ECO_SRC)/.patched
+
+$(ECO_SRC)/.patched: $(ECO_PATCH) $(ECO_SOURCES) eco/design_json.py
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests design.json $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	$(PYTHON) eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json
+	touch $@
+
+eco-synth: eco-src
+	$(MAKE) synth SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RTL="$(ECO_RTL)"
+
+# The ECO on the released routed database, then the timing ECO and the final stage as for release 1.0
+eco-route: final eco-synth
+	$(ECO_FLOW) route
+
+eco-final: eco-route
+	$(ECO_FLOW) final
+
+eco-equivalence: eco-final
+	$(MAKE) equivalence SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RTL="$(ECO_RTL)" NETLIST=$(ECO_DIR)/flow/final.v \
+	  EQUIV_REF=$(ECO_DIR)/equivalence/reference/ref.v EQUIV_NAME=eco1
+
+# What CI adds for the ECO: its layout through routing, the route check and equivalence
+eco-ci: eco-route eco-equivalence
+	$(ECO_FLOW) check-route
+
+# The project's own checks on the ECO's layout; the scan chains are release 1.0's, whose list stays
+eco-checks: eco-final
+	$(ECO_FLOW) gds check-floorplan-routed check-clock-tree-routed check-route route-sdf
+	$(MAKE) eco-equivalence
+	$(MAKE) -C tests/xprop run RTL=$(abspath $(ECO_SRC))/rtl BUILD=$(abspath $(ECO_DIR))/xprop
+	$(MAKE) -C tests/scan run NETLIST=$(abspath $(ECO_DIR))/flow/final.v BUILD=$(abspath $(ECO_DIR))/scan
+	$(MAKE) -C tests/pulse netlist NETLIST=$(abspath $(ECO_DIR))/flow/final.v RTL=$(abspath $(ECO_SRC))/rtl \
+	  BUILD=$(abspath $(ECO_DIR))/pulse
+
+# Model, unit benches and sign-off's function groups on the patched copy
+eco-model-test: eco-src
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/model/tests
+
+eco-unit: eco-src
+	for unit in $(UNITS); do $(MAKE) -C $(ECO_SRC)/tests/unit/$$unit run || exit 1; done
+
+eco-bench: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage
+
+eco-signoff: eco-checks
+	$(SIGNOFF) run $(ECO_CONFIG)
+
 # Hand-off views of the finished layout into build/handoff, their read-back (handoff-check) and the
 # Liberty models' port arcs against the flat netlist (handoff-arcs)
 handoff: views
 
-# The layout from a clean checkout to GDS, the project's own checks on it, then every sign-off check
+# The layout from a clean checkout to GDS, the project's own checks on it, then every sign-off check,
+# for release 1.0 and then for its ECO
 signoff: gds check-floorplan check-floorplan-routed check-clock-tree-routed check-route equivalence route-sdf
 	$(MAKE) xprop scan-sim pulse-netlist
 	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) eco-signoff
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/handoff build/handoff_check build/handoff_arcs
+	rm -rf build/synth build/flow build/signoff build/handoff build/handoff_check build/handoff_arcs $(ECO_DIR)
