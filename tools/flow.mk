@@ -158,6 +158,7 @@ droute: $(FLOW_RESULTS)/5_route.odb
 route: $(FLOW_RESULTS)/5_eco.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
+ifeq ($(FLOW_ECO),)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_groute.odb $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/droute.tcl
 	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_route.log \
 	  $(FLOW_ROOT)/flow/droute.tcl
@@ -165,6 +166,23 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_groute.odb $(FLOW_ROUTE_COMMON) $
 $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco.tcl
 	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_eco.log \
 	  $(FLOW_ROOT)/flow/eco.tcl
+else
+# A functional ECO (FLOW_ECO=1) takes the place of placement, routing and the timing ECO: the released
+# routed database takes on the resynthesized netlist, to which the released scan chains are given
+# first, and the repair keeps to the nets that changed
+FLOW_RELEASED ?= build/flow
+
+$(FLOW_RESULTS)/eco_netlist.v: $(FLOW_NETLIST) $(FLOW_RELEASED)/final.v $(FLOW_ROOT)/flow/eco_scan.py
+	mkdir -p $(FLOW_RESULTS)/logs
+	$(PYTHON) $(FLOW_ROOT)/flow/eco_scan.py --released $(FLOW_RELEASED)/final.v --synth $(FLOW_NETLIST) --output $@
+
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RELEASED)/6_final.odb $(FLOW_RESULTS)/eco_netlist.v \
+    $(FLOW_RESULTS)/views/$(SRAM_NAME).lef $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_layout.tcl
+	$(FLOW_ENV) FLOW_RELEASED_DB=$(abspath $(FLOW_RELEASED))/6_final.odb \
+	  FLOW_ECO_NETLIST=$(abspath $(FLOW_RESULTS))/eco_netlist.v $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
+	  -log $(FLOW_RESULTS)/logs/5_eco.log $(FLOW_ROOT)/flow/eco_layout.tcl
+endif
+
 
 $(FLOW_RESULTS)/5_eco_checks.txt $(FLOW_RESULTS)/5_eco_slack.txt: $(FLOW_RESULTS)/5_eco.odb ;
 
