@@ -61,7 +61,8 @@ ECO_PATCH := eco/counter-clear.patch
 ECO_CONFIG := signoff/bagley_dml_eco1.toml
 ECO_SOURCES := design.json $(shell find rtl tb model tests -type f -not -name '*.pyc')
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(SYNTH_RTL))
-ECO_FLOW = $(MAKE) FLOW_ECO=1 FLOW_RESULTS=$(ECO_DIR)/flow FLOW_NETLIST=$(ECO_DIR)/synth/bagley_dml.v
+# The patch changes the register file (u_regs) alone
+ECO_FLOW = $(MAKE) FLOW_ECO=1 FLOW_ECO_SCOPE=u_regs FLOW_RESULTS=$(ECO_DIR)/flow FLOW_NETLIST=$(ECO_DIR)/synth/bagley_dml.v
 
 .PHONY: eco-src eco-synth eco-route eco-final eco-equivalence eco-ci eco-checks eco-model-test eco-unit \
   eco-bench eco-signoff
@@ -85,9 +86,10 @@ eco-route: final eco-synth
 eco-final: eco-route
 	$(ECO_FLOW) final
 
+# The ECO's layout holds release 1.0's registers, so the proof takes release 1.0's synthesis hints
 eco-equivalence: eco-final
 	$(MAKE) equivalence SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RTL="$(ECO_RTL)" NETLIST=$(ECO_DIR)/flow/final.v \
-	  EQUIV_REF=$(ECO_DIR)/equivalence/reference/ref.v EQUIV_NAME=eco1
+	  EQUIV_REF=$(ECO_DIR)/equivalence/reference/ref.v EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_NAME=eco1
 
 # What CI adds for the ECO: its layout through routing, the route check and equivalence
 eco-ci: eco-route eco-equivalence

@@ -118,10 +118,80 @@ puts "ECO: $spacers decap and fill cells removed"
 set before [instance_table]
 set pins_before [net_pins]
 
+# Input nets of the start cells
+proc input_nets {} {
+  set inputs [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set inputs [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+      }
+    }
+  }
+  return $inputs
+}
+set inputs_before [input_nets]
+
 # The new netlist, its cells legalized near their places, and global routes for the changed nets
 global_route -start_incremental
 set changed_nets [eco_take_netlist $::env(FLOW_ECO_NETLIST)]
 puts "ECO: $changed_nets nets take other pins"
+
+# The netlist step may move an input of a start gate onto a net that equals the old one only over
+# the clocks (a register and its twin), or swap its like pins. Outside the fan-in of the patched
+# unit's registers the patch changes no gate, so such a gate takes back its inputs, and the
+# equivalence checks of the final netlist prove the result.
+proc register_master {master} {
+  return [regexp {__(s?e?df|s?dlclkp)|sram} [$master getName]]
+}
+
+proc data_cone {scope} {
+  set cone [dict create]
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "$scope.*" [$inst getName]] || ![register_master [$inst getMaster]]} continue
+    foreach pin {D DE} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $cone [$inst getName]] || [register_master [$inst getMaster]]} continue
+      dict set cone [$inst getName] 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+set cone [data_cone $::env(FLOW_ECO_SCOPE)]
+puts "ECO: [dict size $cone] gates in the fan-in of the registers of $::env(FLOW_ECO_SCOPE)"
+set restored 0
+dict for {name pins} $inputs_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [dict exists $cone $name] || [register_master [$inst getMaster]]} continue
+  dict for {pin net_name} $pins {
+    set iterm [$inst findITerm $pin]
+    set net [$block findNet $net_name]
+    if {$iterm eq "NULL" || $net eq "NULL" || [$iterm getNet] eq $net} continue
+    $iterm disconnect
+    $iterm connect $net
+    puts "ECO: $name/$pin back on $net_name"
+    incr restored
+  }
+}
+puts "ECO: $restored inputs of start gates restored"
 legalize_new_cells
 set touched [lsort [reroute_changed]]
 global_route -end_incremental
