@@ -16,6 +16,9 @@ EQUIV_PAST_END ?= first_pass mem sched
 
 EQUIV_REF := build/equivalence/reference/ref.v
 
+# Hints of the synthesis whose registers the netlist holds
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+
 # The netlist's copy loses the scan_out port, whose nets stay as plain wires on the chain ends
 EQUIV_NO_SCAN_OUT = perl -0777 -pe 's{^(module\s+\w+\s*\()(.*?)(\)\s*;)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}mse; s{^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;}{$${1}wire$$2 scan_out;}m'
 
@@ -40,7 +43,7 @@ equivalence: $(EQUIV_REF) $(SYNTH_NETLIST) $(NETLIST) tools/eqcheck.yaml
 	run="$$(mkdir -p build && cd build && pwd -P)/equivalence/runs/$(EQUIV_NAME)"; \
 	rm -rf "$$run"; mkdir -p "$$run/in"; \
 	cp $(EQUIV_REF) $(EQUIV_REF).boxes "$$run/in/"; \
-	cp -r $(SYNTH_DIR)/stages "$$run/in/st"; \
+	cp -r $(EQUIV_HINTS) "$$run/in/st"; \
 	$(EQUIV_NO_SCAN_OUT) $(NETLIST) > "$$run/in/net.v"; \
 	sed -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBERTY),'$(lib)',)|; s|,]|]|" \
 	  -e "s|@CONSTANTS@|$(EQUIV_HELD)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \

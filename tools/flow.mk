@@ -178,9 +178,15 @@ $(FLOW_RESULTS)/eco_netlist.v: $(FLOW_NETLIST) $(FLOW_RELEASED)/final.v $(FLOW_R
 
 $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RELEASED)/6_final.odb $(FLOW_RESULTS)/eco_netlist.v \
     $(FLOW_RESULTS)/views/$(SRAM_NAME).lef $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_layout.tcl
-	$(FLOW_ENV) FLOW_RELEASED_DB=$(abspath $(FLOW_RELEASED))/6_final.odb \
+	$(FLOW_ENV) FLOW_RELEASED_DB=$(abspath $(FLOW_RELEASED))/6_final.odb FLOW_ECO_SCOPE=$(FLOW_ECO_SCOPE) \
 	  FLOW_ECO_NETLIST=$(abspath $(FLOW_RESULTS))/eco_netlist.v $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
 	  -log $(FLOW_RESULTS)/logs/5_eco.log $(FLOW_ROOT)/flow/eco_layout.tcl
+
+# The floorplan check holds the ECO's layout to the released plan and chain record
+$(FLOW_RESULTS)/floorplan_plan.tcl $(FLOW_RESULTS)/chains.txt: $(FLOW_RESULTS)/%: $(FLOW_RELEASED)/%
+	mkdir -p $(@D) && cp $< $@
+
+check-floorplan-routed: $(FLOW_RESULTS)/floorplan_plan.tcl $(FLOW_RESULTS)/chains.txt
 endif
 
 
