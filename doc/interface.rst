@@ -4,6 +4,8 @@ Bagley-DML interface
 This is what a user of the lane sees at its ports and registers. It is
 complete enough to verify the lane from. Where two requests can meet on one
 address or resource, the outcome is stated, or the order is stated to be free.
+It covers release 1.0 and release 1.1, which differ only in two register
+behaviours (see Registers).
 
 Ports
 -----
@@ -90,63 +92,84 @@ Registers
 Registers are 32 bits wide at word-aligned byte addresses. Only word accesses
 (hsize 3'b010) are served. Reserved bits read 0 and ignore writes.
 
-==============  ================  ======  =============  ======================================
-Address         Name              Access  Reset          Fields
-==============  ================  ======  =============  ======================================
-0x000           ID                RO      0x444C_01nn    [31:16] 0x444C, [15:8] version 1,
-                                                         [7:0] NCAND
-0x004           CTRL              RW      0x0000_0000    [0] enable
-0x008           STATUS            RO,     0x0000_0001    [0] idle, [1] accumulating a band,
-                                  W1C                    [2] readout busy, [8] tag error
-                                                         (W1C), [9] band aborted (W1C)
-0x00C           BAND_COUNT        RO      0              Bands read out completely
-0x010           ABORT_COUNT       RO      0              Bands aborted
-0x014           STALL_COUNT       RO      0              Core cycles in which the interlock
-                                                         held the accumulator
-0x020           SCHED0            CFG     0xD951_C840    Passes 0 to 7, four bits each
-0x024           SCHED1            CFG     0x0000_EA62    Passes 8 to 11 in [15:0]
-0x030 + 4s      RANGE_s           CFG     0              [15:0] unambiguous range R_s
-                                                         (units of 0.25 mm), s = 0, 1, 2
-0x040 + 4s      PHASE_OFFSET_s    CFG     0              [15:0] phase offset (fraction of a
-                                                         turn), s = 0, 1, 2
-0x050           WEIGHTS           CFG     0              [7:0] w01, [15:8] w02, [23:16] w12,
-                                                         [26:24] difference shift
-0x054           REF_SLOT          CFG     0              [1:0] reference slot
-0x058           DIST_OFFSET       CFG     0              [15:0] signed distance offset
-0x05C           AMP_THRESHOLD     CFG     0              [11:0]
-0x060           RESID_THRESHOLD   CFG     0xFFFF_FFFF    [31:0]
-0x100 + 16k     LATTICE_k_s       CFG     0              [17:0] signed offset O(k, s),
-+ 4s                                                     k < NCAND, s = 0, 1, 2
-==============  ================  ======  =============  ======================================
+Release 1.1 is an ECO of release 1.0. In it a write clears a counter, and ID
+gives version 2, so software tells the releases apart by ID[15:8]. Where the
+releases differ, the tables below say which rule belongs to which.
+
+==============  ================  =========  =============  ======================================
+Address         Name              Access     Reset          Fields
+==============  ================  =========  =============  ======================================
+0x000           ID                RO         0x444C_01nn    [31:16] 0x444C, [15:8] version,
+                                             (1.0),         [7:0] NCAND. The version is 1 in
+                                             0x444C_02nn    release 1.0 and 2 in release 1.1.
+                                             (1.1)
+0x004           CTRL              RW         0x0000_0000    [0] enable
+0x008           STATUS            RO,        0x0000_0001    [0] idle, [1] accumulating a band,
+                                  W1C                       [2] readout busy, [8] tag error
+                                                            (W1C), [9] band aborted (W1C)
+0x00C           BAND_COUNT        RO (1.0)   0              Bands read out completely
+                                  WC (1.1)
+0x010           ABORT_COUNT       RO (1.0)   0              Bands aborted
+                                  WC (1.1)
+0x014           STALL_COUNT       RO (1.0)   0              Core cycles in which the interlock
+                                  WC (1.1)                  held the accumulator
+0x020           SCHED0            CFG        0xD951_C840    Passes 0 to 7, four bits each
+0x024           SCHED1            CFG        0x0000_EA62    Passes 8 to 11 in [15:0]
+0x030 + 4s      RANGE_s           CFG        0              [15:0] unambiguous range R_s
+                                                            (units of 0.25 mm), s = 0, 1, 2
+0x040 + 4s      PHASE_OFFSET_s    CFG        0              [15:0] phase offset (fraction of a
+                                                            turn), s = 0, 1, 2
+0x050           WEIGHTS           CFG        0              [7:0] w01, [15:8] w02, [23:16] w12,
+                                                            [26:24] difference shift
+0x054           REF_SLOT          CFG        0              [1:0] reference slot
+0x058           DIST_OFFSET       CFG        0              [15:0] signed distance offset
+0x05C           AMP_THRESHOLD     CFG        0              [11:0]
+0x060           RESID_THRESHOLD   CFG        0xFFFF_FFFF    [31:0]
+0x100 + 16k     LATTICE_k_s       CFG        0              [17:0] signed offset O(k, s),
++ 4s                                                        k < NCAND, s = 0, 1, 2
+==============  ================  =========  =============  ======================================
+
+With NCAND = 13, for example, ID reads 0x444C_010D in release 1.0 and
+0x444C_020D in release 1.1.
 
 In SCHED0 and SCHED1 the nibble of pass p holds the slot in bits [1:0] (0 to
 2) and the phase in bits [3:2] (0 for 0 degrees, 1 for 90, 2 for 180, 3 for
 270). The reset value is slot 0 for passes 0 to 3, slot 1 for 4 to 7 and slot
-2 for 8 to 11, with phases 0, 90, 180 and 270 in each quad. Counters wrap at
-2^32.
+2 for 8 to 11, with phases 0, 90, 180 and 270 in each quad.
+
+The counters start at 0 after a core reset and wrap at 2^32. A counter that
+counts in the same cycle as it is read gives the value from before the count.
+In release 1.0 software cannot clear a counter. In release 1.1 a write of any
+value clears it (WC), and the write data are ignored. An event that the
+counter takes in the same core cycle as the clear counts after the clear, so
+the counter then reads 1 and no event is lost. A read that follows the clear
+gives the events counted since it.
 
 Access rules
 ~~~~~~~~~~~~
 
-================================================  =======================================
-Access                                            Outcome
-================================================  =======================================
-Read of any mapped register                       OKAY, with its value
-Write of CTRL                                     OKAY, at any time, unless refused below
-Write of CTRL with enable = 1 while the schedule  ERROR, enable stays 0
+================================================  =======================================  =========
+Access                                            Outcome                                  Release
+================================================  =======================================  =========
+Read of any mapped register                       OKAY, with its value                     1.0, 1.1
+Write of CTRL                                     OKAY, at any time, unless refused below  1.0, 1.1
+Write of CTRL with enable = 1 while the schedule  ERROR, enable stays 0                    1.0, 1.1
 is not one of the accepted ones or REF_SLOT is
 not an active slot (or is 3)
-Write of STATUS                                   OKAY; each 1 in [9:8] clears that bit
-Write of a CFG register while enable is 0 and     OKAY, the register takes the value
+Write of STATUS                                   OKAY; each 1 in [9:8] clears that bit    1.0, 1.1
+Write of a CFG register while enable is 0 and     OKAY, the register takes the value       1.0, 1.1
 STATUS.idle is 1
-Write of a CFG register at any other time         ERROR, nothing changes
-Write of ID or a counter                          ERROR, nothing changes
-Any access to an unmapped address, a LATTICE      ERROR, nothing changes
+Write of a CFG register at any other time         ERROR, nothing changes                   1.0, 1.1
+Write of ID                                       ERROR, nothing changes                   1.0, 1.1
+Write of a counter                                ERROR, nothing changes                   1.0
+Write of a counter, any value                     OKAY, at any time, unless refused        1.1
+                                                  below; the counter is cleared
+Any access to an unmapped address, a LATTICE      ERROR, nothing changes                   1.0, 1.1
 address with k >= NCAND or s = 3, a size other
 than a word, or an address not word-aligned
-Any access while the core domain is in reset      ERROR
+Any access while the core domain is in reset      ERROR                                    1.0, 1.1
 (as the hclk side sees it)
-================================================  =======================================
+================================================  =======================================  =========
 
 ERROR is the AHB-Lite two-cycle response (hresp high with hreadyout low, then
 hresp high with hreadyout high). An OKAY access has wait states (hreadyout
@@ -154,8 +177,8 @@ low) while the request crosses to core_clk and back: about four hclk cycles.
 IDLE and BUSY transfers, and transfers with hsel low, get a zero-wait OKAY.
 
 A status bit that is set by an event in the same cycle as software clears it
-stays set. A counter that counts in the same cycle as it is read gives the
-value from before the count.
+stays set. The counters' rules for the same case are given with the registers
+above.
 
 The accepted schedules have, for slots 0, 1 and 2, the quad counts (1, 1, 1),
 (1, 2, 0) or (2, 1, 0), where a slot's quad count is the number of its passes
