@@ -275,6 +275,18 @@ Two bridge requests are at least twelve core cycles apart (two synchronizers
 each way), so a write never meets status that is still catching up with the
 write before it.
 
+Release 1.1 is an ECO of release 1.0 that changes two things in the register
+file. A write of any value to BAND_COUNT, ABORT_COUNT or STALL_COUNT is taken
+and clears that counter, where release 1.0 answers it with ERROR. The clear is
+decoded in the request cycle, like a STATUS write. The counter then loads the
+event that its input flop holds in that cycle instead of adding it, so an event
+that meets the clear counts after it and the counter reads 1. An event in the
+cycle before is counted and then cleared, and one in the cycle after counts
+from 0. ID gives version 2 in [15:8] (version 1 in release 1.0). Everything
+else is the same in both releases, the ERROR on a write of ID included, and a
+counter write while the core domain is in reset still gets ERROR like any
+other access.
+
 Clocks, controllers and modes
 -----------------------------
 
