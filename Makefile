@@ -117,6 +117,16 @@ eco-bench: eco-src
 eco-signoff: eco-checks
 	$(SIGNOFF) run $(ECO_CONFIG)
 
+# Hand-off views of release 1.1 from the ECO's layout, read back against the ECO's sign-off run
+.PHONY: eco-handoff eco-handoff-check
+ECO_HANDOFF = HANDOFF=$(ECO_DIR)/handoff HANDOFF_CHECK=$(ECO_DIR)/handoff_check HANDOFF_ARCS=$(ECO_DIR)/handoff_arcs
+eco-handoff:
+	$(ECO_FLOW) $(ECO_HANDOFF) views
+
+eco-handoff-check:
+	$(ECO_FLOW) $(ECO_HANDOFF) HANDOFF_SIGNOFF=build/signoff/bagley_dml-eco1/report.json \
+	  CONFIG=$(ECO_CONFIG) handoff-check handoff-arcs
+
 # Hand-off views of the finished layout into build/handoff, their read-back (handoff-check) and the
 # Liberty models' port arcs against the flat netlist (handoff-arcs)
 handoff: views

@@ -249,6 +249,24 @@ def check_slack(check_dir, report, scenes, tolerance):
     return faults
 
 
+def load_configuration(path):
+    """A sign-off configuration with the tables of the files that it includes, paths from the root."""
+    with path.open("rb") as config:
+        configuration = tomllib.load(config)
+    included = configuration.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        merge(configuration, load_configuration(pathlib.Path(name)))
+    return configuration
+
+
+def merge(into, other):
+    for key, value in other.items():
+        if isinstance(value, dict) and isinstance(into.get(key), dict):
+            merge(into[key], value)
+        else:
+            into.setdefault(key, value)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", type=pathlib.Path, required=True)
@@ -261,8 +279,7 @@ def main():
     arguments = parser.parse_args()
 
     ports = netlist_ports(arguments.handoff / f"{DESIGN}.v")
-    with arguments.config.open("rb") as config:
-        configuration = tomllib.load(config)
+    configuration = load_configuration(arguments.config)
     sources = configuration.get("power", {}).get("sources", {})
     signed_gds = configuration.get("files", {}).get("gds")
     if not signed_gds:
