@@ -249,6 +249,50 @@ All were taken into the specification.
        inside its setup window.
      - Each side takes the other's reset through a synchronizer.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes two register behaviours as an ECO of release 1.0's
+layout (run record "Release 1.1 ECO"). The ECO's own failing cases, worked
+through before its layout, are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A clear in the same core cycle as an event: a clear that wins over
+       the event loses that event, and a count that wins leaves the counter
+       uncleared.
+     - High
+     - The counter loads the event bit on a clear (it then reads 1), and
+       the interface specification states the cycle.
+     - Unit bench of the bridge, test_counter_collision (an event swept
+       over each counter's clear, every case hit); a mutant in which the
+       clear wins gave 14 failures
+   * - E2
+     - A counter write while the core domain is in reset, or right after
+       it, could reach the register file before it is out of reset.
+     - Medium
+     - None needed: the bridge answers ERROR until its hclk side sees the
+       core up, as for every access.
+     - Unit bench test_counter_core_reset, and bench run registers (writes
+       during and right after a core reset)
+   * - E3
+     - The register file sits in the east end, whose routed windows reach
+       74%. New cells legalized there could push a window past what routed.
+     - Medium
+     - The new cells go to free sites near their loads, with every start
+       cell locked, and only the changed nets are routed again.
+     - The windows holding new cells went from 58 to 64% to 58 to 65%, below
+       the east end's worst window (74.3%, unchanged); the router left 0
+       violations (run record "Release 1.1 ECO")
+
 Status on the release
 ---------------------
 

@@ -16,12 +16,12 @@ gds = "build/eco1/flow/final.gds"
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# Nothing of the start moves, and the ECO adds at most twice the 104 cells that synthesis of the
-# register file alone gains from the patch (runs/eco-1.rst)
+# Nothing of the start moves, and the ECO adds at most twice the 115 cells at which the patch is
+# estimated (runs/eco-1.rst, "Patch")
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 208
+max = 230
