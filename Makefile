@@ -117,6 +117,15 @@ eco-bench: eco-src
 eco-signoff: eco-checks
 	$(SIGNOFF) run $(ECO_CONFIG)
 
+# The ECO's new cells on the east end of the routed layout (runs/eco-1-cells.png), and their windows
+.PHONY: eco-picture
+eco-picture: eco-final
+	FLOW_RESULTS=$(abspath $(ECO_DIR))/flow PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -log $(ECO_DIR)/flow/logs/eco_picture.log flow/eco_picture.tcl > /dev/null
+	$(PYTHON) flow/eco_windows.py --before build/flow/final.def --after $(ECO_DIR)/flow/final.def \
+	  --cells $(ECO_DIR)/flow/eco_cells.txt --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
 # Hand-off views of release 1.1 from the ECO's layout, read back against the ECO's sign-off run
 .PHONY: eco-handoff eco-handoff-check
 ECO_HANDOFF = HANDOFF=$(ECO_DIR)/handoff HANDOFF_CHECK=$(ECO_DIR)/handoff_check HANDOFF_ARCS=$(ECO_DIR)/handoff_arcs
