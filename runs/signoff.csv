@@ -13,3 +13,17 @@ bagley_dml,setup_slack_ns,0.267426
 bagley_dml,synth_cells,83097
 bagley_dml,timed_endpoints,127944
 bagley_dml,wire_length_um,4.82953e+06
+bagley_dml-eco1,bench_pairs_per_cycle,1
+bagley_dml-eco1,cell_area_um2,1.10496e+06
+bagley_dml-eco1,core_area_um2,5.42366e+06
+bagley_dml-eco1,die_area_um2,5.48779e+06
+bagley_dml-eco1,excepted_endpoints,6652
+bagley_dml-eco1,exceptions,48
+bagley_dml-eco1,hold_slack_ns,0.103566
+bagley_dml-eco1,max_delays_ns,78.888
+bagley_dml-eco1,period_ns,8.888
+bagley_dml-eco1,power_mw,212.038
+bagley_dml-eco1,setup_slack_ns,0.267462
+bagley_dml-eco1,synth_cells,83036
+bagley_dml-eco1,timed_endpoints,127944
+bagley_dml-eco1,wire_length_um,4.83471e+06
