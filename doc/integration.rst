@@ -17,6 +17,32 @@ chain list and the feed points of its drop analysis. Insertion delay comes
 from the tree check on its final database (run record "Closure at the frozen
 outline", section "Clock trees on the routed layout").
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of release 1.0's layout (run record "Release 1.1
+ECO"). It changes registers only: a write clears BAND_COUNT, ABORT_COUNT or
+STALL_COUNT, and ID reads version 2 (0x444C_020D), as the interface
+specification gives for both releases. No port, pin, layer, clock entry,
+grid feed point or scan chain changes, and no start cell moved: the ECO
+added 136 cells beside the register file, at the east end of the channel,
+and removed none. Every figure of these notes holds for release 1.1 within
+the rounding shown, except these:
+
+=====================================  ====================  ====================
+Figure                                 Release 1.0           Release 1.1
+=====================================  ====================  ====================
+hclk insertion, ss (func, capture)     2.402 to 2.525 ns     2.405 to 2.528 ns
+hclk insertion, ff (func, capture)     0.865 to 0.928 ns     0.866 to 0.929 ns
+scan_clk to the hclk domain, ss        4.220 to 4.343 ns     4.222 to 4.346 ns
+Hold, shift and capture, ff            +0.131 ns             +0.133 ns
+Cells in the final layout              90,701                90,837
+=====================================  ====================  ====================
+
+Release 1.1's hand-off views come from the ECO's layout (``make
+eco-handoff eco-handoff-check``, into build/eco1/handoff) and carry the same
+names as release 1.0's.
+
 Two lanes
 ---------
 
