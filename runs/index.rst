@@ -24,6 +24,10 @@ met5 straps lower           ECO             -0.045     -0.05       +0.12  0     
 Tree held in whole stage    ECO             -0.019     -0.02       +0.14  0         0    ECO slew buffers
 Frozen outline, final       sign-off PASS   +0.267     0           +0.10  0         0    5.488 mm2 die, 90,701 cells
 Release 1.0, fresh clone    release PASS    +0.267     0           +0.10  0         0    same DEF as the line above
+ECO, no kept next values    ECO             +0.164     0           +0.11  -         0    402 cells added, 40 removed
+ECO, kept next values       ECO             +0.072     0           +0.11  -         0    143 added, reset mux rewired
+ECO, gates restored         sign-off PASS   +0.267     0           +0.10  -         0    136 added, 0 moved
+Release 1.1, fresh clone    release PASS    +0.267     0           +0.10  -         0    same DEF as the line above
 ==========================  ==============  =========  ==========  =====  ========  ===  ============================
 
 WNS and TNS are func core_clk at ss: with 3.8 ns of ideal clock latency up
@@ -34,5 +38,6 @@ the probe's). Records: synth-ncand.rst, place-first.rst, placement.rst,
 placement-timing.rst, placement-closure.rst, route-first.rst,
 route-closure.rst, equivalence.rst, clock-tree.rst, frozen-outline.rst,
 signoff.rst, handoff.rst for the hand-off views of the final layout,
-release-1.0.rst, and handoff-arcs.rst for the Liberty models' port arcs
-against the flat netlist.
+release-1.0.rst, handoff-arcs.rst for the Liberty models' port arcs
+against the flat netlist, eco-1.rst for release 1.1's ECO and
+release-1.1.rst.
