@@ -237,9 +237,12 @@ Four-state reset (patched RTL)         PASS, six orders
 Pulse simulation, routed, ss and ff    PASS
 =====================================  ==============================================
 
-CI (``.ci/run`` in a fresh clone of f806238 with an empty HOME) passed in
-1,212 s, with a whole sign-off run beside it; the ECO stage through routing,
-its route check, final stage and equivalence took about 4 minutes of it.
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed in 1,212 s at
+commit f806238, with a sign-off run beside it, and in 1,393 s at commit
+b3d5892, with the release run's first stages beside it. The ECO's part,
+from the patched copy through routing, the route check, the final stage and
+equivalence, took about 4 and 5 minutes of these. Both clones gave release
+1.0's final DEF (``dadba34c...``) and the ECO's (``4fa2e7aa...``).
 
 Not checked, and weaknesses
 ---------------------------
