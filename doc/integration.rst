@@ -41,7 +41,11 @@ Cells in the final layout              90,701                90,837
 
 Release 1.1's hand-off views come from the ECO's layout (``make
 eco-handoff eco-handoff-check``, into build/eco1/handoff) and carry the same
-names as release 1.0's.
+names as release 1.0's. The LEF abstract is the same file as release 1.0's.
+Read back against release 1.1's release run, each mode's worst slack under
+its hand-off SDC lies within 1.6 ps of sign-off's, and the SDCs' hclk port
+delays follow the 3 ps by which the hclk tree moved (run record "Release
+1.1").
 
 Two lanes
 ---------
