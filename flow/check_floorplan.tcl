@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_root/flow/procs.tcl
+source $flow_root/flow/spare_plan.tcl
 
 set def_file [flow_env FLOW_CHECK_DEF $results_dir/2_2_place.def]
 # On the placed layout the utilization and the density windows are held to the plan. The clock trees
@@ -542,6 +543,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       violation "scan: chain $chain meets [$inst getName] twice"
       break
     }
+    if {[string match "${spare_prefix}*" [$inst getName]]} {
+      violation "scan: chain $chain holds spare [$inst getName]"
+    }
     dict set stitched [$inst getName] $chain
     lappend flops [$inst getName]
     dict set domains [clock_domain $inst] 1
@@ -577,9 +581,19 @@ if {[llength $core_lengths]} {
     violation "scan: core chains of $shortest to $longest flops, planned equal"
   }
 }
+# Spare flops and clock gates (specification, "Spare cells") stay out of the chains: their inputs are
+# tied until a fix takes one, and a chain through a spare would change the shift paths, the chain
+# record and the test patterns of every release that holds it. They are counted and left out.
 set scan_flops 0
 set plain_flops 0
+set spare_registers 0
 foreach inst [$block getInsts] {
+  if {[string match "${spare_prefix}*" [$inst getName]]} {
+    if {[$inst findITerm SCE] ne "NULL"} {
+      incr spare_registers
+    }
+    continue
+  }
   if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL" && ![[$inst getMaster] isBlock]} {
     incr scan_flops
     if {![dict exists $stitched [$inst getName]]} {
@@ -599,6 +613,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Check: $scan_flops scan flops, [dict size $stitched] in chains"
+if {$spare_registers} {
+  puts "Check: $spare_registers spare flops and clock gates ($spare_prefix*) left out of the chains"
+}
 
 if {[llength $violations]} {
   puts "Check: FAIL, [llength $violations] violations"
