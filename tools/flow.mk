@@ -166,6 +166,25 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_groute.odb $(FLOW_ROUTE_COMMON) $
 $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco.tcl
 	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_eco.log \
 	  $(FLOW_ROOT)/flow/eco.tcl
+else ifeq ($(FLOW_ECO),spares)
+# The spare stage (FLOW_ECO=spares) takes the place of placement, routing and the timing ECO: spare
+# islands on release 1.1's routed database, only their tie nets routed
+FLOW_RELEASED ?= build/eco1/flow
+
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RELEASED)/6_final.odb $(FLOW_RESULTS)/views/$(SRAM_NAME).lef \
+    $(FLOW_ROUTE_COMMON) $(addprefix $(FLOW_ROOT)/flow/,spares.tcl spare_plan.tcl)
+	mkdir -p $(FLOW_RESULTS)/logs
+	$(FLOW_ENV) FLOW_RELEASED_DB=$(abspath $(FLOW_RELEASED))/6_final.odb $(LAYPNR) -exit -no_init \
+	  -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_eco.log $(FLOW_ROOT)/flow/spares.tcl
+
+$(FLOW_RESULTS)/spare_islands.txt $(FLOW_RESULTS)/spare_windows.txt $(FLOW_RESULTS)/eco_cells.txt: \
+    $(FLOW_RESULTS)/5_eco.odb ;
+
+# The floorplan check holds the spare layout to the released plan and chain record
+$(FLOW_RESULTS)/floorplan_plan.tcl $(FLOW_RESULTS)/chains.txt: $(FLOW_RESULTS)/%: $(FLOW_RELEASED)/%
+	mkdir -p $(@D) && cp $< $@
+
+check-floorplan-routed: $(FLOW_RESULTS)/floorplan_plan.tcl $(FLOW_RESULTS)/chains.txt
 else
 # A functional ECO (FLOW_ECO=1) takes the place of placement, routing and the timing ECO: the released
 # routed database takes on the resynthesized netlist, to which the released scan chains are given
