@@ -456,6 +456,94 @@ so the grid uses about twice the met5 straps (27 um pitch) and four met4 straps
 per rail in each gap, which gives about 1.7% and leaves the chip a share of
 the 3% limit.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the layout holds islands of spare cells, so that a fix found
+after the base layers are made can be wired in the metal layers alone. Every
+spare instance and every tie net is named with the prefix ``spare_``, and
+island n holds the cells ``spare_iNNN_KIND_COPY``, its tie cell
+``spare_iNNN_tie`` and the tie net ``spare_iNNN_tie_lo``. A later ECO and the
+sign-off configuration find them by that name.
+
+Each island holds the same mix, 16 spares and one tie cell (246.5 um2).
+
+=================  ======  =================================================
+Cell               Count   Use in a fix
+=================  ======  =================================================
+nand2_2            2       Gating, a missing term of a decode
+nor2_2             2       Gating, a clear or select condition
+a21oi_2            1       A term added to an existing AND-OR
+o21ai_2            1       A term added to an existing OR-AND
+inv_2              2       Polarity, and with a NAND or NOR an AND or OR
+mux2_2             1       A bypass or a choice of source
+xor2_2             1       An inverted bit, a parity or compare term
+buf_8              1       A repeater for a net taken across the channel
+sdfxtp_1           1       Core flop, as the datapath's scan flops
+sedfxtp_1          1       Core flop with enable, as the configuration's
+sdfrtp_1           1       Flop with asynchronous reset, as the fs, hclk
+                           and control registers
+sdfstp_1           1       Flop with asynchronous set, as the same domains
+sdlclkp_4          1       Clock gate, the kind the design uses
+conb_1             1       Tie cell of the island
+=================  ======  =================================================
+
+The gates are at drive 2 so that one can drive a local net of a few loads
+without a buffer. The flops carry the same scan and reset pins as the
+registers they would join, and only the four kinds that the netlist holds
+are spared.
+
+Reach. A fix takes a spare near the logic it changes, so the new wire runs
+out to the island and back, twice the distance R. At ss_100C_1v60 a drive-2
+gate of the mix slows by about 6 ps per fF of load (nand2_2 reads 5.5 ps per
+fF with a 0.22 ns input slew), and met2 and met3 wire carries 0.136 and
+0.215 fF/um, about 0.175 fF/um on average. Each leg then costs about 1.05
+ps/um, so the detour costs about 2.1 ps per um of R, and the wire's own RC
+(0.89 ohm/um on met2) adds under 2 ps a leg at this length. We allow a fix
+the wire delay of about one gate level of the mix at ss, 0.375 ns (nand2_2
+takes 0.25 to 0.45 ns with 20 fF and input slews of 0.2 to 0.6 ns), which
+gives R = 0.375 / 0.0021, about 178 um. The reach is set at 175 um
+(Manhattan): every register has a spare of each kind within 175 um.
+
+Grid. An island serves a rectangle of pitches px by py when px / 2 + py / 2
+is at most R, so px + py must stay within 350 um. The channel takes two rows
+of islands at a quarter and three quarters of its height and 20 columns
+(215.4 by 129.7 um), and each end two columns of six (about 163 by 182.2 um).
+Eight more islands stand in the macro gaps that hold registers. Seven
+islands are added at the register centroid of the places where fixes are
+likeliest: the register file, the AHB bridge and the output stage at the east
+end, the ingest FIFO and the fs clock and reset controller at the west end,
+the core controller, and the unwrapper's valid line. That gives 79 islands,
+1,264 spares and 79 tie cells, 1,343 cells of 19,472 um2, 1.7% of the placed
+cells and taps.
+
+Density. Each island goes to free sites around its grid point, with every
+start cell locked. A point takes the window of the floorplan check that holds
+it only if the island's whole area keeps that window within 72%. Otherwise
+the island moves to the nearest point of the nearest window that stays
+within it. The east end's densest window (74.3% at release 1.1, 74.5% when
+counted by cell centres without decap and fill) would have taken two
+islands, the grid's and the AHB bridge's, and both stand about 15 um south
+of it instead. Legalized cells spread a little beyond their window, so the
+limit is a rule for the points rather than a bound on the result. The run
+record of the spare cells (runs/spares.rst) gives the density before and
+after of every window that took a spare.
+
+Ties. Every spare input, clock, reset, set and scan pins included, is on the
+island's tie cell LO output, and every output is open. A spare flop's clock
+pin is tied rather than joined to the nearest leaf net of a clock tree. A
+joined flop would load the leaf net and shift that leaf's arrivals, so the
+clock trees would no longer be release 1.1's. A tied one draws no clock
+power and changes no tree, and a fix that uses it must bring its clock by
+metal from a leaf net, which it must route and time anyway. A tied reset
+holds the reset and set flops in their reset state, so no spare toggles.
+
+Scan. No spare is on a scan chain. A spare's scan inputs are tied, and a
+chain through a spare would change the chains' lengths, the shift paths and
+the scan sign-off of release 1.1. The floorplan and scan checks still find 16
+chains of 18,548 flops, and the floorplan check reports the spare flops and
+clock gates it leaves out.
+
 Budgets
 -------
 

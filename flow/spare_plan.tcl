@@ -14,9 +14,9 @@ set spare_reach 175.0
 set spare_channel_rows 2
 set spare_end_columns 2
 
-# Windows that take an island: the island's cells may raise a window of the floorplan check to at
-# most this density (before the final stage puts decap and fill back); a grid point whose window
-# would go over it moves to the nearest window that stays under it
+# An island's point takes its window of the floorplan check only if the island's whole area keeps
+# the window within this density (decap and fill aside); otherwise it moves to the nearest window
+# that stays within it. Legalized cells can spread past the window's edge.
 set spare_window_limit 0.720
 
 # Extra islands where late fixes are likeliest, one at the register centroid of each group of
