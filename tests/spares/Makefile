@@ -1,0 +1,54 @@
+# Spare plan check on the final DEF, which must pass, and on four mutants of it, which must fail
+
+SHELL := /bin/bash
+ROOT := $(abspath ../..)
+PYTHON ?= python3
+DEF ?= $(ROOT)/build/spares/flow/final.def
+# The chain list beside the DEF, else the one the stitching wrote, which the ECOs keep
+CHAINS ?= $(firstword $(wildcard $(dir $(DEF))chains.txt) $(ROOT)/build/flow/chains.txt)
+PLAN ?= $(ROOT)/flow/spare_plan.tcl
+LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+BUILD ?= $(ROOT)/build/spares/check
+
+CHECK = $(PYTHON) $(ROOT)/flow/spare_check.py --plan $(PLAN) $(addprefix --lef ,$(LEF))
+
+# $(call mutant,NAME,CHAINS,PATTERN...): the check on BUILD/NAME.def must fail with each pattern
+define mutant
+	@start=$$(date +%s); \
+	$(CHECK) --def $(BUILD)/$(1).def --chains $(2) > $(BUILD)/$(1).log 2>&1; \
+	status=$$?; \
+	echo "spare-check: mutant $(1) exit $$status in $$(( $$(date +%s) - start )) s"; \
+	grep '^Violation' $(BUILD)/$(1).log | head -n 5; \
+	test $$status -eq 1 || { echo "spare-check: mutant $(1) did not fail"; exit 1; }; \
+	for pattern in $(3) $(4); do \
+	  grep -q "^Violation: $$pattern" $(BUILD)/$(1).log || \
+	    { echo "spare-check: mutant $(1) lacks '$$pattern'"; exit 1; }; \
+	done
+endef
+
+.PHONY: run synthetic clean
+
+run:
+	mkdir -p $(BUILD)
+	start=$$(date +%s); \
+	$(CHECK) --def $(DEF) --chains $(CHAINS) > $(BUILD)/final.log 2>&1; \
+	status=$$?; \
+	cat $(BUILD)/final.log | head -n 60; \
+	echo "spare-check: final DEF exit $$status in $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(BUILD)/final.log)" = PASS
+	start=$$(date +%s); \
+	$(PYTHON) mutate.py --def $(DEF) --plan $(PLAN) $(addprefix --lef ,$(LEF)) --chains $(CHAINS) \
+	  --output $(BUILD) && echo "spare-check: mutants written in $$(( $$(date +%s) - start )) s"
+	$(call mutant,island,$(CHAINS),'reach: ')
+	$(call mutant,floating,$(CHAINS),'tie: .* floats')
+	$(call mutant,chain,$(BUILD)/chains_chain.txt,'chain: .* shares net','chain: .* is in chain')
+	$(call mutant,prefix,$(CHAINS),'prefix: .* a spare that lacks')
+	rm -f $(addprefix $(BUILD)/,$(addsuffix .def,island floating chain prefix))
+	@echo "spare-check: PASS, the final DEF passes and each mutant fails for its own reason"
+
+# The small layout of synthetic/, written by synthetic.py
+synthetic:
+	$(PYTHON) synthetic.py --plan $(PLAN) $(addprefix --lef ,$(LEF)) --output synthetic
+
+clean:
+	rm -rf $(BUILD)
