@@ -40,6 +40,9 @@ run:
 	$(PYTHON) mutate.py --def $(DEF) --plan $(PLAN) $(addprefix --lef ,$(LEF)) --chains $(CHAINS) \
 	  --output $(BUILD) && echo "spare-check: mutants written in $$(( $$(date +%s) - start )) s"
 	$(call mutant,island,$(CHAINS),'reach: ')
+	@test $$(sed -n 's/^Check: reach: .* violations //p' $(BUILD)/island.log) -gt \
+	  $$(sed -n 's/^Check: reach: .* violations //p' $(BUILD)/final.log) || \
+	  { echo "spare-check: mutant island adds no reach violation"; exit 1; }
 	$(call mutant,floating,$(CHAINS),'tie: .* floats')
 	$(call mutant,chain,$(BUILD)/chains_chain.txt,'chain: .* shares net','chain: .* is in chain')
 	$(call mutant,prefix,$(CHAINS),'prefix: .* a spare that lacks')
