@@ -8,6 +8,10 @@ set spare_prefix spare_
 # Reach: every register has each spare kind within this Manhattan distance (um)
 set spare_reach 175.0
 
+# Legalized cells stand around their island's point, so the grid is laid out for the reach less
+# this spread (um)
+set spare_spread 20.0
+
 # Island grid. The channel has two rows of islands at a quarter and three quarters of its height,
 # and each end two columns at a quarter and three quarters of its width; pitches follow from the
 # reach (specification, "Spare cells").

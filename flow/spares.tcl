@@ -159,7 +159,7 @@ foreach window $windows {
 }
 
 # The island grid: rows along the channel and columns in each end, at pitches that keep every
-# point of the region within the reach of a grid point
+# point of the region within the reach of a grid point, less the spread of an island's cells
 set grid {}
 foreach region $regions {
   lassign $region name lx ly ux uy
@@ -168,11 +168,11 @@ foreach region $regions {
   if {$name eq "channel"} {
     set rows $spare_channel_rows
     set half_y [expr {$height / (2.0 * $rows)}]
-    set columns [expr {int(ceil($width / (2.0 * ($spare_reach - $half_y))))}]
+    set columns [expr {int(ceil($width / (2.0 * ($spare_reach - $spare_spread - $half_y))))}]
   } elseif {$name in {west_end east_end}} {
     set columns $spare_end_columns
     set half_x [expr {$width / (2.0 * $columns)}]
-    set rows [expr {int(ceil($height / (2.0 * ($spare_reach - $half_x))))}]
+    set rows [expr {int(ceil($height / (2.0 * ($spare_reach - $spare_spread - $half_x))))}]
   } else {
     continue
   }
@@ -265,64 +265,53 @@ foreach group $spare_dense_groups {
   lappend dense_points [list dense:$group_name $region_name $x $y]
 }
 
-# Each island point takes a window that stays within the limit with the island in it; otherwise
-# the island moves to the nearest point of the nearest window that does
-set islands {}
-set number 0
-foreach point [concat $grid $gap_points $dense_points] {
-  lassign $point kind region_name x y
+# An island's point takes its window if the island keeps it within the limit; otherwise the island
+# moves to the nearest point of the nearest window that does
+proc window_point {x y} {
+  global windows used free island_area spare_window_limit
   set index [window_of $x $y]
-  if {$index < 0 || $free($index) <= 0 || ($used($index) + $island_area) > $spare_window_limit * $free($index)} {
-    set best -1
-    set best_distance 1e30
-    set candidate 0
-    foreach window $windows {
-      lassign $window name lx ly ux uy
-      if {$free($candidate) > 0 && ($used($candidate) + $island_area) <= $spare_window_limit * $free($candidate)} {
-        set margin [expr {min(15.0, ($ux - $lx) / 2.0, ($uy - $ly) / 2.0)}]
-        set cx [expr {min(max($x, $lx + $margin), $ux - $margin)}]
-        set cy [expr {min(max($y, $ly + $margin), $uy - $margin)}]
-        set d [distance [list $x $y] [list $cx $cy]]
-        if {$d < $best_distance} {
-          set best $candidate
-          set best_distance $d
-          set best_point [list $cx $cy]
-        }
+  if {$index >= 0 && $free($index) > 0 && ($used($index) + $island_area) <= $spare_window_limit * $free($index)} {
+    return [list $x $y $index 0.0]
+  }
+  set best -1
+  set best_distance 1e30
+  set candidate 0
+  foreach window $windows {
+    lassign $window name lx ly ux uy
+    if {$free($candidate) > 0 && ($used($candidate) + $island_area) <= $spare_window_limit * $free($candidate)} {
+      set margin [expr {min(15.0, ($ux - $lx) / 2.0, ($uy - $ly) / 2.0)}]
+      set cx [expr {min(max($x, $lx + $margin), $ux - $margin)}]
+      set cy [expr {min(max($y, $ly + $margin), $uy - $margin)}]
+      set d [distance [list $x $y] [list $cx $cy]]
+      if {$d < $best_distance} {
+        set best $candidate
+        set best_distance $d
+        set best_point [list $cx $cy]
       }
-      incr candidate
     }
-    if {$best < 0} {
-      error "no window takes an island near $x $y"
-    }
-    puts [format "Spares: island %d (%s) moves %.1f um from %.1f %.1f to %.1f %.1f, beside a full window" \
-      $number $kind $best_distance $x $y {*}$best_point]
-    lassign $best_point x y
-    set index $best
+    incr candidate
   }
-  set used($index) [expr {$used($index) + $island_area}]
-  lappend islands [list [format "%si%03d" $spare_prefix $number] $kind $region_name $x $y $index]
-  incr number
+  if {$best < 0} {
+    error "no window takes an island near $x $y"
+  }
+  return [list {*}$best_point $best $best_distance]
 }
-puts "Spares: [llength $islands] islands, [expr {[llength $islands] * $island_cells}] cells"
 
-# The cells of each island, laid out in short rows around its point, then legalized into free
-# sites with every start cell locked
-set tie_nets {}
-set spares {}
-set row_width 40.0
-foreach island $islands {
-  lassign $island name kind region_name x y
+# The cells of an island, laid out in short rows around its point; every input on the tie's LO
+# output, outputs open
+proc create_island {name x y} {
+  global block tie spare_mix row_height
+  set row_width 16.0
   set tie_inst [odb::dbInst_create $block $tie ${name}_tie]
-  set nets [dict create]
-  foreach level {LO HI} {
-    set mterm_name $level
-    set net [odb::dbNet_create $block ${name}_tie_[string tolower $level]]
-    $net setSigType SIGNAL
-    dict set nets $level $net
-  }
+  set net [odb::dbNet_create $block ${name}_tie_lo]
+  $net setSigType SIGNAL
+  [$tie_inst findITerm LO] connect $net
   set cells [list $tie_inst]
   foreach entry $spare_mix {
     lassign $entry kind master_name count level
+    if {$level ne "LO"} {
+      error "spare $kind: tie level $level is not in the plan's tie scheme"
+    }
     set master [[ord::get_db] findMaster $master_name]
     for {set copy 0} {$copy < $count} {incr copy} {
       set inst [odb::dbInst_create $block $master ${name}_${kind}_$copy]
@@ -330,23 +319,14 @@ foreach island $islands {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
         if {[$mterm getIoType] eq "INPUT"} {
-          $iterm connect [dict get $nets $level]
+          $iterm connect $net
         }
       }
       lappend cells $inst
-      lappend spares $inst
+      lappend ::spares $inst
     }
   }
-  # Only the levels that an input uses keep a net
-  foreach level {LO HI} {
-    set net [dict get $nets $level]
-    if {[llength [$net getITerms]] == 0} {
-      odb::dbNet_destroy $net
-    } else {
-      [$tie_inst findITerm $level] connect $net
-      lappend tie_nets [$net getName]
-    }
-  }
+  lappend ::tie_nets [$net getName]
   set cx [expr {$x - $row_width / 2.0}]
   set cy [expr {$y - $row_height}]
   set line_x $cx
@@ -361,22 +341,145 @@ foreach island $islands {
     set line_x [expr {$line_x + $width}]
   }
 }
-puts "Spares: [llength $spares] spare cells, [llength $islands] tie cells, [llength $tie_nets] tie nets"
 
-global_route -start_incremental
-set status [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+# Legalization of the new islands with every other cell locked, start cells and earlier spares
+proc legalize_new {new_names} {
+  global block tie_master
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp "^(${::spare_prefix}i\[0-9\]+)_" [$inst getName] -> island] && $island in $new_names} continue
     dict set status [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
+  set_placement_padding -masters $tie_master -left 1 -right 1
+  detailed_placement
+  check_placement
+  dict for {name placement} $status {
+    [$block findInst $name] setPlacementStatus $placement
+  }
 }
-set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement
-check_placement
-dict for {name placement} $status {
-  [$block findInst $name] setPlacementStatus $placement
+
+# Registers without a spare of some kind within the reach, by cell centres: {name x y {kinds}}
+proc reach_misses {} {
+  global registers spares spare_reach spare_mix spare_prefix
+  array set bins {}
+  set kinds {}
+  foreach entry $spare_mix {
+    lappend kinds [lindex $entry 0]
+  }
+  foreach inst $spares {
+    if {![regexp "^${spare_prefix}i\[0-9\]+_(.+)_\[0-9\]+\$" [$inst getName] -> kind]} continue
+    lassign [inst_centre $inst] x y
+    lappend bins($kind,[expr {int($x / 100.0)}],[expr {int($y / 100.0)}]) $x $y
+  }
+  set reach_bins [expr {int(ceil($spare_reach / 100.0))}]
+  set misses {}
+  foreach register $registers {
+    lassign $register name x y
+    set bx [expr {int($x / 100.0)}]
+    set by [expr {int($y / 100.0)}]
+    set missing {}
+    foreach kind $kinds {
+      set found 0
+      for {set i [expr {$bx - $reach_bins}]} {$i <= $bx + $reach_bins && !$found} {incr i} {
+        for {set j [expr {$by - $reach_bins}]} {$j <= $by + $reach_bins && !$found} {incr j} {
+          if {![info exists bins($kind,$i,$j)]} continue
+          foreach {sx sy} $bins($kind,$i,$j) {
+            if {abs($sx - $x) + abs($sy - $y) <= $spare_reach} {
+              set found 1
+              break
+            }
+          }
+        }
+      }
+      if {!$found} {
+        lappend missing $kind
+      }
+    }
+    if {[llength $missing]} {
+      lappend misses [list $name $x $y $missing]
+    }
+  }
+  return $misses
 }
+
+proc add_islands {points} {
+  global islands spare_prefix used island_area
+  set names {}
+  foreach point $points {
+    lassign $point kind region_name x y
+    lassign [window_point $x $y] px py index moved
+    if {$moved > 0} {
+      puts [format "Spares: island %d (%s) moves %.1f um from %.1f %.1f to %.1f %.1f, beside a full window" \
+        [llength $islands] $kind $moved $x $y $px $py]
+    }
+    set used($index) [expr {$used($index) + $island_area}]
+    set name [format "%si%03d" $spare_prefix [llength $islands]]
+    lappend islands [list $name $kind $region_name $px $py $index]
+    create_island $name $px $py
+    lappend names $name
+  }
+  legalize_new $names
+  return $names
+}
+
+set islands {}
+set spares {}
+set tie_nets {}
+global_route -start_incremental
+add_islands [concat $grid $gap_points $dense_points]
+puts "Spares: [llength $islands] islands of the grid, gaps and groups"
+
+# Legalized cells stand up to tens of um from their island's point, so registers near the edge of
+# an island's reach can miss a kind. Each round puts an island at the centroid of the missed
+# registers near the first one left, and legalizes the new islands alone.
+set repair_margin 60.0
+for {set round 1} {$round <= 4} {incr round} {
+  set misses [reach_misses]
+  puts "Spares: reach round $round, [llength $misses] registers miss a kind within $spare_reach um"
+  if {![llength $misses]} break
+  if {$round == 4} {
+    error "[llength $misses] registers still miss a spare kind within $spare_reach um, the first [lindex $misses 0]"
+  }
+  set points {}
+  set left [lsort -real -index 1 $misses]
+  while {[llength $left]} {
+    lassign [lindex $left 0] first_name first_x first_y
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach miss $left {
+      lassign $miss name x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $spare_reach - $repair_margin} {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    set point [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set region_name {}
+    foreach region $regions {
+      lassign $region name lx ly ux uy
+      if {[lindex $point 0] >= $lx && [lindex $point 0] < $ux && [lindex $point 1] >= $ly && [lindex $point 1] < $uy} {
+        set region_name $name
+      }
+    }
+    lappend points [list reach $region_name {*}$point]
+    set rest {}
+    foreach miss $left {
+      lassign $miss name x y
+      if {[distance [list $x $y] $point] > $spare_reach - $repair_margin} {
+        lappend rest $miss
+      }
+    }
+    set left $rest
+  }
+  puts "Spares: round $round adds [llength $points] islands"
+  add_islands $points
+}
+puts "Spares: [llength $islands] islands, [expr {[llength $islands] * $island_cells}] cells"
+puts "Spares: [llength $spares] spare cells, [llength $islands] tie cells, [llength $tie_nets] tie nets"
+
 # Spares and ties are dont_touch, so that no later repair sizes, moves or buffers them
 foreach inst [$block getInsts] {
   if {[string match "${spare_prefix}*" [$inst getName]]} {
