@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_root/flow/settings_route.tcl
 source $flow_root/flow/procs.tcl
 source $flow_root/flow/scenes.tcl
+source $flow_root/flow/spare_plan.tcl
 set_thread_count $thread_count
 
 set database [flow_env FLOW_CHECK_CLOCK_DB $results_dir/3_cts.odb]
@@ -358,6 +359,7 @@ if {[dict exists $corner_libs slow]} {
   set worst_pin {}
   set enables 0
   set depths {}
+  set spare_enables 0
   foreach name [lindex [scan_enable_network] 0] {
     foreach iterm [[$block findNet $name] getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCE"} {
@@ -368,6 +370,11 @@ if {[dict exists $corner_libs slow]} {
   foreach inst [$block getInsts] {
     set enable [$inst findITerm SCE]
     if {$enable eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [scan_excluded [$inst getName]]} continue
+    # Spare flops keep their scan enable tied low until a fix takes one (specification, "Spare cells")
+    if {[string match "${spare_prefix}*" [$inst getName]]} {
+      incr spare_enables
+      continue
+    }
     incr enables
     note_slew [get_pins "[$inst getName]/SCE"]
     # Buffers between the port and the enable
@@ -385,8 +392,9 @@ if {[dict exists $corner_libs slow]} {
     dict incr depths $depth
   }
   puts $report ""
-  puts $report [format "scan_en tree: %d scan enables, buffer levels %s, worst slew on the network %.3f ns at %s (limit %.3f)" \
-    $enables [lsort -integer -stride 2 $depths] $worst_slew $worst_pin $scan_enable_slew_limit]
+  set spare_note [expr {$spare_enables ? ", $spare_enables spare scan enables ($spare_prefix*) left out, tied low" : ""}]
+  puts $report [format "scan_en tree: %d scan enables, buffer levels %s, worst slew on the network %.3f ns at %s (limit %.3f)%s" \
+    $enables [lsort -integer -stride 2 $depths] $worst_slew $worst_pin $scan_enable_slew_limit $spare_note]
   if {[llength $tree_misses]} {
     miss "scan_en: [llength $tree_misses] scan enables missed, the first: [join [lrange $tree_misses 0 4] {; }]"
   }
