@@ -13,7 +13,7 @@ include tools/flow.mk
 # What CI runs, and the README's test command: the layout goes through detailed routing, the routed
 # stage's report is held to what signoff/pending lists, and the routed netlist is proved equal to the RTL
 test: ci
-ci: model-test bench synth place check-floorplan early route check-route final equivalence eco-ci
+ci: model-test bench synth place check-floorplan early route check-route final equivalence eco-ci spares-ci
 
 # Reference model
 model-test:
@@ -136,16 +136,83 @@ eco-handoff-check:
 	$(ECO_FLOW) $(ECO_HANDOFF) HANDOFF_SIGNOFF=build/signoff/bagley_dml-eco1/report.json \
 	  CONFIG=$(ECO_CONFIG) handoff-check handoff-arcs
 
+# Release 1.2 adds spare islands to release 1.1's routed layout. Its netlist of logic, sources and
+# constraints are release 1.1's.
+SPARES_DIR := build/spares
+SPARES_CONFIG := signoff/bagley_dml_spares.toml
+SPARES_FLOW = $(MAKE) FLOW_ECO=spares FLOW_RESULTS=$(SPARES_DIR)/flow FLOW_NETLIST=$(ECO_DIR)/synth/bagley_dml.v
+SPARES_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+.PHONY: spares-route spares-final spares-equivalence spares-plan-check spares-ci spares-checks spares-signoff \
+  spares-picture spares-handoff spares-handoff-check
+
+spares-route: eco-final
+	$(SPARES_FLOW) route
+
+spares-final: spares-route
+	$(SPARES_FLOW) final
+
+# The spares are unloaded, so the proof and its hints are release 1.1's
+spares-equivalence: spares-final
+	$(MAKE) equivalence SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RTL="$(ECO_RTL)" NETLIST=$(SPARES_DIR)/flow/final.v \
+	  EQUIV_REF=$(ECO_DIR)/equivalence/reference/ref.v EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_NAME=spares
+
+# The spare plan on the final DEF: mix, reach, ties and chains, and its failing cases
+spares-plan-check: spares-final spares-records
+	$(MAKE) -C tests/spares run DEF=$(abspath $(SPARES_DIR))/flow/final.def \
+	  CHAINS=$(abspath $(SPARES_DIR))/flow/chains.txt BUILD=$(abspath $(SPARES_DIR))/plan_check
+
+# The released plan and chain record, through release 1.1's copies
+.PHONY: spares-records
+spares-records:
+	$(ECO_FLOW) $(ECO_DIR)/flow/floorplan_plan.tcl $(ECO_DIR)/flow/chains.txt
+	$(SPARES_FLOW) $(SPARES_DIR)/flow/floorplan_plan.tcl $(SPARES_DIR)/flow/chains.txt
+
+# What CI adds for the spares: the spare stage through routing, the route check and equivalence
+spares-ci: spares-route spares-equivalence
+	$(SPARES_FLOW) check-route
+
+# The project's own checks on the spares' layout; sources, scan chains and constraints are 1.1's
+spares-checks: spares-final spares-records
+	$(SPARES_FLOW) gds check-floorplan-routed check-clock-tree-routed check-route route-sdf
+	$(MAKE) spares-equivalence spares-plan-check
+	$(MAKE) -C tests/xprop run RTL=$(abspath $(ECO_SRC))/rtl BUILD=$(abspath $(SPARES_DIR))/xprop
+	$(MAKE) -C tests/scan run NETLIST=$(abspath $(SPARES_DIR))/flow/final.v BUILD=$(abspath $(SPARES_DIR))/scan
+	$(MAKE) -C tests/pulse netlist NETLIST=$(abspath $(SPARES_DIR))/flow/final.v RTL=$(abspath $(ECO_SRC))/rtl \
+	  BUILD=$(abspath $(SPARES_DIR))/pulse
+
+spares-signoff: spares-checks
+	$(SIGNOFF) run $(SPARES_CONFIG)
+
+# The spare islands on the whole routed layout (runs/spares.png), and the windows before and after
+spares-picture: spares-final
+	FLOW_RESULTS=$(abspath $(SPARES_DIR))/flow PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  FLOW_PICTURE=$(abspath $(SPARES_DIR))/flow/spares.png FLOW_PICTURE_AREA="0 0 4970 1105" FLOW_PICTURE_WIDTH=1400 \
+	  openroad -gui -no_init -log $(SPARES_DIR)/flow/logs/spares_picture.log flow/eco_picture.tcl > /dev/null
+	$(PYTHON) flow/eco_windows.py --before $(ECO_DIR)/flow/final.def --after $(SPARES_DIR)/flow/final.def \
+	  --cells $(SPARES_DIR)/flow/eco_cells.txt --lef $(SPARES_LEF) build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+# Hand-off views of release 1.2 from the spares' layout, read back against its sign-off run
+SPARES_HANDOFF = HANDOFF=$(SPARES_DIR)/handoff HANDOFF_CHECK=$(SPARES_DIR)/handoff_check \
+  HANDOFF_ARCS=$(SPARES_DIR)/handoff_arcs
+spares-handoff:
+	$(SPARES_FLOW) $(SPARES_HANDOFF) views
+
+spares-handoff-check:
+	$(SPARES_FLOW) $(SPARES_HANDOFF) HANDOFF_SIGNOFF=build/signoff/bagley_dml-spares/report.json \
+	  CONFIG=$(SPARES_CONFIG) handoff-check handoff-arcs
+
 # Hand-off views of the finished layout into build/handoff, their read-back (handoff-check) and the
 # Liberty models' port arcs against the flat netlist (handoff-arcs)
 handoff: views
 
 # The layout from a clean checkout to GDS, the project's own checks on it, then every sign-off check,
-# for release 1.0 and then for its ECO
+# for release 1.0, then for its ECO (1.1), then for the spares (1.2)
 signoff: gds check-floorplan check-floorplan-routed check-clock-tree-routed check-route equivalence route-sdf
 	$(MAKE) xprop scan-sim pulse-netlist
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) eco-signoff
+	$(MAKE) spares-signoff
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/handoff build/handoff_check build/handoff_arcs $(ECO_DIR)
+	rm -rf build/synth build/flow build/signoff build/handoff build/handoff_check build/handoff_arcs $(ECO_DIR) $(SPARES_DIR)

@@ -18,7 +18,7 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
-save_image -width 900 -area $area -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width [flow_env FLOW_PICTURE_WIDTH 900] -area $area -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} $image_file
 # The picture needs the GUI, which the script then leaves
 exit
