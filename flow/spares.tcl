@@ -279,7 +279,7 @@ proc window_point {x y} {
   foreach window $windows {
     lassign $window name lx ly ux uy
     if {$free($candidate) > 0 && ($used($candidate) + $island_area) <= $spare_window_limit * $free($candidate)} {
-      set margin [expr {min(15.0, ($ux - $lx) / 2.0, ($uy - $ly) / 2.0)}]
+      set margin [expr {min(30.0, ($ux - $lx) / 2.0, ($uy - $ly) / 2.0)}]
       set cx [expr {min(max($x, $lx + $margin), $ux - $margin)}]
       set cy [expr {min(max($y, $ly + $margin), $uy - $margin)}]
       set d [distance [list $x $y] [list $cx $cy]]
