@@ -506,28 +506,42 @@ gives R = 0.375 / 0.0021, about 178 um. The reach is set at 175 um
 (Manhattan): every register has a spare of each kind within 175 um.
 
 Grid. An island serves a rectangle of pitches px by py when px / 2 + py / 2
-is at most R, so px + py must stay within 350 um. The channel takes two rows
-of islands at a quarter and three quarters of its height and 20 columns
-(215.4 by 129.7 um), and each end two columns of six (about 163 by 182.2 um).
-Eight more islands stand in the macro gaps that hold registers. Seven
-islands are added at the register centroid of the places where fixes are
-likeliest: the register file, the AHB bridge and the output stage at the east
-end, the ingest FIFO and the fs clock and reset controller at the west end,
-the core controller, and the unwrapper's valid line. That gives 79 islands,
-1,264 spares and 79 tie cells, 1,343 cells of 19,472 um2, 1.7% of the placed
-cells and taps.
+is at most its reach. The island's 17 cells are legalized into free sites
+around its point and stand up to a few tens of um from it, so the grid is
+laid out for the reach less a spread of 20 um, and px + py must stay within
+310 um. The channel takes two rows of islands at a quarter and three
+quarters of its height and 24 columns (179.5 by 129.7 um), and each end two
+columns of eight (about 163 by 136.7 um). Eight more islands stand in the
+macro gaps that hold registers. Seven islands are added at the register
+centroid of the places where fixes are likeliest: the register file, the AHB
+bridge and the output stage at the east end, the ingest FIFO and the fs clock
+and reset controller at the west end, the core controller, and the
+unwrapper's valid line. After legalization the spare stage measures, for
+every register and every kind, the distance to the nearest spare of that
+kind, cell centre to cell centre. Registers that miss a kind get an island
+at the centroid of the missed registers within 115 um, and the new islands
+alone are legalized, until none misses.
 
-Density. Each island goes to free sites around its grid point, with every
-start cell locked. A point takes the window of the floorplan check that holds
-it only if the island's whole area keeps that window within 72%. Otherwise
-the island moves to the nearest point of the nearest window that stays
-within it. The east end's densest window (74.3% at release 1.1, 74.5% when
-counted by cell centres without decap and fill) would have taken two
-islands, the grid's and the AHB bridge's, and both stand about 15 um south
-of it instead. Legalized cells spread a little beyond their window, so the
-limit is a rule for the points rather than a bound on the result. The run
-record of the spare cells (runs/spares.rst) gives the density before and
-after of every window that took a spare.
+On release 1.1's layout this gives 95 islands on the grid, in the gaps and
+at the centroids, then 55 registers that missed a kind and 9 more islands,
+so 104 islands in all: 1,664 spares and 104 tie cells, 1,768 cells of
+25,635 um2, 2.25% of the placed cells and taps (1,136,999 um2). This is a
+little over the 2% aimed at, because the reach is held for each spare cell
+rather than for the island's point, and the channel's height leaves the
+grid only 2.5 um of slack in its pitch. A grid laid out for the full reach
+(79 islands, 1.7%) left 272 registers beyond 175 um of some kind, by up to
+45 um, and needed 54 more islands.
+
+Density. Each island goes to free sites around its point, with every start
+cell locked. A point takes the window of the floorplan check that holds it
+only if the island's whole area keeps that window within 72%, fill and decap
+aside. Otherwise the island moves to the nearest window that stays within
+it, 30 um inside its edge, so that the island's cells stay out of the full
+window. The east end's densest window (74.3% at release 1.1) would have
+taken three islands (the grid's, the AHB bridge's and one added for the
+reach), and all three stand beside it instead. The run record of the spare
+cells (runs/spares.rst) gives the density before and after of every window
+that took a spare.
 
 Ties. Every spare input, clock, reset, set and scan pins included, is on the
 island's tie cell LO output, and every output is open. A spare flop's clock
