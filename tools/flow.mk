@@ -9,6 +9,8 @@ FLOW_THREADS ?= 8
 FLOW_CHECK_DEF ?= $(FLOW_RESULTS)/2_2_place.def
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+# Synthesis and the benches read the kit from the environment too
+export PDK_ROOT FLOW_HOME
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 PYTHON ?= python3
