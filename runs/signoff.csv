@@ -27,3 +27,17 @@ bagley_dml-eco1,setup_slack_ns,0.267462
 bagley_dml-eco1,synth_cells,83036
 bagley_dml-eco1,timed_endpoints,127944
 bagley_dml-eco1,wire_length_um,4.83471e+06
+bagley_dml-spares,bench_pairs_per_cycle,1
+bagley_dml-spares,cell_area_um2,1.13059e+06
+bagley_dml-spares,core_area_um2,5.42366e+06
+bagley_dml-spares,die_area_um2,5.48779e+06
+bagley_dml-spares,excepted_endpoints,6652
+bagley_dml-spares,exceptions,48
+bagley_dml-spares,hold_slack_ns,0.103558
+bagley_dml-spares,max_delays_ns,78.888
+bagley_dml-spares,period_ns,8.888
+bagley_dml-spares,power_mw,212.086
+bagley_dml-spares,setup_slack_ns,0.263358
+bagley_dml-spares,synth_cells,83036
+bagley_dml-spares,timed_endpoints,127944
+bagley_dml-spares,wire_length_um,4.8534e+06
