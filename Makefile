@@ -13,7 +13,21 @@ include tools/flow.mk
 # What CI runs, and the README's test command: the layout goes through detailed routing, the routed
 # stage's report is held to what signoff/pending lists, and the routed netlist is proved equal to the RTL
 test: ci
-ci: model-test bench synth place check-floorplan early route check-route final equivalence eco-ci spares-ci
+
+# The bench groups run beside the layout, in a folder of their own, so that CI stays within its time
+CI_BENCH_OUT := build/signoff/ci-bench
+ci: model-test
+	mkdir -p build/signoff
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_BENCH_OUT) \
+	  > build/signoff/ci-bench.log 2>&1 & bench=$$!; \
+	$(MAKE) ci-layout; layout=$$?; \
+	wait $$bench; status=$$?; \
+	cat build/signoff/ci-bench.log; \
+	echo "ci: layout exit $$layout, bench groups exit $$status"; \
+	test $$layout -eq 0 && test $$status -eq 0
+
+.PHONY: ci-layout
+ci-layout: synth place check-floorplan early route check-route final equivalence eco-ci spares-ci
 
 # Reference model
 model-test:
