@@ -293,6 +293,77 @@ through before its layout, are these.
        the east end's worst window (74.3%, unchanged); the router left 0
        violations (run record "Release 1.1 ECO")
 
+Release 1.2 spare cells
+-----------------------
+
+Release 1.2 adds islands of spare cells to release 1.1's routed layout
+(specification, "Spare cells"; run record "Release 1.2 spare cells"). The
+plan's failing cases, worked through with the plan, are these. The figures
+are from the spare stage and the project's checks on release 1.2's layout in
+the working copy, and the release run repeats them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An island on the grid point in the east end's densest window (74.3%)
+       adds 246 um2 of cells where the router has least room, and the
+       AHB bridge's island falls in the same window.
+     - Medium
+     - A point whose window would pass 72% moves to the nearest window that
+       stays within it, 30 um inside its edge. Three islands moved by 55 to
+       98 um.
+     - That window went from 74.5 to 75.3% by cell centres, fill and decap
+       aside, and the floorplan check's worst east-end window stayed at
+       74.3%. The router left 0 violations (run record "Release 1.2 spare
+       cells")
+   * - P2
+     - A spare input left floating sits near mid-rail, draws crossover
+       current and can oscillate, and a floating clock or reset input could
+       toggle a spare flop.
+     - High
+     - Every input, clock, reset, set and scan pins included, is on the
+       island's tie cell LO output. Tie nets are the only nets routed.
+     - The plan check (``make spares-plan-check``): 4,576 spare inputs on
+       their island's tie net, 0 floating. A mutant with one input taken
+       off its tie net fails it
+   * - P3
+     - A spare flop whose clock pin joins the nearest clock-tree leaf adds
+       load and shifts that leaf's arrivals, which changes the signed-off
+       trees; a tied one can't be used without new clock wiring.
+     - Medium
+     - Clock pins are tied. A fix that uses a spare flop must route its
+       clock from a leaf net and is timed with it.
+     - Sign-off's frozen group keeps clock_tree with only the spare
+       registers excepted, and the routed clock tree check gives release
+       1.1's insertion and skew (run record "Release 1.2 spare cells")
+   * - P4
+     - A spare flop on a scan chain changes the chains' lengths and shift
+       paths, and with tied inputs would break the flush.
+     - High
+     - Spare scan inputs are tied and no spare is stitched. The floorplan
+       check fails a chain that holds a spare, and leaves spare flops and
+       clock gates out of its count.
+     - Floorplan check on the final DEF: 16 chains of 18,548 flops, 520
+       spare flops and clock gates left out. The plan check finds no spare
+       in a chain, and a mutant with a spare on chain 0 fails it. Scan
+       shift passes on release 1.2's netlist
+   * - P5
+     - The islands take free sites in which decap stood, so the grid loses
+       decoupling and static and dynamic drop rise.
+     - Low
+     - Decap and fill return to the sites left free after the spares.
+       Decap fell from 742,984 to 717,010 um2 (3.5%).
+     - Sign-off's ir group on release 1.2 (run record "Release 1.2 spare
+       cells"). Static drop does not depend on decap, and dynamic drop is
+       not analysed
+
 Status on the release
 ---------------------
 
