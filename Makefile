@@ -26,8 +26,21 @@ ci: model-test
 	echo "ci: layout exit $$layout, bench groups exit $$status"; \
 	test $$layout -eq 0 && test $$status -eq 0
 
-.PHONY: ci-layout
-ci-layout: synth place check-floorplan early route check-route final equivalence eco-ci spares-ci
+# The early check runs beside routing, and the three proofs side by side once every layout is built.
+# The ECO's and the spares' proofs share a reference, which is written first.
+.PHONY: ci-layout ci-proofs
+ci-layout:
+	$(MAKE) synth place check-floorplan
+	$(MAKE) early > build/signoff/ci-early.log 2>&1 & early=$$!; \
+	$(MAKE) route check-route final eco-final spares-final; layout=$$?; \
+	wait $$early; status=$$?; \
+	cat build/signoff/ci-early.log; \
+	echo "ci: layouts exit $$layout, early check exit $$status"; \
+	test $$layout -eq 0 && test $$status -eq 0
+	$(MAKE) SYNTH_RTL="$(ECO_RTL)" EQUIV_REF=$(ECO_DIR)/equivalence/reference/ref.v $(ECO_DIR)/equivalence/reference/ref.v
+	$(MAKE) -j3 ci-proofs
+
+ci-proofs: equivalence eco-ci spares-ci
 
 # Reference model
 model-test:
