@@ -555,8 +555,9 @@ holds the reset and set flops in their reset state, so no spare toggles.
 Scan. No spare is on a scan chain. A spare's scan inputs are tied, and a
 chain through a spare would change the chains' lengths, the shift paths and
 the scan sign-off of release 1.1. The floorplan and scan checks still find 16
-chains of 18,548 flops, and the floorplan check reports the spare flops and
-clock gates it leaves out.
+chains of 18,548 flops, the floorplan check reports the spare flops and
+clock gates it leaves out, and the clock tree check leaves the spares' tied
+scan enables out of the scan_en tree.
 
 Budgets
 -------
