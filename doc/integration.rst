@@ -47,6 +47,51 @@ its hand-off SDC lies within 1.6 ps of sign-off's, and the SDCs' hclk port
 delays follow the 3 ps by which the hclk tree moved (run record "Release
 1.1").
 
+Release 1.2
+-----------
+
+Release 1.2 adds 1,768 spare cells to release 1.1's layout (run record
+"Release 1.2 spare cells"), so that a later fix can be made in the metal
+layers alone. They stand in 104 islands of 17 cells: two rows along the
+channel, two columns in each end, islands in the macro gaps that hold
+registers, and more at the register file, the AHB bridge, the output stage,
+the ingest FIFO and the controllers (specification, "Spare cells"). Every
+spare instance and tie net is named with the prefix ``spare_``. Island n
+holds ``spare_iNNN_KIND_COPY`` (KIND one of nand2, nor2, aoi21, oai21, inv,
+mux2, xor2, buf, flop, flop_enable, flop_reset, flop_set, clock_gate), the
+tie cell ``spare_iNNN_tie`` (conb_1) and the tie net ``spare_iNNN_tie_lo``,
+and the spare stage writes the place of each island into spare_islands.txt
+(build/spares/flow).
+
+For the chip's LVS, the spares are in the hand-off netlist and GDS like any
+other cell. Every spare input, clock pins included, is on its island's tie
+net, every spare output is open, and each tie cell's HI output is open. The
+spare flops and clock gates are on no scan chain and on no clock tree, so a
+fix that uses one must bring its clock from a leaf net of the tree.
+
+No port, pin, layer, clock entry, grid feed point or scan chain changes, no
+start cell moved, and the LEF abstract is the same file as release 1.1's.
+The Liberty models have the same pins and arcs as release 1.1's, but the
+router took up 1,924 nets around the islands, so their values moved by up
+to 5.0 ps (the fs_clk minimum period at ss) and pin capacitances by up to
+0.3 fF (``flow/liberty_compare.py`` on both releases' views). These figures
+of the notes change with release 1.2:
+
+=====================================  ====================  ====================
+Figure                                 Release 1.1           Release 1.2
+=====================================  ====================  ====================
+core_clk insertion, ss                 3.703 to 3.875 ns     3.705 to 3.877 ns
+fs_clk insertion, ss                   1.971 to 2.020 ns     1.972 to 2.021 ns
+hclk insertion, ss                     2.405 to 2.528 ns     2.405 to 2.529 ns
+scan_clk to the fs domain, ss          4.491 to 4.539 ns     4.494 to 4.543 ns
+Setup, func and capture, ss            +0.267 ns             +0.263 ns
+Setup, shift, ss                       +2.209 ns             +2.204 ns
+Cells in the final layout              90,837                92,605
+=====================================  ====================  ====================
+
+Release 1.2's hand-off views come from the spare layout (``make
+spares-handoff spares-handoff-check``, into build/spares/handoff).
+
 Two lanes
 ---------
 
