@@ -18,7 +18,7 @@ test: ci
 CI_BENCH_OUT := build/signoff/ci-bench
 ci: model-test
 	mkdir -p build/signoff
-	$(SIGNOFF) run $(CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_BENCH_OUT) \
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_BENCH_OUT) \
 	  > build/signoff/ci-bench.log 2>&1 & bench=$$!; \
 	$(MAKE) ci-layout; layout=$$?; \
 	wait $$bench; status=$$?; \
@@ -27,12 +27,11 @@ ci: model-test
 	test $$layout -eq 0 && test $$status -eq 0
 
 # The early check runs beside routing, and the three proofs side by side once every layout is built.
-# The sign-off runs beside the layout take seven cores, so that the layout keeps its eight.
 # The ECO's and the spares' proofs share a reference, which is written first.
 .PHONY: ci-layout ci-proofs
 ci-layout:
 	$(MAKE) synth place check-floorplan
-	$(MAKE) early EARLY_ARGS="-j 3" > build/signoff/ci-early.log 2>&1 & early=$$!; \
+	$(MAKE) early > build/signoff/ci-early.log 2>&1 & early=$$!; \
 	$(MAKE) route check-route final eco-final spares-final; layout=$$?; \
 	wait $$early; status=$$?; \
 	cat build/signoff/ci-early.log; \
@@ -79,7 +78,7 @@ bench:
 
 # Constraints and taps on the placed layout
 early: $(FLOW_RESULTS)/2_2_place.def
-	$(SIGNOFF) run $(CONFIG) $(EARLY_ARGS) --early $(FLOW_RESULTS)/2_2_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/2_2_place.def
 
 # Release 1.1 is an ECO of release 1.0's layout. Its sources are release 1.0's with eco/'s patch, in
 # a copy under build/ that the ECO's synthesis, benches and sign-off configuration read.
