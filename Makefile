@@ -229,6 +229,28 @@ spares-handoff-check:
 	$(SPARES_FLOW) $(SPARES_HANDOFF) HANDOFF_SIGNOFF=build/signoff/bagley_dml-spares/report.json \
 	  CONFIG=$(SPARES_CONFIG) handoff-check handoff-arcs
 
+# Rerouted nets of the spare stage (flow/rerouted_nets.py), and the path behind the largest move of the
+# Liberty models, release 1.2 against release 1.1: the fs_clk minimum period of the func model at ss,
+# stage by stage, with the neighbours whose coupling moved. Both run on the hand-off views, so the two
+# releases' views come first (make eco-handoff spares-handoff).
+.PHONY: spares-rerouted spares-liberty-trace
+TRACE_ARGS = TRACE_MODE=func TRACE_CORNER=ss_100C_1v60 TRACE_CLOCK=fs_clk
+spares-rerouted: spares-final
+	$(PYTHON) flow/rerouted_nets.py --before $(ECO_DIR)/flow/final.def --after $(SPARES_DIR)/flow/final.def \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(SPARES_LEF) \
+	  $(SPARES_DIR)/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	  --summary-json $(SPARES_DIR)/rerouted.json > $(SPARES_DIR)/rerouted.txt
+	head -n 4 $(SPARES_DIR)/rerouted.txt
+
+spares-liberty-trace: spares-rerouted
+	$(ECO_FLOW) $(TRACE_ARGS) liberty-trace
+	$(SPARES_FLOW) $(TRACE_ARGS) liberty-trace
+	$(PYTHON) flow/liberty_trace.py --before $(ECO_DIR)/flow/liberty_trace_func_ss_100C_1v60_fs_clk.txt \
+	  --after $(SPARES_DIR)/flow/liberty_trace_func_ss_100C_1v60_fs_clk.txt --rerouted $(SPARES_DIR)/rerouted.json \
+	  --def $(SPARES_DIR)/flow/final.def --spef-before $(ECO_DIR)/flow/views_handoff/bagley_dml_slow.spef \
+	  --spef-after $(SPARES_DIR)/flow/views_handoff/bagley_dml_slow.spef > $(SPARES_DIR)/liberty_trace.txt
+	cat $(SPARES_DIR)/liberty_trace.txt
+
 # Hand-off views of the finished layout into build/handoff, their read-back (handoff-check) and the
 # Liberty models' port arcs against the flat netlist (handoff-arcs)
 handoff: views
