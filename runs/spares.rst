@@ -310,6 +310,47 @@ The model arcs against the flat netlist keep release 1.0's pattern (run record
 "Hand-off model arcs against the flat netlist"), for example func ss setup +0.6 and -54.2 ps, and shift ss
 setup +7.3 ps (the listed scan_clk gap) and -62.7 ps.
 
+Trace of the models' largest move
+---------------------------------
+
+The likely cause named above does not hold. ``make spares-liberty-trace``
+(commit 0157eb4, in the working copy, on the two final DEFs above and the
+hand-off views of this record) reads the func model's worst fs_clk path at
+ss as the model's writer reads it, once on each release, pairs the two
+paths stage by stage and follows every load that moved into the SPEF's
+coupling capacitances. The fs_clk minimum period of the func ss model is set
+by the recovery path from the fs reset synchronizer's last stage
+(``u_occ_fs.u_reset_sync.u_sync.stage_last``, at x = 130 um) to the reset
+pin of ``u_occ_fs.u_scan_sync.stage_last`` beside it. Its data side is the
+fs reset's buffer chain, 38 buffers and the test mux, which runs east to
+x = 1,048 um and back in 8.1 ns at ss. Its slack fell from +1.28770 to
++1.28268 ns, by 5.02 ps, which is the model's move from 8.71598 to
+8.72100 ns. Of that, 5.04 ps lies on the data side, 0.03 ps on the clock
+paths and 0.01 ps in the check. None of the path's nets, data or clock, is
+among the stage's 2,028 rerouted nets.
+
+The data side slowed because four of its nets, whose wiring is unchanged,
+gained load: net43836 0.76 fF, net43647 0.31 fF, net43855 0.29 fF and
+net43854 0.24 fF (of 30 to 62 fF each). They run at y = 666 to 675 um
+between x = 585 and 1,048 um, in the channel between the two rows of banks,
+past the channel's spare islands 19, 21 and 23 (their ties at x = 585, 765
+and 941 um). In the SPEF the added load is coupling: to the new tie nets
+of islands 19 and 23 (0.14 to 0.25 fF each), and to data nets that the
+router rerouted beside islands 19, 21 and 23 (up to 0.76 fF), less coupling
+lost to neighbours whose share those moved wires took. The drivers of the
+four nets slowed by 0.5 to 1.3 ps, and the next stages by 0.3 to 0.9 ps
+through the slower slews. So neither the spare stage's rerouted clock nets
+nor its nets at the west end cause the move: the path's stages at the west
+end (x up to 320 um, near the ingest FIFO's island and grid islands 5 to
+67 um away) moved by 0.15 ps or less. The cause is coupling from the spare
+stage's new tie nets and rerouted data nets in the channel onto unchanged
+wires of the fs reset chain. The other large moves of the table above
+(shift ss fs_ready clock to output, capture ss fs_rst_n setup, 4.8 ps each)
+were not traced. ``flow/liberty_trace.py`` stops with exit 2 on a report
+line that it cannot read and on a report cut short before the slack, and
+with exit 1 on two paths that pass other points; each was seen on an
+altered copy of release 1.2's report.
+
 Own checks on the spare layout
 ------------------------------
 
