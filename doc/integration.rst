@@ -72,9 +72,12 @@ fix that uses one must bring its clock from a leaf net of the tree.
 No port, pin, layer, clock entry, grid feed point or scan chain changes, no
 start cell moved, and the LEF abstract is the same file as release 1.1's.
 The Liberty models have the same pins and arcs as release 1.1's, but the
-router took up 1,924 nets around the islands, so their values moved by up
-to 5.0 ps (the fs_clk minimum period at ss) and pin capacitances by up to
-0.3 fF (``flow/liberty_compare.py`` on both releases' views). These figures
+router took up 1,924 nets around the islands, and the new tie nets and the
+rerouted wires couple onto unchanged neighbours, so their values moved by
+up to 5.0 ps (the fs_clk minimum period at ss, set by the fs reset chain's
+recovery path, whose channel wires gained coupling; run record "Trace of
+the models' largest move") and pin capacitances by up to 0.3 fF
+(``flow/liberty_compare.py`` on both releases' views). These figures
 of the notes change with release 1.2:
 
 =====================================  ====================  ====================
