@@ -123,14 +123,14 @@ that spread into it raised it 0.8 points. Window 20 holds the ingest FIFO's
 island beside a grid island. The floorplan check on the final DEF (sliding
 windows, all cells) gave these worst windows:
 
-==========  ============  ============
-Region      Release 1.1   Release 1.2
-==========  ============  ============
-West end    68.7%         72.6%
-Channel     70.4%         71.6%
-East end    74.3%         74.3%
-Utilization 56.6%         57.9%
-==========  ============  ============
+============  ============  ============
+Region        Release 1.1   Release 1.2
+============  ============  ============
+West end      68.7%         72.6%
+Channel       70.4%         71.6%
+East end      74.3%         74.3%
+Utilization   56.6%         57.9%
+============  ============  ============
 
 The router started from 3,018 violations in its first pass and left 0 after
 five more; check_antennas found none.
