@@ -251,6 +251,37 @@ spares-liberty-trace: spares-rerouted
 	  --spef-after $(SPARES_DIR)/flow/views_handoff/bagley_dml_slow.spef > $(SPARES_DIR)/liberty_trace.txt
 	cat $(SPARES_DIR)/liberty_trace.txt
 
+# Release 1.3 serves byte and halfword reads as a metal-only change of release 1.2's layout. Its
+# sources are release 1.1's with a second patch, in a copy under build/ as for the ECO.
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCH := eco/byte-reads.patch
+ECO2_CONFIG := signoff/bagley_dml_eco2.toml
+ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(SYNTH_RTL))
+
+.PHONY: eco2-src eco2-synth eco2-model-test eco2-unit eco2-bench
+
+eco2-src: $(ECO2_SRC)/.patched
+
+$(ECO2_SRC)/.patched: $(ECO2_PATCH) $(ECO_SRC)/.patched
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,rtl tb model tests design.json) $(ECO2_SRC)/
+	patch -p1 -s -d $(ECO2_SRC) < $(ECO2_PATCH)
+	$(PYTHON) eco/design_json.py $(ECO2_SRC)/design.json $(ECO2_SRC) > $(ECO2_DIR)/design.json
+	touch $@
+
+eco2-synth: eco2-src
+	$(MAKE) synth SYNTH_DIR=$(ECO2_DIR)/synth SYNTH_RTL="$(ECO2_RTL)"
+
+eco2-model-test: eco2-src
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO2_SRC)/model/tests
+
+eco2-unit: eco2-src
+	for unit in $(UNITS); do $(MAKE) -C $(ECO2_SRC)/tests/unit/$$unit run || exit 1; done
+
+eco2-bench: eco2-src
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench,mutants,coverage
+
 # Hand-off views of the finished layout into build/handoff, their read-back (handoff-check) and the
 # Liberty models' port arcs against the flat netlist (handoff-arcs)
 handoff: views
