@@ -4,8 +4,9 @@ Bagley-DML interface
 This is what a user of the lane sees at its ports and registers. It is
 complete enough to verify the lane from. Where two requests can meet on one
 address or resource, the outcome is stated, or the order is stated to be free.
-It covers release 1.0 and release 1.1, which differ only in two register
-behaviours (see Registers).
+It covers releases 1.0 to 1.3, which differ only in register behaviours
+(see Registers). Release 1.2 adds spare cells to release 1.1's layout and has
+release 1.1's function, so the rows for release 1.1 hold for it too.
 
 Ports
 -----
@@ -31,7 +32,7 @@ Port               Dir  Width  Clock     Function
 ``haddr``          in   12     hclk      Byte address
 ``htrans``         in   2      hclk      Transfer type (NONSEQ and SEQ start a transfer)
 ``hwrite``         in   1      hclk      Write
-``hsize``          in   3      hclk      Transfer size (only 3'b010, a word, is served)
+``hsize``          in   3      hclk      Transfer size (see Access rules)
 ``hwdata``         in   32     hclk      Write data
 ``hready``         in   1      hclk      Bus ready (previous transfer done)
 ``hreadyout``      out  1      hclk      Slave ready
@@ -89,20 +90,26 @@ the lane without loss.
 Registers
 ---------
 
-Registers are 32 bits wide at word-aligned byte addresses. Only word accesses
-(hsize 3'b010) are served. Reserved bits read 0 and ignore writes.
+Registers are 32 bits wide at word-aligned byte addresses. Releases 1.0 to 1.2
+serve only word accesses (hsize 3'b010). Release 1.3 also serves byte and
+halfword reads, with the whole word on hrdata, while writes stay word accesses
+in every release. Reserved bits read 0 and ignore writes.
 
 Release 1.1 is an ECO of release 1.0. In it a write clears a counter, and ID
-gives version 2, so software tells the releases apart by ID[15:8]. Where the
-releases differ, the tables below say which rule belongs to which.
+gives version 2, so software tells the releases apart by ID[15:8]. Release 1.3 is a
+metal-only change of release 1.2's layout that serves byte and halfword reads
+(see Access rules), and its ID gives version 3. Where the releases differ, the
+tables below say which rule belongs to which.
 
 ==============  ================  =========  =============  ======================================
 Address         Name              Access     Reset          Fields
 ==============  ================  =========  =============  ======================================
 0x000           ID                RO         0x444C_01nn    [31:16] 0x444C, [15:8] version,
                                              (1.0),         [7:0] NCAND. The version is 1 in
-                                             0x444C_02nn    release 1.0 and 2 in release 1.1.
-                                             (1.1)
+                                             0x444C_02nn    release 1.0, 2 in releases 1.1 and
+                                             (1.1, 1.2),    1.2, and 3 in release 1.3.
+                                             0x444C_03nn
+                                             (1.3)
 0x004           CTRL              RW         0x0000_0000    [0] enable
 0x008           STATUS            RO,        0x0000_0001    [0] idle, [1] accumulating a band,
                                   W1C                       [2] readout busy, [8] tag error
@@ -129,8 +136,9 @@ Address         Name              Access     Reset          Fields
 + 4s                                                        k < NCAND, s = 0, 1, 2
 ==============  ================  =========  =============  ======================================
 
-With NCAND = 13, for example, ID reads 0x444C_010D in release 1.0 and
-0x444C_020D in release 1.1.
+With NCAND = 13, for example, ID reads 0x444C_010D in release 1.0,
+0x444C_020D in releases 1.1 and 1.2, and 0x444C_030D in release 1.3. The
+counters are WC from release 1.1 on.
 
 In SCHED0 and SCHED1 the nibble of pass p holds the slot in bits [1:0] (0 to
 2) and the phase in bits [3:2] (0 for 0 degrees, 1 for 90, 2 for 180, 3 for
@@ -148,33 +156,49 @@ gives the events counted since it.
 Access rules
 ~~~~~~~~~~~~
 
-================================================  =======================================  =========
+================================================  =======================================  =============
 Access                                            Outcome                                  Release
-================================================  =======================================  =========
-Read of any mapped register                       OKAY, with its value                     1.0, 1.1
-Write of CTRL                                     OKAY, at any time, unless refused below  1.0, 1.1
-Write of CTRL with enable = 1 while the schedule  ERROR, enable stays 0                    1.0, 1.1
+================================================  =======================================  =============
+Read of any mapped register, a word at a          OKAY, with its value                     1.0, 1.1, 1.3
+word-aligned address
+Write of CTRL                                     OKAY, at any time, unless refused below  1.0, 1.1, 1.3
+Write of CTRL with enable = 1 while the schedule  ERROR, enable stays 0                    1.0, 1.1, 1.3
 is not one of the accepted ones or REF_SLOT is
 not an active slot (or is 3)
-Write of STATUS                                   OKAY; each 1 in [9:8] clears that bit    1.0, 1.1
-Write of a CFG register while enable is 0 and     OKAY, the register takes the value       1.0, 1.1
+Write of STATUS                                   OKAY; each 1 in [9:8] clears that bit    1.0, 1.1, 1.3
+Write of a CFG register while enable is 0 and     OKAY, the register takes the value       1.0, 1.1, 1.3
 STATUS.idle is 1
-Write of a CFG register at any other time         ERROR, nothing changes                   1.0, 1.1
-Write of ID                                       ERROR, nothing changes                   1.0, 1.1
+Write of a CFG register at any other time         ERROR, nothing changes                   1.0, 1.1, 1.3
+Write of ID                                       ERROR, nothing changes                   1.0, 1.1, 1.3
 Write of a counter                                ERROR, nothing changes                   1.0
-Write of a counter, any value                     OKAY, at any time, unless refused        1.1
+Write of a counter, any value                     OKAY, at any time, unless refused        1.1, 1.3
                                                   below; the counter is cleared
-Any access to an unmapped address, a LATTICE      ERROR, nothing changes                   1.0, 1.1
-address with k >= NCAND or s = 3, a size other
-than a word, or an address not word-aligned
-Any access while the core domain is in reset      ERROR                                    1.0, 1.1
+Any access to an unmapped address, or to a        ERROR, nothing changes                   1.0, 1.1, 1.3
+LATTICE address with k >= NCAND or s = 3, at
+any size
+Any access of a size other than a word, or at an  ERROR, nothing changes                   1.0, 1.1
+address not word-aligned
+Read of a mapped register as a byte (hsize        OKAY, with the whole word of that        1.3
+3'b000) at any address, or as a halfword          register on hrdata and the wait states
+(3'b001) with haddr[0] low                        of a word read
+Read as a word at an address not word-aligned,    ERROR                                    1.3
+as a halfword with haddr[0] high, or of a size
+above a word (3'b011 and up)
+Write of a size other than a word, or at an       ERROR, nothing changes                   1.3
+address not word-aligned
+Any access while the core domain is in reset      ERROR                                    1.0, 1.1, 1.3
 (as the hclk side sees it)
-================================================  =======================================  =========
+================================================  =======================================  =============
 
 ERROR is the AHB-Lite two-cycle response (hresp high with hreadyout low, then
 hresp high with hreadyout high). An OKAY access has wait states (hreadyout
 low) while the request crosses to core_clk and back: about four hclk cycles.
 IDLE and BUSY transfers, and transfers with hsel low, get a zero-wait OKAY.
+In release 1.3 the master takes the byte lanes of a byte or halfword read
+from the whole word, as AHB-Lite places them (a byte at haddr[1:0] = 2 is in
+hrdata[23:16], for example). A refused size or alignment gets ERROR at once,
+while an unmapped address or a core reset seen after the request has crossed
+gets it after the wait states, as for a word.
 
 A status bit that is set by an event in the same cycle as software clears it
 stays set. The counters' rules for the same case are given with the registers
