@@ -187,6 +187,48 @@ $(FLOW_RESULTS)/floorplan_plan.tcl $(FLOW_RESULTS)/chains.txt: $(FLOW_RESULTS)/%
 	mkdir -p $(@D) && cp $< $@
 
 check-floorplan-routed: $(FLOW_RESULTS)/floorplan_plan.tcl $(FLOW_RESULTS)/chains.txt
+else ifeq ($(FLOW_ECO),metal)
+# A metal-only fix (FLOW_ECO=metal) takes the place of placement, routing and the timing ECO: the fix's
+# pin moves on the released final DEF, the touched nets routed on the lower metal in a scratch session
+# where every other net is held, and their wiring spliced into the released DEF
+FLOW_RELEASED ?= build/spares/flow
+FLOW_ECO_FILE ?= eco/byte-reads.eco
+FLOW_ECO_NET_LIMIT ?= 0
+
+$(FLOW_RESULTS)/5_eco.scratch.def: $(FLOW_RELEASED)/final.def $(FLOW_ECO_FILE) $(FLOW_RESULTS)/views/$(SRAM_NAME).lef \
+    $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_metal.tcl
+	mkdir -p $(FLOW_RESULTS)/logs
+	$(FLOW_ENV) FLOW_RELEASED_DEF=$(abspath $(FLOW_RELEASED))/final.def FLOW_ECO_FILE=$(abspath $(FLOW_ECO_FILE)) \
+	  FLOW_ECO_NET_LIMIT=$(FLOW_ECO_NET_LIMIT) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
+	  -log $(FLOW_RESULTS)/logs/5_eco_route.log $(FLOW_ROOT)/flow/eco_metal.tcl
+
+$(FLOW_RESULTS)/eco_nets.txt $(FLOW_RESULTS)/5_eco.drc.rpt $(FLOW_RESULTS)/5_eco.antenna.txt: \
+    $(FLOW_RESULTS)/5_eco.scratch.def ;
+
+$(FLOW_RESULTS)/5_eco.def: $(FLOW_RESULTS)/5_eco.scratch.def $(FLOW_RESULTS)/eco_nets.txt $(FLOW_ROOT)/flow/eco_splice.py
+	$(PYTHON) $(FLOW_ROOT)/flow/eco_splice.py --released $(FLOW_RELEASED)/final.def \
+	  --routed $(FLOW_RESULTS)/5_eco.scratch.def --nets $(FLOW_RESULTS)/eco_nets.txt --output $@
+
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_eco.def $(FLOW_MODE_SDC) $(FLOW_ROUTE_COMMON) \
+    $(FLOW_ROOT)/flow/eco_metal_check.tcl
+	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_eco.log \
+	  $(FLOW_ROOT)/flow/eco_metal_check.tcl
+
+$(FLOW_RESULTS)/5_eco_paths.txt: $(FLOW_RESULTS)/5_eco.odb ;
+
+# The same paths' slack on the released layout
+$(FLOW_RESULTS)/5_eco_paths_released.txt: $(FLOW_RELEASED)/final.def $(FLOW_RESULTS)/views/$(SRAM_NAME).lef \
+    $(FLOW_MODE_SDC) $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_metal_check.tcl
+	mkdir -p $(FLOW_RESULTS)/logs
+	$(FLOW_ENV) FLOW_ECO_DEF=$(abspath $(FLOW_RELEASED))/final.def FLOW_ECO_PATHS=$(abspath $@) FLOW_ECO_PATHS_ONLY=1 \
+	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_eco_paths_released.log \
+	  $(FLOW_ROOT)/flow/eco_metal_check.tcl
+
+# The floorplan check holds the fixed layout to the released plan and chain record
+$(FLOW_RESULTS)/floorplan_plan.tcl $(FLOW_RESULTS)/chains.txt: $(FLOW_RESULTS)/%: $(FLOW_RELEASED)/%
+	mkdir -p $(@D) && cp $< $@
+
+check-floorplan-routed: $(FLOW_RESULTS)/floorplan_plan.tcl $(FLOW_RESULTS)/chains.txt
 else
 # A functional ECO (FLOW_ECO=1) takes the place of placement, routing and the timing ECO: the released
 # routed database takes on the resynthesized netlist, to which the released scan chains are given
@@ -214,8 +256,8 @@ endif
 $(FLOW_RESULTS)/5_eco_checks.txt $(FLOW_RESULTS)/5_eco_slack.txt: $(FLOW_RESULTS)/5_eco.odb ;
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/final.tcl
-	$(FLOW_ENV) FLOW_ROUTED_DB=$(abspath $<) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
-	  -log $(FLOW_RESULTS)/logs/6_final.log $(FLOW_ROOT)/flow/final.tcl
+	$(FLOW_ENV) FLOW_ROUTED_DB=$(abspath $<) FLOW_FINAL_FILL=$(if $(filter metal,$(FLOW_ECO)),0,1) \
+	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/6_final.log $(FLOW_ROOT)/flow/final.tcl
 
 $(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.v: $(FLOW_RESULTS)/6_final.odb ;
 
