@@ -282,6 +282,78 @@ eco2-unit: eco2-src
 eco2-bench: eco2-src
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench,mutants,coverage
 
+# The fix on release 1.2's routed layout, in metal alone (flow/eco_metal.tcl). Its netlist of logic is
+# release 1.2's with the fix's pin moves, and the plan fixes the count of nets it may touch.
+ECO2_NETS := 16
+ECO2_FLOW = $(MAKE) FLOW_ECO=metal FLOW_ECO_NET_LIMIT=$(ECO2_NETS) FLOW_RESULTS=$(ECO2_DIR)/flow \
+  FLOW_NETLIST=$(ECO_DIR)/synth/bagley_dml.v
+
+.PHONY: eco2-route eco2-final eco2-equivalence eco2-ci eco2-checks eco2-signoff eco2-paths
+
+eco2-route: spares-final
+	$(ECO2_FLOW) route
+
+eco2-final: eco2-route
+	$(ECO2_FLOW) final
+
+# The layout holds release 1.0's registers, so the proof takes release 1.0's synthesis hints
+eco2-equivalence: eco2-final eco2-src
+	$(MAKE) SYNTH_RTL="$(ECO2_RTL)" EQUIV_REF=$(ECO2_DIR)/equivalence/reference/ref.v \
+	  $(ECO2_DIR)/equivalence/reference/ref.v
+	$(MAKE) equivalence SYNTH_DIR=$(ECO2_DIR)/synth SYNTH_RTL="$(ECO2_RTL)" NETLIST=$(ECO2_DIR)/flow/final.v \
+	  EQUIV_REF=$(ECO2_DIR)/equivalence/reference/ref.v EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_NAME=eco2
+
+# The changed paths' slack on release 1.2's layout and on the fix's
+eco2-paths: eco2-route
+	$(ECO2_FLOW) $(ECO2_DIR)/flow/5_eco_paths_released.txt
+	paste -d '|' $(ECO2_DIR)/flow/5_eco_paths_released.txt $(ECO2_DIR)/flow/5_eco_paths.txt
+
+# What CI adds for the fix: its layout through routing, the route check and equivalence
+eco2-ci: eco2-route eco2-equivalence
+	$(ECO2_FLOW) check-route
+
+# The released plan and chain record, through release 1.2's copies
+.PHONY: eco2-records eco2-picture eco2-handoff eco2-handoff-check eco2-liberty-compare
+eco2-records: spares-records
+	$(ECO2_FLOW) $(ECO2_DIR)/flow/floorplan_plan.tcl $(ECO2_DIR)/flow/chains.txt
+
+# The project's own checks on the fixed layout; scan chains and constraints are release 1.2's
+eco2-checks: eco2-final eco2-records
+	$(ECO2_FLOW) gds check-floorplan-routed check-clock-tree-routed check-route route-sdf
+	$(MAKE) eco2-equivalence eco2-paths
+	$(MAKE) -C tests/xprop run RTL=$(abspath $(ECO2_SRC))/rtl BUILD=$(abspath $(ECO2_DIR))/xprop
+	$(MAKE) -C tests/scan run NETLIST=$(abspath $(ECO2_DIR))/flow/final.v BUILD=$(abspath $(ECO2_DIR))/scan
+	$(MAKE) -C tests/pulse netlist NETLIST=$(abspath $(ECO2_DIR))/flow/final.v RTL=$(abspath $(ECO2_SRC))/rtl \
+	  BUILD=$(abspath $(ECO2_DIR))/pulse
+
+eco2-signoff: eco2-checks
+	$(SIGNOFF) run $(ECO2_CONFIG)
+
+# The used spares and the touched nets' wires (runs/eco-2-slave.png, runs/eco-2-id.png)
+ECO2_PICTURE = FLOW_RESULTS=$(abspath $(ECO2_DIR))/flow PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen
+eco2-picture: eco2-final
+	$(ECO2_PICTURE) FLOW_PICTURE=$(abspath $(ECO2_DIR))/flow/eco-2-slave.png FLOW_PICTURE_AREA="4760 1045 4850 1100" \
+	  openroad -gui -no_init -log $(ECO2_DIR)/flow/logs/picture_slave.log flow/eco_metal_picture.tcl > /dev/null
+	$(ECO2_PICTURE) FLOW_PICTURE=$(abspath $(ECO2_DIR))/flow/eco-2-id.png FLOW_PICTURE_AREA="4300 578 4365 615" \
+	  openroad -gui -no_init -log $(ECO2_DIR)/flow/logs/picture_id.log flow/eco_metal_picture.tcl > /dev/null
+
+# Hand-off views of release 1.3, read back against its sign-off run, and its Liberty models against
+# release 1.2's: the AHB inputs' arcs may move, and any other figure beyond 1 ps fails the compare
+ECO2_HANDOFF = HANDOFF=$(ECO2_DIR)/handoff HANDOFF_CHECK=$(ECO2_DIR)/handoff_check HANDOFF_ARCS=$(ECO2_DIR)/handoff_arcs
+AHB_INPUTS := hsel|haddr.*|htrans.*|hwrite|hsize.*|hwdata.*|hready
+eco2-handoff:
+	$(ECO2_FLOW) $(ECO2_HANDOFF) views
+
+eco2-handoff-check:
+	$(ECO2_FLOW) $(ECO2_HANDOFF) HANDOFF_SIGNOFF=build/signoff/bagley_dml-eco2/report.json \
+	  CONFIG=$(ECO2_CONFIG) handoff-check handoff-arcs
+
+eco2-liberty-compare:
+	status=0; for model in $(subst :,_,$(VIEW_MODELS)); do echo "== $$model"; \
+	  $(PYTHON) flow/liberty_compare.py $(SPARES_DIR)/handoff/bagley_dml_$$model.lib \
+	    $(ECO2_DIR)/handoff/bagley_dml_$$model.lib --expected '$(AHB_INPUTS)' || status=1; \
+	done > $(ECO2_DIR)/liberty_compare.txt; cat $(ECO2_DIR)/liberty_compare.txt; exit $$status
+
 # Hand-off views of the finished layout into build/handoff, their read-back (handoff-check) and the
 # Liberty models' port arcs against the flat netlist (handoff-arcs)
 handoff: views

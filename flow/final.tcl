@@ -17,9 +17,11 @@ set_mode func
 set block [ord::get_db_block]
 
 # Decap and fill in one pass: the widest cell that fits goes first, so the fill cells take the gaps of
-# one and two sites that no decap fits
-filler_placement [concat $decap_cells $fill_cells]
-global_connect
+# one and two sites that no decap fits. A metal-only fix keeps the released decap and fill.
+if {[flow_env FLOW_FINAL_FILL 1]} {
+  filler_placement [concat $decap_cells $fill_cells]
+  global_connect
+}
 check_placement
 
 proc count_masters {pattern} {

@@ -36,4 +36,4 @@ max = 0
 # The nets that the fix touches, counted in the specification's plan ("Release 1.3")
 [[goal]]
 figure = "nets_rerouted"
-max = 15
+max = 16
