@@ -364,6 +364,87 @@ the working copy, and the release run repeats them.
        cells"). Static drop does not depend on decap, and dynamic drop is
        not analysed
 
+Release 1.3 fix
+---------------
+
+Release 1.3 serves byte and halfword reads in metal alone, with release 1.2's
+spares (specification, "Release 1.3 fix"; run record "Release 1.3, byte and
+halfword reads"). The plan's failing cases, worked through with the plan, are
+these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A narrow-read term without the core's state serves a byte read while
+       the core domain is in reset, so the request waits on a side that
+       cannot answer and the bus stalls.
+     - High
+     - The term takes ``net42811`` (core not up) in the same nor2 as
+       hwrite, so a narrow read while the core is down still gets ERROR.
+     - Bench run registers: byte reads while core_rst_n is low, and in the
+       first hclk cycle after the slave sees the core up
+   * - F2
+     - A term without hwrite also serves byte and halfword writes, which the
+       core side would take as word writes of partial data.
+     - High
+     - hwrite enters the term's first nor2, so every write keeps release
+       1.2's rule.
+     - Bench run registers and the bridge unit bench: writes of every size
+       and alignment get ERROR and change nothing
+   * - F3
+     - A term on hsize[1:0] alone serves a misaligned halfword
+       (haddr[0] high) and sizes above a word (hsize[2] set).
+     - Medium
+     - hsize[2] and hsize[1] enter the nor2, and hsize[0] with haddr[0] the
+       a21oi.
+     - Bench and unit bench rows of every size and alignment
+   * - F4
+     - Taking the ID bit from the decode net ``_002186_`` routes that net
+       again, and its met4 wire with it, so a frozen layer changes.
+     - High
+     - The bit takes ``eco_net45806``, the decode already gated by reg_req,
+       whose wire stays on met1 to met3.
+     - Sign-off's frozen group with met4, via3, met5 and via4 kept, and the
+       GDS comparison with release 1.2
+   * - F5
+     - Routing every touched net from scratch moves wire that need not move
+       and can leave a long net such as ``net42811`` on new tracks.
+     - Medium
+     - A net that only gains pins keeps its wire, which the router extends.
+       Only nets that lose a pin, and the one that makes way, are routed
+       again.
+     - Sign-off's frozen group holds nets_rerouted to the plan's 16
+   * - F6
+     - The spare outputs are li1 pins without a contact, so a wire to them
+       needs mcon, and a plan that claims met1 to met3 alone orders too few
+       masks.
+     - Medium
+     - The plan lists mcon, met1 to met3, via and via2 as the masks that may
+       change, and li1 and the layers below it as unchanged.
+     - GDS comparison with release 1.2, layer by layer
+   * - F7
+     - A used spare with an input left on its tie, or on no net, reads
+       constant or floating.
+     - High
+     - Every input of a used spare is named in the fix, and the fix's mux
+       takes its select on its own A1.
+     - The plan check with the fix's file: used spares listed, none with an
+       input tied or open, and a mutant of each kind fails
+   * - F8
+     - Four more gate levels on the AHB inputs' paths could eat the input
+       budget at ss, and the ID bit's extra load the read path's.
+     - Low
+     - The paths had several ns in hand (specification, "Release 1.3 fix").
+     - The changed paths' slack before and after (``make eco2-paths``) and
+       sign-off's slack group
+
 Status on the release
 ---------------------
 

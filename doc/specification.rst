@@ -287,6 +287,13 @@ else is the same in both releases, the ERROR on a write of ID included, and a
 counter write while the core domain is in reset still gets ERROR like any
 other access.
 
+Release 1.2 adds spare cells and keeps release 1.1's function. Release 1.3,
+a metal-only fix of release 1.2 (see Floorplan, "Release 1.3 fix"), serves a
+read of a byte at any address, of a halfword with haddr[0] low and of a word
+with haddr[1:0] zero, with the whole word on hrdata. The slave decides this in
+the address phase, as it decides a refusal, and the read then crosses like a
+word read. Writes still have to be aligned words, and ID gives version 3.
+
 Clocks, controllers and modes
 -----------------------------
 
@@ -558,6 +565,81 @@ the scan sign-off of release 1.1. The floorplan and scan checks still find 16
 chains of 18,548 flops, the floorplan check reports the spare flops and
 clock gates it leaves out, and the clock tree check leaves the spares' tied
 scan enables out of the scan_en tree.
+
+Release 1.3 fix
+~~~~~~~~~~~~~~~
+
+Release 1.3 serves byte and halfword reads (interface specification,
+"Access rules") and moves ID to version 3 as a change of release 1.2's layout
+in metal alone. No cell is added, removed, moved or resized. Five spares of
+island 103, beside the AHB slave at the east end, form the new term of the
+slave's decision, and one tied input of the read mux takes the ID bit. The
+fix is written as pin moves in eco/byte-reads.eco, on release 1.2's netlist
+and names.
+
+Slave decision. In release 1.2 the net ``_053205_`` (nor3 ``_119124_``) is
+high when the core is up (``net42811`` is its inverse) and the transfer is an
+aligned word, and it feeds the READY state's two next-state terms
+(``_127637_`` A2 and ``_127640_`` A1). Release 1.3 ORs into it a narrow read,
+which is a read while the core is up, with hsize[2:1] zero and not both
+hsize[0] and haddr[0]. Writes and words keep release 1.2's term, so the
+outcome of every other access is unchanged.
+
+===========  ===================  ====================================  =======================  =========
+Term         Spare                Inputs                                Output net               Reach
+===========  ===================  ====================================  =======================  =========
+size small   spare_i103_nor2_0    hsize[2], hsize[1] (port buffers)     eco2_narrow_size         38.0 um
+read, up     spare_i103_nor2_1    net42811, hwrite (port buffer)        eco2_read_core_up        51.8 um
+not narrow   spare_i103_nand2_0   eco2_narrow_size, eco2_read_core_up   eco2_narrow_read_n       18.8 um
+fits         spare_i103_aoi21_0   hsize[0], haddr[0], the above         eco2_narrow_read_fits    37.5 um
+accepted     spare_i103_mux2_0    S and A1 the above, A0 _053205_       eco2_access_fits         85.5 um
+===========  ===================  ====================================  =======================  =========
+
+The mux with its select on its own A1 input is an OR (X = S ? 1 : A0) in the
+one gate of the mix that gives it. Reach is the Manhattan distance, cell
+centre to cell centre, from the spare to the farthest existing cell that it
+joins (for ``net42811``, its nearest existing load), all within the plan's
+175 um.
+
+ID. ID[8] is 0 in version 2 and 1 in version 3. The read-data flop of bit 8
+(``u_regs.reg_rdata[8]``) loads the AND-OR of the bit-8 read terms with
+reg_req, and the first of them, a221oi ``_109907_``, has its C1 input tied low
+(``eco_net45684``, left by release 1.1). C1 moves to ``eco_net45806``, which
+is the ID decode ANDed with reg_req (it already serves ID[9]), so bit 8 takes
+the ID term with no spare. The ID decode net ``_002186_`` itself carries met4
+wiring, which a new route would change, so the gated copy is used, and the
+reg_req in it is the one the read path already ANDs. The C1 pin lies in a
+pocket closed by the vertical met2 of ``u_regs.band_count[8]`` and open only
+towards the old tie, so that net is routed again to make way (it has no wire
+above met3).
+
+Nets. The fix touches 16 nets, and the sign-off configuration holds
+nets_rerouted to that count:
+
+- new, the five spare outputs (``eco2_*``);
+- gaining loads only, whose wires are kept and extended: the port buffer
+  outputs of hsize[0], hsize[1], hsize[2], haddr[0] and hwrite
+  (``hsize_0__port_buffered`` and so on), ``net42811`` and
+  ``eco_net45806``;
+- losing pins, routed again: ``_053205_``, ``spare_i103_tie_lo`` and
+  ``eco_net45684`` (left with its tie cell alone, so it loses its wire);
+- making way: ``u_regs.band_count[8]``.
+
+No old gate loses its driver, so no input is tied. The touched nets are routed
+on met1 to met3. Every other net is held, and met4, via3, met5 and via4 stay
+as released. The masks that may change are met1 to met3 and their vias, via
+and via2, and the contact mcon: the spares' outputs are li1 pins with no
+contact yet, and a wire reaches a pin only through one. The li1 and every
+layer below it must stay as released. Antennas are cured by routing alone,
+with no diode.
+
+Timing. The slave's decision is timed from the AHB inputs, whose input delay
+is 10 ns of hclk's 20 ns (AHB-Lite budget), to the three hclk state flops. The
+new term adds four gate levels (nor2, nand2, a21oi and mux2, about 1.3 ns at
+ss) to a path that had over 6 ns to spare. The ID term adds the load of one
+C1 pin and about 50 um of wire to ``eco_net45806``, inside a core_clk path
+that ends on the read-data flop after reg_req. The run record of release 1.3
+(runs/eco-2.rst) gives each changed path's slack before and after.
 
 Budgets
 -------
