@@ -634,11 +634,12 @@ layer below it must stay as released. Antennas are cured by routing alone,
 with no diode.
 
 Timing. The slave's decision is timed from the AHB inputs, whose input delay
-is 10 ns of hclk's 20 ns (AHB-Lite budget), to the three hclk state flops. The
-new term adds four gate levels (nor2, nand2, a21oi and mux2, about 1.3 ns at
-ss) to a path that had over 6 ns to spare. The ID term adds the load of one
-C1 pin and about 50 um of wire to ``eco_net45806``, inside a core_clk path
-that ends on the read-data flop after reg_req. The run record of release 1.3
+is 10 ns of hclk's 20 ns (AHB-Lite budget), to the hclk state flops. On
+release 1.2's layout the worst such path, from hsize[2], has 5.4 ns of setup
+slack at ss, and the new term puts at most four gate levels (nor2, nand2,
+a21oi and mux2, about 1.3 ns at ss) beside the two that it bypasses. The ID
+term adds one C1 pin and about 50 um of wire to ``eco_net45806``, on a
+core_clk path of 2.2 ns slack at ss that ends on the read-data flop. The run record of release 1.3
 (runs/eco-2.rst) gives each changed path's slack before and after.
 
 Budgets
