@@ -26,8 +26,9 @@ ci: model-test
 	echo "ci: layout exit $$layout, bench groups exit $$status"; \
 	test $$layout -eq 0 && test $$status -eq 0
 
-# The early check runs beside routing, and the three proofs side by side once every layout is built.
-# The ECO's and the spares' proofs share a reference, which is written first.
+# The early check runs beside routing, and the four proofs side by side once the layouts are built,
+# the metal-only fix's layout with its own. The ECO's and the spares' proofs share a reference, which
+# is written first.
 .PHONY: ci-layout ci-proofs
 ci-layout:
 	$(MAKE) synth place check-floorplan
@@ -38,9 +39,9 @@ ci-layout:
 	echo "ci: layouts exit $$layout, early check exit $$status"; \
 	test $$layout -eq 0 && test $$status -eq 0
 	$(MAKE) SYNTH_RTL="$(ECO_RTL)" EQUIV_REF=$(ECO_DIR)/equivalence/reference/ref.v $(ECO_DIR)/equivalence/reference/ref.v
-	$(MAKE) -j3 ci-proofs
+	$(MAKE) -j4 ci-proofs
 
-ci-proofs: equivalence eco-ci spares-ci
+ci-proofs: equivalence eco-ci spares-ci eco2-ci
 
 # Reference model
 model-test:
@@ -358,13 +359,17 @@ eco2-liberty-compare:
 # Liberty models' port arcs against the flat netlist (handoff-arcs)
 handoff: views
 
-# The layout from a clean checkout to GDS, the project's own checks on it, then every sign-off check,
-# for release 1.0, then for its ECO (1.1), then for the spares (1.2)
-signoff: gds check-floorplan check-floorplan-routed check-clock-tree-routed check-route equivalence route-sdf
-	$(MAKE) xprop scan-sim pulse-netlist
-	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) eco-signoff
-	$(MAKE) spares-signoff
+# The layouts from a clean checkout to GDS with the project's own checks on each, and the whole
+# sign-off run of each configuration: release 1.0, its ECO (1.1), the spares (1.2) and the metal-only
+# fix (1.3). Each sign-off run starts as soon as its layout is checked, beside the next layout, at most
+# two at once, 25 minutes apart and with 22 GB free, and build/signoff/queue/memory.txt records the
+# memory in use (runs/release-1.3.rst).
+SIGNOFF_QUEUE = $(PYTHON) flow/signoff_queue.py --logs build/signoff/queue --signoff $(SIGNOFF) --make "$(MAKE)"
+signoff:
+	$(SIGNOFF_QUEUE) \
+	  --step "gds check-floorplan check-floorplan-routed check-clock-tree-routed check-route equivalence route-sdf xprop scan-sim pulse-netlist:$(CONFIG)" \
+	  --step "eco-checks:$(ECO_CONFIG)" --step "spares-checks:$(SPARES_CONFIG)" --step "eco2-checks:$(ECO2_CONFIG)"
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/handoff build/handoff_check build/handoff_arcs $(ECO_DIR) $(SPARES_DIR)
+	rm -rf build/synth build/flow build/signoff build/handoff build/handoff_check build/handoff_arcs $(ECO_DIR) $(SPARES_DIR) \
+	  $(ECO2_DIR)
