@@ -304,6 +304,15 @@ eco2-equivalence: eco2-final eco2-src
 	$(MAKE) equivalence SYNTH_DIR=$(ECO2_DIR)/synth SYNTH_RTL="$(ECO2_RTL)" NETLIST=$(ECO2_DIR)/flow/final.v \
 	  EQUIV_REF=$(ECO2_DIR)/equivalence/reference/ref.v EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_NAME=eco2
 
+# Release 1.2's routed netlist against release 1.3's RTL must be found unequal (exit 1), not merely
+# unproved, which shows that the proof above sees the fix
+.PHONY: eco2-equivalence-released
+eco2-equivalence-released: eco2-equivalence spares-final
+	-$(MAKE) equivalence SYNTH_DIR=$(ECO2_DIR)/synth SYNTH_RTL="$(ECO2_RTL)" NETLIST=$(SPARES_DIR)/flow/final.v \
+	  EQUIV_REF=$(ECO2_DIR)/equivalence/reference/ref.v EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_NAME=eco2_released
+	grep -qx 'exit 1' build/equivalence/runs/eco2_released/result.txt
+	grep -q 'Verdict: NOT-EQUIVALENT' build/equivalence/runs/eco2_released/eqcheck.out
+
 # The changed paths' slack on release 1.2's layout and on the fix's
 eco2-paths: eco2-route
 	$(ECO2_FLOW) $(ECO2_DIR)/flow/5_eco_paths_released.txt
