@@ -16,10 +16,15 @@ import time
 import traceback
 import xml.etree.ElementTree as ElementTree
 
+# Exit 1 is kept for a held layer that differs, so a missing module must stop with 2
 try:
     import klayout.db as db
 except ImportError:
-    import pya as db
+    try:
+        import pya as db
+    except ImportError:
+        print("Error: neither the klayout module nor pya can be imported")
+        sys.exit(2)
 
 # sky130 layer names come from the PDK's KLayout layer properties, read at run time
 LAYER_PROPERTIES = os.path.join("sky130A", "libs.tech", "klayout", "tech", "sky130A.lyp")
@@ -256,11 +261,10 @@ def flat_texts(side, number):
     if layer is None:
         return texts
     iterator = side.top.begin_shapes_rec(layer)
+    iterator.shape_flags = db.Shapes.STexts
     while not iterator.at_end():
-        shape = iterator.shape()
-        if shape.is_text():
-            text = shape.text.transformed(iterator.trans())
-            texts[(text.string, str(text.trans))] += 1
+        text = iterator.shape().text.transformed(iterator.trans())
+        texts[(text.string, str(text.trans))] += 1
         iterator.next()
     return texts
 
