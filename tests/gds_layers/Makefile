@@ -4,6 +4,8 @@
 SHELL := /bin/bash
 ROOT := $(abspath ../..)
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 # Release 1.1 against 1.2, whose spare islands change the base layers
 BEFORE ?= $(ROOT)/build/eco1/flow/final.gds
 AFTER ?= $(ROOT)/build/spares/flow/final.gds
