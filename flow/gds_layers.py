@@ -120,7 +120,6 @@ def flat_counts(layout, layers):
             if shapes.is_empty():
                 continue
             own[number] += shapes.size()
-            own[(number, "text")] += sum(1 for shape in shapes.each(db.Shapes.STexts))
         placed = collections.Counter()
         for instance in cell.each_inst():
             placed[instance.cell_index] += instance.size()
@@ -168,7 +167,6 @@ class Differences:
     def __init__(self):
         self.removed = collections.Counter()
         self.added = collections.Counter()
-        self.texts = collections.Counter()
         self.windows = collections.defaultdict(list)
         self.instances = {"before": collections.Counter(), "after": collections.Counter()}
         self.other = []
@@ -178,8 +176,6 @@ class Differences:
             self.removed[number] += shapes * side.multiplicity[cell_index]
         else:
             self.added[number] += shapes * side.multiplicity[cell_index]
-        if box is None:
-            return
         for trans in placements(side.layout, side.top, cell_index, side.placement_cache):
             self.windows[number].append(box.transformed(trans))
 
@@ -199,13 +195,7 @@ def compare_hierarchy(before, after):
         def handler(shape, properties):
             side = (before, after)[side_index]
             cell = state["cells"][side_index]
-            number = state["layer"]
-            if kind == "text":
-                differences.texts[number] += side.multiplicity[cell.cell_index()]
-                box = None
-            else:
-                box = shape.bbox()
-            differences.add_boxes(side, cell.cell_index(), number, box, 1)
+            differences.add_boxes(side, cell.cell_index(), state["layer"], shape.bbox(), 1)
         return handler
 
     def instance_only(side_index):
@@ -213,11 +203,9 @@ def compare_hierarchy(before, after):
             side = (before, after)[side_index]
             cell = state["cells"][side_index]
             placed = side.layout.cell(instance.cell_index)
-            differences.instances[side.label][placed.name] += instance.size() * side.multiplicity[cell.cell_index()]
+            placed_times = instance.size() * side.multiplicity[cell.cell_index()]
+            differences.instances[side.label][placed.name] += placed_times
             for number, count in side.counts[instance.cell_index].items():
-                if number[1] == "text":
-                    differences.texts[number[0]] += count * instance.size() * side.multiplicity[cell.cell_index()]
-                    continue
                 box = instance.bbox_per_layer(side.layout, side.layers[number])
                 differences.add_boxes(side, cell.cell_index(), number, box, count * instance.size())
         return handler
@@ -240,8 +228,10 @@ def compare_hierarchy(before, after):
 
 
 def window_xor(before, after, number, boxes):
-    """XOR area of the two flat layers inside the union of the windows, in square database units."""
-    window = db.Region(boxes)
+    """XOR area, in square database units, and differing texts of the two flat layers inside the
+    windows. Outside them both layers are the same, so the figures equal those of a flat comparison."""
+    # A text's window is a point, so every window is widened by one unit to keep it in the region
+    window = db.Region([box.enlarged(1, 1) for box in boxes])
     window.merge()
     regions = []
     for side in (before, after):
@@ -251,16 +241,20 @@ def window_xor(before, after, number, boxes):
             continue
         shapes = db.RecursiveShapeIterator(side.layout, side.top, layer, window, False)
         regions.append(db.Region(shapes) & window)
-    return (regions[0] ^ regions[1]).area()
+    return (regions[0] ^ regions[1]).area(), text_difference(before, after, number, window)
 
 
 # Flat comparison
-def flat_texts(side, number):
+def flat_texts(side, number, window=None):
     texts = collections.Counter()
     layer = side.layers.get(number)
-    if layer is None:
+    if layer is None or not any(next(iter(cell.shapes(layer).each(db.Shapes.STexts)), None)
+                                for cell in side.layout.each_cell()):
         return texts
-    iterator = side.top.begin_shapes_rec(layer)
+    if window is None:
+        iterator = side.top.begin_shapes_rec(layer)
+    else:
+        iterator = db.RecursiveShapeIterator(side.layout, side.top, layer, window, False)
     iterator.shape_flags = db.Shapes.STexts
     while not iterator.at_end():
         text = iterator.shape().text.transformed(iterator.trans())
@@ -269,13 +263,17 @@ def flat_texts(side, number):
     return texts
 
 
+def text_difference(before, after, number, window=None):
+    texts = [flat_texts(side, number, window) for side in (before, after)]
+    return sum(((texts[0] - texts[1]) + (texts[1] - texts[0])).values())
+
+
 def flat_xor(before, after, number):
     regions = []
     for side in (before, after):
         layer = side.layers.get(number)
         regions.append(db.Region(side.top.begin_shapes_rec(layer)) if layer is not None else db.Region())
-    texts = [flat_texts(side, number) for side in (before, after)]
-    return (regions[0] ^ regions[1]).area(), sum(((texts[0] - texts[1]) + (texts[1] - texts[0])).values())
+    return (regions[0] ^ regions[1]).area(), text_difference(before, after, number)
 
 
 # Report
@@ -338,12 +336,10 @@ def main():
         if not same and not changed and not any(differences.instances[label] for label in differences.instances):
             raise ReadError("the layouts differ, but no differing shape or instance was reported")
         for number in sorted(present):
+            area, texts = (0, 0)
             if number in changed:
-                area = window_xor(before, after, number, differences.windows[number]) if differences.windows[number] else 0
-            else:
-                area = 0
-            rows.append((number, differences.removed[number], differences.added[number], area,
-                         differences.texts[number]))
+                area, texts = window_xor(before, after, number, differences.windows[number])
+            rows.append((number, differences.removed[number], differences.added[number], area, texts))
         instances = differences.instances
 
     # Table
