@@ -330,11 +330,29 @@ eco2-records: spares-records
 # The project's own checks on the fixed layout; scan chains and constraints are release 1.2's
 eco2-checks: eco2-final eco2-records
 	$(ECO2_FLOW) gds check-floorplan-routed check-clock-tree-routed check-route route-sdf
-	$(MAKE) eco2-equivalence eco2-paths
+	$(MAKE) eco2-equivalence eco2-paths eco2-plan-check eco2-gds-compare
 	$(MAKE) -C tests/xprop run RTL=$(abspath $(ECO2_SRC))/rtl BUILD=$(abspath $(ECO2_DIR))/xprop
 	$(MAKE) -C tests/scan run NETLIST=$(abspath $(ECO2_DIR))/flow/final.v BUILD=$(abspath $(ECO2_DIR))/scan
 	$(MAKE) -C tests/pulse netlist NETLIST=$(abspath $(ECO2_DIR))/flow/final.v RTL=$(abspath $(ECO2_SRC))/rtl \
 	  BUILD=$(abspath $(ECO2_DIR))/pulse
+
+# The spare plan on the fixed layout, with the fix's spares taken as used (listed, none with an input
+# tied or open, and the reach that the unused ones leave), and the used-spare rule's failing cases
+.PHONY: eco2-plan-check eco2-gds-compare
+ECO2_FILE := eco/byte-reads.eco
+eco2-plan-check: eco2-final eco2-records
+	$(PYTHON) flow/spare_check.py --def $(ECO2_DIR)/flow/final.def --plan flow/spare_plan.tcl --lef $(SPARES_LEF) \
+	  --chains $(ECO2_DIR)/flow/chains.txt --eco $(ECO2_FILE) > $(ECO2_DIR)/plan_check.txt; status=$$?; \
+	cat $(ECO2_DIR)/plan_check.txt; test $$status -eq 0 && test "$$(tail -n 1 $(ECO2_DIR)/plan_check.txt)" = PASS
+	$(MAKE) -C tests/spares used BUILD=$(abspath $(ECO2_DIR))/plan_check_cases
+
+# The fixed layout's GDS against release 1.2's, layer by layer: the base layers, li1 and the upper
+# metal must keep their geometry. Then the comparison's own failing cases.
+eco2-gds-compare: eco2-final
+	$(ECO2_FLOW) gds
+	$(MAKE) -C tests/gds_layers check BEFORE=$(abspath $(SPARES_DIR))/flow/final.gds \
+	  AFTER=$(abspath $(ECO2_DIR))/flow/final.gds BUILD=$(abspath $(ECO2_DIR))/gds_layers
+	$(MAKE) -C tests/gds_layers run BUILD=$(abspath $(ECO2_DIR))/gds_layers_cases
 
 eco2-signoff: eco2-checks
 	$(SIGNOFF) run $(ECO2_CONFIG)

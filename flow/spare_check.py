@@ -330,6 +330,8 @@ def read_eco(path):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
+            if words[0] == "reroute" and len(words) == 2:
+                continue
             if words[0] != "connect" or len(words) != 4:
                 raise CheckError(f"{path}:{number}: line not understood: {line.strip()[:200]}")
             moves.append((words[1], words[2], words[3], f"{path}:{number}"))
