@@ -376,10 +376,40 @@ eco2-handoff-check:
 	$(ECO2_FLOW) $(ECO2_HANDOFF) HANDOFF_SIGNOFF=build/signoff/bagley_dml-eco2/report.json \
 	  CONFIG=$(ECO2_CONFIG) handoff-check handoff-arcs
 
+# Nets whose wiring differs from release 1.2's (flow/rerouted_nets.py), and the path behind the move of
+# the hclk minimum period, release 1.3 against 1.2, stage by stage; both read the two releases' views
+.PHONY: eco2-rerouted eco2-liberty-trace
+eco2-rerouted: eco2-final
+	$(PYTHON) flow/rerouted_nets.py --before $(SPARES_DIR)/flow/final.def --after $(ECO2_DIR)/flow/final.def \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(SPARES_LEF) \
+	  $(ECO2_DIR)/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	  --summary-json $(ECO2_DIR)/rerouted.json > $(ECO2_DIR)/rerouted.txt
+	head -n 4 $(ECO2_DIR)/rerouted.txt
+
+ECO2_TRACE_ARGS = TRACE_MODE=func TRACE_CORNER=ss_100C_1v60 TRACE_CLOCK=hclk
+eco2-liberty-trace: eco2-rerouted
+	$(SPARES_FLOW) $(ECO2_TRACE_ARGS) liberty-trace
+	$(ECO2_FLOW) $(ECO2_TRACE_ARGS) liberty-trace
+	$(PYTHON) flow/liberty_trace.py --before $(SPARES_DIR)/flow/liberty_trace_func_ss_100C_1v60_hclk.txt \
+	  --after $(ECO2_DIR)/flow/liberty_trace_func_ss_100C_1v60_hclk.txt --rerouted $(ECO2_DIR)/rerouted.json \
+	  --def $(ECO2_DIR)/flow/final.def --spef-before $(SPARES_DIR)/flow/views_handoff/bagley_dml_slow.spef \
+	  --spef-after $(ECO2_DIR)/flow/views_handoff/bagley_dml_slow.spef > $(ECO2_DIR)/liberty_trace.txt; \
+	status=$$?; cat $(ECO2_DIR)/liberty_trace.txt; exit $$status
+
+# The nets behind the other moves of the Liberty models: the hrdata flops' outputs and ports, and the
+# scan_in[13] port net, release 1.2's slow SPEF against release 1.3's
+ECO2_TRACED_NETS := hrdata_2__port_logic hrdata_3__port_logic hrdata_4__port_logic hrdata[2] hrdata[3] hrdata[4] \
+  scan_in_13__port_buffered scan_in[13] clknet_leaf_2__000770_ clknet_leaf_3__000770_
+.PHONY: eco2-spef-compare
+eco2-spef-compare:
+	$(PYTHON) flow/spef_compare.py $(SPARES_DIR)/flow/views_handoff/bagley_dml_slow.spef \
+	  $(ECO2_DIR)/flow/views_handoff/bagley_dml_slow.spef $(ECO2_TRACED_NETS) | tee $(ECO2_DIR)/spef_compare.txt; \
+	exit $${PIPESTATUS[0]}
+
 eco2-liberty-compare:
 	status=0; for model in $(subst :,_,$(VIEW_MODELS)); do echo "== $$model"; \
 	  $(PYTHON) flow/liberty_compare.py $(SPARES_DIR)/handoff/bagley_dml_$$model.lib \
-	    $(ECO2_DIR)/handoff/bagley_dml_$$model.lib --expected '$(AHB_INPUTS)' || status=1; \
+	    $(ECO2_DIR)/handoff/bagley_dml_$$model.lib --expected '$(AHB_INPUTS)' --list || status=1; \
 	done > $(ECO2_DIR)/liberty_compare.txt; cat $(ECO2_DIR)/liberty_compare.txt; exit $$status
 
 # Hand-off views of the finished layout into build/handoff, their read-back (handoff-check) and the

@@ -44,7 +44,9 @@ foreach source_file [glob $flow_root/constraints/*.sdc] {
 set clock_tree_built 1
 read_sdc [file join $sdc_copy $mode.sdc]
 
-set paths [find_timing_paths -path_delay max -from [get_clocks $clock] -to [get_clocks $clock] \
+# The minimum period leaves out paths from and to ports, so the trace takes registers alone
+set registers [all_registers -clock $clock]
+set paths [find_timing_paths -path_delay max -from $registers -to $registers \
   -group_path_count 1]
 if {[llength $paths] == 0} {
   error "liberty trace: no setup path inside $clock"
@@ -56,7 +58,7 @@ with_output_to_variable text {report_clock_min_period -clocks [get_clocks $clock
 puts $output [string trim $text]
 puts $output "worst_slack [format %.6f [get_property [lindex $paths 0] slack]]"
 with_output_to_variable text {
-  report_checks -path_delay max -from [get_clocks $clock] -to [get_clocks $clock] \
+  report_checks -path_delay max -from $registers -to $registers \
     -format full_clock_expanded -fields {slew cap input_pins nets fanout} -digits 5
 }
 puts $output $text
