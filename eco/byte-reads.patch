@@ -350,3 +350,417 @@
    endtask
  
    // Resets
+--- a/tests/unit/bridge/tb_bridge.sv
++++ b/tests/unit/bridge/tb_bridge.sv
+@@ -27,7 +27,7 @@
+   localparam logic [11:0] RESID_THRESHOLD = 12'h060;
+   localparam logic [11:0] LATTICE         = 12'h100;
+ 
+-  localparam logic [31:0] ID_VALUE = {16'h444C, 8'h02, 8'(NCAND)};
++  localparam logic [31:0] ID_VALUE = {16'h444C, 8'h03, 8'(NCAND)};
+   localparam logic [31:0] SCHED0_RESET = 32'hD951_C840;
+   localparam logic [31:0] SCHED1_RESET = 32'h0000_EA62;
+ 
+@@ -48,6 +48,11 @@
+ 
+   always #10 hclk = ~hclk;
+ 
++  // Rising edges of hclk, for reads placed at a chosen phase of core_clk
++  int hclk_rises = 0;
++
++  always @(posedge hclk) hclk_rises++;
++
+   initial begin
+     #3.7;
+     forever #4.444 core_clk = ~core_clk;
+@@ -577,6 +582,20 @@
+     repeat (cycles) @(posedge hclk);
+   endtask
+ 
++  // Served sizes and offsets: reads of a byte, of a halfword with haddr[0] low and of an aligned
++  // word, and aligned word writes
++  function automatic bit access_fits(input bit write, input logic [2:0] size, input logic [1:0] offset);
++    if (write) begin
++      return size == 3'b010 && offset == 2'b00;
++    end
++    case (size)
++      3'b000: return 1'b1;
++      3'b001: return !offset[0];
++      3'b010: return offset == 2'b00;
++      default: return 1'b0;
++    endcase
++  endfunction
++
+   // Tests
+   task automatic test_reset_values();
+     logic [11:0] addresses [$] = '{ID, CTRL, STATUS, BAND_COUNT, ABORT_COUNT, STALL_COUNT, SCHED0, SCHED1,
+@@ -606,28 +625,34 @@
+     result_t results[$];
+     transfer_t item;
+     int count_before;
++    int served;
++    bit fits;
++    expect_write(RANGE0, 32'h0000_5A3C, 1'b0, "size and offset setup");
+     count_before = requests;
++    served = 0;
+     for (int size = 0; size < 8; size++) begin
+-      if (size == 2) continue;
+-      for (int is_write = 0; is_write < 2; is_write++) begin
+-        item = (is_write != 0) ? write_item(RANGE0, 32'h1234) : read_item(RANGE0);
+-        item.size = 3'(size);
+-        run_transfers('{item}, results);
+-        check(results[0].error && results[0].form_ok && results[0].waits == 1,
+-              $sformatf("hsize %0d %s gets the two-cycle ERROR", size, (is_write != 0) ? "write" : "read"));
+-      end
+-    end
+-    for (int offset = 1; offset < 4; offset++) begin
+-      for (int is_write = 0; is_write < 2; is_write++) begin
+-        item = (is_write != 0) ? write_item(RANGE0 + 12'(offset), 32'h1234) : read_item(RANGE0 + 12'(offset));
+-        run_transfers('{item}, results);
+-        check(results[0].error && results[0].form_ok && results[0].waits == 1,
+-              $sformatf("address offset %0d %s gets the two-cycle ERROR", offset, (is_write != 0) ? "write" : "read"));
++      for (int offset = 0; offset < 4; offset++) begin
++        for (int is_write = 0; is_write < 2; is_write++) begin
++          fits = access_fits(is_write != 0, 3'(size), 2'(offset));
++          if (is_write != 0 && fits) continue;
++          item = (is_write != 0) ? write_item(RANGE0 + 12'(offset), 32'h1234) : read_item(RANGE0 + 12'(offset));
++          item.size = 3'(size);
++          run_transfers('{item}, results);
++          if (fits) begin
++            served++;
++            check(!results[0].error && results[0].form_ok && results[0].data == 32'h0000_5A3C,
++                  $sformatf("hsize %0d read at offset %0d served with the whole word (0x%08h)", size, offset, results[0].data));
++          end else begin
++            check(results[0].error && results[0].form_ok && results[0].waits == 1,
++                  $sformatf("hsize %0d %s at offset %0d gets the two-cycle ERROR", size, (is_write != 0) ? "write" : "read", offset));
++          end
++        end
+       end
+     end
+     settle(8);
+-    check(requests == count_before, "refused sizes and alignments do not cross");
+-    expect_read(RANGE0, 32'h0, "refused writes change nothing");
++    check(requests == count_before + served, "refused sizes and alignments do not cross, served reads cross once");
++    expect_read(RANGE0, 32'h0000_5A3C, "refused writes change nothing");
++    expect_write(RANGE0, 32'h0, 1'b0, "size and offset restore");
+   endtask
+ 
+   task automatic test_unmapped();
+@@ -653,7 +678,7 @@
+   endtask
+ 
+   task automatic test_read_only();
+-    expect_read(ID, 32'h444C_0200 | 32'(NCAND), "ID of release 1.1");
++    expect_read(ID, 32'h444C_0300 | 32'(NCAND), "ID of release 1.3");
+     expect_write(ID, 32'h5A5A_5A5A, 1'b1, "write of ID");
+     expect_write(ID, 32'h0000_0000, 1'b1, "write of ID");
+     expect_read(ID, ID_VALUE, "ID unchanged by a write");
+@@ -1165,8 +1190,26 @@
+     item = read_item(RANGE1);
+     item.size = 3'b001;
+     items.insert(6, item);
+-    expected.insert(6, 0);
+-    expected_error.insert(6, 1);
++    expected.insert(6, 32'h2222);
++    expected_error.insert(6, 0);
++    item = read_item(RESID_THRESHOLD + 12'h3);
++    item.size = 3'b000;
++    items.push_back(item);
++    expected.push_back(32'h8765_4321);
++    expected_error.push_back(0);
++    item = read_item(RANGE2 + 12'h1);
++    item.size = 3'b001;
++    items.push_back(item);
++    expected.push_back(0);
++    expected_error.push_back(1);
++    item = read_item(RANGE2 + 12'h2);
++    item.size = 3'b001;
++    items.push_back(item);
++    expected.push_back(32'h3333);
++    expected_error.push_back(0);
++    items.push_back(read_item(RANGE0));
++    expected.push_back(32'h4444);
++    expected_error.push_back(0);
+     item = write_item(RANGE1, 32'hFFFF);
+     item.address = RANGE1 + 12'h2;
+     items.insert(3, item);
+@@ -1211,21 +1254,28 @@
+         choice = $urandom_range(0, CONFIG_COUNT - 2);
+         case ($urandom_range(0, 9))
+           0: begin
+-            item = read_item(CONFIG_ADDRESS[choice]);
+-            item.size = 3'($urandom_range(3, 7));
+-            choice = -1;
++            item = read_item(CONFIG_ADDRESS[choice] + 12'($urandom_range(0, 3)));
++            item.size = 3'($urandom_range(0, 7));
+           end
+           1: begin
+             item = idle_item(1'($urandom_range(0, 1)), 2'($urandom_range(0, 1)));
+             choice = -2;
+           end
+-          2, 3, 4, 5: begin
++          2: begin
++            item = write_item(CONFIG_ADDRESS[choice] + 12'($urandom_range(0, 3)), $urandom());
++            item.size = 3'($urandom_range(0, 7));
++          end
++          3, 4, 5: begin
+             item = write_item(CONFIG_ADDRESS[choice], $urandom());
+           end
+           default: begin
+             item = read_item(CONFIG_ADDRESS[choice]);
+           end
+         endcase
++        // A size or offset that is not served is refused
++        if (choice >= 0 && !access_fits(item.write, item.size, item.address[1:0])) begin
++          choice = -1;
++        end
+         items.push_back(item);
+         choices.push_back(choice);
+       end
+@@ -1462,6 +1512,225 @@
+     end
+   endtask
+ 
++  // Byte and halfword accesses
++
++  // Every size and offset, read and write, at one word address. A served read returns the whole
++  // word, and refused accesses get ERROR at once and do not cross. A read that fits at an unmapped
++  // address crosses and gets ERROR after the wait states. A refused write would change the register:
++  // CTRL takes enable with an accepted schedule, STATUS clears its set bits and the others take the
++  // inverted word.
++  task automatic narrow_matrix(input logic [11:0] base, input bit mapped, input bit lattice_entry);
++    result_t result;
++    result_t results[$];
++    transfer_t item;
++    logic [31:0] word;
++    logic [31:0] poke;
++    int requests_before;
++    int reads_before;
++    int writes_before;
++    int served;
++    bit fits;
++    string access;
++    word = 32'h0;
++    if (mapped) begin
++      ahb_read(base, result);
++      check(!result.error, $sformatf("word read of 0x%03h before its byte and halfword accesses", base));
++      word = result.data;
++    end
++    poke = (base == CTRL) ? 32'h1 : (base == STATUS) ? 32'h300 : ~word;
++    requests_before = requests;
++    reads_before = lattice_reads;
++    writes_before = lattice_writes;
++    served = 0;
++    for (int is_write = 0; is_write < 2; is_write++) begin
++      for (int size = 0; size < 8; size++) begin
++        for (int offset = 0; offset < 4; offset++) begin
++          fits = access_fits(is_write != 0, 3'(size), 2'(offset));
++          if (is_write != 0 && fits) continue;
++          item = (is_write != 0) ? write_item(base + 12'(offset), poke) : read_item(base + 12'(offset));
++          item.size = 3'(size);
++          access = $sformatf("hsize %0d %s of 0x%03h", size, (is_write != 0) ? "write" : "read", base + 12'(offset));
++          run_transfers('{item}, results);
++          if (fits) begin
++            served++;
++          end
++          if (fits && mapped) begin
++            check(!results[0].error && results[0].form_ok && results[0].data == word,
++                  $sformatf("%s: %s 0x%08h, expected OKAY 0x%08h", access, results[0].error ? "ERROR" : "OKAY", results[0].data, word));
++          end else if (fits) begin
++            check(results[0].error && results[0].form_ok && results[0].waits > 1,
++                  $sformatf("%s gets ERROR after the wait states (%0d)", access, results[0].waits));
++          end else begin
++            check(results[0].error && results[0].form_ok && results[0].waits == 1,
++                  $sformatf("%s gets the two-cycle ERROR at once", access));
++          end
++        end
++      end
++    end
++    settle(4);
++    check(requests == requests_before + served, $sformatf("at 0x%03h only the %0d reads that fit cross", base, served));
++    check(lattice_writes == writes_before, $sformatf("no lattice write from refused writes at 0x%03h", base));
++    check(lattice_reads == reads_before + (lattice_entry ? served : 0),
++          $sformatf("lattice reads from byte and halfword reads at 0x%03h", base));
++    if (mapped) begin
++      expect_read(base, word, "refused writes change nothing");
++    end
++  endtask
++
++  // Every register with a value that a refused write would change: configuration at random values
++  // with an accepted schedule, counters and STATUS bits 9:8 set by events
++  task automatic test_narrow_registers();
++    logic [11:0] unmapped [$] = '{12'h018, 12'h064, 12'h0FC, LATTICE + 12'h0C, LATTICE + 12'(16 * (NCAND - 1)) + 12'h0C,
++                                  LATTICE + 12'(16 * NCAND), 12'h800, 12'hFFC};
++    logic [31:0] values [CONFIG_COUNT];
++    for (int index = 0; index < CONFIG_COUNT - 1; index++) begin
++      values[index] = $urandom() & CONFIG_MASK[index];
++      if (CONFIG_ADDRESS[index] == SCHED0 || CONFIG_ADDRESS[index] == SCHED1 || CONFIG_ADDRESS[index] == REF_SLOT) begin
++        values[index] = CONFIG_RESET[index];
++      end
++      expect_write(CONFIG_ADDRESS[index], values[index], 1'b0, "configuration setup");
++    end
++    expect_write(LATTICE + 12'(16 * (NCAND - 1) + 8), 32'h0001_5A5A, 1'b0, "lattice setup");
++    pulse(band_done_pulse, 2);
++    pulse(band_abort_pulse, 3);
++    pulse(stall_pulse, 4);
++    pulse(tag_error_pulse, 1);
++    foreach (COUNTER_ADDRESS[index]) begin
++      narrow_matrix(COUNTER_ADDRESS[index], 1'b1, 1'b0);
++    end
++    sampled_counts.delete();
++    narrow_matrix(ID, 1'b1, 1'b0);
++    narrow_matrix(CTRL, 1'b1, 1'b0);
++    narrow_matrix(STATUS, 1'b1, 1'b0);
++    for (int index = 0; index < CONFIG_COUNT - 1; index++) begin
++      narrow_matrix(CONFIG_ADDRESS[index], 1'b1, 1'b0);
++    end
++    narrow_matrix(LATTICE, 1'b1, 1'b1);
++    narrow_matrix(LATTICE + 12'(16 * (NCAND - 1) + 8), 1'b1, 1'b1);
++    foreach (unmapped[index]) begin
++      narrow_matrix(unmapped[index], 1'b0, 1'b0);
++    end
++    check(!cfg_enable, "no refused write of CTRL set enable");
++    check_config_outputs(values, "configuration outputs after byte and halfword accesses");
++    expect_read(STATUS, 32'h301, "STATUS bits kept through refused writes");
++    expect_write(STATUS, 32'h300, 1'b0, "clear the status bits");
++    for (int index = 0; index < CONFIG_COUNT - 1; index++) begin
++      expect_write(CONFIG_ADDRESS[index], CONFIG_RESET[index], 1'b0, "configuration restore");
++    end
++  endtask
++
++  // A read whose address phase is taken by the given rising edge of hclk
++  task automatic read_at_rise(input int rise, input transfer_t item, output result_t result);
++    result_t results[$];
++    do begin
++      @(posedge hclk);
++      #1;
++    end while (hclk_rises < rise - 1);
++    check(hclk_rises == rise - 1, $sformatf("read placed at hclk edge %0d in time", rise));
++    run_transfers('{item}, results, 1'b1);
++    result = results[0];
++  endtask
++
++  // Served byte and halfword reads take the wait states of a word read. Four hclk cycles are nine
++  // core cycles less 8 ps, so reads placed a multiple of four cycles apart meet core_clk at almost
++  // the same phase, and a narrow read between two word reads that agree must match them. Each
++  // trial starts 37 cycles after the last, 2.3 ns later in the core cycle.
++  task automatic test_narrow_latency();
++    result_t first;
++    result_t narrow;
++    result_t last;
++    transfer_t item;
++    int start;
++    int agreed = 0;
++    int fewest = 1000;
++    int most = 0;
++    expect_write(RANGE0, 32'h0000_6B2D, 1'b0, "narrow latency setup");
++    start = hclk_rises + 4;
++    for (int trial = 0; trial < 24; trial++) begin
++      item = read_item(RANGE0 + 12'((trial % 3 == 2) ? (trial & 2) : (trial % 4)));
++      item.size = (trial % 3 == 2) ? 3'b001 : 3'b000;
++      read_at_rise(start, read_item(RANGE0), first);
++      read_at_rise(start + 12, item, narrow);
++      read_at_rise(start + 24, read_item(RANGE0), last);
++      check(!narrow.error && narrow.data == 32'h0000_6B2D,
++            $sformatf("hsize %0d read of 0x%03h served with the whole word", item.size, item.address));
++      if (first.waits == last.waits) begin
++        check(narrow.waits == first.waits,
++              $sformatf("hsize %0d read of 0x%03h takes %0d wait states, word reads at the same phase %0d",
++                        item.size, item.address, narrow.waits, first.waits));
++        agreed++;
++        fewest = (narrow.waits < fewest) ? narrow.waits : fewest;
++        most = (narrow.waits > most) ? narrow.waits : most;
++      end
++      start += 37;
++    end
++    $display("INFO byte and halfword reads at the phase of a word read: %0d of 24 trials, %0d to %0d wait states", agreed, fewest, most);
++    check(agreed >= 20, "word reads around a byte or halfword read agree in most trials");
++    check(fewest < most, "narrow latency trials reached both wait state counts");
++    expect_write(RANGE0, 32'h0, 1'b0, "narrow latency restore");
++  endtask
++
++  // Byte reads over a core reset: refused while the core is in reset, refused in the cycle before
++  // the hclk side sees it up, and served in the first cycle after
++  task automatic test_narrow_core_up();
++    result_t results[$];
++    transfer_t item;
++    for (int trial = 0; trial < 2; trial++) begin
++      @(posedge core_clk);
++      #1.1;
++      core_rst_n = 1'b0;
++      settle(1);
++      item = read_item(ID + 12'(2 * trial));
++      item.size = 3'(trial);
++      run_transfers('{item}, results);
++      check(results[0].error && results[0].form_ok && results[0].waits == 1,
++            $sformatf("hsize %0d read of ID while the core is in reset gets ERROR at once", trial));
++      @(posedge hclk);
++      #1;
++      core_rst_n = 1'b1;
++      item = read_item(ID + 12'(trial + 1));
++      item.size = 3'b000;
++      if (trial == 0) begin
++        wait (u_reset_sync_core_up.u_sync.stage_first);
++        #1;
++        run_transfers('{item}, results, 1'b1);
++        check(results[0].error && results[0].form_ok,
++              "byte read in the last cycle before the hclk side sees the core up gets ERROR");
++      end else begin
++        wait (core_up);
++        #1;
++        run_transfers('{item}, results, 1'b1);
++        check(!results[0].error && results[0].form_ok && results[0].data == ID_VALUE,
++              $sformatf("byte read in the first cycle the hclk side sees the core up: %s 0x%08h",
++                        results[0].error ? "ERROR" : "OKAY", results[0].data));
++      end
++      wait_core_up();
++    end
++  endtask
++
++  // Byte and halfword reads taken in the first cycle after hresetn rises
++  task automatic test_narrow_after_hresetn();
++    result_t results[$];
++    transfer_t item;
++    expect_write(RANGE2, 32'h0000_C35A, 1'b0, "hresetn setup");
++    for (int trial = 0; trial < 5; trial++) begin
++      item = read_item(RANGE2 + 12'((trial < 4) ? trial : 2));
++      item.size = (trial < 4) ? 3'b000 : 3'b001;
++      @(posedge hclk);
++      #1;
++      hresetn = 1'b0;
++      repeat (2) @(posedge hclk);
++      #1;
++      hresetn = 1'b1;
++      run_transfers('{item}, results, 1'b1);
++      check(results[0].address_waits == 0 && !results[0].error && results[0].form_ok && results[0].data == 32'h0000_C35A,
++            $sformatf("hsize %0d read of 0x%03h in the first cycle after hresetn: %s 0x%08h", item.size, item.address,
++                      results[0].error ? "ERROR" : "OKAY", results[0].data));
++      settle(2);
++    end
++    expect_write(RANGE2, 32'h0, 1'b0, "hresetn restore");
++  endtask
++
+   // Sequence
+   initial begin
+     repeat (3) @(posedge hclk);
+@@ -1488,9 +1757,12 @@
+     test_counter_traffic();
+     test_lattice();
+     test_back_to_back();
++    test_narrow_registers();
+     test_latency();
++    test_narrow_latency();
+     test_random_traffic();
+     test_core_down();
++    test_narrow_core_up();
+     test_counter_core_reset();
+     core_reset_sweep(REGISTER_READ);
+     core_reset_sweep(REGISTER_WRITE);
+@@ -1499,6 +1771,7 @@
+     hresetn_sweep(REGISTER_READ);
+     hresetn_sweep(REGISTER_WRITE);
+     hresetn_sweep(LATTICE_READ);
++    test_narrow_after_hresetn();
+     test_random_traffic();
+ 
+     $display("INFO OKAY read at rest: %0d to %0d wait states", waits_min[0][0], waits_max[0][0]);
