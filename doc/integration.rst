@@ -95,6 +95,31 @@ Cells in the final layout              90,837                92,605
 Release 1.2's hand-off views come from the spare layout (``make
 spares-handoff spares-handoff-check``, into build/spares/handoff).
 
+Release 1.3
+-----------
+
+Release 1.3 changes only the metal layers of release 1.2 (run record
+"Release 1.3, byte and halfword reads"). The lane now answers byte reads at
+any address and halfword reads with haddr[0] low with OKAY and the whole
+word, so the master takes its byte lanes, and ID reads version 3. Writes
+stay aligned words (interface specification, "Access rules"). The masks
+that change are mcon, met1, via, met2, via2 and met3. Every base layer, li1,
+met4, via3, met5 and via4 keep release 1.2's geometry, as does every cell.
+
+Five spares of island 103 are now in use (``spare_i103_nor2_0``,
+``nor2_1``, ``nand2_0``, ``aoi21_0`` and ``mux2_0``), and the tie cell
+``eco47892`` left by release 1.1 has no load any more. In the hand-off
+netlist the used spares drive nets named ``eco2_*``. No port, pin, clock
+tree or scan chain changes, and the LEF abstract is release 1.2's. The
+Liberty models change where the AHB inputs pass the new term: hwrite's setup
+at ss grows by up to 1.67 ns, the hclk minimum period in func from 6.46 to
+7.16 ns at ss (the core-up path through the new term) and core_rst_n's setup
+in test mode by up to 1.13 ns, all far inside the 20 ns hclk. A few
+clock-to-output arcs of hrdata move by up to 7 ps from coupling to the new
+wires. The models must be delivered again. Release 1.3's hand-off views come
+from its layout (``make eco2-handoff eco2-handoff-check``, into
+build/eco2/handoff).
+
 Two lanes
 ---------
 

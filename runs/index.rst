@@ -32,6 +32,9 @@ Spares, grid at full reach  plan check      +0.158     0           +0.11  -     
 Spares, east end at 15 um   plan check      -          -           -      -         0    104 islands, window +2.2 pts
 Spares, final               sign-off PASS   +0.263     0           +0.10  -         0    1,768 added, 0 moved
 Release 1.2, fresh clone    release PASS    +0.263     0           +0.10  -         0    same DEF as the line above
+Metal fix, all rerouted      scratch route   -          -           -      -         2    shorts at C1 and eco48020 B
+Metal fix, band_count[8]    scratch route   -          -           -      -         1    short at eco48020 B
+Metal fix, kept wires       sign-off        +0.263     0           +0.10  -         0    0 added, 16 nets rerouted
 ==========================  ==============  =========  ==========  =====  ========  ===  ============================
 
 WNS and TNS are func core_clk at ss: with 3.8 ns of ideal clock latency up
@@ -44,5 +47,5 @@ route-closure.rst, equivalence.rst, clock-tree.rst, frozen-outline.rst,
 signoff.rst, handoff.rst for the hand-off views of the final layout,
 release-1.0.rst, handoff-arcs.rst for the Liberty models' port arcs
 against the flat netlist, eco-1.rst for release 1.1's ECO,
-release-1.1.rst, spares.rst for release 1.2's spare cells, and
-release-1.2.rst.
+release-1.1.rst, spares.rst for release 1.2's spare cells,
+release-1.2.rst, and eco-2.rst for release 1.3's metal-only fix.
