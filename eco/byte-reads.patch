@@ -41,6 +41,125 @@
 +  localparam logic [7:0] ID_VERSION = 8'h03;
  
  endpackage
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -67,15 +67,27 @@
+                    shift BAND_COUNT must read 1, since the readout is done,
+                    and a clear takes it to 0 with words still in the output
+                    FIFO. A reset follows, then reconfigure and amp_two_quad.
+-``registers``      Reset values (ID 0x444C_020D), access rules, refused
++``registers``      Reset values (ID 0x444C_030D), access rules, refused
+                    enables, ERROR cases, IDLE, BUSY and pipelined transfers,
+                    every configuration write while enabled (ERROR, nothing
+                    changes), STATUS W1C, and a disable in mid-band. Writes of
+-                   ID get ERROR and counter writes OKAY. ABORT_COUNT is
+-                   cleared from 2, with a read right behind the clear. Last,
+-                   counter writes while core_rst_n is low get ERROR, and
+-                   after its release ERROR until the hclk side sees the core
+-                   up, then OKAY.
++                   ID get ERROR and counter writes OKAY. Once the lane is
++                   idle after that disable, with STATUS bit 9 set and
++                   ABORT_COUNT at 2, every size and offset is read and
++                   written at ID, CTRL, STATUS, ABORT_COUNT, DIST_OFFSET, a
++                   lattice entry, lattice k = NCAND and s = 3, and the
++                   unmapped 0x018. A served byte or halfword read must return
++                   what a word read returns, and a refused write must change
++                   nothing. Byte and halfword reads of DIST_OFFSET are placed
++                   between two word reads at the same core_clk phase and must
++                   take their wait states. ABORT_COUNT is then cleared from
++                   2, with a read right behind the clear. Last, counter
++                   writes while core_rst_n is low get ERROR, and after its
++                   release ERROR until the hclk side sees the core up, then
++                   OKAY. Three more core resets follow, with byte reads of ID
++                   in every hclk cycle from the release to the first one
++                   served, and byte and halfword reads in the first cycle
++                   after hresetn.
+ ``tag_errors``     The three tag errors in pass 11, one at each of the first,
+                    middle and last beat; all three kinds at each of those
+                    beats of pass 1; a new band starting in the middle of
+@@ -151,45 +163,55 @@
+ Mutants and coverage
+ --------------------
+ 
+-This is release 1.1's bench: it expects ID version 2 and counter writes that
+-clear, and it runs on release 1.1's RTL. design.json gives scan_clk its
+-40.0 ns period, which the amplitude run applies, so the bench group passes its
+-item clock/scan_clk. Two runs of the sign-off command gave the figures below,
+-run B at commit 9b021c0 (release 1.0's RTL and bench) and run C at the same
+-commit with eco/counter-clear.patch applied (release 1.1):
++This is release 1.3's bench: it expects ID version 3, counter writes that
++clear, and byte and halfword reads that are served with the whole word, and it
++runs on release 1.3's RTL. design.json gives scan_clk its 40.0 ns period, which
++the amplitude run applies, so the bench group passes its item clock/scan_clk.
++Three runs of the sign-off command gave the figures below, run B at commit
++9b021c0 (release 1.0's RTL and bench), run C at the same commit with
++eco/counter-clear.patch applied (release 1.1), and run D on release 1.3's
++patched copy (``make eco2-src``):
+ 
+ B. ``signoff run signoff/bagley_dml.toml -j 4 --only
+    design,bench,coverage,mutants --out build/so_main_full``
+ C. ``signoff run signoff/bagley_dml.toml -j 4 --only
+    design,bench,coverage,mutants --out build/so``
++D. ``signoff run signoff/bagley_dml_eco2.toml -j 4 --only
++   lock,design,bench,mutants,coverage``
+ 
+-All four groups passed in both runs.
++All four groups passed in every run.
+ 
+-=================================  ===================  ===================
+-Figure                             Release 1.0 (B)      Release 1.1 (C)
+-=================================  ===================  ===================
+-Bench runs                         12 of 12 pass        12 of 12 pass
+-Mutants, all modules               29 of 30 caught      29 of 30 caught
+-                                   (96.7%), 1 survivor  (96.7%), 1 survivor
+-Mutants, control logic             20 of 20 (100%)      20 of 20 (100%)
+-Line coverage                      820 of 822 (99.76%)  823 of 825 (99.76%)
+-Branch coverage                    334 of 335 (99.70%)  337 of 338 (99.70%)
+-pairs_per_cycle (workload)         1.00000              1.00000
+-Runs, simulated time               4.75 ms              4.77 ms
+-Runs, time together                27.0 s               35.3 s
+-=================================  ===================  ===================
++=============================  ==============  ==============  ==============
++Figure                         1.0 (B)         1.1 (C)         1.3 (D)
++=============================  ==============  ==============  ==============
++Bench runs                     12 of 12 pass   12 of 12 pass   12 of 12 pass
++Mutants, all modules           29 of 30        29 of 30        29 of 30
++Mutants, control logic         20 of 20        20 of 20        20 of 20
++Line coverage                  820 of 822      823 of 825      824 of 826
++Branch coverage                334 of 335      337 of 338      346 of 347
++pairs_per_cycle (workload)     1.00000         1.00000         1.00000
++Runs, simulated time           4.75 ms         4.77 ms         4.84 ms
++Runs, time together            27.0 s          35.3 s          29.8 s
++=============================  ==============  ==============  ==============
+ 
+ The time is the sign-off command's own sum over the runs, and it varies from
+ one run to the next on the same sources. The simulated time is the sum of the
+ times at which the runs finish, as their logs give them. In run C one of the
+ drawn mutants inverts the write accept of the new BAND_COUNT clear, and
+-sink_third catches it.
+-
+-On release 1.0's RTL this bench fails, as it should. With rtl/ taken from
+-9b021c0, ``signoff run signoff/bagley_dml.toml -j 4 --only bench`` fails five
+-runs: registers and resets on ID (``register 000 reads 444c010d, expected
+-444c020d``), and amplitude, sink_third and tag_errors on their first counter
+-clear (``... clear and read behind it, A got ERROR``).
++sink_third catches it. The byte and halfword checks add 71 us to the registers
++run (218 us in release 1.1, 289 us in 1.3), about 0.4 s of the group's time.
++A bench group run of release 1.3 on a busy machine took 43.1 s together, over
++the group's budget of 40 s, with the same simulated times.
++
++On the RTL of the release before, this bench fails, as it should. With rtl/
++taken from release 1.1's patched copy, the registers run fails on ID
++(``register 000 reads 444c020d, expected 444c030d``). With release 1.1's
++bridge and release 1.3's package, so that ID is right, it fails on the first
++byte read (``byte read at an unaligned address: read of 005 size 0 got
++ERROR``). Each later group of byte and halfword checks fails on that RTL when
++the groups before it are left out: the sizes and offsets at ID, the wait
++states against word reads, the byte reads over a core reset and the reads
++after hresetn.
+ 
+ One mutant of the current draw survives and cannot be caught:
+ ``u_cordic_1.g_pair[2].y_mid[16]`` stuck at 1 in ``x - (y >>> shift)``. That
 --- a/tb/bagley_dml_tb.sv
 +++ b/tb/bagley_dml_tb.sv
 @@ -38,7 +38,7 @@
