@@ -196,9 +196,12 @@ low) while the request crosses to core_clk and back: about four hclk cycles.
 IDLE and BUSY transfers, and transfers with hsel low, get a zero-wait OKAY.
 In release 1.3 the master takes the byte lanes of a byte or halfword read
 from the whole word, as AHB-Lite places them (a byte at haddr[1:0] = 2 is in
-hrdata[23:16], for example). A refused size or alignment gets ERROR at once,
-while an unmapped address or a core reset seen after the request has crossed
-gets it after the wait states, as for a word.
+hrdata[23:16], for example). The size and alignment rules come first: an
+access that they refuse gets ERROR at once, whatever its address, and so does
+any access while the hclk side sees the core in reset. A served size at an
+unmapped address gets ERROR after the wait states, as a word does. Word
+reads take four or five wait states, by the phase of core_clk, and a byte or
+halfword read takes those of a word read at the same phase.
 
 A status bit that is set by an event in the same cycle as software clears it
 stays set. The counters' rules for the same case are given with the registers
