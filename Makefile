@@ -31,15 +31,23 @@ ci: model-test
 # is written first.
 .PHONY: ci-layout ci-proofs
 ci-layout:
-	$(MAKE) synth place check-floorplan
+	$(MAKE) synth place check-floorplan eco-src eco2-src
 	$(MAKE) early > build/signoff/ci-early.log 2>&1 & early=$$!; \
+	$(MAKE) ci-references > build/signoff/ci-references.log 2>&1 & references=$$!; \
 	$(MAKE) route check-route final eco-final spares-final; layout=$$?; \
-	wait $$early; status=$$?; \
-	cat build/signoff/ci-early.log; \
-	echo "ci: layouts exit $$layout, early check exit $$status"; \
-	test $$layout -eq 0 && test $$status -eq 0
-	$(MAKE) SYNTH_RTL="$(ECO_RTL)" EQUIV_REF=$(ECO_DIR)/equivalence/reference/ref.v $(ECO_DIR)/equivalence/reference/ref.v
+	wait $$early; status=$$?; wait $$references; written=$$?; \
+	cat build/signoff/ci-early.log build/signoff/ci-references.log; \
+	echo "ci: layouts exit $$layout, early check exit $$status, references exit $$written"; \
+	test $$layout -eq 0 && test $$status -eq 0 && test $$written -eq 0
 	$(MAKE) -j4 ci-proofs
+
+# The proofs' references and the fix's synthesis, written beside routing
+.PHONY: ci-references
+ci-references:
+	$(MAKE) $(EQUIV_REF)
+	$(MAKE) eco2-synth
+	$(MAKE) SYNTH_RTL="$(ECO_RTL)" EQUIV_REF=$(ECO_DIR)/equivalence/reference/ref.v $(ECO_DIR)/equivalence/reference/ref.v
+	$(MAKE) SYNTH_RTL="$(ECO2_RTL)" EQUIV_REF=$(ECO2_DIR)/equivalence/reference/ref.v $(ECO2_DIR)/equivalence/reference/ref.v
 
 ci-proofs: equivalence eco-ci spares-ci eco2-ci
 
@@ -297,11 +305,12 @@ eco2-route: spares-final
 eco2-final: eco2-route
 	$(ECO2_FLOW) final
 
-# The layout holds release 1.0's registers, so the proof takes release 1.0's synthesis hints
-eco2-equivalence: eco2-final eco2-src
+# The layout holds release 1.0's registers, so the proof takes release 1.0's synthesis hints. It reads
+# the routed stage's netlist, which the final stage writes again unchanged (eco2-checks compares them).
+eco2-equivalence: eco2-route eco2-src
 	$(MAKE) SYNTH_RTL="$(ECO2_RTL)" EQUIV_REF=$(ECO2_DIR)/equivalence/reference/ref.v \
 	  $(ECO2_DIR)/equivalence/reference/ref.v
-	$(MAKE) equivalence SYNTH_DIR=$(ECO2_DIR)/synth SYNTH_RTL="$(ECO2_RTL)" NETLIST=$(ECO2_DIR)/flow/final.v \
+	$(MAKE) equivalence SYNTH_DIR=$(ECO2_DIR)/synth SYNTH_RTL="$(ECO2_RTL)" NETLIST=$(ECO2_DIR)/flow/5_eco.v \
 	  EQUIV_REF=$(ECO2_DIR)/equivalence/reference/ref.v EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_NAME=eco2
 
 # Release 1.2's routed netlist against release 1.3's RTL must be found unequal (exit 1), not merely
@@ -330,6 +339,7 @@ eco2-records: spares-records
 # The project's own checks on the fixed layout; scan chains and constraints are release 1.2's
 eco2-checks: eco2-final eco2-records
 	$(ECO2_FLOW) gds check-floorplan-routed check-clock-tree-routed check-route route-sdf
+	cmp $(ECO2_DIR)/flow/5_eco.v $(ECO2_DIR)/flow/final.v
 	$(MAKE) eco2-equivalence eco2-paths eco2-plan-check eco2-gds-compare
 	$(MAKE) -C tests/xprop run RTL=$(abspath $(ECO2_SRC))/rtl BUILD=$(abspath $(ECO2_DIR))/xprop
 	$(MAKE) -C tests/scan run NETLIST=$(abspath $(ECO2_DIR))/flow/final.v BUILD=$(abspath $(ECO2_DIR))/scan

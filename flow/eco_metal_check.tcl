@@ -25,12 +25,21 @@ read_scenes
 read_scenes_propagated
 set_mode func
 
-# Changed paths: into the slave's decision from the AHB inputs, and into the read data's ID bit
+# Changed paths: into the slave's decision from the AHB inputs, and into the read data's ID bit. Each
+# corner's extraction serves the changed paths and the slack table.
 set endpoints {u_ahb.state[0]$_DFFE_PN0P_/D u_ahb.state[1]$_DFFE_PN0P_/D u_regs.reg_rdata[8]$_DFFE_PP_/D}
 set file [open $paths_report w]
 puts $file [format "%-8s %-14s %-36s %-6s %9s  %s" mode corner endpoint check "slack" "from"]
+if {!$paths_only} {
+  set slack_file [open ${prefix}_slack.txt w]
+  puts $slack_file [format "%-8s %-9s %-6s %-6s %9s %11s %8s" mode clock corner check "WNS (ns)" "TNS (ns)" failing]
+  close $slack_file
+}
 foreach corner [dict keys $corner_libs] {
   extract_parasitics -ext_model_file [dict get $corner_rc_rules $corner] -for_timing
+  if {!$paths_only} {
+    write_slack_table ${prefix}_slack.txt "Metal ECO" $corner
+  }
   foreach mode $timing_modes {
     set_mode $mode
     foreach endpoint $endpoints {
@@ -60,7 +69,8 @@ if {$paths_only} {
   exit
 }
 
-write_extracted_slack_table ${prefix}_slack.txt "Metal ECO"
 write_db $prefix.odb
+# The routed netlist, as the final stage writes it, so that the proof need not wait for that stage
+write_verilog -remove_cells [concat $decap_cells $fill_cells $tap_master] $prefix.v
 write_stage_report ${prefix}_checks.txt $prefix.drc.rpt
 puts "Metal ECO check: [expr {[clock seconds] - $start}] s"
