@@ -214,7 +214,12 @@ $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_eco.def $(FLOW_MODE_SDC) $(FLOW_ROU
 	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_eco.log \
 	  $(FLOW_ROOT)/flow/eco_metal_check.tcl
 
-$(FLOW_RESULTS)/5_eco_paths.txt $(FLOW_RESULTS)/5_eco.v: $(FLOW_RESULTS)/5_eco.odb ;
+$(FLOW_RESULTS)/5_eco_paths.txt: $(FLOW_RESULTS)/5_eco.odb ;
+
+# The routed netlist in a session of its own, so that the proof can run beside the check
+$(FLOW_RESULTS)/5_eco.v: $(FLOW_RESULTS)/5_eco.def $(FLOW_COMMON) $(FLOW_ROOT)/flow/eco_metal_netlist.tcl
+	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_eco_netlist.log \
+	  $(FLOW_ROOT)/flow/eco_metal_netlist.tcl
 
 # The same paths' slack on the released layout
 $(FLOW_RESULTS)/5_eco_paths_released.txt: $(FLOW_RELEASED)/final.def $(FLOW_RESULTS)/views/$(SRAM_NAME).lef \
