@@ -307,7 +307,8 @@ eco2-final: eco2-route
 
 # The layout holds release 1.0's registers, so the proof takes release 1.0's synthesis hints. It reads
 # the routed stage's netlist, which the final stage writes again unchanged (eco2-checks compares them).
-eco2-equivalence: eco2-route eco2-src
+eco2-equivalence: eco2-src
+	$(ECO2_FLOW) $(ECO2_DIR)/flow/5_eco.v
 	$(MAKE) SYNTH_RTL="$(ECO2_RTL)" EQUIV_REF=$(ECO2_DIR)/equivalence/reference/ref.v \
 	  $(ECO2_DIR)/equivalence/reference/ref.v
 	$(MAKE) equivalence SYNTH_DIR=$(ECO2_DIR)/synth SYNTH_RTL="$(ECO2_RTL)" NETLIST=$(ECO2_DIR)/flow/5_eco.v \
@@ -327,8 +328,14 @@ eco2-paths: eco2-route
 	$(ECO2_FLOW) $(ECO2_DIR)/flow/5_eco_paths_released.txt
 	paste -d '|' $(ECO2_DIR)/flow/5_eco_paths_released.txt $(ECO2_DIR)/flow/5_eco_paths.txt
 
-# What CI adds for the fix: its layout through routing, the route check and equivalence
-eco2-ci: eco2-route eco2-equivalence
+# What CI adds for the fix: its layout through routing, the route check and equivalence. The spliced
+# DEF comes first, then the routed stage's check and the proof run side by side.
+.PHONY: eco2-ci-parts
+eco2-ci: spares-final
+	$(ECO2_FLOW) $(ECO2_DIR)/flow/5_eco.def
+	$(MAKE) -j2 eco2-ci-parts
+
+eco2-ci-parts: eco2-route eco2-equivalence
 	$(ECO2_FLOW) check-route
 
 # The released plan and chain record, through release 1.2's copies
@@ -339,8 +346,8 @@ eco2-records: spares-records
 # The project's own checks on the fixed layout; scan chains and constraints are release 1.2's
 eco2-checks: eco2-final eco2-records
 	$(ECO2_FLOW) gds check-floorplan-routed check-clock-tree-routed check-route route-sdf
-	cmp $(ECO2_DIR)/flow/5_eco.v $(ECO2_DIR)/flow/final.v
 	$(MAKE) eco2-equivalence eco2-paths eco2-plan-check eco2-gds-compare
+	cmp $(ECO2_DIR)/flow/5_eco.v $(ECO2_DIR)/flow/final.v
 	$(MAKE) -C tests/xprop run RTL=$(abspath $(ECO2_SRC))/rtl BUILD=$(abspath $(ECO2_DIR))/xprop
 	$(MAKE) -C tests/scan run NETLIST=$(abspath $(ECO2_DIR))/flow/final.v BUILD=$(abspath $(ECO2_DIR))/scan
 	$(MAKE) -C tests/pulse netlist NETLIST=$(abspath $(ECO2_DIR))/flow/final.v RTL=$(abspath $(ECO2_SRC))/rtl \

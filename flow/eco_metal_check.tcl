@@ -70,7 +70,5 @@ if {$paths_only} {
 }
 
 write_db $prefix.odb
-# The routed netlist, as the final stage writes it, so that the proof need not wait for that stage
-write_verilog -remove_cells [concat $decap_cells $fill_cells $tap_master] $prefix.v
 write_stage_report ${prefix}_checks.txt $prefix.drc.rpt
 puts "Metal ECO check: [expr {[clock seconds] - $start}] s"

@@ -9,6 +9,20 @@ no cell is added, removed, moved or resized. The plan, with each gate and net
 by name, is in the specification ("Release 1.3 fix"), and its failing cases
 F1 to F8 are in the plan review.
 
+The patch (eco/byte-reads.patch, applied by make over release 1.1's) changes
+the slave's refusal and ID_VERSION, the chip bench's registers run, its
+README and the bridge unit bench. Release 1.3's rows were written from the
+interface specification: every size and offset, read and write, at ID, CTRL,
+STATUS, ABORT_COUNT, DIST_OFFSET, a lattice entry, the two unmapped lattice
+cases and an unmapped address; narrow reads' wait states against word reads
+at the same core_clk phase; byte reads in every hclk cycle after a core
+reset's release and in the first cycle after hresetn; and ID 0x444C_030D.
+The bridge unit bench passes 8,005 checks on release 1.3's RTL and fails 295
+on release 1.1's, and the chip bench fails on release 1.1's RTL at each group
+of the new rows. The reference model has no register interface and does not
+change. The one surviving mutant is the known equivalent CORDIC one
+(tb/README.rst).
+
 The fix is a list of pin moves (eco/byte-reads.eco). The metal stage
 (``flow/eco_metal.tcl``, ``make eco2-route``) reads release 1.2's final DEF
 (``1d71310d...``), applies the moves and routes the touched nets on met1 to
@@ -175,13 +189,20 @@ Targets, release 1.2 and 1.3
 ----------------------------
 
 Figures of release 1.3 are from ``signoff run signoff/bagley_dml_eco2.toml``
-in the working copy (03:44 to 05:01, 26 groups passed, before the bench had
-its 1.3 rows: see "Open"), and from ``make eco2-checks``. Release 1.2's are
-from its release run (runs/release-1.2.rst).
+in the working copy at commit d420bd1 (05:18 to 06:46 UTC, 30 groups passed;
+the record group failed only because runs/signoff.csv had no row for this
+configuration yet), and from ``make eco2-checks``. Release 1.2's are from its
+release run (runs/release-1.2.rst).
 
 ================================  ==============================  ==============================
 Item                              Release 1.2                     Release 1.3
 ================================  ==============================  ==============================
+Bench, twelve runs                12 of 12, 55.8 s beside other   12 of 12, 46 s beside other
+                                  work                            work
+Mutants, all and control          29 of 30, 20 of 20              29 of 30, 20 of 20
+Coverage, lines and branches      99.76%, 99.71%                  99.76% (824 of 826), 99.71%
+Gate-level runs                   pass                            24 of 24 (ID 0x444C_030D on
+                                                                  the routed netlist)
 Setup, worst mode and corner      +0.263 ns (func, capture, ss)   +0.263 ns (func, capture, ss)
 Hold, worst                       +0.104 ns (func, ff)            +0.104 ns (func, ff)
 Shift setup at ss                 +2.204 ns                       +2.204 ns
@@ -254,8 +275,9 @@ fresh-clone run is made.
 Open
 ----
 
-- The bench rows of release 1.3, and the mutants and coverage of the patched
-  design: see the README.
+- The bench's twelve runs took 46 s beside other work, over the plan's 40 s,
+  as on release 1.2. The registers run takes 71 us more simulated time with
+  the 1.3 rows.
 - The remaining reach of nor2, aoi21 and mux2 is over 175 um for 3, 7 and 9
   AHB registers, since island 103's were used.
 - hrdata[2]'s 1.6 to 2.7 ps and release 1.2's 9.1 ps were not traced.
