@@ -268,9 +268,25 @@ That move was not traced.
 CI
 --
 
-CI adds the metal stage through routing, its route check and its proof,
-beside the other three proofs. Its time is given in the README once the
-fresh-clone run is made.
+CI adds the metal stage through routing, its route check and its proof.
+The proofs' references and the fix's synthesis are written beside routing,
+and the fix's proof starts from the spliced DEF's netlist (3 s) beside the
+routed stage's check. ``.ci/run`` in fresh clones with an empty HOME and a
+bare PATH passed every time, each beside a whole sign-off run:
+
+==========  =======  ==========================================================
+Commit      Time     Note
+==========  =======  ==========================================================
+5a4c609     2,089 s  The fix's proof waited for its final stage and synthesis,
+                     and ended 3 min after the other proofs
+f97970a     1,868 s  References and synthesis beside routing
+138a07f     1,811 s  Proof beside the check: it ended 20 s after the spares'
+==========  =======  ==========================================================
+
+The layouts took 27.5 min of the last run, slowed by the sign-off run beside
+it. On an idle machine release 1.2's CI took 1,648 s, and the fix now adds
+about 20 s to it, so CI should stay within 30 minutes there. That was not
+shown in this session, which had a sign-off run going throughout.
 
 Open
 ----
@@ -281,4 +297,6 @@ Open
 - The remaining reach of nor2, aoi21 and mux2 is over 175 um for 3, 7 and 9
   AHB registers, since island 103's were used.
 - hrdata[2]'s 1.6 to 2.7 ps and release 1.2's 9.1 ps were not traced.
-- The release run of release 1.3 has not been made.
+- CI's time on an idle machine was not measured with the fix (see "CI").
+- The release run of release 1.3 has not been made, so ``make signoff`` over
+  four configurations and its memory peak have not run yet.
