@@ -34,7 +34,7 @@ Spares, final               sign-off PASS   +0.263     0           +0.10  -     
 Release 1.2, fresh clone    release PASS    +0.263     0           +0.10  -         0    same DEF as the line above
 Metal fix, all rerouted      scratch route   -          -           -      -         2    shorts at C1 and eco48020 B
 Metal fix, band_count[8]    scratch route   -          -           -      -         1    short at eco48020 B
-Metal fix, kept wires       sign-off        +0.263     0           +0.10  -         0    0 added, 16 nets rerouted
+Metal fix, kept wires       sign-off PASS   +0.263     0           +0.10  -         0    0 added, 16 nets rerouted
 ==========================  ==============  =========  ==========  =====  ========  ===  ============================
 
 WNS and TNS are func core_clk at ss: with 3.8 ns of ideal clock latency up

@@ -27,6 +27,20 @@ bagley_dml-eco1,setup_slack_ns,0.267462
 bagley_dml-eco1,synth_cells,83036
 bagley_dml-eco1,timed_endpoints,127944
 bagley_dml-eco1,wire_length_um,4.83471e+06
+bagley_dml-eco2,bench_pairs_per_cycle,1
+bagley_dml-eco2,cell_area_um2,1.13059e+06
+bagley_dml-eco2,core_area_um2,5.42366e+06
+bagley_dml-eco2,die_area_um2,5.48779e+06
+bagley_dml-eco2,excepted_endpoints,6652
+bagley_dml-eco2,exceptions,48
+bagley_dml-eco2,hold_slack_ns,0.103558
+bagley_dml-eco2,max_delays_ns,78.888
+bagley_dml-eco2,period_ns,8.888
+bagley_dml-eco2,power_mw,212.087
+bagley_dml-eco2,setup_slack_ns,0.263358
+bagley_dml-eco2,synth_cells,83156
+bagley_dml-eco2,timed_endpoints,127944
+bagley_dml-eco2,wire_length_um,4.85392e+06
 bagley_dml-spares,bench_pairs_per_cycle,1
 bagley_dml-spares,cell_area_um2,1.13059e+06
 bagley_dml-spares,core_area_um2,5.42366e+06
