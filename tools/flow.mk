@@ -436,13 +436,23 @@ $(FLOW_RESULTS)/routed.png: $(FLOW_RESULTS)/final.def $(FLOW_ROOT)/flow/route_pi
 # The worst path inside one clock of one mode at one corner, read as the Liberty model reads it
 # (flow/liberty_trace.tcl), for flow/liberty_trace.py to compare between two layouts. It reads the
 # final database and the views' SPEF and model, which 'views' writes; a missing input stops it.
+# TRACE_TO (an output port) or TRACE_FROM (an input port) traces that port's path instead, with
+# TRACE_DELAY max or min and TRACE_EDGE rise or fall at the port.
 TRACE_MODE ?= func
 TRACE_CORNER ?= ss_100C_1v60
 TRACE_CLOCK ?= fs_clk
-TRACE_NAME = $(TRACE_MODE)_$(TRACE_CORNER)_$(TRACE_CLOCK)
+TRACE_FROM ?=
+TRACE_TO ?=
+TRACE_DELAY ?= max
+TRACE_EDGE ?=
+TRACE_PORT_NAME = $(subst [,_,$(subst ],,$(TRACE_FROM)$(TRACE_TO)))
+TRACE_NAME = $(TRACE_MODE)_$(TRACE_CORNER)_$(TRACE_CLOCK)$(if $(TRACE_PORT_NAME),_$(TRACE_PORT_NAME)_$(TRACE_DELAY)$(if \
+  $(TRACE_EDGE),_$(TRACE_EDGE)))
 .PHONY: liberty-trace
 liberty-trace:
 	$(FLOW_ENV) FLOW_TRACE_MODE=$(TRACE_MODE) FLOW_TRACE_CORNER=$(TRACE_CORNER) FLOW_TRACE_CLOCK=$(TRACE_CLOCK) \
+	  FLOW_TRACE_FROM='$(TRACE_FROM)' FLOW_TRACE_TO='$(TRACE_TO)' FLOW_TRACE_DELAY=$(TRACE_DELAY) \
+	  FLOW_TRACE_EDGE=$(TRACE_EDGE) \
 	  FLOW_TRACE_REPORT=$(abspath $(FLOW_RESULTS))/liberty_trace_$(TRACE_NAME).txt \
 	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/liberty_trace_$(TRACE_NAME).log \
 	  $(FLOW_ROOT)/flow/liberty_trace.tcl > /dev/null || { tail -n 20 $(FLOW_RESULTS)/logs/liberty_trace_$(TRACE_NAME).log; exit 1; }
