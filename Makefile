@@ -413,6 +413,35 @@ eco2-liberty-trace: eco2-rerouted
 	  --spef-after $(ECO2_DIR)/flow/views_handoff/bagley_dml_slow.spef > $(ECO2_DIR)/liberty_trace.txt; \
 	status=$$?; cat $(ECO2_DIR)/liberty_trace.txt; exit $$status
 
+# The paths behind two ports' moves of the Liberty models, traced as the models time them: hrdata[2]'s
+# clock to output (release 1.3 against 1.2; max and min, rise and fall at the port) and scan_in[3]'s
+# setup and hold to core_clk (release 1.2 against 1.1). Both read the releases' views.
+HRDATA2_TRACE_ARGS = TRACE_MODE=func TRACE_CORNER=ss_100C_1v60 TRACE_CLOCK=hclk TRACE_TO='hrdata[2]'
+SCAN_IN3_TRACE_ARGS = TRACE_MODE=func TRACE_CORNER=ss_100C_1v60 TRACE_CLOCK=core_clk TRACE_FROM='scan_in[3]'
+.PHONY: eco2-hrdata-trace spares-scan-in-trace
+eco2-hrdata-trace: eco2-rerouted
+	status=0; for delay in max min; do for edge in rise fall; do \
+	  name=func_ss_100C_1v60_hclk_hrdata_2_$${delay}_$$edge; \
+	  $(SPARES_FLOW) $(HRDATA2_TRACE_ARGS) TRACE_DELAY=$$delay TRACE_EDGE=$$edge liberty-trace > /dev/null && \
+	  $(ECO2_FLOW) $(HRDATA2_TRACE_ARGS) TRACE_DELAY=$$delay TRACE_EDGE=$$edge liberty-trace > /dev/null || exit 1; \
+	  echo "== $$name"; $(PYTHON) flow/liberty_trace.py --before $(SPARES_DIR)/flow/liberty_trace_$$name.txt \
+	    --after $(ECO2_DIR)/flow/liberty_trace_$$name.txt --rerouted $(ECO2_DIR)/rerouted.json \
+	    --def $(ECO2_DIR)/flow/final.def --floor 0.01 --load-floor 0.02 \
+	    --spef-before $(SPARES_DIR)/flow/views_handoff/bagley_dml_slow.spef \
+	    --spef-after $(ECO2_DIR)/flow/views_handoff/bagley_dml_slow.spef || status=1; \
+	done; done > $(ECO2_DIR)/hrdata_trace.txt; cat $(ECO2_DIR)/hrdata_trace.txt; exit $$status
+
+spares-scan-in-trace: spares-rerouted
+	status=0; for delay in min max; do name=func_ss_100C_1v60_core_clk_scan_in_3_$$delay; \
+	  $(ECO_FLOW) $(SCAN_IN3_TRACE_ARGS) TRACE_DELAY=$$delay liberty-trace > /dev/null && \
+	  $(SPARES_FLOW) $(SCAN_IN3_TRACE_ARGS) TRACE_DELAY=$$delay liberty-trace > /dev/null || exit 1; \
+	  echo "== $$name"; $(PYTHON) flow/liberty_trace.py --before $(ECO_DIR)/flow/liberty_trace_$$name.txt \
+	    --after $(SPARES_DIR)/flow/liberty_trace_$$name.txt --rerouted $(SPARES_DIR)/rerouted.json \
+	    --def $(SPARES_DIR)/flow/final.def --load-floor 0.05 \
+	    --spef-before $(ECO_DIR)/flow/views_handoff/bagley_dml_slow.spef \
+	    --spef-after $(SPARES_DIR)/flow/views_handoff/bagley_dml_slow.spef || status=1; \
+	done > $(SPARES_DIR)/scan_in_trace.txt; cat $(SPARES_DIR)/scan_in_trace.txt; exit $$status
+
 # The nets behind the other moves of the Liberty models: the hrdata flops' outputs and ports, and the
 # scan_in[13] port net, release 1.2's slow SPEF against release 1.3's
 ECO2_TRACED_NETS := hrdata_2__port_logic hrdata_3__port_logic hrdata_4__port_logic hrdata[2] hrdata[3] hrdata[4] \

@@ -22,7 +22,7 @@ PORT = re.compile(
     r"(?P<time>[-0-9.]+)\s+(?P<edge>[\^v])\s+(?P<pin>\S+)\s+\((?P<master>in|out)\)\s*$"
 )
 NET = re.compile(r"^\s+(?P<net>\S+) \(net\)\s*$")
-ADJUST = re.compile(r"^\s+(?P<delay>-?[0-9.]+)\s+(?P<time>-?[0-9.]+)\s+(?P<what>[a-z].*\S)\s*$")
+ADJUST = re.compile(r"^\s+(?P<delay>-?[0-9.]+)\s+(?P<time>-?[0-9.]+)\s+(?:[\^v] )?(?P<what>[a-z].*\S)\s*$")
 HEADER = re.compile(r"^\s*(Startpoint|Endpoint|Path Group|Path Type|Fanout|-{10,}|\(.*\))")
 SLACK = re.compile(r"^\s+(?P<slack>-?[0-9.]+)\s+slack \((MET|VIOLATED)\)\s*$")
 TIMES = re.compile(r"^\s+(?P<time>-?[0-9.]+)\s+data (arrival|required) time\s*$")
