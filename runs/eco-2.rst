@@ -254,9 +254,10 @@ hrdata[3] clock to output              +7.1 ps (ss)    Its flop's output net gai
                                                        (``make eco2-spef-compare``)
 hrdata[4] clock to output              -1.9 ps (ss)    Its flop's output net lost 0.12 fF of
                                                        coupling to the old ``_053205_`` wire
-hrdata[2] clock to output              +2.7 / -1.6 ps  Its nets moved by under 0.1 fF, and its
-                                                       tables' load points were redrawn.
-                                                       Not traced further
+hrdata[2] clock to output              +2.7 / -1.6 ps  Partly traced: every path to the port
+                                                       gains 1.1 to 1.5 ps of slack (see
+                                                       below); one arc's +2.7 ps is not
+                                                       explained
 scan_in[13] setup to core_clk          +1.2 ps (ss)    Its port net gained 0.69 fF of coupling
                                                        to ``eco2_access_fits``
 =====================================  ==============  =========================================
@@ -267,7 +268,44 @@ now reads them (1,722 figures a model instead of 138) and compares tables
 whose load points moved at the newer model's points. Run again on release 1.1
 against 1.2, it finds a largest move of 9.1 ps (scan_in[3] hold to core_clk
 at ss), where runs/spares.rst gave 5.0 ps from the ports that are not buses.
-That move was not traced.
+
+Both were traced afterwards, beside release 1.3's release run at 3 threads,
+on the hand-off views built from the released DEFs (1.1 4fa2e7aa…, 1.2
+1d71310d…, 1.3 86d71833…). flow/liberty_trace.tcl now also traces a port's
+path as the models time it: to an output port, or from an input port with
+the external delay set to zero on the clock's edge, which leaves out the
+constraints' reference pin as the model's setup and hold arcs do.
+
+``make eco2-hrdata-trace`` (1.3 against 1.2, func at ss, max and min, rise
+and fall at the port): all four paths run from u_ahb.hrdata[2]'s flop through
+``hrdata_2__port_buffer``, and each arrives 1.1 to 1.5 ps earlier. The flop's
+output net lost 0.10 fF (0.068 fF of it coupling to ``_127637_``'s pins,
+whose A2 now joins the fix's net), and the port net gained 0.04 fF; the clock
+paths moved by under 0.05 ps. The model writes two clock-to-output arcs for
+the port. The one with an SDF condition moved as the paths did (rise −1.6,
+fall −1.3 ps), and so did the other's rise (−1.6 ps). The other's fall rose by
+2.7 ps at every load point, which none of the four paths shows. Why the
+writer gives the port two arcs, and what the second one's fall follows, was
+not read, so that 2.7 ps stays open.
+
+``make spares-scan-in-trace`` (1.2 against 1.1, func at ss): the path from
+scan_in[3] to u_unwrap.cand[0].u_cand.magnitude[0][5] is the same in both
+layouts. Its data delay did not move. Its hold slack fell by 9.02 ps and its
+setup slack rose by 8.23 ps, which matches the models' 9.06/9.10 ps hold and
+8.22/8.27 ps setup moves. All of it is the capture clock, which arrives 8.9 ps
+later at ss:
+
+- ``clknet_3_4__f_core_trunk_003_clock`` was rerouted past spare island 23's
+  clock gate and gained 4.07 fF (85.44 to 89.51 fF). That gives +4.6 ps at its
+  driver and +2.5 ps at the leaf buffer it feeds, through the slower slew.
+- The leaf's net gained 0.30 fF.
+- ``clknet_0_core_trunk_003_clock`` kept its wiring but gained 0.48 fF of
+  coupling to a net rerouted near island 20's enable flop, which gives +0.5 ps.
+- ``core_clk_port_buffered`` was rerouted past island 85's clock gate and
+  gained 0.80 fF, which gives +0.7 ps at the port buffer and +0.6 ps behind it.
+
+The setup and hold arcs of ports that enter flops under that leaf move
+together with it.
 
 CI
 --
@@ -300,7 +338,9 @@ Open
   time with the 1.3 rows.
 - The remaining reach of nor2, aoi21 and mux2 is over 175 um for 3, 7 and 9
   AHB registers, since island 103's were used.
-- hrdata[2]'s 1.6 to 2.7 ps and release 1.2's 9.1 ps were not traced.
+- hrdata[2]'s second clock-to-output arc gains 2.7 ps on its fall, which
+  none of its paths shows (see "Hand-off views"). Release 1.2's 9.1 ps is
+  traced to the clock net rerouted past spare island 23.
 - CI's time on an idle machine was not measured with the fix (see "CI").
 - The release run of release 1.3 has not been made, so ``make signoff`` over
   four configurations and its memory peak have not run yet.
