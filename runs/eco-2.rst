@@ -341,6 +341,7 @@ Open
 - hrdata[2]'s second clock-to-output arc gains 2.7 ps on its fall, which
   none of its paths shows (see "Hand-off views"). Release 1.2's 9.1 ps is
   traced to the clock net rerouted past spare island 23.
-- CI's time on an idle machine was not measured with the fix (see "CI").
-- The release run of release 1.3 has not been made, so ``make signoff`` over
-  four configurations and its memory peak have not run yet.
+- CI's time on an idle machine was not measured here. The CI service
+  reported 1,473 s for commit fa7fc76, with what else ran on its machine
+  unknown (runs/release-1.3.rst, "CI").
+- The release run of release 1.3 is recorded in runs/release-1.3.rst.

@@ -35,6 +35,7 @@ Release 1.2, fresh clone    release PASS    +0.263     0           +0.10  -     
 Metal fix, all rerouted      scratch route   -          -           -      -         2    shorts at C1 and eco48020 B
 Metal fix, band_count[8]    scratch route   -          -           -      -         1    short at eco48020 B
 Metal fix, kept wires       sign-off PASS   +0.263     0           +0.10  -         0    0 added, 16 nets rerouted
+Release 1.3, fresh clone    release PASS    +0.263     0           +0.10  -         0    same DEF as the line above
 ==========================  ==============  =========  ==========  =====  ========  ===  ============================
 
 WNS and TNS are func core_clk at ss: with 3.8 ns of ideal clock latency up
@@ -48,4 +49,5 @@ signoff.rst, handoff.rst for the hand-off views of the final layout,
 release-1.0.rst, handoff-arcs.rst for the Liberty models' port arcs
 against the flat netlist, eco-1.rst for release 1.1's ECO,
 release-1.1.rst, spares.rst for release 1.2's spare cells,
-release-1.2.rst, and eco-2.rst for release 1.3's metal-only fix.
+release-1.2.rst, eco-2.rst for release 1.3's metal-only fix, and
+release-1.3.rst.
