@@ -45,6 +45,8 @@ module dml_ahb (
   logic [2:0]  state;
   logic [2:0]  state_next;
   logic        start;
+  logic        read_fits;
+  logic        write_fits;
   logic        refuse;
   logic        acknowledge_seen;
   logic [11:0] address;
@@ -75,7 +77,20 @@ module dml_ahb (
 
   // Address phase
   assign start = hsel & hready & htrans[1] & state[2];
-  assign refuse = (hsize != 3'b010) | (haddr[1:0] != 2'b00);
+
+  // Reads of a byte, of an aligned halfword and of an aligned word all return the whole word, and the
+  // master takes its byte lanes. Writes must be aligned words.
+  always_comb begin
+    case (hsize)
+      3'b000: read_fits = 1'b1;
+      3'b001: read_fits = !haddr[0];
+      3'b010: read_fits = (haddr[1:0] == 2'b00);
+      default: read_fits = 1'b0;
+    endcase
+  end
+
+  assign write_fits = (hsize == 3'b010) & (haddr[1:0] == 2'b00);
+  assign refuse = hwrite ? !write_fits : !read_fits;
 
   // hclk state machine
   always_comb begin

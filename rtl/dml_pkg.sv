@@ -27,6 +27,6 @@ package dml_pkg;
 
   // Register file
   localparam logic [15:0] ID_CODE = 16'h444C;
-  localparam logic [7:0] ID_VERSION = 8'h01;
+  localparam logic [7:0] ID_VERSION = 8'h03;
 
 endpackage

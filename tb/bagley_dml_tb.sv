@@ -38,7 +38,7 @@ module bagley_dml_tb;
   localparam logic [11:0] ADDR_RESID_THRESHOLD = 12'h060;
   localparam logic [11:0] ADDR_LATTICE = 12'h100;
 
-  localparam logic [31:0] ID_VALUE = {16'h444C, 8'h01, 8'(NCAND)};
+  localparam logic [31:0] ID_VALUE = {16'h444C, 8'h03, 8'(NCAND)};
   localparam logic [31:0] SCHED0_RESET = 32'hD951_C840;
   localparam logic [31:0] SCHED1_RESET = 32'h0000_EA62;
 
@@ -54,6 +54,8 @@ module bagley_dml_tb;
   localparam logic [1:0] TRANS_BUSY = 2'b01;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
   localparam logic [1:0] TRANS_SEQ = 2'b11;
+  localparam logic [2:0] SIZE_BYTE = 3'b000;
+  localparam logic [2:0] SIZE_HALFWORD = 3'b001;
   localparam logic [2:0] SIZE_WORD = 3'b010;
   localparam int RESP_OKAY = 0;
   localparam int RESP_ERROR = 1;
@@ -201,6 +203,7 @@ module bagley_dml_tb;
   int sb_limit [$];
   int sb_pos = 0;
   int sb_complete = 0;
+  int bands_cleared = 0;
   int words_total = 0;
 
   // AHB master results
@@ -267,6 +270,16 @@ module bagley_dml_tb;
       #(HCLK_PERIOD / 2.0);
       hclk = 1'b0;
       #(HCLK_PERIOD / 2.0);
+    end
+  end
+
+  // Rising edges of hclk, for accesses placed at a chosen phase of core_clk
+  int hclk_rises = 0;
+
+  initial begin : hclk_counter
+    forever begin
+      @(posedge hclk);
+      hclk_rises++;
     end
   end
 
@@ -496,6 +509,27 @@ module bagley_dml_tb;
     logic [31:0] data;
     ahb_transfer(1'b1, addr, value, size, TRANS_NONSEQ, 1'b1, 1'b0, resp, data);
     if (resp != RESP_ERROR) fail($sformatf("%s: write to %h size %0d got %s, expected ERROR", what, addr, size, resp_name(resp)));
+  endtask
+
+  // Sizes and offsets that are served: reads of a byte, of a halfword with haddr[0] low and of an
+  // aligned word, and aligned word writes
+  function automatic bit access_fits(input bit write, input logic [2:0] size, input logic [1:0] offset);
+    if (write) return size == SIZE_WORD && offset == 2'b00;
+    case (size)
+      SIZE_BYTE: return 1'b1;
+      SIZE_HALFWORD: return !offset[0];
+      SIZE_WORD: return offset == 2'b00;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // A byte or halfword read, served with the whole word
+  task automatic read_narrow(input logic [11:0] addr, input logic [2:0] size, input logic [31:0] value, input string what);
+    int resp;
+    logic [31:0] data;
+    ahb_transfer(1'b0, addr, 32'h0, size, TRANS_NONSEQ, 1'b1, 1'b0, resp, data);
+    if (resp != RESP_OKAY || data !== value)
+      fail($sformatf("%s: read of %h size %0d got %s %h, expected OKAY %h", what, addr, size, resp_name(resp), data, value));
   endtask
 
   task automatic read_status(output logic [31:0] status);
@@ -827,6 +861,7 @@ module bagley_dml_tb;
     sb_limit.delete();
     sb_pos = 0;
     sb_complete = 0;
+    bands_cleared = 0;
   endtask
 
   function automatic bit sb_owed();
@@ -935,10 +970,11 @@ module bagley_dml_tb;
     if (sb_owed()) fail("output incomplete");
   endtask
 
+  // BAND_COUNT holds the bands completed since its last clear
   task automatic check_counters(input string what);
-    read_expect(ADDR_BAND_COUNT, 32'(sb_complete), what);
+    read_expect(ADDR_BAND_COUNT, 32'(sb_complete - bands_cleared), what);
     read_expect(ADDR_ABORT_COUNT, 32'(aborts_expected), what);
-    $display("check %s: BAND_COUNT %0d, ABORT_COUNT %0d: ok", what, sb_complete, aborts_expected);
+    $display("check %s: BAND_COUNT %0d, ABORT_COUNT %0d: ok", what, sb_complete - bands_cleared, aborts_expected);
   endtask
 
   task automatic read_stall_count(output logic [31:0] stalls);
@@ -1065,18 +1101,51 @@ module bagley_dml_tb;
     check_counters("sink_half counters");
   endtask
 
+  // STALL_COUNT and BAND_COUNT are cleared while band 0 is read out against band 1's pass 0 and
+  // the interlock stalls the ingest (from about beat 520 of that pass to its end)
   task automatic run_sink_third();
+    int serial;
     logic [31:0] stalls;
+    logic [31:0] stalls_cleared;
+    logic [31:0] after;
+    real start;
+    real cycles;
     start_case("twins_odd");
     sink_mode = SINK_EVERY;
     sink_period = 3;
     stream_bands(0, 1);
-    send_opening(1);
+    serial = drv_serial + 1;
+    fork
+      send_opening(1);
+      begin
+        wait_beats(serial, 700);
+        read_stall_count(stalls_cleared);
+        if (stalls_cleared == 0) fail("STALL_COUNT 0 at beat 700 of band 1 with a sink slower than the window");
+        if (sb_complete != 0 || sb_pos > BAND_WORDS - 200) fail($sformatf("band 0 not in its readout at beat 700 of band 1 (word %0d)", sb_pos));
+        @(negedge hclk);
+        start = $realtime;
+        clear_counter(ADDR_STALL_COUNT, random32(), "STALL_COUNT in mid-band", after);
+        cycles = ($realtime - start) / core_period;
+        if (real'(after) > cycles)
+          fail($sformatf("STALL_COUNT %0d right behind its clear, more than the %0.1f core cycles since", after, cycles));
+        stalls_cleared = after;
+        clear_counter(ADDR_BAND_COUNT, random32(), "BAND_COUNT in mid-band", after);
+        if (after !== 32'h0) fail($sformatf("BAND_COUNT reads %h right behind its clear", after));
+        bands_cleared = sb_complete;
+        $display("check STALL_COUNT %0d and BAND_COUNT 0 right behind their clears in band 0's readout: ok", stalls_cleared);
+      end
+    join
     finish_run(400000.0);
     read_stall_count(stalls);
-    if (stalls == 0) fail("STALL_COUNT 0 with a sink slower than the window");
-    $display("check sink_third: STALL_COUNT %0d: ok", stalls);
+    if (stalls <= stalls_cleared) fail($sformatf("STALL_COUNT %0d, no stall counted after its clear", stalls));
+    $display("check sink_third: STALL_COUNT %0d since its clear: ok", stalls);
     check_counters("sink_third counters");
+
+    // BAND_COUNT cleared again at rest, from band 0's count
+    clear_counter(ADDR_BAND_COUNT, 32'hFFFF_FFFF, "BAND_COUNT at rest", after);
+    if (after !== 32'h0) fail($sformatf("BAND_COUNT reads %h right behind its clear", after));
+    bands_cleared = sb_complete;
+    check_counters("sink_third counters after a clear at rest");
   endtask
 
   task automatic expect_word(input int position, input string what);
@@ -1243,7 +1312,13 @@ module bagley_dml_tb;
     write_expect(ADDR_DIST_OFFSET, shadow[ADDR_DIST_OFFSET[11:2]] ^ 32'h1, RESP_OKAY, "configuration write once idle");
     read_expect(ADDR_DIST_OFFSET, shadow[ADDR_DIST_OFFSET[11:2]], "configuration write once idle");
     $display("check configuration writes while disabled: ERROR until idle, then OKAY: ok");
-    write_error(ADDR_BAND_COUNT, 32'h0, SIZE_WORD, "write of BAND_COUNT");
+    begin
+      logic [31:0] value;
+      read_expect(ADDR_BAND_COUNT, 32'h1, "BAND_COUNT once the readout is done");
+      clear_counter(ADDR_BAND_COUNT, 32'h0, "BAND_COUNT with the band's last words in the output FIFO", value);
+      if (value !== 32'h0) fail($sformatf("BAND_COUNT reads %h right behind its clear", value));
+      $display("check BAND_COUNT 1 once the readout is done, 0 right behind its clear: ok");
+    end
     shift_check(3);
 
     // A shift leaves chain contents in every flop, so the lane restarts from reset
@@ -1396,9 +1471,28 @@ module bagley_dml_tb;
     band = other_band(band);
     tag_error_case(band, PASSES - 1, KIND_MISSING_START, AT_LAST);
 
-    // Every kind at every place of a middle pass
+    // Every kind at every place of a middle pass. ABORT_COUNT is cleared from 3 while the first of
+    // these bands streams, ahead of its error, and counts on from 0.
     for (int kind = 0; kind < 3; kind++)
-      for (int where = 0; where < 3; where++) tag_error_case(0, MIDDLE_PASS, kind, where);
+      for (int where = 0; where < 3; where++) begin
+        if (kind == 0 && where == 0) begin
+          int serial;
+          logic [31:0] after;
+          serial = drv_serial + 1;
+          fork
+            tag_error_case(0, MIDDLE_PASS, kind, where);
+            begin
+              wait_beats(serial, 300);
+              clear_counter(ADDR_ABORT_COUNT, random32(), "ABORT_COUNT in mid-band", after);
+              if (after !== 32'h0) fail($sformatf("ABORT_COUNT reads %h right behind its clear", after));
+              $display("check ABORT_COUNT cleared from %0d in mid-band: ok", aborts_expected);
+              aborts_expected = 0;
+            end
+          join
+        end else begin
+          tag_error_case(0, MIDDLE_PASS, kind, where);
+        end
+      end
 
     // A start of pass 0 in the middle of a pass begins a new band at once. That band is the first
     // readout after the pass 11 aborts and is checked whole.
@@ -1503,25 +1597,30 @@ module bagley_dml_tb;
               12'h400, 12'h800, 12'hFF0, 12'hFFC};
     foreach (addrs[i]) begin
       read_error(addrs[i], SIZE_WORD, "unmapped address");
+      read_error(addrs[i] + 12'(i % 4), SIZE_BYTE, "byte read of an unmapped address");
       write_error(addrs[i], 32'hFFFF_FFFF, SIZE_WORD, "unmapped address");
     end
     $display("check %0d unmapped addresses and LATTICE k >= %0d or s = 3: ERROR: ok", addrs.size(), NCAND);
 
     for (int b = 1; b < 4; b++) begin
       read_error(ADDR_CTRL + 12'(b), SIZE_WORD, "unaligned address");
+      read_narrow(ADDR_CTRL + 12'(b), SIZE_BYTE, shadow[ADDR_CTRL[11:2]], "byte read at an unaligned address");
+      if (b == 2) read_narrow(ADDR_CTRL + 12'(b), SIZE_HALFWORD, shadow[ADDR_CTRL[11:2]], "halfword read at haddr[1]");
+      else read_error(ADDR_CTRL + 12'(b), SIZE_HALFWORD, "halfword read at an odd address");
       write_error(ADDR_CTRL + 12'(b), 32'hFFFF_FFFF, SIZE_WORD, "unaligned address");
       write_error(ADDR_DIST_OFFSET + 12'(b), 32'hFFFF_FFFF, SIZE_WORD, "unaligned address");
       write_error(ADDR_LATTICE + 12'(b), 32'hFFFF_FFFF, SIZE_WORD, "unaligned address");
     end
-    $display("check unaligned addresses: ERROR: ok");
+    $display("check unaligned addresses: word reads, odd halfword reads and writes ERROR, byte reads served whole: ok");
 
     for (int size = 0; size < 8; size++) begin
       if (size == int'(SIZE_WORD)) continue;
-      read_error(ADDR_ID, 3'(size), "size other than a word");
+      if (size < int'(SIZE_WORD)) read_narrow(ADDR_ID, 3'(size), ID_VALUE, "byte or halfword read");
+      else read_error(ADDR_ID, 3'(size), "size above a word");
       write_error(ADDR_CTRL, 32'h1, 3'(size), "size other than a word");
       write_error(ADDR_DIST_OFFSET, 32'hFFFF_FFFF, 3'(size), "size other than a word");
     end
-    $display("check sizes other than a word: ERROR: ok");
+    $display("check sizes other than a word: byte and halfword reads of ID served whole, larger reads and writes ERROR: ok");
     check_registers("after refused accesses");
   endtask
 
@@ -1545,7 +1644,8 @@ module bagley_dml_tb;
   // Two transfers in the AHB pipeline: B's address phase during A's data phase
   task automatic ahb_pair(input bit write_a, input logic [11:0] addr_a, input logic [31:0] data_a,
                           input bit write_b, input logic [11:0] addr_b, input logic [31:0] data_b,
-                          output logic [31:0] read_a, output logic [31:0] read_b);
+                          output logic [31:0] read_a, output logic [31:0] read_b,
+                          input string what = "pipelined transfer");
     int waits;
     @(negedge hclk);
     hsel = 1'b1;
@@ -1562,11 +1662,11 @@ module bagley_dml_tb;
     forever begin
       @(posedge hclk);
       if (hreadyout) break;
-      if (hresp) fail("pipelined transfer A got ERROR");
+      if (hresp) fail({what, " A got ERROR"});
       waits++;
-      if (waits > 64) fail("pipelined transfer A never completes");
+      if (waits > 64) fail({what, " A never completes"});
     end
-    if (hresp) fail("pipelined transfer A got ERROR");
+    if (hresp) fail({what, " A got ERROR"});
     read_a = hrdata;
     @(negedge hclk);
     bus_idle();
@@ -1575,11 +1675,11 @@ module bagley_dml_tb;
     forever begin
       @(posedge hclk);
       if (hreadyout) break;
-      if (hresp) fail("pipelined transfer B got ERROR");
+      if (hresp) fail({what, " B got ERROR"});
       waits++;
-      if (waits > 64) fail("pipelined transfer B never completes");
+      if (waits > 64) fail({what, " B never completes"});
     end
-    if (hresp) fail("pipelined transfer B got ERROR");
+    if (hresp) fail({what, " B got ERROR"});
     read_b = hrdata;
   endtask
 
@@ -1596,6 +1696,230 @@ module bagley_dml_tb;
     if (read_a !== ID_VALUE || read_b !== shadow[ADDR_SCHED1[11:2]]) fail("back-to-back reads return wrong data");
     read_expect(ADDR_DIST_OFFSET, 32'h0000_2468, "pipelined transfers");
     $display("check pipelined transfers: ok");
+  endtask
+
+  // A write of any value clears a counter. The read in the AHB pipeline right behind it is the
+  // first access the bridge can make after the clear.
+  task automatic clear_counter(input logic [11:0] addr, input logic [31:0] data, input string what,
+                               output logic [31:0] after);
+    logic [31:0] unused;
+    ahb_pair(1'b1, addr, data, 1'b0, addr, 32'h0, unused, after, {what, ": clear and read behind it,"});
+  endtask
+
+  // Counter writes while the core domain is in reset get ERROR. After the release they get ERROR
+  // until the hclk side sees the core up (within 3 core plus 3 hclk cycles), then OKAY.
+  task automatic counter_writes_over_core_reset();
+    logic [11:0] addrs [3];
+    int resp;
+    int errors;
+    real bound;
+    addrs = '{ADDR_BAND_COUNT, ADDR_ABORT_COUNT, ADDR_STALL_COUNT};
+    @(negedge hclk);
+    assert_core_reset();
+    foreach (addrs[i]) begin
+      ahb_write(addrs[i], 32'hFFFF_FFFF, resp);
+      if (resp != RESP_ERROR) fail($sformatf("write of counter %h while core_rst_n is low got %s", addrs[i], resp_name(resp)));
+    end
+    release_core_reset();
+    bound = core_release_at + 3.0 * core_period + 3.0 * HCLK_PERIOD + 1.0;
+    errors = 0;
+    forever begin
+      ahb_write(ADDR_STALL_COUNT, 32'h0000_0001, resp);
+      if (resp == RESP_OKAY) break;
+      if (resp != RESP_ERROR) fail($sformatf("write of STALL_COUNT after the core reset release got %s", resp_name(resp)));
+      if (ahb_addr_time > bound)
+        fail($sformatf("write of STALL_COUNT %0.1f ns after the core reset release still ERROR", ahb_addr_time - core_release_at));
+      errors++;
+    end
+    if (errors == 0) fail("first counter write after the core reset release served before the hclk side can have seen it");
+    check_reset_values("after counter writes over a core reset");
+    $display("check counter writes over a core reset: ERROR while it is low, %0d ERROR after the release, then OKAY: ok", errors);
+  endtask
+
+  // Byte and halfword accesses
+
+  // Every size and offset, read and write, at one word address. Reads that fit are served with the
+  // whole word, or get ERROR after the wait states where nothing is mapped; everything else gets
+  // ERROR at once. Aligned word writes change the register, so the callers make them elsewhere.
+  task automatic access_matrix(input logic [11:0] base, input bit mapped, input logic [31:0] poke, input string what);
+    logic [31:0] word;
+    logic [31:0] data;
+    int resp;
+    int served;
+    word = 32'h0;
+    if (mapped) read_value(base, word);
+    served = 0;
+    for (int write = 0; write < 2; write++)
+      for (int size = 0; size < 8; size++)
+        for (int offset = 0; offset < 4; offset++) begin
+          logic [11:0] addr;
+          bit fits;
+          string access;
+          fits = access_fits(1'(write), 3'(size), 2'(offset));
+          if (write && fits) continue;
+          addr = base + 12'(offset);
+          access = $sformatf("%s: %s of %h size %0d", what, write ? "write" : "read", addr, size);
+          ahb_transfer(1'(write), addr, poke, 3'(size), TRANS_NONSEQ, 1'b1, 1'b0, resp, data);
+          if (fits && mapped) begin
+            if (resp != RESP_OKAY || data !== word) fail($sformatf("%s got %s %h, expected OKAY %h", access, resp_name(resp), data, word));
+            served++;
+          end else if (resp != RESP_ERROR) begin
+            fail($sformatf("%s got %s, expected ERROR", access, resp_name(resp)));
+          end else if (fits == (ahb_waits == 1)) begin
+            fail($sformatf("%s got ERROR after %0d wait states, expected %s", access, ahb_waits, fits ? "those of a word read" : "none"));
+          end
+        end
+    if (mapped) begin
+      read_expect(base, word, {what, ": after refused writes"});
+      $display("check %s at %h: %0d reads served with the whole word %h, other reads and every write ERROR at once: ok", what, base, served, word);
+    end else begin
+      $display("check %s at %h: reads that fit ERROR after the wait states, other reads and every write ERROR at once: ok", what, base);
+    end
+  endtask
+
+  // A read whose address phase is taken by the given rising edge of hclk
+  task automatic read_at_rise(input int rise, input logic [11:0] addr, input logic [2:0] size, output int waits, output logic [31:0] data);
+    int resp;
+    wait (hclk_rises >= rise - 1);
+    @(negedge hclk);
+    if (hclk_rises != rise - 1) fail($sformatf("read of %h placed at hclk edge %0d came too late", addr, rise));
+    ahb_transfer(1'b0, addr, 32'h0, size, TRANS_NONSEQ, 1'b1, 1'b1, resp, data);
+    if (resp != RESP_OKAY) fail($sformatf("read of %h size %0d got %s", addr, size, resp_name(resp)));
+    waits = ahb_waits;
+  endtask
+
+  // Served byte and halfword reads take the wait states of a word read. Four hclk cycles are nine
+  // core cycles less 8 ps, so reads placed a multiple of four hclk cycles apart meet core_clk at
+  // almost the same phase. A narrow read placed between two word reads that agree must match them.
+  // Each trial starts 37 hclk cycles after the last, which moves the phase on by 2.3 ns.
+  task automatic check_narrow_waits(input logic [11:0] addr);
+    int trials;
+    int agreed;
+    int fewest;
+    int most;
+    int start;
+    trials = 12;
+    agreed = 0;
+    fewest = 1000;
+    most = 0;
+    start = hclk_rises + 4;
+    for (int trial = 0; trial < trials; trial++) begin
+      logic [2:0] size;
+      logic [1:0] offset;
+      logic [31:0] word;
+      logic [31:0] data;
+      int word_first;
+      int narrow;
+      int word_last;
+      size = (trial % 3 == 2) ? SIZE_HALFWORD : SIZE_BYTE;
+      offset = (size == SIZE_HALFWORD) ? 2'(trial & 2) : 2'(trial);
+      read_at_rise(start, addr, SIZE_WORD, word_first, word);
+      read_at_rise(start + 12, addr + 12'(offset), size, narrow, data);
+      if (data !== word) fail($sformatf("read of %h size %0d returns %h, the word reads %h", addr + 12'(offset), size, data, word));
+      read_at_rise(start + 24, addr, SIZE_WORD, word_last, word);
+      if (word_first == word_last) begin
+        if (narrow != word_first)
+          fail($sformatf("read of %h size %0d took %0d wait states, word reads at the same phase %0d", addr + 12'(offset), size, narrow, word_first));
+        agreed++;
+        fewest = (narrow < fewest) ? narrow : fewest;
+        most = (narrow > most) ? narrow : most;
+      end
+      start += 37;
+    end
+    if (agreed < trials - 2) fail($sformatf("narrow read wait states: the word reads agreed in only %0d of %0d trials", agreed, trials));
+    if (fewest == most) fail($sformatf("narrow read wait states: every trial took %0d, so the phases did not sweep the crossing", fewest));
+    $display("check byte and halfword reads of %h: wait states of a word read at the same phase in %0d of %0d trials (%0d to %0d): ok",
+             addr, agreed, trials, fewest, most);
+  endtask
+
+  // The lane is disabled and idle, STATUS shows a band abort and ABORT_COUNT is not 0, so that a
+  // refused write to any of them would show
+  task automatic check_narrow_accesses();
+    logic [11:0] lattice;
+    if (aborts_expected == 0) fail("byte and halfword accesses need ABORT_COUNT above 0");
+    lattice = lattice_addr(NCAND - 1, 2);
+    access_matrix(ADDR_ID, 1'b1, 32'hFFFF_FFFF, "ID");
+    access_matrix(ADDR_CTRL, 1'b1, 32'h1, "CTRL");
+    access_matrix(ADDR_STATUS, 1'b1, 32'h0000_0300, "STATUS");
+    access_matrix(ADDR_ABORT_COUNT, 1'b1, 32'h0, "ABORT_COUNT");
+    access_matrix(ADDR_DIST_OFFSET, 1'b1, ~shadow[ADDR_DIST_OFFSET[11:2]], "DIST_OFFSET");
+    access_matrix(lattice, 1'b1, ~shadow[lattice[11:2]], "LATTICE");
+    access_matrix(lattice_addr(NCAND, 1), 1'b0, 32'hFFFF_FFFF, "LATTICE k = NCAND");
+    access_matrix(lattice_addr(NCAND - 1, 3), 1'b0, 32'hFFFF_FFFF, "LATTICE s = 3");
+    access_matrix(12'h018, 1'b0, 32'hFFFF_FFFF, "unmapped");
+    check_narrow_waits(ADDR_DIST_OFFSET);
+    check_registers("after byte and halfword accesses");
+  endtask
+
+  // Byte reads of ID from the release of core_rst_n on get ERROR until the hclk side sees the core
+  // up, then are served. While refused they come every three hclk cycles, so three trials start
+  // them zero, one and two cycles after the release, and between them every cycle is read. Every
+  // release falls a multiple of four hclk cycles after the first, at nearly the same core_clk
+  // phase, so the core is seen up in the same cycle of each trial.
+  task automatic narrow_reads_over_core_reset();
+    int refused_last;
+    int served_first;
+    real bound;
+    refused_last = 0;
+    served_first = 1000;
+    for (int trial = 0; trial < 3; trial++) begin
+      int resp;
+      int rise;
+      logic [31:0] data;
+      bit present_now;
+      do @(negedge hclk); while (hclk_rises % 4 != 0);
+      assert_core_reset();
+      fork
+        begin
+          repeat (4) @(negedge hclk);
+          release_core_reset();
+        end
+        begin
+          ahb_transfer(1'b0, ADDR_ID + 12'(trial), 32'h0, SIZE_BYTE, TRANS_NONSEQ, 1'b1, 1'b1, resp, data);
+          if (resp != RESP_ERROR) fail($sformatf("byte read of ID while core_rst_n is low got %s", resp_name(resp)));
+        end
+      join
+      bound = core_release_at + 3.0 * core_period + 3.0 * HCLK_PERIOD + 1.0;
+      repeat (trial) @(negedge hclk);
+      present_now = 1'b1;
+      forever begin
+        ahb_transfer(1'b0, ADDR_ID + 12'(3 - trial), 32'h0, SIZE_BYTE, TRANS_NONSEQ, 1'b1, present_now, resp, data);
+        present_now = 1'b0;
+        rise = $rtoi((ahb_addr_time - core_release_at) / HCLK_PERIOD + 0.5);
+        if (resp == RESP_OKAY) break;
+        if (resp != RESP_ERROR) fail($sformatf("byte read of ID after the core reset release got %s", resp_name(resp)));
+        if (ahb_addr_time > bound) fail($sformatf("byte read of ID %0d hclk cycles after the core reset release still ERROR", rise));
+        refused_last = (rise > refused_last) ? rise : refused_last;
+      end
+      if (data !== ID_VALUE) fail($sformatf("byte read of ID %0d hclk cycles after the core reset release reads %h", rise, data));
+      served_first = (rise < served_first) ? rise : served_first;
+    end
+    if (refused_last == 0) fail("byte read of ID in the first hclk cycle after the core reset release served");
+    if (served_first != refused_last + 1)
+      fail($sformatf("byte reads over a core reset: last ERROR %0d and first served %0d hclk cycles after the release", refused_last, served_first));
+    $display("check byte reads of ID over a core reset: ERROR up to cycle %0d after the release, served with the whole word from cycle %0d: ok",
+             refused_last, served_first);
+  endtask
+
+  // A byte or halfword read presented as hresetn rises is taken in the first cycle and served
+  task automatic narrow_reads_after_hreset();
+    write_expect(ADDR_DIST_OFFSET, 32'h0000_9C3B, RESP_OKAY, "before hresetn");
+    for (int trial = 0; trial < 5; trial++) begin
+      int resp;
+      logic [31:0] data;
+      logic [11:0] addr;
+      logic [2:0] size;
+      real released;
+      addr = ADDR_DIST_OFFSET + 12'((trial < 4) ? trial : 2);
+      size = (trial < 4) ? SIZE_BYTE : SIZE_HALFWORD;
+      pulse_hreset(2);
+      released = $realtime;
+      ahb_transfer(1'b0, addr, 32'h0, size, TRANS_NONSEQ, 1'b1, 1'b1, resp, data);
+      if (resp != RESP_OKAY || data !== shadow[ADDR_DIST_OFFSET[11:2]])
+        fail($sformatf("read of %h size %0d in the first cycle after hresetn got %s %h", addr, size, resp_name(resp), data));
+      if (ahb_addr_time - released > HCLK_PERIOD) fail($sformatf("read of %h size %0d not taken in the first cycle after hresetn", addr, size));
+    end
+    $display("check byte and halfword reads in the first cycle after hresetn: served with the whole word: ok");
   endtask
 
   task automatic run_registers();
@@ -1622,16 +1946,17 @@ module bagley_dml_tb;
       for (int s = 0; s < 3; s++) write_expect(lattice_addr(k, s), 32'(k * 4096 + s * 17 + 1) | (32'(k & 1) << 17), RESP_OKAY, "lattice write");
     check_registers("configuration and lattice readback");
 
-    // ID and counters
+    // ID is read-only, and a counter write clears it at any time
     write_error(ADDR_ID, 32'h0, SIZE_WORD, "write of ID");
-    write_error(ADDR_BAND_COUNT, 32'h5, SIZE_WORD, "write of BAND_COUNT");
-    write_error(ADDR_ABORT_COUNT, 32'h5, SIZE_WORD, "write of ABORT_COUNT");
-    write_error(ADDR_STALL_COUNT, 32'h5, SIZE_WORD, "write of STALL_COUNT");
+    write_error(ADDR_ID, 32'hFFFF_FFFF, SIZE_WORD, "write of ID");
     read_expect(ADDR_ID, ID_VALUE, "after write of ID");
+    write_expect(ADDR_BAND_COUNT, 32'h5, RESP_OKAY, "write of BAND_COUNT");
+    write_expect(ADDR_ABORT_COUNT, 32'hFFFF_FFFF, RESP_OKAY, "write of ABORT_COUNT");
+    write_expect(ADDR_STALL_COUNT, 32'h0, RESP_OKAY, "write of STALL_COUNT");
     read_expect(ADDR_BAND_COUNT, 32'h0, "after write of BAND_COUNT");
     read_expect(ADDR_ABORT_COUNT, 32'h0, "after write of ABORT_COUNT");
     read_expect(ADDR_STALL_COUNT, 32'h0, "after write of STALL_COUNT");
-    $display("check writes of ID and counters: ERROR, unchanged: ok");
+    $display("check ID %h: write ERROR, unchanged; counter writes OKAY, counters 0: ok", ID_VALUE);
 
     check_illegal_accesses();
     check_idle_transfers();
@@ -1688,13 +2013,21 @@ module bagley_dml_tb;
     join
     fs_stop();
     wait_idle(20000.0, "disable in pass 1");
+    check_narrow_accesses();
     check_abort_status(1'b0, "disable in pass 1");
     enable_lane();
 
-    // A counter refuses writes also when not zero
-    write_error(ADDR_ABORT_COUNT, 32'h0, SIZE_WORD, "write of ABORT_COUNT");
+    // ABORT_COUNT holds the two aborts above until a write clears it
     check_counters("registers counters");
+    clear_counter(ADDR_ABORT_COUNT, 32'h0000_0002, "ABORT_COUNT", value);
+    if (value !== 32'h0) fail($sformatf("ABORT_COUNT reads %h right behind its clear", value));
+    $display("check ABORT_COUNT cleared from %0d, 0 in the first access after the clear: ok", aborts_expected);
+    aborts_expected = 0;
+    check_counters("registers counters after the clear");
     finish_run(200000.0);
+    counter_writes_over_core_reset();
+    narrow_reads_over_core_reset();
+    narrow_reads_after_hreset();
   endtask
 
   // Resets

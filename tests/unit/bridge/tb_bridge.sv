@@ -27,7 +27,7 @@ module tb_bridge;
   localparam logic [11:0] RESID_THRESHOLD = 12'h060;
   localparam logic [11:0] LATTICE         = 12'h100;
 
-  localparam logic [31:0] ID_VALUE = {16'h444C, 8'h01, 8'(NCAND)};
+  localparam logic [31:0] ID_VALUE = {16'h444C, 8'h03, 8'(NCAND)};
   localparam logic [31:0] SCHED0_RESET = 32'hD951_C840;
   localparam logic [31:0] SCHED1_RESET = 32'h0000_EA62;
 
@@ -47,6 +47,11 @@ module tb_bridge;
   logic core_clk = 1'b0;
 
   always #10 hclk = ~hclk;
+
+  // Rising edges of hclk, for reads placed at a chosen phase of core_clk
+  int hclk_rises = 0;
+
+  always @(posedge hclk) hclk_rises++;
 
   initial begin
     #3.7;
@@ -136,15 +141,26 @@ module tb_bridge;
   logic collide_band_abort = 1'b0;
   logic collide_band_done = 1'b0;
   logic collide_stall = 1'b0;
+  logic [2:0] random_event = 3'b000;
+  bit random_events = 1'b0;
   logic tag_error;
   logic band_abort;
   logic band_done;
   logic stall;
 
   assign tag_error = tag_error_pulse | (collide_tag_error & reg_req);
-  assign band_abort = band_abort_pulse | (collide_band_abort & reg_req);
-  assign band_done = band_done_pulse | (collide_band_done & reg_req);
-  assign stall = stall_pulse | (collide_stall & reg_req);
+  assign band_abort = band_abort_pulse | (collide_band_abort & reg_req) | random_event[1];
+  assign band_done = band_done_pulse | (collide_band_done & reg_req) | random_event[0];
+  assign stall = stall_pulse | (collide_stall & reg_req) | random_event[2];
+
+  // Random events, each port high in about one cycle in four
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      #0.5;
+      random_event = random_events ? 3'($urandom()) & 3'($urandom()) : 3'b000;
+    end
+  end
 
   dml_ahb u_ahb (
     .hclk      (hclk),
@@ -273,6 +289,52 @@ module tb_bridge;
     end else if (reg_req) begin
       requests++;
       requests_since_reset++;
+    end
+  end
+
+  // Counter reference
+  // The register file takes each event into a flop, so an event sampled at
+  // core edge e counts at edge e + 1. A clear sampled at edge c loads the
+  // count with the event that counts at c, so that event is kept. Core edges
+  // are numbered, so that a test can place an event against a clear.
+  localparam logic [11:0] COUNTER_ADDRESS [3] = '{BAND_COUNT, ABORT_COUNT, STALL_COUNT};
+  localparam string COUNTER_NAME [3] = '{"BAND_COUNT", "ABORT_COUNT", "STALL_COUNT"};
+
+  logic [2:0]  counter_event;
+  logic        event_counting [3] = '{default: 1'b0};
+  logic [31:0] expected_count [3] = '{default: '0};
+  logic [31:0] count_at_clear [3] = '{default: '0};
+  logic [31:0] sampled_counts [$];
+  int          core_edge = 0;
+  int          event_edge [3] = '{default: -100};
+  int          clear_edge [3] = '{default: -100};
+  int          read_edge [3] = '{default: -100};
+
+  assign counter_event = {stall, band_abort, band_done};
+
+  always @(posedge core_clk) begin
+    core_edge++;
+    for (int index = 0; index < 3; index++) begin
+      if (counter_event[index]) begin
+        event_edge[index] = core_edge;
+      end
+      if (!rst_n) begin
+        expected_count[index] = '0;
+        event_counting[index] = 1'b0;
+      end else begin
+        if (reg_req && reg_addr == COUNTER_ADDRESS[index] && !reg_write) begin
+          sampled_counts.push_back(expected_count[index]);
+          read_edge[index] = core_edge;
+        end
+        if (reg_req && reg_addr == COUNTER_ADDRESS[index] && reg_write) begin
+          count_at_clear[index] = expected_count[index];
+          clear_edge[index] = core_edge;
+          expected_count[index] = {31'd0, event_counting[index]};
+        end else if (event_counting[index]) begin
+          expected_count[index] = expected_count[index] + 32'd1;
+        end
+        event_counting[index] = counter_event[index];
+      end
     end
   end
 
@@ -520,6 +582,20 @@ module tb_bridge;
     repeat (cycles) @(posedge hclk);
   endtask
 
+  // Served sizes and offsets: reads of a byte, of a halfword with haddr[0] low and of an aligned
+  // word, and aligned word writes
+  function automatic bit access_fits(input bit write, input logic [2:0] size, input logic [1:0] offset);
+    if (write) begin
+      return size == 3'b010 && offset == 2'b00;
+    end
+    case (size)
+      3'b000: return 1'b1;
+      3'b001: return !offset[0];
+      3'b010: return offset == 2'b00;
+      default: return 1'b0;
+    endcase
+  endfunction
+
   // Tests
   task automatic test_reset_values();
     logic [11:0] addresses [$] = '{ID, CTRL, STATUS, BAND_COUNT, ABORT_COUNT, STALL_COUNT, SCHED0, SCHED1,
@@ -549,28 +625,34 @@ module tb_bridge;
     result_t results[$];
     transfer_t item;
     int count_before;
+    int served;
+    bit fits;
+    expect_write(RANGE0, 32'h0000_5A3C, 1'b0, "size and offset setup");
     count_before = requests;
+    served = 0;
     for (int size = 0; size < 8; size++) begin
-      if (size == 2) continue;
-      for (int is_write = 0; is_write < 2; is_write++) begin
-        item = (is_write != 0) ? write_item(RANGE0, 32'h1234) : read_item(RANGE0);
-        item.size = 3'(size);
-        run_transfers('{item}, results);
-        check(results[0].error && results[0].form_ok && results[0].waits == 1,
-              $sformatf("hsize %0d %s gets the two-cycle ERROR", size, (is_write != 0) ? "write" : "read"));
-      end
-    end
-    for (int offset = 1; offset < 4; offset++) begin
-      for (int is_write = 0; is_write < 2; is_write++) begin
-        item = (is_write != 0) ? write_item(RANGE0 + 12'(offset), 32'h1234) : read_item(RANGE0 + 12'(offset));
-        run_transfers('{item}, results);
-        check(results[0].error && results[0].form_ok && results[0].waits == 1,
-              $sformatf("address offset %0d %s gets the two-cycle ERROR", offset, (is_write != 0) ? "write" : "read"));
+      for (int offset = 0; offset < 4; offset++) begin
+        for (int is_write = 0; is_write < 2; is_write++) begin
+          fits = access_fits(is_write != 0, 3'(size), 2'(offset));
+          if (is_write != 0 && fits) continue;
+          item = (is_write != 0) ? write_item(RANGE0 + 12'(offset), 32'h1234) : read_item(RANGE0 + 12'(offset));
+          item.size = 3'(size);
+          run_transfers('{item}, results);
+          if (fits) begin
+            served++;
+            check(!results[0].error && results[0].form_ok && results[0].data == 32'h0000_5A3C,
+                  $sformatf("hsize %0d read at offset %0d served with the whole word (0x%08h)", size, offset, results[0].data));
+          end else begin
+            check(results[0].error && results[0].form_ok && results[0].waits == 1,
+                  $sformatf("hsize %0d %s at offset %0d gets the two-cycle ERROR", size, (is_write != 0) ? "write" : "read", offset));
+          end
+        end
       end
     end
     settle(8);
-    check(requests == count_before, "refused sizes and alignments do not cross");
-    expect_read(RANGE0, 32'h0, "refused writes change nothing");
+    check(requests == count_before + served, "refused sizes and alignments do not cross, served reads cross once");
+    expect_read(RANGE0, 32'h0000_5A3C, "refused writes change nothing");
+    expect_write(RANGE0, 32'h0, 1'b0, "size and offset restore");
   endtask
 
   task automatic test_unmapped();
@@ -596,11 +678,10 @@ module tb_bridge;
   endtask
 
   task automatic test_read_only();
-    logic [11:0] addresses [$] = '{ID, BAND_COUNT, ABORT_COUNT, STALL_COUNT};
-    foreach (addresses[index]) begin
-      expect_write(addresses[index], 32'h5A5A_5A5A, 1'b1, "read-only register");
-      expect_read(addresses[index], reset_value(addresses[index]), "read-only register unchanged");
-    end
+    expect_read(ID, 32'h444C_0300 | 32'(NCAND), "ID of release 1.3");
+    expect_write(ID, 32'h5A5A_5A5A, 1'b1, "write of ID");
+    expect_write(ID, 32'h0000_0000, 1'b1, "write of ID");
+    expect_read(ID, ID_VALUE, "ID unchanged by a write");
   endtask
 
   task automatic check_config_outputs(input logic [31:0] values [CONFIG_COUNT], input string what);
@@ -798,6 +879,266 @@ module tb_bridge;
     expect_write(STATUS, 32'h300, 1'b0, "clear the abort flags");
   endtask
 
+  // Counter clears
+
+  task automatic pulse_counter(input int index, input int cycles);
+    case (index)
+      0: pulse(band_done_pulse, cycles);
+      1: pulse(band_abort_pulse, cycles);
+      default: pulse(stall_pulse, cycles);
+    endcase
+  endtask
+
+  // Each counter read of a batch against the reference, in order
+  task automatic check_counter_reads(input transfer_t items[$], input result_t results[$], input string what);
+    logic [31:0] expected;
+    foreach (items[index]) begin
+      for (int counter = 0; counter < 3; counter++) begin
+        if (items[index].select && items[index].trans[1] && !items[index].write
+            && items[index].address == COUNTER_ADDRESS[counter]) begin
+          if (sampled_counts.size() == 0) begin
+            check(1'b0, $sformatf("%s: item %0d read %s never reached the register file", what, index, COUNTER_NAME[counter]));
+            continue;
+          end
+          expected = sampled_counts.pop_front();
+          check(!results[index].error && results[index].form_ok && results[index].data == expected,
+                $sformatf("%s: item %0d read %s gave %s 0x%08h, expected 0x%08h", what, index, COUNTER_NAME[counter],
+                          results[index].error ? "ERROR" : "OKAY", results[index].data, expected));
+        end
+      end
+    end
+    check(sampled_counts.size() == 0, {what, ": every counter read reached the register file once"});
+  endtask
+
+  // A write of any value clears one counter and leaves the other two, and the
+  // read right behind it is the first access the bridge can make after the clear
+  task automatic test_counter_clear();
+    logic [31:0] values [4] = '{32'h0000_0000, 32'hFFFF_FFFF, 32'h0000_0001, 32'h5A5A_A5A5};
+    logic [31:0] previous [3];
+    transfer_t items[$];
+    result_t results[$];
+    result_t result;
+    int gap_min = 1000;
+    int gap_max = 0;
+    for (int counter = 0; counter < 3; counter++) begin
+      foreach (values[value_index]) begin
+        for (int other = 0; other < 3; other++) begin
+          pulse_counter(other, 2 + other + value_index);
+        end
+        settle(1);
+        for (int other = 0; other < 3; other++) begin
+          ahb_read(COUNTER_ADDRESS[other], result);
+          previous[other] = result.data;
+          check(previous[other] != 0, $sformatf("%s counts before the clear", COUNTER_NAME[other]));
+        end
+        sampled_counts.delete();
+        items = '{write_item(COUNTER_ADDRESS[counter], values[value_index]), read_item(COUNTER_ADDRESS[counter])};
+        run_transfers(items, results);
+        check(!results[0].error && results[0].form_ok,
+              $sformatf("write of 0x%08h to %s gets OKAY", values[value_index], COUNTER_NAME[counter]));
+        check(!results[1].error && results[1].data == 32'h0,
+              $sformatf("%s reads 0 in the first access after its clear (0x%08h)", COUNTER_NAME[counter], results[1].data));
+        gap_min = (read_edge[counter] - clear_edge[counter] < gap_min) ? read_edge[counter] - clear_edge[counter] : gap_min;
+        gap_max = (read_edge[counter] - clear_edge[counter] > gap_max) ? read_edge[counter] - clear_edge[counter] : gap_max;
+        sampled_counts.delete();
+        for (int other = 0; other < 3; other++) begin
+          if (other != counter) begin
+            expect_read(COUNTER_ADDRESS[other], previous[other],
+                        $sformatf("%s kept by a clear of %s", COUNTER_NAME[other], COUNTER_NAME[counter]));
+          end
+        end
+      end
+    end
+    $display("INFO read behind a clear: %0d to %0d core cycles after it", gap_min, gap_max);
+    expect_write(BAND_COUNT, 32'h0, 1'b0, "write of BAND_COUNT");
+    pulse(band_done_pulse, 4);
+    expect_read(BAND_COUNT, 32'd4, "BAND_COUNT counts on from its clear");
+    sampled_counts.delete();
+  endtask
+
+  // One event swept over the clear of its counter and the read right behind
+  // the clear. Against the clear's edge c, an event sampled at c - 2 or earlier
+  // is cleared, one at c - 1 counts in the same cycle as the clear and is kept,
+  // and the read sees every kept event that counted before its own edge.
+  task automatic test_counter_collision();
+    transfer_t items[$];
+    result_t results[$];
+    result_t result;
+    int offset;
+    int behind;
+    int earlier;
+    int same;
+    int later;
+    int after_read;
+    logic [31:0] first;
+    logic [31:0] final_value;
+    for (int counter = 0; counter < 3; counter++) begin
+      earlier = 0;
+      same = 0;
+      later = 0;
+      after_read = 0;
+      for (int step = 0; step < 64; step++) begin
+        pulse_counter(counter, 3);
+        settle(2);
+        event_edge[counter] = -100;
+        items = '{write_item(COUNTER_ADDRESS[counter], $urandom()), read_item(COUNTER_ADDRESS[counter])};
+        fork
+          run_transfers(items, results);
+          begin
+            @(posedge hclk);
+            #1;
+            #(5.0 * step);
+            pulse_counter(counter, 1);
+          end
+        join
+        behind = read_edge[counter];
+        settle(2);
+        ahb_read(COUNTER_ADDRESS[counter], result);
+        offset = event_edge[counter] - clear_edge[counter];
+        first = (offset >= -1 && event_edge[counter] <= behind - 2) ? 32'd1 : 32'd0;
+        final_value = (offset >= -1) ? 32'd1 : 32'd0;
+        if (offset <= -2) begin
+          earlier++;
+        end else if (offset == -1) begin
+          same++;
+        end else if (first == 1) begin
+          later++;
+        end else begin
+          after_read++;
+        end
+        check(!results[0].error && results[0].form_ok && !results[1].error && results[1].form_ok
+              && results[1].data == first && result.data == final_value,
+              $sformatf("%s clear with an event %0d core cycles from it: read behind the clear 0x%08h, then 0x%08h, expected %0d then %0d",
+                        COUNTER_NAME[counter], offset, results[1].data, result.data, first, final_value));
+        if (offset == -1) begin
+          check(results[1].data == 32'd1, $sformatf("%s reads 1 after a clear in the same cycle as an event", COUNTER_NAME[counter]));
+        end
+        sampled_counts.delete();
+      end
+      $display("INFO %s clear swept over an event: %0d earlier, %0d in the same cycle, %0d later, %0d after the read",
+               COUNTER_NAME[counter], earlier, same, later, after_read);
+      check(earlier > 0 && same > 0 && later > 0 && after_read > 0,
+            $sformatf("%s clear sweep reached every case", COUNTER_NAME[counter]));
+    end
+  endtask
+
+  // Random events on all three ports while the counters are read and cleared
+  // back to back, with ID accesses in between
+  task automatic test_counter_traffic();
+    transfer_t items[$];
+    result_t results[$];
+    result_t result;
+    int clears = 0;
+    int counter;
+    bit error;
+    sampled_counts.delete();
+    random_events = 1'b1;
+    for (int batch = 0; batch < 60; batch++) begin
+      items = {};
+      for (int count = 0; count < 1 + $urandom_range(0, 7); count++) begin
+        counter = $urandom_range(0, 2);
+        case ($urandom_range(0, 7))
+          0: items.push_back(write_item(ID, $urandom()));
+          1: items.push_back(read_item(ID));
+          2, 3: begin
+            items.push_back(write_item(COUNTER_ADDRESS[counter], $urandom()));
+            clears++;
+          end
+          default: items.push_back(read_item(COUNTER_ADDRESS[counter]));
+        endcase
+      end
+      run_transfers(items, results);
+      foreach (results[index]) begin
+        error = items[index].write && items[index].address == ID;
+        check(results[index].form_ok && results[index].error == error
+              && (items[index].address != ID || items[index].write || results[index].data == ID_VALUE),
+              $sformatf("counter traffic batch %0d item %0d (0x%03h %s)", batch, index, items[index].address,
+                        items[index].write ? "write" : "read"));
+      end
+      check_counter_reads(items, results, $sformatf("counter traffic batch %0d", batch));
+      repeat ($urandom_range(0, 3)) @(posedge hclk);
+    end
+    random_events = 1'b0;
+    settle(2);
+    for (int index = 0; index < 3; index++) begin
+      ahb_read(COUNTER_ADDRESS[index], result);
+      check(!result.error && result.data == expected_count[index] && result.data != 0,
+            $sformatf("%s after the traffic: 0x%08h, expected 0x%08h", COUNTER_NAME[index], result.data,
+                      expected_count[index]));
+    end
+    sampled_counts.delete();
+    $display("INFO counter traffic: %0d clears among random events", clears);
+  endtask
+
+  // Counter writes while the core domain is in reset get ERROR. Right after the
+  // release they get ERROR until the hclk side sees the core up, and the first
+  // one served clears the events counted since the release.
+  task automatic test_counter_core_reset();
+    transfer_t items[$];
+    result_t results[$];
+    result_t result;
+    int count_before;
+    int errors;
+    for (int counter = 0; counter < 3; counter++) begin
+      pulse_counter(counter, 5);
+    end
+    @(posedge core_clk);
+    #1.1;
+    core_rst_n = 1'b0;
+    settle(1);
+    count_before = requests;
+    for (int counter = 0; counter < 3; counter++) begin
+      ahb_write(COUNTER_ADDRESS[counter], 32'h0, result);
+      check(result.error && result.form_ok && result.waits == 1,
+            $sformatf("write of %s while the core is in reset gets ERROR", COUNTER_NAME[counter]));
+    end
+    check(requests == count_before, "no counter write crosses while the core is in reset");
+    @(posedge hclk);
+    #1;
+    core_rst_n = 1'b1;
+    errors = 0;
+    fork
+      begin
+        wait (rst_n);
+        @(posedge core_clk);
+        #0.5;
+        band_done_pulse = 1'b1;
+        band_abort_pulse = 1'b1;
+        stall_pulse = 1'b1;
+        repeat (3) @(posedge core_clk);
+        #0.5;
+        band_done_pulse = 1'b0;
+        band_abort_pulse = 1'b0;
+        stall_pulse = 1'b0;
+      end
+      begin
+        forever begin
+          ahb_write(BAND_COUNT, 32'hFFFF_FFFF, result);
+          check(result.form_ok, "write of BAND_COUNT after the core reset release is well formed");
+          if (!result.error) break;
+          errors++;
+          if (errors > 8) begin
+            check(1'b0, "write of BAND_COUNT still ERROR long after the core reset release");
+            break;
+          end
+        end
+      end
+    join
+    check(errors > 0, "write of BAND_COUNT just after the core reset release gets ERROR");
+    check(count_at_clear[0] == 32'd3,
+          $sformatf("first served write of BAND_COUNT cleared the 3 events since the release (count 0x%08h)", count_at_clear[0]));
+    sampled_counts.delete();
+    items = '{read_item(BAND_COUNT), write_item(ABORT_COUNT, 32'h1), read_item(ABORT_COUNT),
+              write_item(STALL_COUNT, 32'h1), read_item(STALL_COUNT)};
+    run_transfers(items, results);
+    check(!results[1].error && !results[3].error, "counter writes once the core is up get OKAY");
+    check(results[0].data == 32'h0 && results[2].data == 32'h0 && results[4].data == 32'h0,
+          "counters read 0 after their clears");
+    check(count_at_clear[1] == 32'd3 && count_at_clear[2] == 32'd3, "ABORT_COUNT and STALL_COUNT counted from the release");
+    check_counter_reads(items, results, "counters after the core reset");
+    $display("INFO counter write after the core reset release: %0d ERROR, then OKAY", errors);
+  endtask
+
   task automatic test_lattice();
     logic [17:0] values [NCAND][3];
     int writes_before;
@@ -849,8 +1190,26 @@ module tb_bridge;
     item = read_item(RANGE1);
     item.size = 3'b001;
     items.insert(6, item);
-    expected.insert(6, 0);
-    expected_error.insert(6, 1);
+    expected.insert(6, 32'h2222);
+    expected_error.insert(6, 0);
+    item = read_item(RESID_THRESHOLD + 12'h3);
+    item.size = 3'b000;
+    items.push_back(item);
+    expected.push_back(32'h8765_4321);
+    expected_error.push_back(0);
+    item = read_item(RANGE2 + 12'h1);
+    item.size = 3'b001;
+    items.push_back(item);
+    expected.push_back(0);
+    expected_error.push_back(1);
+    item = read_item(RANGE2 + 12'h2);
+    item.size = 3'b001;
+    items.push_back(item);
+    expected.push_back(32'h3333);
+    expected_error.push_back(0);
+    items.push_back(read_item(RANGE0));
+    expected.push_back(32'h4444);
+    expected_error.push_back(0);
     item = write_item(RANGE1, 32'hFFFF);
     item.address = RANGE1 + 12'h2;
     items.insert(3, item);
@@ -895,21 +1254,28 @@ module tb_bridge;
         choice = $urandom_range(0, CONFIG_COUNT - 2);
         case ($urandom_range(0, 9))
           0: begin
-            item = read_item(CONFIG_ADDRESS[choice]);
-            item.size = 3'($urandom_range(3, 7));
-            choice = -1;
+            item = read_item(CONFIG_ADDRESS[choice] + 12'($urandom_range(0, 3)));
+            item.size = 3'($urandom_range(0, 7));
           end
           1: begin
             item = idle_item(1'($urandom_range(0, 1)), 2'($urandom_range(0, 1)));
             choice = -2;
           end
-          2, 3, 4, 5: begin
+          2: begin
+            item = write_item(CONFIG_ADDRESS[choice] + 12'($urandom_range(0, 3)), $urandom());
+            item.size = 3'($urandom_range(0, 7));
+          end
+          3, 4, 5: begin
             item = write_item(CONFIG_ADDRESS[choice], $urandom());
           end
           default: begin
             item = read_item(CONFIG_ADDRESS[choice]);
           end
         endcase
+        // A size or offset that is not served is refused
+        if (choice >= 0 && !access_fits(item.write, item.size, item.address[1:0])) begin
+          choice = -1;
+        end
         items.push_back(item);
         choices.push_back(choice);
       end
@@ -1146,6 +1512,225 @@ module tb_bridge;
     end
   endtask
 
+  // Byte and halfword accesses
+
+  // Every size and offset, read and write, at one word address. A served read returns the whole
+  // word, and refused accesses get ERROR at once and do not cross. A read that fits at an unmapped
+  // address crosses and gets ERROR after the wait states. A refused write would change the register:
+  // CTRL takes enable with an accepted schedule, STATUS clears its set bits and the others take the
+  // inverted word.
+  task automatic narrow_matrix(input logic [11:0] base, input bit mapped, input bit lattice_entry);
+    result_t result;
+    result_t results[$];
+    transfer_t item;
+    logic [31:0] word;
+    logic [31:0] poke;
+    int requests_before;
+    int reads_before;
+    int writes_before;
+    int served;
+    bit fits;
+    string access;
+    word = 32'h0;
+    if (mapped) begin
+      ahb_read(base, result);
+      check(!result.error, $sformatf("word read of 0x%03h before its byte and halfword accesses", base));
+      word = result.data;
+    end
+    poke = (base == CTRL) ? 32'h1 : (base == STATUS) ? 32'h300 : ~word;
+    requests_before = requests;
+    reads_before = lattice_reads;
+    writes_before = lattice_writes;
+    served = 0;
+    for (int is_write = 0; is_write < 2; is_write++) begin
+      for (int size = 0; size < 8; size++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          fits = access_fits(is_write != 0, 3'(size), 2'(offset));
+          if (is_write != 0 && fits) continue;
+          item = (is_write != 0) ? write_item(base + 12'(offset), poke) : read_item(base + 12'(offset));
+          item.size = 3'(size);
+          access = $sformatf("hsize %0d %s of 0x%03h", size, (is_write != 0) ? "write" : "read", base + 12'(offset));
+          run_transfers('{item}, results);
+          if (fits) begin
+            served++;
+          end
+          if (fits && mapped) begin
+            check(!results[0].error && results[0].form_ok && results[0].data == word,
+                  $sformatf("%s: %s 0x%08h, expected OKAY 0x%08h", access, results[0].error ? "ERROR" : "OKAY", results[0].data, word));
+          end else if (fits) begin
+            check(results[0].error && results[0].form_ok && results[0].waits > 1,
+                  $sformatf("%s gets ERROR after the wait states (%0d)", access, results[0].waits));
+          end else begin
+            check(results[0].error && results[0].form_ok && results[0].waits == 1,
+                  $sformatf("%s gets the two-cycle ERROR at once", access));
+          end
+        end
+      end
+    end
+    settle(4);
+    check(requests == requests_before + served, $sformatf("at 0x%03h only the %0d reads that fit cross", base, served));
+    check(lattice_writes == writes_before, $sformatf("no lattice write from refused writes at 0x%03h", base));
+    check(lattice_reads == reads_before + (lattice_entry ? served : 0),
+          $sformatf("lattice reads from byte and halfword reads at 0x%03h", base));
+    if (mapped) begin
+      expect_read(base, word, "refused writes change nothing");
+    end
+  endtask
+
+  // Every register with a value that a refused write would change: configuration at random values
+  // with an accepted schedule, counters and STATUS bits 9:8 set by events
+  task automatic test_narrow_registers();
+    logic [11:0] unmapped [$] = '{12'h018, 12'h064, 12'h0FC, LATTICE + 12'h0C, LATTICE + 12'(16 * (NCAND - 1)) + 12'h0C,
+                                  LATTICE + 12'(16 * NCAND), 12'h800, 12'hFFC};
+    logic [31:0] values [CONFIG_COUNT];
+    for (int index = 0; index < CONFIG_COUNT - 1; index++) begin
+      values[index] = $urandom() & CONFIG_MASK[index];
+      if (CONFIG_ADDRESS[index] == SCHED0 || CONFIG_ADDRESS[index] == SCHED1 || CONFIG_ADDRESS[index] == REF_SLOT) begin
+        values[index] = CONFIG_RESET[index];
+      end
+      expect_write(CONFIG_ADDRESS[index], values[index], 1'b0, "configuration setup");
+    end
+    expect_write(LATTICE + 12'(16 * (NCAND - 1) + 8), 32'h0001_5A5A, 1'b0, "lattice setup");
+    pulse(band_done_pulse, 2);
+    pulse(band_abort_pulse, 3);
+    pulse(stall_pulse, 4);
+    pulse(tag_error_pulse, 1);
+    foreach (COUNTER_ADDRESS[index]) begin
+      narrow_matrix(COUNTER_ADDRESS[index], 1'b1, 1'b0);
+    end
+    sampled_counts.delete();
+    narrow_matrix(ID, 1'b1, 1'b0);
+    narrow_matrix(CTRL, 1'b1, 1'b0);
+    narrow_matrix(STATUS, 1'b1, 1'b0);
+    for (int index = 0; index < CONFIG_COUNT - 1; index++) begin
+      narrow_matrix(CONFIG_ADDRESS[index], 1'b1, 1'b0);
+    end
+    narrow_matrix(LATTICE, 1'b1, 1'b1);
+    narrow_matrix(LATTICE + 12'(16 * (NCAND - 1) + 8), 1'b1, 1'b1);
+    foreach (unmapped[index]) begin
+      narrow_matrix(unmapped[index], 1'b0, 1'b0);
+    end
+    check(!cfg_enable, "no refused write of CTRL set enable");
+    check_config_outputs(values, "configuration outputs after byte and halfword accesses");
+    expect_read(STATUS, 32'h301, "STATUS bits kept through refused writes");
+    expect_write(STATUS, 32'h300, 1'b0, "clear the status bits");
+    for (int index = 0; index < CONFIG_COUNT - 1; index++) begin
+      expect_write(CONFIG_ADDRESS[index], CONFIG_RESET[index], 1'b0, "configuration restore");
+    end
+  endtask
+
+  // A read whose address phase is taken by the given rising edge of hclk
+  task automatic read_at_rise(input int rise, input transfer_t item, output result_t result);
+    result_t results[$];
+    do begin
+      @(posedge hclk);
+      #1;
+    end while (hclk_rises < rise - 1);
+    check(hclk_rises == rise - 1, $sformatf("read placed at hclk edge %0d in time", rise));
+    run_transfers('{item}, results, 1'b1);
+    result = results[0];
+  endtask
+
+  // Served byte and halfword reads take the wait states of a word read. Four hclk cycles are nine
+  // core cycles less 8 ps, so reads placed a multiple of four cycles apart meet core_clk at almost
+  // the same phase, and a narrow read between two word reads that agree must match them. Each
+  // trial starts 37 cycles after the last, 2.3 ns later in the core cycle.
+  task automatic test_narrow_latency();
+    result_t first;
+    result_t narrow;
+    result_t last;
+    transfer_t item;
+    int start;
+    int agreed = 0;
+    int fewest = 1000;
+    int most = 0;
+    expect_write(RANGE0, 32'h0000_6B2D, 1'b0, "narrow latency setup");
+    start = hclk_rises + 4;
+    for (int trial = 0; trial < 24; trial++) begin
+      item = read_item(RANGE0 + 12'((trial % 3 == 2) ? (trial & 2) : (trial % 4)));
+      item.size = (trial % 3 == 2) ? 3'b001 : 3'b000;
+      read_at_rise(start, read_item(RANGE0), first);
+      read_at_rise(start + 12, item, narrow);
+      read_at_rise(start + 24, read_item(RANGE0), last);
+      check(!narrow.error && narrow.data == 32'h0000_6B2D,
+            $sformatf("hsize %0d read of 0x%03h served with the whole word", item.size, item.address));
+      if (first.waits == last.waits) begin
+        check(narrow.waits == first.waits,
+              $sformatf("hsize %0d read of 0x%03h takes %0d wait states, word reads at the same phase %0d",
+                        item.size, item.address, narrow.waits, first.waits));
+        agreed++;
+        fewest = (narrow.waits < fewest) ? narrow.waits : fewest;
+        most = (narrow.waits > most) ? narrow.waits : most;
+      end
+      start += 37;
+    end
+    $display("INFO byte and halfword reads at the phase of a word read: %0d of 24 trials, %0d to %0d wait states", agreed, fewest, most);
+    check(agreed >= 20, "word reads around a byte or halfword read agree in most trials");
+    check(fewest < most, "narrow latency trials reached both wait state counts");
+    expect_write(RANGE0, 32'h0, 1'b0, "narrow latency restore");
+  endtask
+
+  // Byte reads over a core reset: refused while the core is in reset, refused in the cycle before
+  // the hclk side sees it up, and served in the first cycle after
+  task automatic test_narrow_core_up();
+    result_t results[$];
+    transfer_t item;
+    for (int trial = 0; trial < 2; trial++) begin
+      @(posedge core_clk);
+      #1.1;
+      core_rst_n = 1'b0;
+      settle(1);
+      item = read_item(ID + 12'(2 * trial));
+      item.size = 3'(trial);
+      run_transfers('{item}, results);
+      check(results[0].error && results[0].form_ok && results[0].waits == 1,
+            $sformatf("hsize %0d read of ID while the core is in reset gets ERROR at once", trial));
+      @(posedge hclk);
+      #1;
+      core_rst_n = 1'b1;
+      item = read_item(ID + 12'(trial + 1));
+      item.size = 3'b000;
+      if (trial == 0) begin
+        wait (u_reset_sync_core_up.u_sync.stage_first);
+        #1;
+        run_transfers('{item}, results, 1'b1);
+        check(results[0].error && results[0].form_ok,
+              "byte read in the last cycle before the hclk side sees the core up gets ERROR");
+      end else begin
+        wait (core_up);
+        #1;
+        run_transfers('{item}, results, 1'b1);
+        check(!results[0].error && results[0].form_ok && results[0].data == ID_VALUE,
+              $sformatf("byte read in the first cycle the hclk side sees the core up: %s 0x%08h",
+                        results[0].error ? "ERROR" : "OKAY", results[0].data));
+      end
+      wait_core_up();
+    end
+  endtask
+
+  // Byte and halfword reads taken in the first cycle after hresetn rises
+  task automatic test_narrow_after_hresetn();
+    result_t results[$];
+    transfer_t item;
+    expect_write(RANGE2, 32'h0000_C35A, 1'b0, "hresetn setup");
+    for (int trial = 0; trial < 5; trial++) begin
+      item = read_item(RANGE2 + 12'((trial < 4) ? trial : 2));
+      item.size = (trial < 4) ? 3'b000 : 3'b001;
+      @(posedge hclk);
+      #1;
+      hresetn = 1'b0;
+      repeat (2) @(posedge hclk);
+      #1;
+      hresetn = 1'b1;
+      run_transfers('{item}, results, 1'b1);
+      check(results[0].address_waits == 0 && !results[0].error && results[0].form_ok && results[0].data == 32'h0000_C35A,
+            $sformatf("hsize %0d read of 0x%03h in the first cycle after hresetn: %s 0x%08h", item.size, item.address,
+                      results[0].error ? "ERROR" : "OKAY", results[0].data));
+      settle(2);
+    end
+    expect_write(RANGE2, 32'h0, 1'b0, "hresetn restore");
+  endtask
+
   // Sequence
   initial begin
     repeat (3) @(posedge hclk);
@@ -1167,11 +1752,18 @@ module tb_bridge;
     test_enable_rules();
     test_status();
     test_counters();
+    test_counter_clear();
+    test_counter_collision();
+    test_counter_traffic();
     test_lattice();
     test_back_to_back();
+    test_narrow_registers();
     test_latency();
+    test_narrow_latency();
     test_random_traffic();
     test_core_down();
+    test_narrow_core_up();
+    test_counter_core_reset();
     core_reset_sweep(REGISTER_READ);
     core_reset_sweep(REGISTER_WRITE);
     core_reset_sweep(LATTICE_READ);
@@ -1179,6 +1771,7 @@ module tb_bridge;
     hresetn_sweep(REGISTER_READ);
     hresetn_sweep(REGISTER_WRITE);
     hresetn_sweep(LATTICE_READ);
+    test_narrow_after_hresetn();
     test_random_traffic();
 
     $display("INFO OKAY read at rest: %0d to %0d wait states", waits_min[0][0], waits_max[0][0]);
