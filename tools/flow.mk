@@ -160,7 +160,6 @@ droute: $(FLOW_RESULTS)/5_route.odb
 route: $(FLOW_RESULTS)/5_eco.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
-ifeq ($(FLOW_ECO),)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_groute.odb $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/droute.tcl
 	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_route.log \
 	  $(FLOW_ROOT)/flow/droute.tcl
@@ -168,100 +167,12 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_groute.odb $(FLOW_ROUTE_COMMON) $
 $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco.tcl
 	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_eco.log \
 	  $(FLOW_ROOT)/flow/eco.tcl
-else ifeq ($(FLOW_ECO),spares)
-# The spare stage (FLOW_ECO=spares) takes the place of placement, routing and the timing ECO: spare
-# islands on release 1.1's routed database, only their tie nets routed
-FLOW_RELEASED ?= build/eco1/flow
-
-$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RELEASED)/6_final.odb $(FLOW_RESULTS)/views/$(SRAM_NAME).lef \
-    $(FLOW_ROUTE_COMMON) $(addprefix $(FLOW_ROOT)/flow/,spares.tcl spare_plan.tcl)
-	mkdir -p $(FLOW_RESULTS)/logs
-	$(FLOW_ENV) FLOW_RELEASED_DB=$(abspath $(FLOW_RELEASED))/6_final.odb $(LAYPNR) -exit -no_init \
-	  -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_eco.log $(FLOW_ROOT)/flow/spares.tcl
-
-$(FLOW_RESULTS)/spare_islands.txt $(FLOW_RESULTS)/spare_windows.txt $(FLOW_RESULTS)/eco_cells.txt: \
-    $(FLOW_RESULTS)/5_eco.odb ;
-
-# The floorplan check holds the spare layout to the released plan and chain record
-$(FLOW_RESULTS)/floorplan_plan.tcl $(FLOW_RESULTS)/chains.txt: $(FLOW_RESULTS)/%: $(FLOW_RELEASED)/%
-	mkdir -p $(@D) && cp $< $@
-
-check-floorplan-routed: $(FLOW_RESULTS)/floorplan_plan.tcl $(FLOW_RESULTS)/chains.txt
-else ifeq ($(FLOW_ECO),metal)
-# A metal-only fix (FLOW_ECO=metal) takes the place of placement, routing and the timing ECO: the fix's
-# pin moves on the released final DEF, the touched nets routed on the lower metal in a scratch session
-# where every other net is held, and their wiring spliced into the released DEF
-FLOW_RELEASED ?= build/spares/flow
-FLOW_ECO_FILE ?= eco/byte-reads.eco
-FLOW_ECO_NET_LIMIT ?= 0
-
-$(FLOW_RESULTS)/5_eco.scratch.def: $(FLOW_RELEASED)/final.def $(FLOW_ECO_FILE) $(FLOW_RESULTS)/views/$(SRAM_NAME).lef \
-    $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_metal.tcl
-	mkdir -p $(FLOW_RESULTS)/logs
-	$(FLOW_ENV) FLOW_RELEASED_DEF=$(abspath $(FLOW_RELEASED))/final.def FLOW_ECO_FILE=$(abspath $(FLOW_ECO_FILE)) \
-	  FLOW_ECO_NET_LIMIT=$(FLOW_ECO_NET_LIMIT) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
-	  -log $(FLOW_RESULTS)/logs/5_eco_route.log $(FLOW_ROOT)/flow/eco_metal.tcl
-
-$(FLOW_RESULTS)/eco_nets.txt $(FLOW_RESULTS)/5_eco.drc.rpt $(FLOW_RESULTS)/5_eco.antenna.txt: \
-    $(FLOW_RESULTS)/5_eco.scratch.def ;
-
-$(FLOW_RESULTS)/5_eco.def: $(FLOW_RESULTS)/5_eco.scratch.def $(FLOW_RESULTS)/eco_nets.txt $(FLOW_ROOT)/flow/eco_splice.py
-	$(PYTHON) $(FLOW_ROOT)/flow/eco_splice.py --released $(FLOW_RELEASED)/final.def \
-	  --routed $(FLOW_RESULTS)/5_eco.scratch.def --nets $(FLOW_RESULTS)/eco_nets.txt --output $@
-
-$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_eco.def $(FLOW_MODE_SDC) $(FLOW_ROUTE_COMMON) \
-    $(FLOW_ROOT)/flow/eco_metal_check.tcl
-	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_eco.log \
-	  $(FLOW_ROOT)/flow/eco_metal_check.tcl
-
-$(FLOW_RESULTS)/5_eco_paths.txt: $(FLOW_RESULTS)/5_eco.odb ;
-
-# The routed netlist in a session of its own, so that the proof can run beside the check
-$(FLOW_RESULTS)/5_eco.v: $(FLOW_RESULTS)/5_eco.def $(FLOW_COMMON) $(FLOW_ROOT)/flow/eco_metal_netlist.tcl
-	$(FLOW_ENV) $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_eco_netlist.log \
-	  $(FLOW_ROOT)/flow/eco_metal_netlist.tcl
-
-# The same paths' slack on the released layout
-$(FLOW_RESULTS)/5_eco_paths_released.txt: $(FLOW_RELEASED)/final.def $(FLOW_RESULTS)/views/$(SRAM_NAME).lef \
-    $(FLOW_MODE_SDC) $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_metal_check.tcl
-	mkdir -p $(FLOW_RESULTS)/logs
-	$(FLOW_ENV) FLOW_ECO_DEF=$(abspath $(FLOW_RELEASED))/final.def FLOW_ECO_PATHS=$(abspath $@) FLOW_ECO_PATHS_ONLY=1 \
-	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/5_eco_paths_released.log \
-	  $(FLOW_ROOT)/flow/eco_metal_check.tcl
-
-# The floorplan check holds the fixed layout to the released plan and chain record
-$(FLOW_RESULTS)/floorplan_plan.tcl $(FLOW_RESULTS)/chains.txt: $(FLOW_RESULTS)/%: $(FLOW_RELEASED)/%
-	mkdir -p $(@D) && cp $< $@
-
-check-floorplan-routed: $(FLOW_RESULTS)/floorplan_plan.tcl $(FLOW_RESULTS)/chains.txt
-else
-# A functional ECO (FLOW_ECO=1) takes the place of placement, routing and the timing ECO: the released
-# routed database takes on the resynthesized netlist, to which the released scan chains are given
-# first, and the repair keeps to the nets that changed
-FLOW_RELEASED ?= build/flow
-
-$(FLOW_RESULTS)/eco_netlist.v: $(FLOW_NETLIST) $(FLOW_RELEASED)/final.v $(FLOW_ROOT)/flow/eco_scan.py
-	mkdir -p $(FLOW_RESULTS)/logs
-	$(PYTHON) $(FLOW_ROOT)/flow/eco_scan.py --released $(FLOW_RELEASED)/final.v --synth $(FLOW_NETLIST) --output $@
-
-$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RELEASED)/6_final.odb $(FLOW_RESULTS)/eco_netlist.v \
-    $(FLOW_RESULTS)/views/$(SRAM_NAME).lef $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/eco_layout.tcl
-	$(FLOW_ENV) FLOW_RELEASED_DB=$(abspath $(FLOW_RELEASED))/6_final.odb FLOW_ECO_SCOPE=$(FLOW_ECO_SCOPE) \
-	  FLOW_ECO_NETLIST=$(abspath $(FLOW_RESULTS))/eco_netlist.v $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
-	  -log $(FLOW_RESULTS)/logs/5_eco.log $(FLOW_ROOT)/flow/eco_layout.tcl
-
-# The floorplan check holds the ECO's layout to the released plan and chain record
-$(FLOW_RESULTS)/floorplan_plan.tcl $(FLOW_RESULTS)/chains.txt: $(FLOW_RESULTS)/%: $(FLOW_RELEASED)/%
-	mkdir -p $(@D) && cp $< $@
-
-check-floorplan-routed: $(FLOW_RESULTS)/floorplan_plan.tcl $(FLOW_RESULTS)/chains.txt
-endif
 
 
 $(FLOW_RESULTS)/5_eco_checks.txt $(FLOW_RESULTS)/5_eco_slack.txt: $(FLOW_RESULTS)/5_eco.odb ;
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_eco.odb $(FLOW_ROUTE_COMMON) $(FLOW_ROOT)/flow/final.tcl
-	$(FLOW_ENV) FLOW_ROUTED_DB=$(abspath $<) FLOW_FINAL_FILL=$(if $(filter metal,$(FLOW_ECO)),0,1) \
+	$(FLOW_ENV) FLOW_ROUTED_DB=$(abspath $<) FLOW_FINAL_FILL=1 \
 	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/6_final.log $(FLOW_ROOT)/flow/final.tcl
 
 $(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.v: $(FLOW_RESULTS)/6_final.odb ;
