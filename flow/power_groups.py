@@ -1,0 +1,610 @@
+#!/usr/bin/env python3
+"""Power of a sign-off run by unit and by kind, with flop counts per unit and clock."""
+
+import argparse
+import collections
+import json
+import math
+import pathlib
+import re
+import statistics
+import sys
+import tomllib
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CLOCKS = ["core_clk", "fs_clk", "hclk"]
+TOLERANCE_MW = 0.005
+
+# Rows of the table, in order
+BANKS = [f"u_bank_{slot}_{bank}" for slot in range(3) for bank in range(4)]
+ROWS = (["ingest", "accumulator"]
+        + [name for bank in BANKS for name in (bank, f"{bank} macro")]
+        + ["readout", "u_cordic_0", "u_cordic_1", "u_cordic_2", "unwrapper head", "candidate array",
+           "unwrapper tail and reference line", "output", "AHB bridge", "register file",
+           "clock controllers and reset synchronizers", "clock tree", "spare cells", "unloaded cells",
+           "fill, decap, tap and diodes"])
+
+HIERARCHY = {
+    "u_ingest": "ingest",
+    "u_accum": "accumulator",
+    "u_readout": "readout",
+    "u_cordic_0": "u_cordic_0",
+    "u_cordic_1": "u_cordic_1",
+    "u_cordic_2": "u_cordic_2",
+    "u_out": "output",
+    "u_ahb": "AHB bridge",
+    "u_regs": "register file",
+    "u_occ_core": "clock controllers and reset synchronizers",
+    "u_occ_fs": "clock controllers and reset synchronizers",
+    "u_tmux_h": "clock controllers and reset synchronizers",
+    "u_rst_core": "clock controllers and reset synchronizers",
+    "u_rst_core_h": "clock controllers and reset synchronizers",
+    "u_rst_fifo_core": "clock controllers and reset synchronizers",
+    "u_rst_fifo_fs": "clock controllers and reset synchronizers",
+    **{bank: bank for bank in BANKS},
+}
+
+# Unwrapper registers by stage (dml_unwrap.sv)
+UNWRAP_HEAD = re.compile(r"(head_|arrival_|turn|amplitude_|amp_low_|part|low_sum|high_sum|distance|base)")
+UNWRAP_TAIL = re.compile(r"(reference_line|valid_line|first_line|last_line|busy|tail_|near_distance"
+                         r"|resid_high|out_word)")
+CANDIDATE = re.compile(r"cand\[([0-9]+)\]\.")
+
+# Ports that stand for a unit when logic drives them or is driven by them alone
+PORTS = [
+    (re.compile(r"(fs_data|fs_tag|fs_valid|fs_ready)\b"), "ingest"),
+    (re.compile(r"(out_data|out_valid|out_ready)\b"), "output"),
+    (re.compile(r"(haddr|hwdata|hrdata|hsize|htrans|hsel|hwrite|hready|hreadyout|hresp|hresetn)\b"),
+     "AHB bridge"),
+    (re.compile(r"(core_rst_n|fs_rst_n)\b"), "clock controllers and reset synchronizers"),
+]
+
+PHYSICAL = re.compile(r"sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd|diode)_[0-9]+$")
+CLOCK_NAME = re.compile(r"(clkbuf|clkinv|clknet)")
+# Pins that select or enable a clock rather than carry it
+CLOCK_CONTROL_PINS = {"S", "GATE", "SCE", "DE", "TE"}
+
+
+class Failure(Exception):
+    pass
+
+
+# Run folder
+def read_figures(run):
+    path = run / "report.json"
+    try:
+        figures = json.loads(path.read_text())["figures"]
+    except (OSError, ValueError, KeyError) as error:
+        raise Failure(f"{path}: no figures ({error})")
+    wanted = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
+              "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
+    missing = [name for name in wanted if not isinstance(figures.get(name), (int, float))]
+    if missing:
+        raise Failure(f"{path}: no figure {', '.join(missing)}")
+    return {name: float(figures[name]) for name in wanted}
+
+
+def read_clock_log(run):
+    path = run / "power" / "clocks.log"
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        raise Failure(f"{path}: {error}")
+    groups = {}
+    clocks = {}
+    finished = False
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if len(fields) == 3 and fields[0] == "GROUP" and fields[1] in ("sequential", "clock"):
+            if groups.get(fields[2], fields[1]) != fields[1]:
+                raise Failure(f"{path}:{number}: {fields[2]} is in two groups")
+            groups[fields[2]] = fields[1]
+        elif len(fields) == 4 and fields[0] == "CLOCK":
+            try:
+                clocks[fields[1]] = (float(fields[2]), int(fields[3]))
+            except ValueError:
+                raise Failure(f"{path}:{number}: unreadable line: {line}")
+        elif line == "SCRIPT FINISHED":
+            finished = True
+        else:
+            raise Failure(f"{path}:{number}: unreadable line: {line}")
+    if not finished:
+        raise Failure(f"{path}: the script did not finish")
+    for clock in CLOCKS:
+        if clock not in clocks:
+            raise Failure(f"{path}: no CLOCK line for {clock}")
+    return groups, clocks
+
+
+def read_instances(run):
+    path = run / "power" / "instances.tsv"
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        raise Failure(f"{path}: {error}")
+    header = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    if not lines or lines[0] != header:
+        raise Failure(f"{path}:1: the header is not '{header}'")
+    instances = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != 6:
+                raise ValueError
+            values = [float(field) for field in fields[2:]]
+        except ValueError:
+            raise Failure(f"{path}:{number}: unreadable line: {line}")
+        if not all(math.isfinite(value) for value in values):
+            raise Failure(f"{path}:{number}: a power is not a number: {line}")
+        if abs(sum(values[:3]) - values[3]) > 1e-9 * max(1.0, abs(values[3])) + 1e-15:
+            raise Failure(f"{path}:{number}: the total is not the sum of its parts: {line}")
+        if fields[0] in instances:
+            raise Failure(f"{path}:{number}: {fields[0]} appears twice")
+        instances[fields[0]] = (fields[1], values[0], values[1], values[2])
+    if not instances:
+        raise Failure(f"{path}: no instances")
+    return instances
+
+
+def liberty_pins(paths):
+    directions = {}
+    for path in paths:
+        try:
+            text = pathlib.Path(path).read_text()
+        except OSError as error:
+            raise Failure(f"{path}: {error}")
+        cell = None
+        for match in re.finditer(r'\bcell\s*\(\s*"?([\w]+)"?\s*\)|\b(?:pin|bus)\s*\(\s*"?([\w]+)(?:\[[0-9:]+\])?"?\s*\)'
+                                 r'|\bdirection\s*:\s*"?(\w+)', text):
+            if match.group(1):
+                cell = match.group(1)
+                directions.setdefault(cell, {})
+                pin = None
+            elif match.group(2):
+                pin = match.group(2)
+            elif cell and pin:
+                directions[cell].setdefault(pin, match.group(3))
+    if not directions:
+        raise Failure(f"no cells in {', '.join(map(str, paths))}")
+    return directions
+
+
+TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*(?:\s*\[[0-9]+\])?)|([0-9]+'[bdh][0-9a-fA-FxXzZ]+|[0-9]+)|(\S)")
+
+
+def read_netlist(path, directions):
+    """Returns {instance: (cell, {pin: [nets]})} and the port directions."""
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise Failure(f"{path}: {error}")
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+    instances = {}
+    ports = {}
+    for statement in text.split(";"):
+        tokens = [(escaped or name or constant or other).replace(" ", "")
+                  for escaped, name, constant, other in TOKEN.findall(statement)]
+        if not tokens or tokens[0] in ("module", "endmodule", "wire"):
+            continue
+        if tokens[0] in ("input", "output", "inout"):
+            width = 1
+            if tokens[1] == "[":
+                width = abs(int(tokens[2]) - int(tokens[4])) + 1
+                base = min(int(tokens[2]), int(tokens[4]))
+                names = [f"{name}[{base + bit}]" for name in tokens[6:] if name != "," for bit in range(width)]
+            else:
+                names = [name for name in tokens[1:] if name != ","]
+            for name in names:
+                ports[name] = tokens[0]
+            continue
+        if tokens[0] == "assign":
+            raise Failure(f"{path}: assign statements are not read")
+        if len(tokens) < 4 or tokens[2] != "(":
+            raise Failure(f"{path}: unreadable statement: {' '.join(tokens[:8])}")
+        cell, name = tokens[0], tokens[1]
+        if cell not in directions:
+            raise Failure(f"{path}: {name} is a {cell}, which no Liberty file holds")
+        pins = {}
+        position = 3
+        while position < len(tokens) and tokens[position] == ".":
+            pin = tokens[position + 1]
+            depth = 0
+            nets = []
+            position += 2
+            while True:
+                token = tokens[position]
+                if token == "(":
+                    depth += 1
+                elif token == ")":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                elif token not in ("{", "}", ","):
+                    nets.append(token)
+                position += 1
+            pins[pin] = nets
+            position += 1
+            if position < len(tokens) and tokens[position] == ",":
+                position += 1
+        instances[name] = (cell, pins)
+    if not instances:
+        raise Failure(f"{path}: no instances")
+    return instances, ports
+
+
+# Units
+def unit_by_name(name, cell, kind, macro_cells):
+    if PHYSICAL.match(cell):
+        return "fill, decap, tap and diodes"
+    if name.startswith("spare_"):
+        return "spare cells"
+    top = name.split(".", 1)[0]
+    if cell in macro_cells:
+        if top not in BANKS:
+            raise Failure(f"{name}: a macro outside the bank slices")
+        return f"{top} macro"
+    if "." in name:
+        if top == "u_unwrap":
+            rest = name.split(".", 1)[1]
+            candidate = CANDIDATE.match(rest)
+            if candidate:
+                return f"candidate {int(candidate.group(1))}"
+            if UNWRAP_TAIL.match(rest):
+                return "unwrapper tail and reference line"
+            if UNWRAP_HEAD.match(rest):
+                return "unwrapper head"
+            raise Failure(f"{name}: no stage of the unwrapper is known for it")
+        if top not in HIERARCHY:
+            raise Failure(f"{name}: no unit is known for {top}")
+        return HIERARCHY[top]
+    if kind == "clock" or CLOCK_NAME.match(name):
+        return "clock tree"
+    return None
+
+
+def port_unit(port):
+    for pattern, unit in PORTS:
+        if pattern.match(port):
+            return unit
+    return None
+
+
+def row_of(unit):
+    return "candidate array" if unit.startswith("candidate ") else unit
+
+
+def assign_units(power, kinds, netlist, ports, directions, macro_cells):
+    units = {}
+    for name, (cell, *_) in power.items():
+        units[name] = unit_by_name(name, cell, kinds.get(name), macro_cells)
+    free = [name for name, unit in units.items() if unit is None]
+
+    # Drivers and loads of each net
+    drivers = collections.defaultdict(list)
+    loads = collections.defaultdict(list)
+    for name, (cell, pins) in netlist.items():
+        for pin, nets in pins.items():
+            direction = directions[cell].get(pin)
+            if direction is None:
+                raise Failure(f"{name}: {cell} has no pin {pin} in Liberty")
+            for net in nets:
+                (drivers if direction == "output" else loads)[net].append((name, pin))
+    for port, direction in ports.items():
+        (drivers if direction == "input" else loads)[port].append((None, port))
+
+    def outputs(name):
+        cell, pins = netlist[name]
+        return [net for pin, nets in pins.items() if directions[cell][pin] == "output" for net in nets]
+
+    def inputs(name):
+        cell, pins = netlist[name]
+        return [net for pin, nets in pins.items() if directions[cell][pin] != "output" for net in nets]
+
+    def vote(candidates):
+        counts = collections.Counter(unit for unit in candidates if unit is not None)
+        if not counts:
+            return None
+        best = max(counts.values())
+        return min((unit for unit, count in counts.items() if count == best), key=row_order)
+
+    # Logic and inserted buffers take the unit of what they drive, else of what drives them
+    for name in free:
+        if name not in netlist:
+            raise Failure(f"{name}: not in the netlist, so no unit can be found for it")
+    settled = {}
+    for start in free:
+        stack = [(start, False)]
+        visiting = set()
+        while stack:
+            name, expanded = stack.pop()
+            if name in settled:
+                continue
+            pending = [load for net in outputs(name) for load, _ in loads[net]
+                       if load is not None and units.get(load) is None and load not in settled]
+            if not expanded and pending:
+                if name in visiting:
+                    raise Failure(f"{name}: a loop through logic that belongs to no unit")
+                visiting.add(name)
+                stack.append((name, True))
+                stack.extend((load, False) for load in pending)
+                continue
+            if pending:
+                raise Failure(f"{name}: a loop through logic that belongs to no unit")
+            votes = []
+            if not any(loads[net] for net in outputs(name)):
+                votes.append("unloaded cells")
+            for net in outputs(name):
+                for load, pin in loads[net]:
+                    if load is None:
+                        votes.append(port_unit(pin))
+                    else:
+                        unit = units[load] or settled[load]
+                        votes.append(None if unit == "fill, decap, tap and diodes" else unit)
+            settled[name] = vote(votes) or ""
+    for _ in range(len(free)):
+        changed = False
+        for name in free:
+            if settled[name]:
+                continue
+            votes = []
+            for net in inputs(name):
+                for driver, pin in drivers[net]:
+                    votes.append(port_unit(pin) if driver is None else units[driver] or settled[driver] or None)
+            unit = vote(votes)
+            if unit:
+                settled[name] = unit
+                changed = True
+        if not changed:
+            break
+    for name in free:
+        if not settled[name]:
+            raise Failure(f"{name}: drives and is driven by nothing that belongs to a unit")
+        units[name] = settled[name]
+    return units, drivers
+
+
+def row_order(unit):
+    row = row_of(unit)
+    index = ROWS.index(row) if row in ROWS else len(ROWS)
+    return (index, unit)
+
+
+# Clocks
+def clock_roots(nets, netlist, drivers, directions, kinds, name):
+    roots = set()
+    stack = list(nets)
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for driver, pin in drivers.get(net, []):
+            if driver is None:
+                roots.add(pin)
+                continue
+            if kinds.get(driver) == "sequential":
+                raise Failure(f"{name}: its clock comes from the register {driver}")
+            driver_cell, driver_pins = netlist[driver]
+            for input_pin, input_nets in driver_pins.items():
+                if directions[driver_cell][input_pin] != "output" and input_pin not in CLOCK_CONTROL_PINS:
+                    stack.extend(input_nets)
+    functional = sorted(roots & set(CLOCKS))
+    if len(functional) > 1:
+        raise Failure(f"{name}: clocked by {' and '.join(functional)}")
+    return functional[0] if functional else "none"
+
+
+# Tables
+def milliwatts(value):
+    return f"{round(value, 2) + 0.0:.2f}"
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    def line(cells):
+        return "  ".join(str(cell).ljust(width) if index == 0 else str(cell).rjust(width)
+                         for index, (cell, width) in enumerate(zip(cells, widths))).rstrip()
+    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("run", type=pathlib.Path, help="a sign-off run folder")
+    parser.add_argument("--limits", type=pathlib.Path, default=ROOT / "signoff" / "bagley_dml.limits.toml",
+                        help="the sign-off limits with power.macro_mw")
+    parser.add_argument("--liberty", action="append", type=pathlib.Path, required=True,
+                        help="Liberty files for pin directions (the corner's cells; the run's macro view is added)")
+    args = parser.parse_args()
+
+    figures = read_figures(args.run)
+    kinds, clocks = read_clock_log(args.run)
+    power = read_instances(args.run)
+    try:
+        limits = tomllib.loads(args.limits.read_text())
+        added = {cell: float(value) for cell, value in limits["power"]["macro_mw"].items()}
+    except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f"{args.limits}: no power.macro_mw ({error})")
+    macro_cells = set(added)
+
+    libraries = list(args.liberty) + sorted((args.run / "power").glob("macro*.lib"))
+    directions = liberty_pins(libraries)
+    netlist, ports = read_netlist(args.run / "layout" / "final.v", directions)
+
+    # Kind of each instance, as the run grouped them
+    def kind_of(name, cell):
+        if cell in macro_cells:
+            return "macro"
+        return kinds.get(name, "combinational")
+
+    units, drivers = assign_units(power, kinds, netlist, ports, directions, macro_cells)
+
+    # Sums by unit and kind
+    columns = ["clock", "sequential internal", "sequential switching", "combinational", "macro", "leakage"]
+    sums = collections.defaultdict(lambda: dict.fromkeys(columns, 0.0))
+    by_kind = collections.defaultdict(float)
+    by_part = collections.defaultdict(float)
+    for name, (cell, internal, switching, leakage) in power.items():
+        kind = kind_of(name, cell)
+        row = sums[units[name]]
+        internal, switching, leakage = internal * 1e3, switching * 1e3, leakage * 1e3
+        if kind == "sequential":
+            row["sequential internal"] += internal
+            row["sequential switching"] += switching
+        else:
+            row[kind] += internal + switching
+        row["leakage"] += leakage
+        by_kind[kind] += internal + switching + leakage
+        by_part["internal"] += internal
+        by_part["switching"] += switching
+        by_part["leakage"] += leakage
+        if cell in macro_cells:
+            row["macro"] += added[cell]
+            by_kind["macro"] += added[cell]
+
+    # Flops per unit and clock
+    flops = collections.defaultdict(collections.Counter)
+    flop_clocks = {}
+    for name, kind in kinds.items():
+        if kind != "sequential" or name not in power:
+            if kind == "sequential" and name not in power:
+                raise Failure(f"{name}: a register of the clock log is not in the power table")
+            continue
+        if power[name][0] in macro_cells:
+            continue
+        if name not in netlist:
+            raise Failure(f"{name}: a register is not in the netlist")
+        cell, pins = netlist[name]
+        if "CLK" not in pins:
+            raise Failure(f"{name}: a register with no CLK pin")
+        clock = clock_roots(pins["CLK"], netlist, drivers, directions, kinds, name)
+        flop_clocks[name] = clock
+        flops[units[name]][clock] += 1
+    macros_by_clock = collections.Counter()
+    for name, (cell, *_) in power.items():
+        if cell in macro_cells:
+            pins = netlist[name][1]
+            nets = [net for pin in pins if pin.startswith("clk") for net in pins[pin]]
+            macros_by_clock[clock_roots(nets, netlist, drivers, directions, kinds, name)] += 1
+
+    # Checks against the run's own figures
+    problems = []
+    total = sum(sum(row.values()) for row in sums.values())
+    expected = [("power_mw", total)]
+    expected += [(f"{kind}_power_mw", by_kind[kind]) for kind in ("clock", "sequential", "combinational", "macro")]
+    expected += [(f"{part}_power_mw", by_part[part]) for part in ("internal", "switching", "leakage")]
+    for figure, value in expected:
+        if abs(figures[figure] - value) > TOLERANCE_MW:
+            problems.append(f"{figure} is {figures[figure]:.3f} in the report, the rows give {value:.3f}")
+    for clock in CLOCKS:
+        counted = sum(counts[clock] for counts in flops.values()) + macros_by_clock[clock]
+        if counted != clocks[clock][1]:
+            problems.append(f"{clock}: {counted} registers and macros traced, the run counted {clocks[clock][1]}")
+
+    # Main table
+    header = ["Unit", "Cells", "Flops", "Clock tree", "Flop int.", "Flop sw.", "Logic", "Macro", "Leakage", "Total"]
+    lines = []
+    cells = collections.Counter(units.values())
+
+    def rows_units(label):
+        return [unit for unit in sums if row_of(unit) == label]
+
+    def row_cells(label, members):
+        values = [sum(sums[unit][column] for unit in members) for column in columns]
+        count = sum(sum(flops[unit].values()) for unit in members)
+        return ([label, sum(cells[unit] for unit in members), count] + [milliwatts(value) for value in values]
+                + [milliwatts(sum(values))])
+
+    for label in ROWS:
+        lines.append(row_cells(label, rows_units(label)))
+    extra = sorted({row_of(unit) for unit in sums} - set(ROWS))
+    if extra:
+        raise Failure(f"rows outside the table: {', '.join(extra)}")
+    lines.append(["Total", len(units), sum(sum(counts.values()) for counts in flops.values())]
+                 + [milliwatts(sum(row[column] for row in sums.values())) for column in columns]
+                 + [milliwatts(total)])
+    print(f"Power of {args.run} in mW")
+    print()
+    print(rst_table(header, lines))
+
+    # Candidates
+    candidates = [unit for unit in sums if unit.startswith("candidate ")]
+    print()
+    lines = [row_cells(unit, [unit]) for unit in sorted(candidates, key=lambda unit: int(unit.split()[1]))]
+    if lines:
+        print(rst_table(["Candidate"] + header[1:], lines))
+        totals = [float(line[-1]) for line in lines]
+        print(f"\n{len(lines)} candidates, {sum(totals):.2f} mW, {min(totals):.2f} to {max(totals):.2f} mW each")
+
+    # Clock energy of a flop, from core_clk flops whose output never switched
+    period = clocks["core_clk"][0]
+    idle = collections.defaultdict(list)
+    clocked = collections.Counter()
+    for name, clock in flop_clocks.items():
+        cell, internal, switching, _ = power[name]
+        if clock == "core_clk":
+            clocked[cell] += 1
+            if switching == 0.0:
+                idle[cell].append(internal * period * 1e15)
+    energy = {cell: statistics.median(energies) for cell, energies in idle.items() if energies}
+
+    # Flops by clock, with the clock pins' share of the core_clk flops' internal power
+    print()
+    lines = []
+    for label in ROWS:
+        counts = collections.Counter()
+        pins_mw = 0.0
+        for unit in rows_units(label):
+            counts.update(flops[unit])
+        for name, clock in flop_clocks.items():
+            if clock == "core_clk" and row_of(units[name]) == label:
+                pins_mw += energy.get(power[name][0], 0.0) * 1e-15 / period * 1e3
+        if sum(counts.values()):
+            lines.append([label] + [counts[clock] for clock in CLOCKS + ["none"]] + [milliwatts(pins_mw)])
+    estimate = sum(clocked[cell] * energy[cell] for cell in energy) * 1e-15 / period * 1e3
+    lines.append(["Total"] + [sum(counts[clock] for counts in flops.values()) for clock in CLOCKS + ["none"]]
+                 + [milliwatts(estimate)])
+    print(rst_table(["Unit"] + CLOCKS + ["no clock", "core_clk pins"], lines))
+    print("\nmacros: " + ", ".join(f"{macros_by_clock[clock]} on {clock}" for clock in CLOCKS))
+    print("the run's register counts: " + ", ".join(f"{clocks[clock][1]} on {clock}" for clock in CLOCKS))
+    without = sorted(cell.replace("sky130_fd_sc_hd__", "") for cell in clocked if cell not in energy)
+    print(f"core_clk pins: {sum(clocked[cell] for cell in energy)} of {sum(clocked.values())} core_clk flops"
+          f" at their cell's idle median" + (f", none for {', '.join(without)}" if without else ""))
+
+    # Clock tree by level
+    leaf = [name for name in units if units[name] == "clock tree" and name.startswith("clkbuf_leaf")]
+    leaf_mw = sum(sum(power[name][1:]) for name in leaf) * 1e3
+    tree_mw = sum(sums["clock tree"].values())
+    print(f"clock tree: {len(leaf)} leaf buffers {leaf_mw:.2f} mW, "
+          f"{cells['clock tree'] - len(leaf)} other cells {tree_mw - leaf_mw:.2f} mW")
+
+    # Energy table
+    lines = []
+    for cell in sorted(clocked):
+        energies = idle[cell]
+        if energies:
+            lines.append([cell.replace("sky130_fd_sc_hd__", ""), clocked[cell], len(energies),
+                          f"{statistics.median(energies):.2f}", f"{min(energies):.2f}", f"{max(energies):.2f}"])
+        else:
+            lines.append([cell.replace("sky130_fd_sc_hd__", ""), clocked[cell], 0, "-", "-", "-"])
+    print()
+    print(f"Internal energy per core_clk cycle ({period * 1e9:.3f} ns) of flops whose output never switched, fJ")
+    print()
+    print(rst_table(["Cell", "On core_clk", "Idle", "Median", "Lowest", "Highest"], lines))
+
+    print()
+    if problems:
+        for problem in problems:
+            print(f"FAIL: {problem}")
+        return 1
+    print(f"PASS: the rows give the report's total and each kind's figure within {TOLERANCE_MW} mW")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Failure as failure:
+        print(f"FAIL: {failure}")
+        sys.exit(1)
