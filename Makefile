@@ -100,6 +100,10 @@ RELEASE_1_3_DIGESTS := dadba34c84645e02e821fe691b8c73e08954cdf918a11cad14e395b72
   4fa2e7aa52266dcfea48de36cf05971f4a6f35bbfa6f8e2b790f8cc01b463e79 \
   1d71310dd2467cab86ef37572bff24b138d0946d9270946a6419e9f36323012f \
   86d7183390d963e026e52335901307da0743ec0ce660248a4cf3b5237af9a34a
+# Release 2.0 keeps release 1.3's outline, ports, pins and pin order. Sign-off's frozen group holds
+# the layout to a DEF of release 1.3's outline and pins alone, written from its final DEF by
+# flow/def_outline.py; the target writes it again from the rebuilt layout and compares.
+RELEASE_1_3_OUTLINE := signoff/start/release-1.3-outline.def
 .PHONY: release-1.3-layouts
 release-1.3-layouts:
 	rm -rf $(RELEASE_1_3_DIR) && mkdir -p $(RELEASE_1_3_DIR)
@@ -108,6 +112,8 @@ release-1.3-layouts:
 	set -o pipefail; cd $(RELEASE_1_3_DIR) && set -- $(RELEASE_1_3_DIGESTS) && \
 	  for def in $(RELEASE_1_3_DEFS); do echo "$$1  $$def"; shift; done \
 	  | sha256sum -c - | tee ../release-1.3-digests.txt
+	$(PYTHON) flow/def_outline.py $(RELEASE_1_3_DIR)/build/eco2/flow/final.def --output $(RELEASE_1_3_DIR)-outline.def
+	diff $(RELEASE_1_3_OUTLINE) $(RELEASE_1_3_DIR)-outline.def
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/handoff build/handoff_check build/handoff_arcs
