@@ -115,5 +115,13 @@ release-1.3-layouts:
 	$(PYTHON) flow/def_outline.py $(RELEASE_1_3_DIR)/build/eco2/flow/final.def --output $(RELEASE_1_3_DIR)-outline.def
 	diff $(RELEASE_1_3_OUTLINE) $(RELEASE_1_3_DIR)-outline.def
 
+# Power of a sign-off run by unit and by kind, checked against the run's figures (runs/power-1.3.rst).
+# REPORT_DIR names the run's folder; the cell Liberty only gives pin directions.
+.PHONY: power-groups
+POWER_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+power-groups:
+	@test -n "$(REPORT_DIR)" || { echo "power-groups: REPORT_DIR names no run folder"; exit 1; }
+	$(PYTHON) flow/power_groups.py $(REPORT_DIR) --liberty $(POWER_LIBERTY)
+
 clean:
 	rm -rf build/synth build/flow build/signoff build/handoff build/handoff_check build/handoff_arcs
