@@ -49,5 +49,6 @@ signoff.rst, handoff.rst for the hand-off views of the final layout,
 release-1.0.rst, handoff-arcs.rst for the Liberty models' port arcs
 against the flat netlist, eco-1.rst for release 1.1's ECO,
 release-1.1.rst, spares.rst for release 1.2's spare cells,
-release-1.2.rst, eco-2.rst for release 1.3's metal-only fix, and
-release-1.3.rst.
+release-1.2.rst, eco-2.rst for release 1.3's metal-only fix,
+release-1.3.rst, and power-1.3.rst for release 1.3's power by unit and
+kind, the reason for release 2.0's clock gating.
