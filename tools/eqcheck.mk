@@ -8,6 +8,10 @@ EQUIV_MEMORY ?= 8
 EQUIV_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
+# Gates as cells, and the layout's copies of them taken
+EQUIV_CLOCK_GATES ?= as_cells
+EQUIV_CLONED_GATES ?= allow
+
 # Functional mode: scan off and the test pins low
 EQUIV_HELD ?= scan_en: 0, test_mode: 0
 
@@ -22,11 +26,12 @@ EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 # The netlist's copy loses the scan_out port, whose nets stay as plain wires on the chain ends
 EQUIV_NO_SCAN_OUT = perl -0777 -pe 's{^(module\s+\w+\s*\()(.*?)(\)\s*;)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}mse; s{^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;}{$${1}wire$$2 scan_out;}m'
 
-# Reference without the scan outputs, which the RTL ties low and layout stitches to the chains
-$(EQUIV_REF): $(SYNTH_RTL) tools/eqcheck.mk
+# Reference without the scan outputs, which the RTL ties low and layout stitches to the chains:
+# $(call write_reference,RTL files)
+define write_reference
 	mkdir -p $(@D)
 	$(GATESYN) ref --top bagley_dml $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
-	  --threads $(EQUIV_THREADS) --findings $@.findings -o $@ $(SYNTH_RTL) \
+	  --threads $(EQUIV_THREADS) --findings $@.findings -o $@ $(1) \
 	  > $(@D)/ref.log 2>&1 || { tail -n 20 $(@D)/ref.log; exit 1; }
 	if grep -E '^(z|undriven|latch|full_case|parallel_case|stop) ' $@.findings; then \
 	  echo "equivalence: the reference holds values that the job cannot judge"; rm -f $@; exit 1; fi
@@ -34,6 +39,10 @@ $(EQUIV_REF): $(SYNTH_RTL) tools/eqcheck.mk
 	if [ "$$reads" != "$(strip $(sort $(EQUIV_PAST_END)))" ]; then \
 	  echo "equivalence: reads past an end are '$$reads', the job allows for '$(strip $(sort $(EQUIV_PAST_END)))'"; \
 	  rm -f $@; exit 1; fi
+endef
+
+$(EQUIV_REF): $(SYNTH_RTL) tools/eqcheck.mk
+	$(call write_reference,$(SYNTH_RTL))
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so the run
 # folder is the real one behind build/ and the inputs are copied one folder below it.
@@ -46,7 +55,8 @@ equivalence: $(EQUIV_REF) $(SYNTH_NETLIST) $(NETLIST) tools/eqcheck.yaml
 	cp -r $(EQUIV_HINTS) "$$run/in/st"; \
 	$(EQUIV_NO_SCAN_OUT) $(NETLIST) > "$$run/in/net.v"; \
 	sed -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBERTY),'$(lib)',)|; s|,]|]|" \
-	  -e "s|@CONSTANTS@|$(EQUIV_HELD)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@CONSTANTS@|$(EQUIV_HELD)|" -e "s|@CLOCK_GATES@|$(EQUIV_CLOCK_GATES)|" \
+	  -e "s|@CLONED_GATES@|$(EQUIV_CLONED_GATES)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 	  -e "s|@WALL@|$(EQUIV_WALL)|" -e "s|@MEMORY@|$(EQUIV_MEMORY)|" tools/eqcheck.yaml > "$$run/job.yaml"; \
 	echo "equivalence: $(NETLIST) in $$run"; \
 	cd "$$run"; \
@@ -61,3 +71,26 @@ equivalence: $(EQUIV_REF) $(SYNTH_NETLIST) $(NETLIST) tools/eqcheck.yaml
 	if [ $$status -ne 0 ]; then \
 	  echo "equivalence: FAIL (1 not equal, 2 no answer, 3 netlist refused, 4 job refused, 5 could not run, 124 timed out)"; \
 	  exit 1; fi
+
+# Release 2.0's synthesized netlist against release 1.3's RTL (the sources at the commit that folded
+# release 1.3's patches in), each functional gate read as an enable: the gating changes no value at
+# any port or register
+RELEASE_1_3_RTL_COMMIT ?= d681993
+RELEASE_1_3_RTL_DIR := build/equivalence/release-1.3
+RELEASE_1_3_REF := $(RELEASE_1_3_RTL_DIR)/reference/ref.v
+
+RELEASE_1_3_RTL = $(addprefix $(RELEASE_1_3_RTL_DIR)/,rtl/dml_pkg.sv \
+  $(filter-out rtl/dml_pkg.sv,$(shell git ls-tree --name-only $(RELEASE_1_3_RTL_COMMIT) rtl/)))
+
+$(RELEASE_1_3_RTL_DIR)/rtl/.written:
+	rm -rf $(RELEASE_1_3_RTL_DIR)/rtl && mkdir -p $(RELEASE_1_3_RTL_DIR)
+	git archive --format=tar $(RELEASE_1_3_RTL_COMMIT) rtl | tar -x -C $(RELEASE_1_3_RTL_DIR)
+	touch $@
+
+$(RELEASE_1_3_REF): $(RELEASE_1_3_RTL_DIR)/rtl/.written tools/eqcheck.mk
+	$(call write_reference,$(RELEASE_1_3_RTL))
+
+.PHONY: equivalence-release-1.3
+equivalence-release-1.3: $(RELEASE_1_3_REF) $(SYNTH_NETLIST)
+	$(MAKE) equivalence NETLIST=$(SYNTH_NETLIST) EQUIV_REF=$(RELEASE_1_3_REF) EQUIV_NAME=release_1_3 \
+	  EQUIV_CLOCK_GATES=as_enables EQUIV_CLONED_GATES=refuse
