@@ -86,6 +86,81 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Functional gates as leaf drivers
+# Each functional gate is a level of the core_clk tree and drives its registers itself. A gate whose
+# registers are more than a leaf's load, or spread wider than a leaf's span, is copied, one copy for
+# each cluster of its registers by place, at the cluster's centre; the copies share the gate's clock,
+# enable and test enable. The trees above then take each gate's clock pin as a sink.
+set gate_leaf_limit [flow_env FLOW_GATE_LEAF_LIMIT 16]
+set gate_leaf_span [dbu [flow_env FLOW_GATE_LEAF_SPAN 100]]
+
+# Clusters of at most the count, each within the span in x and in y, halved across the longer side
+proc split_by_span {loads limit span} {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && $width <= $span && $height <= $span} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set cut [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 $cut-1] $limit $span] \
+    [split_by_span [lrange $sorted $cut end] $limit $span]]
+}
+set gates_copied 0
+set gate_copies 0
+set gate_cells [dict create]
+unset_dont_touch $enable_nets
+foreach inst [$block getInsts] {
+  if {![regexp $functional_gate_pattern [$inst getName]] || [$inst findITerm GCLK] eq "NULL"} continue
+  set gated [net_of [$inst findITerm GCLK]]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads [list $iterm {*}[inst_centre [$iterm getInst]]]
+  }
+  if {![llength $loads]} continue
+  set clusters [split_by_span $loads $gate_leaf_limit $gate_leaf_span]
+  set index 0
+  foreach cluster $clusters {
+    set x 0
+    set y 0
+    foreach load $cluster {
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    set x [expr {$x / [llength $cluster]}]
+    set y [expr {$y / [llength $cluster]}]
+    if {$index == 0} {
+      set copy $inst
+    } else {
+      set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_$index]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [net_of [$inst findITerm $pin]]
+      }
+      set copy_net [odb::dbNet_create $block [$gated getName]_copy_$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach load $cluster {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr gate_copies
+    }
+    place_at $copy $x $y
+    dict set gate_cells [$copy getName] 1
+    incr index
+  }
+  if {[llength $clusters] > 1} {
+    incr gates_copied
+  }
+}
+set_dont_touch $enable_nets
+puts "CTS: $gates_copied functional gates copied into $gate_copies more, each driving at most $gate_leaf_limit sinks\
+  within [microns $gate_leaf_span] um"
+
 proc mux_output {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
@@ -210,11 +285,52 @@ foreach iterm [$core_net getITerms] {
     lappend core_sinks $iterm
   }
 }
-if {[llength $macro_pins] != 2 * $sram_columns} {
-  error "core_clk reaches [llength $macro_pins] macro clock pins, not [expr {2 * $sram_columns}]"
+# With the macros' own clock gates, no macro pin is on the mux's net, and each gate is a sink
+if {[llength $macro_pins] != 2 * $sram_columns && [llength $macro_pins] != 0} {
+  error "core_clk reaches [llength $macro_pins] macro clock pins, not [expr {2 * $sram_columns}] or none"
 }
 foreach iterm [concat $macro_pins $core_sinks] {
   $iterm disconnect
+}
+
+# Leaf level
+# With functional gates, the registers that no gate clocks get leaf buffers of their own, in clusters
+# of a gate's load and span, so that every register hangs from one cell of the last level, a gate or
+# a leaf buffer, and the trees above balance the inputs of those cells.
+set leaf_buffers {}
+set leaf_level [flow_env FLOW_LEAF_LEVEL [expr {[dict size $gate_cells] > 0}]]
+if {$leaf_level} {
+  set gate_pins {}
+  set free_pins {}
+  foreach iterm $core_sinks {
+    if {[dict exists $gate_cells [[$iterm getInst] getName]]} {
+      lappend gate_pins $iterm
+    } else {
+      lappend free_pins [list $iterm {*}[inst_centre [$iterm getInst]]]
+    }
+  }
+  set leaf_master [master [flow_env FLOW_LEAF_BUFFER $leaf_buffer_master]]
+  set index 0
+  foreach cluster [split_by_span $free_pins $gate_leaf_limit $gate_leaf_span] {
+    set x 0
+    set y 0
+    set name core_leaf_$index
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    foreach load $cluster {
+      [lindex $load 0] connect $net
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    [$buffer findITerm X] connect $net
+    place_at $buffer [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
+    lappend gate_pins [$buffer findITerm A]
+    lappend leaf_buffers $name
+    incr index
+  }
+  set core_sinks $gate_pins
+  puts "CTS: $index leaf buffers for [llength $free_pins] registers without a gate"
 }
 
 lassign [core_box] core_lx core_ly core_ux core_uy
@@ -264,6 +380,7 @@ for {set index 0} {$index < [llength $taps]} {incr index} {
   lappend tap_loads [format %.0f-%.0f [microns [lindex $ordered $first 1]] [microns [lindex $ordered $last 1]]]
   set first [expr {$last + 1}]
 }
+set_dont_touch $leaf_buffers
 puts "CTS: core_clk trunk of [llength $trunk_insts] buffers, [llength $taps] taps of\
   [expr {[llength $ordered] / [llength $taps]}] registers, spans in x: $tap_loads"
 
@@ -282,6 +399,32 @@ set_dont_touch [lmap name $trunk_nets { expr {$name in $tap_nets ? [continue] : 
 set_mode func
 set tree_nets $tap_nets
 lappend tree_nets [$fs_net getName] [$hclk_net getName]
+
+# Behind a functional gate the tree builder builds only on nets that it is given, so every gated net
+# is given with the taps; it then balances each gate's branch against the rest of its tree.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp $functional_gate_pattern [$inst getName]] || [$inst findITerm GCLK] eq "NULL"} continue
+  set gated [net_of [$inst findITerm GCLK]]
+  if {$gated ne "NULL"} {
+    lappend gated_nets [$gated getName]
+  }
+}
+set gated_trees [flow_env FLOW_GATED_TREES first]
+puts "CTS: [llength $gated_nets] functional gates, their nets built $gated_trees"
+switch $gated_trees {
+  first {
+    if {[llength $gated_nets]} {
+      clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+        -apply_ndr none {*}[flow_env FLOW_CTS_OPTIONS ""]
+    }
+  }
+  with {
+    lappend tree_nets {*}$gated_nets
+  }
+  none {}
+  default { error "unknown FLOW_GATED_TREES $gated_trees" }
+}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -apply_ndr none {*}[flow_env FLOW_CTS_OPTIONS ""]
 
@@ -309,10 +452,33 @@ foreach tap $taps {
 }
 puts "CTS: $handed tap buffers taken out, the trunk drives the roots of the trees"
 
-# Each macro clock pin joins the leaf net whose driver stands nearest to it
+# A net is behind a functional gate if the way up from its driver passes one
+proc behind_gate {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[regexp $::functional_gate_pattern [$inst getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Each macro clock pin left on the mux's net joins the ungated leaf net whose driver stands nearest to it
 set leaves {}
-foreach net [$block getNets] {
-  if {[net_clock_domain $net 0] ne "core"} continue
+foreach net [expr {[llength $macro_pins] ? [$block getNets] : {}}] {
+  if {[net_clock_domain $net 0] ne "core" || [behind_gate $net]} continue
   set driver [driver_of $net]
   if {$driver eq "" || [$driver getInst] eq [$block findInst $core_mux]} continue
   foreach iterm [$net getITerms] {
@@ -337,6 +503,12 @@ foreach iterm $macro_pins {
   $iterm connect $best
   puts [format "CTS: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+}
+
+# The trees under the taps are built one by one, so each is evened out against the others
+set clock_tree_repair [flow_env FLOW_CLOCK_TREE_REPAIR ""]
+if {$clock_tree_repair ne ""} {
+  repair_clock_tree {*}$clock_tree_repair
 }
 
 # Scan clock

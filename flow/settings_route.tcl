@@ -18,6 +18,10 @@ set core_mux u_occ_core.u_mux.u_cell
 set fs_mux u_occ_fs.u_mux.u_cell
 set hclk_mux u_tmux_h.u_cell
 set fs_controller_pattern {^u_occ_fs\.}
+# Functional clock gates of the RTL (the wrapper's cell); the controllers' own gates are not among them
+# Leaf buffer of registers without a gate, at about a gate's delay into the same load
+set leaf_buffer_master sky130_fd_sc_hd__clkbuf_4
+set functional_gate_pattern [flow_env FLOW_GATE_PATTERN {(^|\.)u_gate_[^.]*\.u_cell$}]
 
 # core_clk trunk: from the mux in the middle of the channel, one buffer each way, then the fanout of
 # each level below them, 16 taps in all, each serving the registers and macros nearest to it in x.
