@@ -10,6 +10,7 @@ module dml_bank #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               scan_hold,
 
   input  logic               acc_valid,
@@ -29,6 +30,9 @@ module dml_bank #(
 
   logic               acc_hit;
   logic               read_hit;
+  logic               command_load;
+  logic               clk_command;
+  logic               clk_write;
   logic [2:0]         loop_stage;
   logic [8:0]         loop_addr;
   logic               loop_first;
@@ -47,6 +51,23 @@ module dml_bank #(
   assign acc_hit = acc_valid && acc_slot == 2'(SLOT) && acc_bank == 2'(BANK);
   assign read_hit = read_valid && read_bank == 2'(BANK);
   assign write_due = loop_stage[2];
+  assign command_load = write_due || acc_hit || read_hit;
+
+  // Slice clocks: the loop and address registers tick with any command, the
+  // write data with a write
+  dml_clock_gate_scan u_gate_command (
+    .clk     (clk),
+    .enable  (command_load),
+    .scan_en (scan_en),
+    .clk_out (clk_command)
+  );
+
+  dml_clock_gate_scan u_gate_write (
+    .clk     (clk),
+    .enable  (write_due),
+    .scan_en (scan_en),
+    .clk_out (clk_write)
+  );
 
   // Loop timing
   always_ff @(posedge clk or negedge rst_n) begin
@@ -57,7 +78,7 @@ module dml_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_command) begin
     if (acc_hit) begin
       loop_addr <= acc_addr;
       loop_first <= acc_first;
@@ -81,7 +102,7 @@ module dml_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_command) begin
     if (write_due) begin
       addr_q <= loop_addr;
     end else if (acc_hit) begin
@@ -92,23 +113,22 @@ module dml_bank #(
   end
 
   // A first pass writes the whole word with zero in the other half
-  always_ff @(posedge clk) begin
-    if (write_due) begin
-      din_q[31:16] <= (loop_first && loop_half) ? 16'd0 : sum;
-      din_q[15:0] <= (loop_first && !loop_half) ? 16'd0 : sum;
-      wmask_q <= loop_first ? 4'b1111 : (loop_half ? 4'b0011 : 4'b1100);
-    end
+  always_ff @(posedge clk_write) begin
+    din_q[31:16] <= (loop_first && loop_half) ? 16'd0 : sum;
+    din_q[15:0] <= (loop_first && !loop_half) ? 16'd0 : sum;
+    wmask_q <= loop_first ? 4'b1111 : (loop_half ? 4'b0011 : 4'b1100);
   end
 
   // Deselect the macro while the scan chains shift
   dml_sram u_sram (
-    .clk   (clk),
-    .csb   (csb_q | scan_hold),
-    .web   (web_q),
-    .wmask (wmask_q),
-    .addr  (addr_q),
-    .din   (din_q),
-    .rdata (read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb     (csb_q | scan_hold),
+    .web     (web_q),
+    .wmask   (wmask_q),
+    .addr    (addr_q),
+    .din     (din_q),
+    .rdata   (read_data)
   );
 
 endmodule

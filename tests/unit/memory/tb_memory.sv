@@ -97,6 +97,7 @@ module tb_memory;
       dml_bank #(.SLOT(s), .BANK(b)) u_bank (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (1'b0),
         .scan_hold  (1'b0),
         .acc_valid  (bus_acc_valid[s]),
         .acc_slot   (bus_acc_slot[s]),
