@@ -8,10 +8,12 @@
 module dml_accum import dml_pkg::*; (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     cfg_enable,
   input  logic [47:0]              cfg_sched,
   input  logic [2:0]               cfg_active,
+  input  logic                     cfg_token,
 
   input  logic                     px_valid,
   input  logic signed [12:0]       px_d,
@@ -49,6 +51,16 @@ module dml_accum import dml_pkg::*; (
   logic               enable;
   logic [47:0]        sched;
   logic [2:0]         active;
+  logic               sched_token;
+  logic               clk_config;
+  logic               clk_first;
+  logic               clk_held;
+  logic               clk_head;
+  logic               clk_read_pixel;
+  logic               clk_near_acc;
+  logic               clk_near_read;
+  logic               clk_bus_acc;
+  logic               clk_bus_read;
 
   logic               held_valid;
   logic signed [12:0] held_d;
@@ -119,10 +131,30 @@ module dml_accum import dml_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The copies load with the register file's update token, and the first-pass
+  // flags a cycle later with the token's own copy.
+  dml_clock_gate_scan u_gate_config (
+    .clk     (clk),
+    .enable  (cfg_token),
+    .scan_en (scan_en),
+    .clk_out (clk_config)
+  );
+
+  always_ff @(posedge clk_config) begin
     sched <= cfg_sched;
     active <= cfg_active;
   end
+
+  always_ff @(posedge clk) begin
+    sched_token <= cfg_token;
+  end
+
+  dml_clock_gate_scan u_gate_first (
+    .clk     (clk),
+    .enable  (sched_token),
+    .scan_en (scan_en),
+    .clk_out (clk_first)
+  );
 
   // Schedule decode: a slot's first pass is its lowest pass index
   always_comb begin
@@ -136,7 +168,7 @@ module dml_accum import dml_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_first) begin
     first_pass <= first_next;
   end
 
@@ -162,12 +194,19 @@ module dml_accum import dml_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!held_valid) begin
-      held_d <= px_d;
-      held_pass <= px_pass;
-      held_first <= px_first;
-    end
+  // The skid register is read only while held_valid is set, which only an
+  // edge with px_valid high can set, so it loads only with a pixel.
+  dml_clock_gate_scan u_gate_held (
+    .clk     (clk),
+    .enable  (px_valid && !held_valid),
+    .scan_en (scan_en),
+    .clk_out (clk_held)
+  );
+
+  always_ff @(posedge clk_held) begin
+    held_d <= px_d;
+    held_pass <= px_pass;
+    held_first <= px_first;
   end
 
   // Pixel intake
@@ -281,7 +320,25 @@ module dml_accum import dml_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // An operation can issue only with a pixel at the skid register's output,
+  // so the head's gate opens with either valid there, and stays open while
+  // the history holds an operation. A history entry is read only where it is
+  // valid. The read pixel loads only while a read is pending.
+  dml_clock_gate_scan u_gate_head (
+    .clk     (clk),
+    .enable  (px_valid || held_valid || history_valid[0] || history_valid[1]),
+    .scan_en (scan_en),
+    .clk_out (clk_head)
+  );
+
+  dml_clock_gate_scan u_gate_read_pixel (
+    .clk     (clk),
+    .enable  (read_pending),
+    .scan_en (scan_en),
+    .clk_out (clk_read_pixel)
+  );
+
+  always_ff @(posedge clk_head) begin
     if (issue) begin
       head_addr <= pixel[10:2];
       head_first <= first;
@@ -289,11 +346,14 @@ module dml_accum import dml_pkg::*; (
       head_negate <= phase[1];
       head_d <= cur_d;
     end
+    history_slot <= {history_slot[1:0], slot};
+    history_bank <= {history_bank[1:0], bank};
+  end
+
+  always_ff @(posedge clk_read_pixel) begin
     if (read_grant) begin
       head_read_pixel <= read_next;
     end
-    history_slot <= {history_slot[1:0], slot};
-    history_bank <= {history_bank[1:0], bank};
   end
 
   assign accumulating = in_band;
@@ -316,8 +376,39 @@ module dml_accum import dml_pkg::*; (
     end
   end
 
+  // Each bus stage loads with the valid that enters it, and the slices read
+  // an operation or a read only with its valid. The three copies' valids are
+  // equal, so one gate serves a stage of all three.
+  dml_clock_gate_scan u_gate_near_acc (
+    .clk     (clk),
+    .enable  (head_acc_valid),
+    .scan_en (scan_en),
+    .clk_out (clk_near_acc)
+  );
+
+  dml_clock_gate_scan u_gate_near_read (
+    .clk     (clk),
+    .enable  (head_read_valid),
+    .scan_en (scan_en),
+    .clk_out (clk_near_read)
+  );
+
+  dml_clock_gate_scan u_gate_bus_acc (
+    .clk     (clk),
+    .enable  (near_acc_valid != '0),
+    .scan_en (scan_en),
+    .clk_out (clk_bus_acc)
+  );
+
+  dml_clock_gate_scan u_gate_bus_read (
+    .clk     (clk),
+    .enable  (near_read_valid != '0),
+    .scan_en (scan_en),
+    .clk_out (clk_bus_read)
+  );
+
   // Phases 180 and 270 subtract
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_near_acc) begin
     for (int s = 0; s < SLOTS; s++) begin
       near_acc_slot[s] <= history_slot[0];
       near_acc_bank[s] <= history_bank[0];
@@ -325,15 +416,26 @@ module dml_accum import dml_pkg::*; (
       near_acc_first[s] <= head_first;
       near_acc_half[s] <= head_half;
       near_acc_term[s] <= head_negate ? -head_d : head_d;
+    end
+  end
+
+  always_ff @(posedge clk_near_read) begin
+    for (int s = 0; s < SLOTS; s++) begin
       near_read_bank[s] <= head_read_pixel[1:0];
       near_read_addr[s] <= head_read_pixel[10:2];
     end
+  end
+
+  always_ff @(posedge clk_bus_acc) begin
     bus_acc_slot <= near_acc_slot;
     bus_acc_bank <= near_acc_bank;
     bus_acc_addr <= near_acc_addr;
     bus_acc_first <= near_acc_first;
     bus_acc_half <= near_acc_half;
     bus_acc_term <= near_acc_term;
+  end
+
+  always_ff @(posedge clk_bus_read) begin
     bus_read_bank <= near_read_bank;
     bus_read_addr <= near_read_addr;
   end

@@ -62,9 +62,11 @@ module tb_memory;
   dml_accum u_accum (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .cfg_enable      (cfg_enable),
     .cfg_sched       (cfg_sched),
     .cfg_active      (cfg_active),
+    .cfg_token       (1'b1),
     .px_valid        (px_valid),
     .px_d            (px_d),
     .px_pass         (px_pass),
