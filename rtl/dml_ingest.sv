@@ -13,6 +13,7 @@ module dml_ingest import dml_pkg::*; (
   input  logic [4:0]         fs_tag,
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               fifo_rst_n,
   input  logic               enable,
   output logic               px_valid,
@@ -42,6 +43,7 @@ module dml_ingest import dml_pkg::*; (
   logic                    push;
   logic                    full_after_push;
   logic                    full_after_hold;
+  logic [DEPTH-1:0]        clk_row;
 
   // Core side FIFO
   logic [POINTER_BITS-1:0] read_binary;
@@ -107,10 +109,18 @@ module dml_ingest import dml_pkg::*; (
 
   // The slot at the write pointer is free whenever fs_ready is high, so it is
   // written without waiting for fs_valid, which arrives late in the cycle. The
-  // core side reads it only after the pointer has moved past it.
-  always_ff @(posedge fs_clk) begin
-    if (fs_ready) begin
-      mem[write_binary[ADDRESS_BITS-1:0]] <= {fs_tag, fs_data};
+  // core side reads it only after the pointer has moved past it. Each row has
+  // a gate of its own on fs_clk, open exactly when the row is written.
+  for (genvar row = 0; row < DEPTH; row++) begin : g_row
+    dml_clock_gate_scan u_gate_row (
+      .clk     (fs_clk),
+      .enable  (fs_ready && write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(row)),
+      .scan_en (scan_en),
+      .clk_out (clk_row[row])
+    );
+
+    always_ff @(posedge clk_row[row]) begin
+      mem[row] <= {fs_tag, fs_data};
     end
   end
 

@@ -86,6 +86,7 @@ module tb_ingest;
     .fs_tag    (fs_tag),
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .fifo_rst_n(fifo_rst_n),
     .enable    (enable),
     .px_valid  (px_valid),
