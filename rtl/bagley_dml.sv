@@ -186,6 +186,7 @@ module bagley_dml (
     .fs_tag     (fs_tag),
     .clk        (core_gclk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .fifo_rst_n (fifo_core_rst_n),
     .enable     (cfg_enable),
     .px_valid   (px_valid),
@@ -201,9 +202,11 @@ module bagley_dml (
   dml_accum u_accum (
     .clk             (core_gclk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .cfg_enable      (cfg_enable),
     .cfg_sched       (cfg_sched),
     .cfg_active      (cfg_active),
+    .cfg_token       (1'b1),
     .px_valid        (px_valid),
     .px_d            (px_d),
     .px_pass         (px_pass),
@@ -235,6 +238,7 @@ module bagley_dml (
   dml_bank #(.SLOT(0), .BANK(0)) u_bank_0_0 (
     .clk        (core_gclk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .scan_hold  (scan_hold),
     .acc_valid  (bus_acc_valid[0]),
     .acc_slot   (bus_acc_slot[0]),
@@ -252,6 +256,7 @@ module bagley_dml (
   dml_bank #(.SLOT(0), .BANK(1)) u_bank_0_1 (
     .clk        (core_gclk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .scan_hold  (scan_hold),
     .acc_valid  (bus_acc_valid[0]),
     .acc_slot   (bus_acc_slot[0]),
@@ -269,6 +274,7 @@ module bagley_dml (
   dml_bank #(.SLOT(0), .BANK(2)) u_bank_0_2 (
     .clk        (core_gclk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .scan_hold  (scan_hold),
     .acc_valid  (bus_acc_valid[0]),
     .acc_slot   (bus_acc_slot[0]),
@@ -286,6 +292,7 @@ module bagley_dml (
   dml_bank #(.SLOT(0), .BANK(3)) u_bank_0_3 (
     .clk        (core_gclk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .scan_hold  (scan_hold),
     .acc_valid  (bus_acc_valid[0]),
     .acc_slot   (bus_acc_slot[0]),
@@ -303,6 +310,7 @@ module bagley_dml (
   dml_bank #(.SLOT(1), .BANK(0)) u_bank_1_0 (
     .clk        (core_gclk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .scan_hold  (scan_hold),
     .acc_valid  (bus_acc_valid[1]),
     .acc_slot   (bus_acc_slot[1]),
@@ -320,6 +328,7 @@ module bagley_dml (
   dml_bank #(.SLOT(1), .BANK(1)) u_bank_1_1 (
     .clk        (core_gclk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .scan_hold  (scan_hold),
     .acc_valid  (bus_acc_valid[1]),
     .acc_slot   (bus_acc_slot[1]),
@@ -337,6 +346,7 @@ module bagley_dml (
   dml_bank #(.SLOT(1), .BANK(2)) u_bank_1_2 (
     .clk        (core_gclk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .scan_hold  (scan_hold),
     .acc_valid  (bus_acc_valid[1]),
     .acc_slot   (bus_acc_slot[1]),
@@ -354,6 +364,7 @@ module bagley_dml (
   dml_bank #(.SLOT(1), .BANK(3)) u_bank_1_3 (
     .clk        (core_gclk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .scan_hold  (scan_hold),
     .acc_valid  (bus_acc_valid[1]),
     .acc_slot   (bus_acc_slot[1]),
@@ -371,6 +382,7 @@ module bagley_dml (
   dml_bank #(.SLOT(2), .BANK(0)) u_bank_2_0 (
     .clk        (core_gclk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .scan_hold  (scan_hold),
     .acc_valid  (bus_acc_valid[2]),
     .acc_slot   (bus_acc_slot[2]),
@@ -388,6 +400,7 @@ module bagley_dml (
   dml_bank #(.SLOT(2), .BANK(1)) u_bank_2_1 (
     .clk        (core_gclk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .scan_hold  (scan_hold),
     .acc_valid  (bus_acc_valid[2]),
     .acc_slot   (bus_acc_slot[2]),
@@ -405,6 +418,7 @@ module bagley_dml (
   dml_bank #(.SLOT(2), .BANK(2)) u_bank_2_2 (
     .clk        (core_gclk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .scan_hold  (scan_hold),
     .acc_valid  (bus_acc_valid[2]),
     .acc_slot   (bus_acc_slot[2]),
@@ -422,6 +436,7 @@ module bagley_dml (
   dml_bank #(.SLOT(2), .BANK(3)) u_bank_2_3 (
     .clk        (core_gclk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .scan_hold  (scan_hold),
     .acc_valid  (bus_acc_valid[2]),
     .acc_slot   (bus_acc_slot[2]),
