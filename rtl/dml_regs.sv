@@ -10,6 +10,7 @@
 module dml_regs import dml_pkg::*; (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
@@ -30,6 +31,7 @@ module dml_regs import dml_pkg::*; (
   output logic [15:0] cfg_dist_offset,
   output logic [11:0] cfg_amp_threshold,
   output logic [31:0] cfg_resid_threshold,
+  output logic        cfg_token,
   output logic        lat_write,
   output logic        lat_read,
   output logic [4:0]  lat_cand,
@@ -230,37 +232,205 @@ module dml_regs import dml_pkg::*; (
   assign abort_clear = write_accept & (word == WORD_ABORT_COUNT);
   assign stall_clear = write_accept & (word == WORD_STALL_COUNT);
 
-  // Writable registers
+  // Control and reference slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
-      schedule_low <= 32'hD951_C840;
-      schedule_high <= 16'hEA62;
-      range <= '{default: '0};
-      phase_offset <= '{default: '0};
-      weights <= '0;
       ref_slot <= '0;
-      dist_offset <= '0;
-      amp_threshold <= '0;
-      resid_threshold <= 32'hFFFF_FFFF;
     end else if (write_accept) begin
       case (word)
         WORD_CTRL: enable <= reg_wdata[0];
-        WORD_SCHED0: schedule_low <= reg_wdata;
-        WORD_SCHED1: schedule_high <= reg_wdata[15:0];
-        WORD_RANGE0: range[0] <= reg_wdata[15:0];
-        WORD_RANGE1: range[1] <= reg_wdata[15:0];
-        WORD_RANGE2: range[2] <= reg_wdata[15:0];
-        WORD_PHASE_OFFSET0: phase_offset[0] <= reg_wdata[15:0];
-        WORD_PHASE_OFFSET1: phase_offset[1] <= reg_wdata[15:0];
-        WORD_PHASE_OFFSET2: phase_offset[2] <= reg_wdata[15:0];
-        WORD_WEIGHTS: weights <= reg_wdata[26:0];
         WORD_REF_SLOT: ref_slot <= reg_wdata[1:0];
-        WORD_DIST_OFFSET: dist_offset <= reg_wdata[15:0];
-        WORD_AMP_THRESHOLD: amp_threshold <= reg_wdata[11:0];
-        WORD_RESID_THRESHOLD: resid_threshold <= reg_wdata;
         default: ;
       endcase
+    end
+  end
+
+  // Update token
+  // write_seen marks an edge at which a register was written, pass_seen the
+  // edge after it, at which the pass counts followed. cfg_token is high in the
+  // cycle after any edge at which a configuration or lattice output loaded,
+  // and it travels with those values through every copy at the west end, so a
+  // copy loads only when its input has just loaded. All three reset to 1, so
+  // that every copy loads from the reset values before it is first held.
+  logic write_seen;
+  logic pass_seen;
+  logic flags_update;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_seen <= 1'b1;
+      pass_seen <= 1'b1;
+      cfg_token <= 1'b1;
+    end else begin
+      write_seen <= write_accept;
+      pass_seen <= write_seen;
+      cfg_token <= reg_req | lat_read | lat_write | write_seen | pass_seen;
+    end
+  end
+
+  assign flags_update = write_seen | pass_seen;
+
+  // Configuration writes
+  // A configuration word is accepted only while the lane is disabled and
+  // idle, so each write enable is one wide AND of flops. Every gate below
+  // also opens with write_seen, which is high throughout the reset, so that
+  // the registers get a clock edge while the reset is low: a simulator applies
+  // the asynchronous reset only on an edge, and rst_n may start low.
+  logic             configuration_write;
+  logic             write_schedule_low;
+  logic             write_schedule_high;
+  logic [SLOTS-1:0] write_range;
+  logic [SLOTS-1:0] write_phase_offset;
+  logic             write_weights;
+  logic             write_dist_offset;
+  logic             write_amp_threshold;
+  logic             write_resid_threshold;
+
+  assign configuration_write = reg_req & reg_write & !enable & idle;
+  assign write_schedule_low = configuration_write & (word == WORD_SCHED0);
+  assign write_schedule_high = configuration_write & (word == WORD_SCHED1);
+  assign write_weights = configuration_write & (word == WORD_WEIGHTS);
+  assign write_dist_offset = configuration_write & (word == WORD_DIST_OFFSET);
+  assign write_amp_threshold = configuration_write & (word == WORD_AMP_THRESHOLD);
+  assign write_resid_threshold = configuration_write & (word == WORD_RESID_THRESHOLD);
+
+  // Schedule registers
+  logic clk_schedule_low;
+  logic clk_schedule_high;
+
+  dml_clock_gate_scan u_gate_schedule_low (
+    .clk     (clk),
+    .enable  (write_schedule_low | write_seen),
+    .scan_en (scan_en),
+    .clk_out (clk_schedule_low)
+  );
+
+  dml_clock_gate_scan u_gate_schedule_high (
+    .clk     (clk),
+    .enable  (write_schedule_high | write_seen),
+    .scan_en (scan_en),
+    .clk_out (clk_schedule_high)
+  );
+
+  always_ff @(posedge clk_schedule_low or negedge rst_n) begin
+    if (!rst_n) begin
+      schedule_low <= 32'hD951_C840;
+    end else if (write_schedule_low) begin
+      schedule_low <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_schedule_high or negedge rst_n) begin
+    if (!rst_n) begin
+      schedule_high <= 16'hEA62;
+    end else if (write_schedule_high) begin
+      schedule_high <= reg_wdata[15:0];
+    end
+  end
+
+  // Range and phase offset of each slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_registers
+    logic clk_range;
+    logic clk_phase_offset;
+
+    assign write_range[slot] = configuration_write & (word == WORD_RANGE0 + 10'(slot));
+    assign write_phase_offset[slot] = configuration_write & (word == WORD_PHASE_OFFSET0 + 10'(slot));
+
+    dml_clock_gate_scan u_gate_range (
+      .clk     (clk),
+      .enable  (write_range[slot] | write_seen),
+      .scan_en (scan_en),
+      .clk_out (clk_range)
+    );
+
+    dml_clock_gate_scan u_gate_phase_offset (
+      .clk     (clk),
+      .enable  (write_phase_offset[slot] | write_seen),
+      .scan_en (scan_en),
+      .clk_out (clk_phase_offset)
+    );
+
+    always_ff @(posedge clk_range or negedge rst_n) begin
+      if (!rst_n) begin
+        range[slot] <= '0;
+      end else if (write_range[slot]) begin
+        range[slot] <= reg_wdata[15:0];
+      end
+    end
+
+    always_ff @(posedge clk_phase_offset or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_offset[slot] <= '0;
+      end else if (write_phase_offset[slot]) begin
+        phase_offset[slot] <= reg_wdata[15:0];
+      end
+    end
+  end
+
+  // Weights and output words
+  logic clk_weights;
+  logic clk_dist_offset;
+  logic clk_amp_threshold;
+  logic clk_resid_threshold;
+
+  dml_clock_gate_scan u_gate_weights (
+    .clk     (clk),
+    .enable  (write_weights | write_seen),
+    .scan_en (scan_en),
+    .clk_out (clk_weights)
+  );
+
+  dml_clock_gate_scan u_gate_dist_offset (
+    .clk     (clk),
+    .enable  (write_dist_offset | write_seen),
+    .scan_en (scan_en),
+    .clk_out (clk_dist_offset)
+  );
+
+  dml_clock_gate_scan u_gate_amp_threshold (
+    .clk     (clk),
+    .enable  (write_amp_threshold | write_seen),
+    .scan_en (scan_en),
+    .clk_out (clk_amp_threshold)
+  );
+
+  dml_clock_gate_scan u_gate_resid_threshold (
+    .clk     (clk),
+    .enable  (write_resid_threshold | write_seen),
+    .scan_en (scan_en),
+    .clk_out (clk_resid_threshold)
+  );
+
+  always_ff @(posedge clk_weights or negedge rst_n) begin
+    if (!rst_n) begin
+      weights <= '0;
+    end else if (write_weights) begin
+      weights <= reg_wdata[26:0];
+    end
+  end
+
+  always_ff @(posedge clk_dist_offset or negedge rst_n) begin
+    if (!rst_n) begin
+      dist_offset <= '0;
+    end else if (write_dist_offset) begin
+      dist_offset <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge clk_amp_threshold or negedge rst_n) begin
+    if (!rst_n) begin
+      amp_threshold <= '0;
+    end else if (write_amp_threshold) begin
+      amp_threshold <= reg_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge clk_resid_threshold or negedge rst_n) begin
+    if (!rst_n) begin
+      resid_threshold <= 32'hFFFF_FFFF;
+    end else if (write_resid_threshold) begin
+      resid_threshold <= reg_wdata;
     end
   end
 
@@ -300,8 +470,26 @@ module dml_regs import dml_pkg::*; (
     end
   end
 
+  // Copies of the registers
+  logic clk_copy;
+  logic clk_flags;
+
+  dml_clock_gate_scan u_gate_copy (
+    .clk     (clk),
+    .enable  (write_seen),
+    .scan_en (scan_en),
+    .clk_out (clk_copy)
+  );
+
+  dml_clock_gate_scan u_gate_flags (
+    .clk     (clk),
+    .enable  (flags_update),
+    .scan_en (scan_en),
+    .clk_out (clk_flags)
+  );
+
   // Schedule flags, first stage: passes of each slot and phase
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_copy) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int phase = 0; phase < 4; phase++) begin
         pass_count[slot][phase] <= count_passes({schedule_high, schedule_low}, 2'(phase), 2'(slot));
@@ -335,7 +523,7 @@ module dml_regs import dml_pkg::*; (
   end
 
   // The reference slot must be active, which slot 3 never is
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_flags) begin
     quads <= quads_next;
     cfg_active <= active_next;
     cfg_ref_quads <= ref_quads_next;
@@ -361,13 +549,36 @@ module dml_regs import dml_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Answer and lattice request
+  // The read data gate opens for the whole lattice wait rather than on
+  // lat_rvalid, which arrives late from the far end of the array.
+  logic clk_request;
+  logic clk_read_data;
+
+  dml_clock_gate_scan u_gate_request (
+    .clk     (clk),
+    .enable  (reg_req),
+    .scan_en (scan_en),
+    .clk_out (clk_request)
+  );
+
+  dml_clock_gate_scan u_gate_read_data (
+    .clk     (clk),
+    .enable  (reg_req | lattice_wait),
+    .scan_en (scan_en),
+    .clk_out (clk_read_data)
+  );
+
+  always_ff @(posedge clk_request) begin
+    reg_error <= !mapped | (reg_write & refused);
+    lat_cand <= 5'(lattice_row - LATTICE_FIRST);
+    lat_slot <= reg_addr[3:2];
+    lat_wdata <= reg_wdata[17:0];
+  end
+
+  always_ff @(posedge clk_read_data) begin
     if (reg_req) begin
       reg_rdata <= read_value;
-      reg_error <= !mapped | (reg_write & refused);
-      lat_cand <= 5'(lattice_row - LATTICE_FIRST);
-      lat_slot <= reg_addr[3:2];
-      lat_wdata <= reg_wdata[17:0];
     end else if (lattice_wait & lat_rvalid) begin
       reg_rdata <= {14'b0, lat_rdata};
     end
@@ -385,7 +596,7 @@ module dml_regs import dml_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_copy) begin
     cfg_sched <= {schedule_high, schedule_low};
     cfg_ref_slot <= ref_slot;
     cfg_range <= {range[2], range[1], range[0]};

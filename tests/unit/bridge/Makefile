@@ -4,7 +4,8 @@ ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_bridge
 SEED ?= 1
 
-RTL := $(addprefix $(ROOT)/rtl/,dml_pkg.sv dml_sync.sv dml_reset_sync.sv dml_ahb.sv dml_regs.sv)
+RTL := $(addprefix $(ROOT)/rtl/,dml_pkg.sv dml_sync.sv dml_reset_sync.sv dml_clock_gate_scan.sv dml_ahb.sv dml_regs.sv) \
+  $(ROOT)/tests/unit/cells/sky130_fd_sc_hd__sdlclkp_4.sv
 VERILATOR_FLAGS := --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module tb_bridge
 
 .PHONY: run build mutant clean

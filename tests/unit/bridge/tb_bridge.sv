@@ -190,6 +190,7 @@ module tb_bridge;
   dml_regs u_regs (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .reg_req             (reg_req),
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),
