@@ -3,12 +3,19 @@
 // saturates them, and sums the weighted squares as one bit heap into the
 // residual, which it compares with the running minimum from the candidate
 // before. It also holds its lattice offsets and passes the lattice bus and
-// its copy of the configuration on.
+// its copy of the configuration on. The first four and the last four pixel
+// stages each run on a clock that is open while a valid pixel enters one of
+// them, and the configuration, the offsets and the bus on one that follows the
+// update token.
 module dml_cand #(
   parameter int INDEX = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [7:0]       stage_valid,       // valid entering each pixel stage
+  input  logic             cfg_token_in,
+  output logic             cfg_token_out,
   input  logic [1:0]       cfg_ref_slot_in,
   input  logic [2:0][7:0]  cfg_weight_in,     // per pair 01, 02, 12
   input  logic [2:0]       cfg_shift_in,
@@ -103,8 +110,27 @@ module dml_cand #(
   logic [1:0]       ref_slot;
   logic [2:0][7:0]  weight;
   logic [2:0][2:0]  shift;
+  logic             token;
+  logic             clk_config;
 
-  always_ff @(posedge clk) begin
+  dml_clock_gate_scan u_gate_config (
+    .clk     (clk),
+    .enable  (cfg_token_in),
+    .scan_en (scan_en),
+    .clk_out (clk_config)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token <= 1'b1;
+    end else begin
+      token <= cfg_token_in;
+    end
+  end
+
+  assign cfg_token_out = token;
+
+  always_ff @(posedge clk_config) begin
     ref_slot <= cfg_ref_slot_in;
     weight <= cfg_weight_in;
     for (int p = 0; p < 3; p++) begin
@@ -117,6 +143,8 @@ module dml_cand #(
   assign cfg_shift_out = shift[0];
 
   // Lattice offsets
+  // A write reaches them only with the token, which the register file raises
+  // for every lattice access.
   logic [2:0][17:0] offset;
   logic             selected;
   logic [17:0]      offset_slot;
@@ -126,7 +154,7 @@ module dml_cand #(
   assign offset_slot = bus_slot_in[1] ? offset[2] : offset[bus_slot_in[0]];
   assign offset_ref = ref_slot[1] ? offset[2] : offset[ref_slot[0]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_config or negedge rst_n) begin
     if (!rst_n) begin
       offset <= '0;
     end else if (bus_write_in && selected && bus_slot_in != 2'd3) begin
@@ -147,14 +175,35 @@ module dml_cand #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_config) begin
     bus_cand_out <= bus_cand_in;
     bus_slot_out <= bus_slot_in;
     bus_data_out <= bus_read_in && selected ? offset_slot : bus_data_in;
   end
 
+  // Pixel stage gates
+  // Stages 1 to 4 run from the base differences to the squares, 5 to 8 from
+  // the weighted heap to the running minimum. A stage under an invalid pixel
+  // keeps its old value, which only invalid pixels downstream can see.
+  logic clk_front;
+  logic clk_back;
+
+  dml_clock_gate_scan u_gate_front (
+    .clk     (clk),
+    .enable  (|stage_valid[3:0]),
+    .scan_en (scan_en),
+    .clk_out (clk_front)
+  );
+
+  dml_clock_gate_scan u_gate_back (
+    .clk     (clk),
+    .enable  (|stage_valid[7:4]),
+    .scan_en (scan_en),
+    .clk_out (clk_back)
+  );
+
   // Pair base differences to the next candidate
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_front) begin
     base_out <= base_in;
   end
 
@@ -183,7 +232,7 @@ module dml_cand #(
     assign save_carry[p] = (term_base[p] & term_plus[p]) | (term_base[p] & term_minus[p])
                          | (term_plus[p] & term_minus[p]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_front) begin
       difference[p] <= save_sum[p] + {save_carry[p][18:0], 1'b1};
     end
 
@@ -191,7 +240,7 @@ module dml_cand #(
     assign negative[p] = shifted[p][19];
     assign saturated[p] = negative[p] ? !(&shifted[p][18:11] && |shifted[p][10:0]) : |shifted[p][18:11];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_front) begin
       if (saturated[p]) begin
         magnitude[p] <= 11'd2047;
       end else if (negative[p]) begin
@@ -232,13 +281,13 @@ module dml_cand #(
       .BITS       (SQUARE_BITS),
       .REGISTERED (16'h0008)
     ) u_heap (
-      .clk        (clk),
+      .clk        (clk_front),
       .bits       (bits),
       .first_row  (square_first[p]),
       .second_row (square_second[p])
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_front) begin
       square[p] <= square_first[p] + square_second[p];
     end
   end
@@ -269,13 +318,13 @@ module dml_cand #(
     .BITS       (RESIDUAL_BITS),
     .REGISTERED (16'h0090)
   ) u_residual_heap (
-    .clk        (clk),
+    .clk        (clk_back),
     .bits       (residual_bits),
     .first_row  (residual_first),
     .second_row (residual_second)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_back) begin
     residual <= residual_first + residual_second;
   end
 
@@ -296,7 +345,7 @@ module dml_cand #(
     return less[0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_back) begin
     if (smaller(residual, min_residual_in)) begin
       min_residual_out <= residual;
       min_offset_out <= offset_ref;

@@ -6,7 +6,8 @@ CANDIDATES ?= 8 16 20
 SEEDS ?= 1 2 3
 
 SOURCES := $(addprefix $(ROOT)/rtl/, dml_pkg.sv dml_full_adder.sv dml_half_adder.sv dml_bit_heap.sv \
-             dml_cand.sv dml_unwrap.sv) tb_unwrap.sv
+             dml_clock_gate_scan.sv dml_cand.sv dml_unwrap.sv) \
+           $(ROOT)/tests/unit/cells/sky130_fd_sc_hd__sdlclkp_4.sv tb_unwrap.sv
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -j 4 --x-assign unique --x-initial unique --top-module tb_unwrap
 

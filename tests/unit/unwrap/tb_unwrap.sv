@@ -47,6 +47,7 @@ module tb_unwrap;
   ) u_unwrap (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .cfg_active          (cfg_active),
     .cfg_ref_slot        (cfg_ref_slot),
     .cfg_ref_quads       (cfg_ref_quads),
@@ -57,6 +58,7 @@ module tb_unwrap;
     .cfg_dist_offset     (cfg_dist_offset),
     .cfg_amp_threshold   (cfg_amp_threshold),
     .cfg_resid_threshold (cfg_resid_threshold),
+    .cfg_token           (1'b1),
     .lat_write           (lat_write),
     .lat_read            (lat_read),
     .lat_cand            (lat_cand),
