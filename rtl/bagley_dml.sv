@@ -108,6 +108,7 @@ module bagley_dml (
   logic [15:0]           cfg_dist_offset;
   logic [11:0]           cfg_amp_threshold;
   logic [31:0]           cfg_resid_threshold;
+  logic                  cfg_token;
   logic                  lat_write;
   logic                  lat_read;
   logic [4:0]            lat_cand;
@@ -503,6 +504,7 @@ module bagley_dml (
   dml_unwrap u_unwrap (
     .clk                 (core_gclk),
     .rst_n               (core_rst_sync_n),
+    .scan_en             (scan_en),
     .cfg_active          (cfg_active),
     .cfg_ref_slot        (cfg_ref_slot),
     .cfg_ref_quads       (cfg_ref_quads),
@@ -513,6 +515,7 @@ module bagley_dml (
     .cfg_dist_offset     (cfg_dist_offset),
     .cfg_amp_threshold   (cfg_amp_threshold),
     .cfg_resid_threshold (cfg_resid_threshold),
+    .cfg_token           (cfg_token),
     .lat_write           (lat_write),
     .lat_read            (lat_read),
     .lat_cand            (lat_cand),
@@ -572,6 +575,7 @@ module bagley_dml (
   dml_regs u_regs (
     .clk                 (core_gclk),
     .rst_n               (core_rst_sync_n),
+    .scan_en             (scan_en),
     .reg_req             (reg_req),
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),
@@ -592,6 +596,7 @@ module bagley_dml (
     .cfg_dist_offset     (cfg_dist_offset),
     .cfg_amp_threshold   (cfg_amp_threshold),
     .cfg_resid_threshold (cfg_resid_threshold),
+    .cfg_token           (cfg_token),
     .lat_write           (lat_write),
     .lat_read            (lat_read),
     .lat_cand            (lat_cand),
