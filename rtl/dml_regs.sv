@@ -6,7 +6,9 @@
 // used only in the reg_req cycle. The file sits at the east end, so every
 // configuration output that crosses the strip leaves from a flop of its own,
 // and every event and state from the west end is taken into a flop here
-// before it is counted or decoded.
+// before it is counted or decoded. The configuration registers and their copies
+// run on clocks that open only for a write, and cfg_token tells the copies at
+// the west end in which cycles a configuration or lattice output has moved.
 module dml_regs import dml_pkg::*; (
   input  logic        clk,
   input  logic        rst_n,
