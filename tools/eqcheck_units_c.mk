@@ -9,7 +9,7 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
-UNITS_C ?= regs_path config_path
+UNITS_C ?= regs_path config_path_idle config_path
 UNITS_C_GATED ?= rtl
 UNITS_C_FOLDED ?= 124c716193c511d44f5705ad7cc54c6b2c644dd3
 UNITS_C_DIR ?= build/eqcheck_units_c
@@ -21,22 +21,34 @@ UNITS_C_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 
 UNITS_C_HARNESS = tests/unit/lockstep
 
-# Top module and sources of each block; the ungated side reads the same list at UNITS_C_FOLDED
+# Block, top module, sources and held inputs of each unit; the ungated side reads the same sources
+# at UNITS_C_FOLDED. config_path_idle holds in_valid low, so that it proves the configuration and
+# lattice paths through the array without the pixel stages.
+UNITS_C_BLOCK_regs_path = regs_path
 UNITS_C_TOP_regs_path = dml_regs_path
 UNITS_C_RTL_regs_path = dml_pkg.sv dml_regs.sv
+UNITS_C_HELD_regs_path = scan_en: 0
+UNITS_C_BLOCK_config_path = config_path
 UNITS_C_TOP_config_path = dml_config_path
 UNITS_C_RTL_config_path = dml_pkg.sv dml_full_adder.sv dml_half_adder.sv dml_bit_heap.sv dml_cand.sv \
   dml_unwrap.sv dml_regs.sv
+UNITS_C_HELD_config_path = scan_en: 0
+UNITS_C_BLOCK_config_path_idle = config_path
+UNITS_C_TOP_config_path_idle = dml_config_path
+UNITS_C_RTL_config_path_idle = $(UNITS_C_RTL_config_path)
+UNITS_C_HELD_config_path_idle = scan_en: 0, in_valid: 0
 
 # The ungated harness loses the ports that only the gated modules have
 UNITS_C_UNGATE = sed -e '/\.scan_en /d' -e '/\.cfg_token /d' -e '/logic        cfg_token;/d'
 
 .PHONY: units-c $(addprefix units-c-,$(UNITS_C))
+.SECONDEXPANSION:
 
 units-c: $(addprefix units-c-,$(UNITS_C))
 
 # Gated block
-$(UNITS_C_DIR)/%/gated/net.v: $(UNITS_C_HARNESS)/%.sv $(wildcard $(UNITS_C_GATED)/*.sv) tools/eqcheck_units_c.mk
+$(UNITS_C_DIR)/%/gated/net.v: $(UNITS_C_HARNESS)/$$(UNITS_C_BLOCK_$$*).sv $(wildcard $(UNITS_C_GATED)/*.sv) \
+  tools/eqcheck_units_c.mk
 	rm -rf $(@D); mkdir -p $(@D)
 	$(GATESYN) -e "read_liberty $(UNITS_C_LIBERTY)" \
 	  "set_thread_count $(UNITS_C_THREADS)" \
@@ -52,7 +64,7 @@ $(UNITS_C_DIR)/%/gated/net.v: $(UNITS_C_HARNESS)/%.sv $(wildcard $(UNITS_C_GATED
 	  > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; rm -f $@; exit 1; }
 
 # Ungated reference
-$(UNITS_C_DIR)/%/folded/ref.v: $(UNITS_C_HARNESS)/%.sv tools/eqcheck_units_c.mk
+$(UNITS_C_DIR)/%/folded/ref.v: $(UNITS_C_HARNESS)/$$(UNITS_C_BLOCK_$$*).sv tools/eqcheck_units_c.mk
 	rm -rf $(@D); mkdir -p $(@D)/rtl
 	for file in $(UNITS_C_RTL_$*); do git show $(UNITS_C_FOLDED):rtl/$$file > $(@D)/rtl/$$file || exit 1; done
 	$(UNITS_C_UNGATE) $< > $(@D)/rtl/harness.sv
@@ -84,7 +96,7 @@ $(addprefix units-c-,$(UNITS_C)): units-c-%: $(UNITS_C_DIR)/%/gated/net.v $(UNIT
 	  echo "clock: ['clk']"; \
 	  echo "reset: {rst_n: 0}"; \
 	  echo "reset_cycles: $(UNITS_C_RESET_TICKS)"; \
-	  echo "constants: {scan_en: 0}"; \
+	  echo "constants: {$(UNITS_C_HELD_$*)}"; \
 	  echo "clock_gates: as_enables"; \
 	  echo "hints: ['in/st']"; \
 	  echo "threads: $(UNITS_C_THREADS)"; \
