@@ -17,6 +17,9 @@ UNITS_C_THREADS ?= 4
 UNITS_C_WALL ?= 1800
 UNITS_C_MEMORY ?= 12
 UNITS_C_RESET_TICKS ?= 2
+
+# What registers without a reset may power up as; empty leaves eqcheck's default
+UNITS_C_UNSET ?=
 UNITS_C_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 UNITS_C_HARNESS = tests/unit/lockstep
@@ -97,6 +100,7 @@ $(addprefix units-c-,$(UNITS_C)): units-c-%: $(UNITS_C_DIR)/%/gated/net.v $(UNIT
 	  echo "reset: {rst_n: 0}"; \
 	  echo "reset_cycles: $(UNITS_C_RESET_TICKS)"; \
 	  echo "constants: {$(UNITS_C_HELD_$*)}"; \
+	  $(if $(UNITS_C_UNSET),echo "unset_registers: $(UNITS_C_UNSET)";) \
 	  echo "clock_gates: as_enables"; \
 	  echo "hints: ['in/st']"; \
 	  echo "threads: $(UNITS_C_THREADS)"; \
