@@ -207,7 +207,7 @@ module bagley_dml (
     .cfg_enable      (cfg_enable),
     .cfg_sched       (cfg_sched),
     .cfg_active      (cfg_active),
-    .cfg_token       (1'b1),
+    .cfg_token       (cfg_token),
     .px_valid        (px_valid),
     .px_d            (px_d),
     .px_pass         (px_pass),
