@@ -553,6 +553,7 @@ write_slack_table $results_dir/3_cts_slack.txt "CTS repaired"
 
 puts "CTS: cells $count_placed placed, $count_tree with the trees, [cell_count] after repair"
 release_net_trees
+source $flow_root/flow/spare_count.tcl
 write_db $results_dir/3_cts.odb
 write_def $results_dir/3_cts.def
 puts "CTS: [expr {[clock seconds] - $start}] s"

@@ -22,6 +22,7 @@ detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_s
 
 write_extracted_slack_table ${prefix}_slack.txt "Detailed route"
 
+source $flow_root/flow/spare_count.tcl
 write_db $prefix.odb
 write_stage_report ${prefix}_checks.txt $prefix.drc.rpt
 puts "Detailed route: cells [cell_count]"

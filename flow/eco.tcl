@@ -83,6 +83,7 @@ if {[repair_antennas $antenna_diode -ratio_margin $antenna_margin]} {
 check_antennas -report_file $prefix.antenna.txt
 
 write_extracted_slack_table ${prefix}_slack.txt "ECO"
+source $flow_root/flow/spare_count.tcl
 write_db $prefix.odb
 write_stage_report ${prefix}_checks.txt $prefix.drc.rpt
 puts "ECO: [expr {[clock seconds] - $start}] s"

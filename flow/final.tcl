@@ -35,6 +35,7 @@ proc count_masters {pattern} {
 }
 puts "Final: [count_masters *__decap_*] decap and [count_masters *__fill_*] fill cells"
 
+source $flow_root/flow/spare_count.tcl
 write_db $results_dir/6_final.odb
 # The DEF is written ahead of extraction, which leaves its own objects in the block
 write_def $results_dir/final.def

@@ -96,6 +96,7 @@ write_slack_table ${prefix}_slack.txt "Global route repaired"
 set overflow [write_overflow $prefix.overflow.txt]
 puts "Global route: overflow $overflow tracks after repair"
 puts "Global route: cells $count_cts after the clock tree, $count_repaired after repair, [cell_count] with diodes"
+source $flow_root/flow/spare_count.tcl
 # A route with overflow is kept under another name, so that make does not take it for the stage
 if {$overflow > 0} {
   write_db ${prefix}_overflow.odb

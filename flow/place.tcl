@@ -22,6 +22,10 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# Spare islands
+source $flow_root/flow/spares.tcl
+place_spare_islands
+
 proc cell_figures {} {
   set count 0
   set area 0.0
@@ -230,6 +234,8 @@ if {[llength $tree_nets]} {
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 check_placement
+source $flow_root/flow/spare_count.tcl
+repair_spare_reach
 
 lassign [cell_figures] count_after area_after
 puts [format "Place: cells %d, %.0f um2 before repair; %d, %.0f um2 after the first pass; %d, %.0f um2 after the second" \

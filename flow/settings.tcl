@@ -46,9 +46,13 @@ set scan_buffer_master sky130_fd_sc_hd__buf_4
 set scan_tree_master sky130_fd_sc_hd__buf_8
 # The floorplan check traces the scan chains through cells named buf and inv only, so the repairs
 # keep to those and leave the inverting and double buffers out.
+# The spare clock gates carry no dont_touch, which would stop the tree builder, and placement repair
+# sized them down to sdlclkp_1 (specification, "Spare cells"). The design's two gates are sdlclkp_4 as
+# well, so the smaller ones are left out.
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__bufinv_* sky130_fd_sc_hd__bufbuf_*
+  sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2
 }
 
 # Layers

@@ -1,7 +1,7 @@
 # The spare plan (specification, "Floorplan", "Spare cells"): what each island holds, the reach
-# that places the islands, and the one prefix of every spare instance and tie net. The spare stage
-# (flow/spares.tcl) and the plan check (flow/spare_check.py) read this file; the check parses only
-# the "set spare_... value" lines and the mix table below.
+# that places the islands, and the one prefix of every spare instance and tie net. The placement
+# stage (flow/spares.tcl) and the plan check (flow/spare_check.py) read this file; the check parses
+# only the "set spare_... value" lines and the mix table below.
 
 set spare_prefix spare_
 
@@ -18,10 +18,12 @@ set spare_spread 20.0
 set spare_channel_rows 2
 set spare_end_columns 2
 
-# An island's point takes its window of the floorplan check only if the island's whole area keeps
-# the window within this density (decap and fill aside); otherwise it moves to the nearest window
-# that stays within it. Legalized cells can spread past the window's edge.
-set spare_window_limit 0.720
+# Reach rounds on the legal placement. The reach is held there to the plan's less a margin for the
+# moves of later stages (um), and each added island serves the missed registers within the reach
+# less the gather margin of the first one.
+set spare_stage_margin 10.0
+set spare_gather_margin 60.0
+set spare_reach_rounds 4
 
 # Extra islands where late fixes are likeliest, one at the register centroid of each group of
 # instance-name prefixes
