@@ -153,6 +153,36 @@ proc tree_parts {prefixes} {
   return [list $nets $insts]
 }
 
+# The FIFO's reset synchronizers get trees as well, though their nets are short. Their inputs AND both
+# resets, and the placer left them beside core_rst_n's pin in the middle of the north edge, 2.1 mm
+# from the 21 registers that each resets at the west end, so that the fs side's recovery path ran
+# along the channel and back. The tree's move takes each to the centroid of its registers.
+set local_reset_syncs {u_rst_fifo_fs u_rst_fifo_core}
+proc reset_sync_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach sync $::local_reset_syncs {
+      if {![string match "${sync}.u_sync.stage_last*" [$inst getName]]} continue
+      set loads [lmap iterm [[net_of [$inst findITerm Q]] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+      }]
+      if {[llength $loads] != 1} {
+        error "$sync drives [llength $loads] pins from its last stage, not its test bypass alone"
+      }
+      set bypass [[lindex $loads 0] getInst]
+      foreach iterm [$bypass getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend nets [net_of $iterm]
+        }
+      }
+    }
+  }
+  if {[llength $nets] != [llength $::local_reset_syncs]} {
+    error "[llength $nets] reset nets found for the synchronizers $::local_reset_syncs"
+  }
+  return $nets
+}
+
 # Slew and load repair
 # The scan_en tree stays as the stitching built it, and the nets that get trees wait for them.
 set kept_nets {}
@@ -165,7 +195,7 @@ foreach net [$block getNets] {
 }
 set tree_names {}
 set waiting_names {}
-foreach net [tree_nets] {
+foreach net [concat [tree_nets] [reset_sync_nets]] {
   lappend tree_names [$net getName]
   lappend waiting_names [$net getName] {*}[chain_inputs [driver_chain $net]]
 }
