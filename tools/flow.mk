@@ -52,8 +52,12 @@ $(FLOW_RESULTS)/2_1_place_stitched.odb: $(FLOW_RESULTS)/2_1_place_global.odb $(F
 	$(FLOW_ENV) $(LAYPNR) -exit -no_init -log $(FLOW_RESULTS)/logs/2_1_place_stitched.log \
 	  $(FLOW_ROOT)/flow/place_scan.tcl
 
+# The spare islands join the stitched placement, and each later stage checks its spares against
+# the record that placement writes
+FLOW_SPARES = $(addprefix $(FLOW_ROOT)/flow/,spare_plan.tcl spare_count.tcl)
+
 $(FLOW_RESULTS)/2_2_place.odb: $(FLOW_RESULTS)/2_1_place_stitched.odb $(FLOW_SDC) $(FLOW_COMMON) \
-    $(FLOW_ROOT)/flow/place.tcl
+    $(FLOW_ROOT)/flow/place.tcl $(FLOW_ROOT)/flow/spares.tcl $(FLOW_SPARES)
 	$(FLOW_ENV) $(LAYPNR) -exit -no_init -log $(FLOW_RESULTS)/logs/2_2_place.log $(FLOW_ROOT)/flow/place.tcl
 
 # Setup timing of the placed design in each mode
@@ -63,6 +67,19 @@ $(FLOW_RESULTS)/2_2_place_timing.txt: $(FLOW_RESULTS)/2_2_place.odb $(wildcard c
     $(FLOW_ROOT)/flow/report_timing.tcl
 	$(FLOW_ENV) $(LAYPNR) -exit -no_init -log $(FLOW_RESULTS)/logs/2_2_place_timing.log \
 	  $(FLOW_ROOT)/flow/report_timing.tcl
+
+# Recovery path and buffer tree of a reset synchronizer on the placed database (RESET_SYNC, the fs
+# side's by default), or on the database that RESET_DB names
+RESET_SYNC ?= u_rst_fifo_fs
+RESET_DB ?= $(FLOW_RESULTS)/2_2_place.odb
+RESET_NAME = $(RESET_SYNC)_$(basename $(notdir $(RESET_DB)))
+.PHONY: reset-path
+reset-path: $(RESET_DB) $(FLOW_ROOT)/flow/reset_path.tcl
+	$(FLOW_ENV) FLOW_RESET_DB=$(abspath $(RESET_DB)) FLOW_RESET_SYNC=$(RESET_SYNC) \
+	  FLOW_RESET_REPORT=$(abspath $(FLOW_RESULTS))/reset_path_$(RESET_NAME).txt \
+	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/reset_path_$(RESET_NAME).log \
+	  $(FLOW_ROOT)/flow/reset_path.tcl > /dev/null || { tail -n 20 $(FLOW_RESULTS)/logs/reset_path_$(RESET_NAME).log; exit 1; }
+	tail -n 2 $(FLOW_RESULTS)/reset_path_$(RESET_NAME).txt
 
 # Global routing of the placed design as a probe of congestion, and its map over the layout
 groute-probe: $(FLOW_RESULTS)/2_3_groute_probe.png
@@ -131,7 +148,7 @@ $(FLOW_RESULTS)/final_%.sdf: $(FLOW_RESULTS)/6_final.odb $(FLOW_SDC) $(FLOW_COMM
 	  $(FLOW_ROOT)/tests/pulse/write_sdf.tcl
 
 # Clock trees and repair with propagated clocks, then the tree check
-FLOW_ROUTE_COMMON = $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,settings_route.tcl scenes.tcl)
+FLOW_ROUTE_COMMON = $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,settings_route.tcl scenes.tcl) $(FLOW_SPARES)
 FLOW_MODE_SDC = $(addprefix $(FLOW_ROOT)/constraints/,func.sdc shift.sdc capture.sdc common.sdc crossings.sdc)
 
 .PHONY: cts check-clock-tree
