@@ -77,6 +77,13 @@ bench:
 early: $(FLOW_RESULTS)/2_2_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/2_2_place.def
 
+# The spare plan on the final layout (mix, reach, ties, chains and the spares' share), and its
+# failing cases
+.PHONY: spares-plan-check
+spares-plan-check: $(FLOW_RESULTS)/final.def
+	$(MAKE) -C tests/spares run DEF=$(abspath $(FLOW_RESULTS))/final.def CHAINS=$(abspath $(FLOW_RESULTS))/chains.txt \
+	  BUILD=$(abspath build/spares_check)
+
 # Hand-off views of the finished layout into build/handoff, their read-back (handoff-check) and the
 # Liberty models' port arcs against the flat netlist (handoff-arcs)
 handoff: views
@@ -124,4 +131,4 @@ power-groups:
 	$(PYTHON) flow/power_groups.py $(REPORT_DIR) --liberty $(POWER_LIBERTY)
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/handoff build/handoff_check build/handoff_arcs
+	rm -rf build/synth build/flow build/signoff build/handoff build/handoff_check build/handoff_arcs build/spares_check

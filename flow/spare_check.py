@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a final DEF to the spare plan: island contents, names, reach, ties and scan, and the used spares."""
+"""Holds a final DEF to the spare plan: island contents, names, reach, ties and scan, with the spares' share."""
 
 import argparse
 import bisect
@@ -11,6 +11,7 @@ import traceback
 # Flip-flops, latches and clock gates of sky130_fd_sc_hd, as their Liberty models have them. The
 # latches are matched as dlr/dlx because dlygate and dlymetal are delay buffers.
 REGISTER = re.compile(r"^sky130_fd_sc_hd__(s?e?df|dl[rx]|s?dlclkp|lpflow_inputisolatch)")
+SPACER = re.compile(r"^sky130_fd_sc_hd__(fill|decap|fakediode)_")
 SUPPLY_USES = ("POWER", "GROUND")
 SWAPPED = ("E", "W", "FE", "FW")
 LISTED = 10
@@ -135,7 +136,6 @@ class Design:
         self.nets = {}
         self.pin_nets = collections.defaultdict(list)
         self.net_count = 0
-        self.pins = {}
 
 
 def parse_component(tokens, where):
@@ -176,25 +176,12 @@ def parse_connections(tokens, where):
     return name, connections
 
 
-def parse_pin(tokens, where):
-    if len(tokens) < 3 or tokens[0] != "-" or tokens[-1] != ";":
-        raise CheckError(f"{where}: pin not understood: {' '.join(tokens)[:200]}")
-    direction = None
-    for index, word in enumerate(tokens[:-1]):
-        if word == "DIRECTION" and tokens[index - 1] == "+":
-            direction = tokens[index + 1]
-    if direction not in ("INPUT", "OUTPUT", "INOUT", "FEEDTHRU"):
-        raise CheckError(f"{where}: pin {tokens[1]} has no direction")
-    return tokens[1], direction
-
-
-def read_def(path, keep, pins=False):
-    """Streams the DEF: every component, and the nets for which keep(name, connections) holds.
-    With pins, the directions of the design's pins as well."""
+def read_def(path, keep):
+    """Streams the DEF: every component, and the nets for which keep(name, connections) holds."""
     design = Design()
     headers = {}
-    counts = {"COMPONENTS": 0, "NETS": 0, "PINS": 0}
-    sections = ("COMPONENTS", "NETS", "PINS") if pins else ("COMPONENTS", "NETS")
+    counts = {"COMPONENTS": 0, "NETS": 0}
+    sections = ("COMPONENTS", "NETS")
     section = None
     tokens = []
     routing = False
@@ -241,15 +228,6 @@ def read_def(path, keep, pins=False):
                 design.components[name] = (master, place)
                 counts[section] += 1
                 tokens = []
-            elif section == "PINS":
-                if tokens[-1] != ";":
-                    continue
-                name, direction = parse_pin(tokens, where)
-                if name in design.pins:
-                    raise CheckError(f"{where}: pin {name} twice")
-                design.pins[name] = direction
-                counts[section] += 1
-                tokens = []
             else:
                 if "+" not in words and tokens[-1] != ";":
                     continue
@@ -276,8 +254,6 @@ def read_def(path, keep, pins=False):
             raise CheckError(f"{path}: empty {section} section")
         if counts[section] != headers[section]:
             raise CheckError(f"{path}: {section} says {headers[section]}, holds {counts[section]}")
-    if pins and "PINS" in headers and counts["PINS"] != headers["PINS"]:
-        raise CheckError(f"{path}: PINS says {headers['PINS']}, holds {counts['PINS']}")
     design.net_count = counts["NETS"]
     return design
 
@@ -320,24 +296,6 @@ def read_chains(path):
         if len(names) != lengths[chain]:
             raise CheckError(f"{path}: chain {chain} says {lengths[chain]} cells, lists {len(names)}")
     return chains
-
-
-# ECO pin moves
-def read_eco(path):
-    moves = []
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split()
-            if not words or words[0].startswith("#"):
-                continue
-            if words[0] == "reroute" and len(words) == 2:
-                continue
-            if words[0] != "connect" or len(words) != 4:
-                raise CheckError(f"{path}:{number}: line not understood: {line.strip()[:200]}")
-            moves.append((words[1], words[2], words[3], f"{path}:{number}"))
-    if not moves:
-        raise CheckError(f"{path}: no connect line")
-    return moves
 
 
 # Checks
@@ -454,7 +412,7 @@ def check_reach(design, masters, plan, spares, violations):
     return len(registers)
 
 
-def check_ties(design, masters, plan, spares, ties, violations, used=()):
+def check_ties(design, masters, plan, spares, ties, violations):
     prefix = plan["prefix"]
     levels = {entry[0]: entry[3] for entry in plan["mix"]}
     used_levels = sorted(set(levels.values()))
@@ -506,8 +464,6 @@ def check_ties(design, masters, plan, spares, ties, violations, used=()):
     # Every spare input on its island's tie net, every output open
     inputs = outputs = 0
     for name, (island, kind) in sorted(spares.items()):
-        if name in used:
-            continue
         master = masters[design.components[name][0]]
         expected = f"{island}_tie_{levels[kind].lower()}"
         for pin in master.inputs():
@@ -529,12 +485,10 @@ def check_ties(design, masters, plan, spares, ties, violations, used=()):
             violations.add("tie", f"{inst} has no pin {pin}, but a net lists it")
     summary = (f"Check: ties: {inputs} spare inputs on their island's tie net at the plan's level,"
                f" {outputs} spare outputs open, {len(tie_nets)} tie nets")
-    if used:
-        summary += f", {len(used)} used spares left to the used check"
     return tie_nets, renamed, summary
 
 
-def check_scan(design, plan, spares, ties, tie_nets, renamed, chains, chains_path, violations, used=()):
+def check_scan(design, plan, spares, ties, tie_nets, renamed, chains, chains_path, violations):
     cells = set(spares) | set(ties)
     if chains is not None:
         listed = 0
@@ -551,7 +505,7 @@ def check_scan(design, plan, spares, ties, tie_nets, renamed, chains, chains_pat
     for net, connections in sorted(design.nets.items()):
         if net in tie_nets:
             continue
-        own = [connection for connection in connections if connection[0] in cells and connection[0] not in used]
+        own = [connection for connection in connections if connection[0] in cells]
         others = [connection for connection in connections if connection[0] not in cells]
         if own and others:
             shared += 1
@@ -560,111 +514,22 @@ def check_scan(design, plan, spares, ties, tie_nets, renamed, chains, chains_pat
     print(f"Check: scan: {chain_text}, {shared} nets that join a spare pin to a non-spare cell")
 
 
-def pin_role(design, masters, inst, pin, net):
-    """Whether a connection drives its net and whether it loads it."""
-    if inst == "PIN":
-        if pin not in design.pins:
-            raise CheckError(f"net {net} connects design pin {pin}, which the PINS section lacks")
-        direction = design.pins[pin]
-        return direction in ("INPUT", "INOUT", "FEEDTHRU"), direction in ("OUTPUT", "INOUT", "FEEDTHRU")
-    master = design.components.get(inst, (None, None))[0]
-    if master is None:
-        raise CheckError(f"net {net} connects {inst}, which is no component")
-    if master not in masters:
-        raise CheckError(f"net {net} connects {inst}, whose master {master} is not in the LEF")
-    if pin not in masters[master].pins:
-        raise CheckError(f"net {net} connects {inst} {pin}, which {master} lacks")
-    direction, use = masters[master].pins[pin]
-    if use in SUPPLY_USES:
-        return False, False
-    return direction in ("OUTPUT", "INOUT"), direction in ("INPUT", "INOUT", "")
-
-
-def check_used(design, masters, plan, spares, tie_nets, used, moves, eco_path, violations):
-    """Every input of a used spare on a driven net that no tie cell drives, every output loaded."""
-    tie_master = plan["tie_master"]
-    inputs = outputs = 0
-    for name in sorted(used):
-        island, kind = spares[name]
-        master = masters[design.components[name][0]]
-        x, y = centre(design, masters, name)
-        print(f"Used: {name} kind {kind} island {island} at ({x:.2f}, {y:.2f}) um")
-        for pin in master.inputs() + master.outputs():
-            nets = design.pin_nets.get((name, pin), [])
-            is_input = pin in master.inputs()
-            if not nets:
-                violations.add("used", f"{name} {pin} floats, on no net" if is_input
-                               else f"output {name} {pin} drives nothing, on no net")
-                continue
-            if len(nets) > 1:
-                violations.add("used", f"{name} {pin} is on {len(nets)} nets")
-                continue
-            net = nets[0]
-            drivers = []
-            loads = []
-            for inst, other_pin in design.nets[net]:
-                drives, loads_net = pin_role(design, masters, inst, other_pin, net)
-                if drives and (inst, other_pin) != (name, pin):
-                    drivers.append((inst, other_pin))
-                if loads_net and (inst, other_pin) != (name, pin):
-                    loads.append((inst, other_pin))
-            if is_input:
-                inputs += 1
-                tie_drivers = [inst for inst, other_pin in drivers
-                               if inst != "PIN" and design.components[inst][0] == tie_master]
-                if net in tie_nets:
-                    violations.add("used", f"{name} {pin} is left on tie net {net}")
-                elif tie_drivers:
-                    violations.add("used", f"{name} {pin} is tied, on {net} from {tie_drivers[0]}")
-                elif not drivers:
-                    violations.add("used", f"{name} {pin} is on {net}, which has no driver")
-                elif len(drivers) > 1:
-                    violations.add("used", f"{name} {pin} is on {net}, which has {len(drivers)} drivers")
-            else:
-                outputs += 1
-                if not loads:
-                    violations.add("used", f"output {name} {pin} drives {net}, which has no load")
-                if drivers:
-                    violations.add("used", f"output {name} {pin} shares {net} with driver {' '.join(drivers[0])}")
-
-    # The DEF as the ECO has it
-    moved = 0
-    for inst, pin, net, where in moves:
-        if inst not in used:
+def report_share(design, masters, cells):
+    """The spares' share of the placed standard cells and taps, by count and area, fill and decap aside."""
+    count = area = spare_count = spare_area = 0
+    for name, (master, place) in design.components.items():
+        if place is None or master not in masters or SPACER.match(master):
             continue
-        moved += 1
-        nets = design.pin_nets.get((inst, pin), [])
-        if nets != [net]:
-            found = ", ".join(nets) or "no net"
-            violations.add("used", f"{inst} {pin} is on {found}, {where} connects it to {net}")
-    print(f"Check: used: {len(used)} spares named in {eco_path}, {moved} of its pin moves on them,"
-          f" {inputs} inputs and {outputs} outputs, violations {violations.count('used')}")
-
-
-def report_reach_left(design, masters, plan, spares, used):
-    """The reach that the unused spares still give, reported and never a violation."""
-    registers = [(name, centre(design, masters, name)) for name, (master, place) in design.components.items()
-                 if REGISTER.match(master) and not name.startswith(plan["prefix"]) and place is not None]
-    limit = plan["reach"]
-    for kind, master, count, level in plan["mix"]:
-        taken = sorted(name for name in used if spares[name][1] == kind)
-        placed = sorted((centre(design, masters, name), name) for name, (island, spare_kind) in spares.items()
-                        if spare_kind == kind and name not in used and design.components[name][1] is not None)
-        if not placed:
-            print(f"Reach left {kind}: {len(taken)} used, no unused spare of the kind is placed")
-            continue
-        points = ([point[0] for point, name in placed], [point[1] for point, name in placed],
-                  [name for point, name in placed])
-        worst = (-1.0, None, None)
-        beyond = 0
-        for name, (x, y) in registers:
-            distance, spare = nearest(points, x, y)
-            if distance > worst[0]:
-                worst = (distance, name, spare)
-            if distance > limit:
-                beyond += 1
-        print(f"Reach left {kind}: {len(taken)} used, worst register {worst[1]} at {worst[0]:.1f} um from"
-              f" {worst[2]}, {beyond} registers beyond {limit:.1f} um")
+        width, height = masters[master].size
+        count += 1
+        area += width * height
+        if name in cells:
+            spare_count += 1
+            spare_area += width * height
+    if not count:
+        raise CheckError("no placed standard cell in the DEF")
+    print(f"Check: share: {spare_count} of {count} placed cells ({100 * spare_count / count:.2f}%),"
+          f" {spare_area:.0f} of {area:.0f} um2 ({100 * spare_area / area:.2f}%), fill and decap aside")
 
 
 def main():
@@ -673,7 +538,6 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--chains")
-    parser.add_argument("--eco", help="ECO pin moves (connect INSTANCE PIN NET); the spares they name are used")
     args = parser.parse_args()
 
     plan = read_plan(args.plan)
@@ -685,11 +549,10 @@ def main():
     print(f"Check: plan {args.plan}: prefix {plan['prefix']}, reach {plan['reach']:.1f} um,"
           f" {len(plan['mix'])} kinds and {per_island} spares an island, tie {plan['tie_master']}")
     chains = read_chains(args.chains) if args.chains else None
-    moves = read_eco(args.eco) if args.eco else None
 
     prefix = plan["prefix"]
     design = read_def(args.def_path, lambda name, connections: name.startswith(prefix) or any(
-        inst.startswith(prefix) for inst, pin in connections), pins=moves is not None)
+        inst.startswith(prefix) for inst, pin in connections))
     for name, (master, place) in design.components.items():
         if (REGISTER.match(master) or name.startswith(prefix)) and (
                 master not in masters or masters[master].size is None):
@@ -701,29 +564,16 @@ def main():
     if not islands:
         raise CheckError(f"no {prefix} island in the DEF")
     check_mix(islands, plan, violations)
-    used = set()
-    if moves is not None:
-        for inst, pin, net, where in moves:
-            if inst not in design.components:
-                raise CheckError(f"{where}: {inst} is not in the DEF")
-            if inst in ties:
-                raise CheckError(f"{where}: {inst} is a tie cell of the spare islands")
-            if inst in spares:
-                used.add(inst)
-        if not used:
-            raise CheckError(f"{args.eco} names no spare")
-    tie_nets, renamed, tie_summary = check_ties(design, masters, plan, spares, ties, violations, used)
+    tie_nets, renamed, tie_summary = check_ties(design, masters, plan, spares, ties, violations)
     print(f"Check: prefix: {len(spares) + len(ties)} cells and {len(tie_nets)} tie nets carry {prefix},"
           f" violations {violations.count('prefix')}")
     registers = check_reach(design, masters, plan, spares, violations)
     print(f"Check: reach: {registers} registers, violations {violations.count('reach')}")
     print(tie_summary)
-    if moves is not None:
-        check_used(design, masters, plan, spares, tie_nets, used, moves, args.eco, violations)
-        report_reach_left(design, masters, plan, spares, used)
-    check_scan(design, plan, spares, ties, tie_nets, renamed, chains, args.chains, violations, used)
+    check_scan(design, plan, spares, ties, tie_nets, renamed, chains, args.chains, violations)
     print(f"Check: totals: {len(islands)} islands, {len(spares)} spares, {len(ties)} ties,"
           f" {len(spares) + len(ties)} cells added")
+    report_share(design, masters, set(spares) | set(ties))
 
     if violations.lists:
         violations.report()
