@@ -21,7 +21,7 @@ set spare_end_columns 2
 # Reach rounds on the legal placement. The reach is held there to the plan's less a margin for the
 # moves of later stages (um), and each added island serves the missed registers within the reach
 # less the gather margin of the first one.
-set spare_stage_margin 10.0
+set spare_stage_margin 3.0
 set spare_gather_margin 60.0
 set spare_reach_rounds 4
 

@@ -235,6 +235,7 @@ proc add_spare_islands {points} {
     set name [format "%si%03d" $::spare_prefix $number]
     spare_island $name $x $y
     puts [format "Spares: %s (%s, %s) at %.1f %.1f" $name $kind $region $x $y]
+    lappend ::spare_islands [list $name $kind $region $x $y]
     lappend names $name
     incr number
   }
@@ -282,6 +283,27 @@ proc hold_spares {islands} {
   set_dont_touch $insts
 }
 
+# The islands as placed: point and the mean centre of the legalized cells
+proc write_island_record {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^(${::spare_prefix}i\[0-9\]+)_" [$inst getName] -> island]} {
+      dict lappend places $island [microns_point [inst_centre $inst]]
+    }
+  }
+  set file [open $::results_dir/spare_islands.txt w]
+  puts $file "# island kind region point_x point_y placed_x placed_y (um); written by the placement stage (flow/spares.tcl)"
+  foreach island $::spare_islands {
+    lassign $island name kind region x y
+    set cells [dict get $places $name]
+    set placed_x [expr {[tcl::mathop::+ {*}[lmap cell $cells { lindex $cell 0 }]] / [llength $cells]}]
+    set placed_y [expr {[tcl::mathop::+ {*}[lmap cell $cells { lindex $cell 1 }]] / [llength $cells]}]
+    puts $file [format "%s %s %s %.1f %.1f %.1f %.1f" $name $kind [expr {$region eq "" ? "-" : $region}] \
+      $x $y $placed_x $placed_y]
+  }
+  close $file
+}
+
 # The spares and their masters, which the count check of each later stage compares with
 proc write_spare_record {} {
   set file [open $::results_dir/spare_cells.txt w]
@@ -305,6 +327,7 @@ proc place_spare_islands {} {
       error "the stitched database already holds $::spare_prefix instances"
     }
   }
+  set ::spare_islands {}
   set registers [spare_design_registers]
   set grid [spare_grid_points]
   set gaps [spare_gap_points $registers $grid]
@@ -386,5 +409,6 @@ proc repair_spare_reach {} {
     add_spare_islands $points
   }
   set cells [write_spare_record]
+  write_island_record
   puts "Spares: [spare_island_count] islands, $cells spare and tie cells after the reach rounds"
 }
