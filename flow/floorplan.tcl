@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 set tree_master [[ord::get_db] findMaster $scan_buffer_master]
 set tree_area [expr {1.2 * $swap_count / $scan_tree_leaf_fanout * \
   [microns [$tree_master getWidth]] * [microns [$tree_master getHeight]]}]
-set repair_area [expr {$repair_growth * $scan_cell_area}]
+set repair_area [expr {($repair_growth + $spare_growth) * $scan_cell_area}]
 set banks [sram_instances]
 if {[llength $banks] != 2 * $sram_columns} {
   error "expected [expr {2 * $sram_columns}] bank macros, found [llength $banks]"

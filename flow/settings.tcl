@@ -75,6 +75,9 @@ set sram_north_drop 0.98
 # measured share of the cell area with scan flops (2.9% at NCAND 13, both repair passes, the timing
 # repair and the tie cells).
 set repair_growth 0.029
+# The spare islands that placement adds after global placement, at their share of the placed cells'
+# area (2.5% on the layout of release 1.3's function with the reach of 175 um)
+set spare_growth 0.025
 
 # Macro columns
 set sram_columns 6
