@@ -2,11 +2,14 @@
 // per cycle. A half-turn pre-rotation brings I >= 0, then sixteen iterations,
 // two per stage, drive y to zero and record the direction of each rotation.
 // The last two stages add up the recorded angles and scale x by
-// 39,797 / 2^18, which removes the gain and the two guard bits.
+// 39,797 / 2^18, which removes the gain and the two guard bits. Each stage
+// has its own clock gate, opened by the valid of the word entering it.
 module dml_cordic
   import dml_pkg::*;
 (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic [CORDIC_LATENCY-1:0] stage_valid,
   input  logic signed [15:0] in_i,
   input  logic signed [15:0] in_q,
   output logic        [15:0] out_phase,
@@ -58,11 +61,27 @@ module dml_cordic
   localparam angle_table_t MID_ANGLES = angle_table(5);
   localparam angle_table_t LOW_ANGLES = angle_table(10);
 
+  // Stage gates
+  // stage_valid[n] is the valid of the word that stage n + 1 loads at the
+  // next edge. Between pixels the stages hold their last word instead of
+  // taking the zeros that the readout sends, so the outputs follow the
+  // ungated pipeline only while the matching pixel valid is high, which is
+  // all that the unwrapper uses.
+
   // Input register
   logic signed [15:0] i_reg;
   logic signed [15:0] q_reg;
 
-  always_ff @(posedge clk) begin
+  logic clk_input;
+
+  dml_clock_gate_scan u_gate_input (
+    .clk     (clk),
+    .enable  (stage_valid[0]),
+    .scan_en (scan_en),
+    .clk_out (clk_input)
+  );
+
+  always_ff @(posedge clk_input) begin
     i_reg <= in_i;
     q_reg <= in_q;
   end
@@ -73,7 +92,16 @@ module dml_cordic
   logic        [15:0] x_rotated;
   logic signed [16:0] y_rotated;
 
-  always_ff @(posedge clk) begin
+  logic clk_rotate;
+
+  dml_clock_gate_scan u_gate_rotate (
+    .clk     (clk),
+    .enable  (stage_valid[1]),
+    .scan_en (scan_en),
+    .clk_out (clk_rotate)
+  );
+
+  always_ff @(posedge clk_rotate) begin
     half_turn <= i_reg[15];
     x_rotated <= i_reg[15] ? 16'(-17'(i_reg)) : 16'(i_reg);
     y_rotated <= i_reg[15] ? -17'(q_reg) : 17'(q_reg);
@@ -108,7 +136,16 @@ module dml_cordic
   assign x_first_out = next_x(x_first_mid, y_first_mid, 1);
   assign y_first_out = next_y(x_first_mid, y_first_mid, 1);
 
-  always_ff @(posedge clk) begin
+  logic clk_first;
+
+  dml_clock_gate_scan u_gate_first (
+    .clk     (clk),
+    .enable  (stage_valid[2]),
+    .scan_en (scan_en),
+    .clk_out (clk_first)
+  );
+
+  always_ff @(posedge clk_first) begin
     x_first <= x_first_out[18:1];
     y_first <= y_first_out[18:2];
     record_first <= {~y_first_mid[19], ~y_first_in[19], half_turn};
@@ -126,6 +163,7 @@ module dml_cordic
     logic        [18:0] x_out;
     logic signed [18:0] y_out;
     logic        [2 * s + 2:0] record_out;
+    logic clk_pair;
 
     if (s == 1) begin : g_from_first
       assign x_in = {1'b0, x_first, 1'b0};
@@ -142,7 +180,14 @@ module dml_cordic
     assign x_next = next_x(x_mid, y_mid, 2 * s + 1);
     assign y_next = next_y(x_mid, y_mid, 2 * s + 1);
 
-    always_ff @(posedge clk) begin
+    dml_clock_gate_scan u_gate_pair (
+      .clk     (clk),
+      .enable  (stage_valid[s + 2]),
+      .scan_en (scan_en),
+      .clk_out (clk_pair)
+    );
+
+    always_ff @(posedge clk_pair) begin
       x_out <= x_next[18:0];
       y_out <= y_next[18:0];
       record_out <= {~y_mid[19], ~y_in[19], record_in};
@@ -165,7 +210,16 @@ module dml_cordic
   assign y_last_mid = next_y(x_last_in, y_last_in, ITERATIONS - 2);
   assign x_last_out = next_x(x_last_mid, y_last_mid, ITERATIONS - 1);
 
-  always_ff @(posedge clk) begin
+  logic clk_last;
+
+  dml_clock_gate_scan u_gate_last (
+    .clk     (clk),
+    .enable  (stage_valid[PAIR_STAGES + 1]),
+    .scan_en (scan_en),
+    .clk_out (clk_last)
+  );
+
+  always_ff @(posedge clk_last) begin
     x_final <= x_last_out[18:0];
     record_final <= {~y_last_in[19], g_pair[PAIR_STAGES - 2].record_out};
   end
@@ -179,7 +233,16 @@ module dml_cordic
   logic  [4:0] angle_low;
   logic        half_turn_final;
 
-  always_ff @(posedge clk) begin
+  logic clk_partial;
+
+  dml_clock_gate_scan u_gate_partial (
+    .clk     (clk),
+    .enable  (stage_valid[PAIR_STAGES + 2]),
+    .scan_en (scan_en),
+    .clk_out (clk_partial)
+  );
+
+  always_ff @(posedge clk_partial) begin
     angle_high <= HIGH_ANGLES[record_final[5:1]];
     angle_mid <= MID_ANGLES[record_final[10:6]][9:0];
     angle_low <= LOW_ANGLES[record_final[15:11]][4:0];
@@ -192,7 +255,7 @@ module dml_cordic
   logic [21:0] x_times_5;
   logic [25:2] x_times_73;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_partial) begin
     x_times_5 <= 22'(x_final) + (22'(x_final) << 2);
     x_times_73 <= 24'(x_final >> 2) + (24'(x_final) << 1) + (24'(x_final) << 4);
   end
@@ -206,7 +269,16 @@ module dml_cordic
   assign phase_half = {half_turn_final, 14'd0} - 15'd9091 + angle_high + 15'(angle_mid) + 15'(angle_low);
   assign product = (34'(x_times_5) << 13) + 34'(x_times_5) - (34'({x_times_73, x_times_5[1:0]}) << 4);
 
-  always_ff @(posedge clk) begin
+  logic clk_final;
+
+  dml_clock_gate_scan u_gate_final (
+    .clk     (clk),
+    .enable  (stage_valid[PAIR_STAGES + 3]),
+    .scan_en (scan_en),
+    .clk_out (clk_final)
+  );
+
+  always_ff @(posedge clk_final) begin
     phase_reg <= phase_half;
     out_mag <= product[33:18];
   end

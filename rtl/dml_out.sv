@@ -4,9 +4,12 @@
 // holds the next word when there is one, from the storage or straight from
 // the input. The readout sends a word only against a credit, so no word
 // arrives while the FIFO is full; pop returns each credit from a flop.
+// The data registers are clocked only when they take a valid word, and each
+// storage row only when it is written.
 module dml_out import dml_pkg::*; (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [31:0] in_data,
   output logic        out_valid,
@@ -43,9 +46,27 @@ module dml_out import dml_pkg::*; (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data <= '0;
     end else if (advance) begin
       out_valid <= next_valid;
+    end
+  end
+
+  // out_data takes only valid words and holds the last one while out_valid is
+  // low, where the ungated register took whatever the prefetch register held.
+  // The sink reads out_data only with out_valid high.
+  logic clk_output;
+
+  dml_clock_gate_scan u_gate_output (
+    .clk     (clk),
+    .enable  (advance && next_valid),
+    .scan_en (scan_en),
+    .clk_out (clk_output)
+  );
+
+  always_ff @(posedge clk_output or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else begin
       out_data <= next_data;
     end
   end
@@ -67,19 +88,38 @@ module dml_out import dml_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (refill) begin
-      next_data <= store_empty ? in_data : mem[read_pointer];
-    end
+  // next_data is loaded only with the word that next_valid marks, which is
+  // the only word that the output register takes from it.
+  logic clk_prefetch;
+
+  dml_clock_gate_scan u_gate_prefetch (
+    .clk     (clk),
+    .enable  (refill && (!store_empty || in_valid)),
+    .scan_en (scan_en),
+    .clk_out (clk_prefetch)
+  );
+
+  always_ff @(posedge clk_prefetch) begin
+    next_data <= store_empty ? in_data : mem[read_pointer];
   end
 
   // Storage
   // Every arriving word is written at the write pointer, which only moves when
   // the word stays. The slot is free because of the credit, and the write does
-  // not wait for out_ready, which arrives late.
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      mem[write_pointer] <= in_data;
+  // not wait for out_ready, which arrives late. Each row has a gate of its
+  // own, open only in the cycle in which that row is written.
+  for (genvar r = 0; r < STORE_DEPTH; r++) begin : g_row
+    logic clk_row;
+
+    dml_clock_gate_scan u_gate_row (
+      .clk     (clk),
+      .enable  (in_valid && write_pointer == POINTER_BITS'(r)),
+      .scan_en (scan_en),
+      .clk_out (clk_row)
+    );
+
+    always_ff @(posedge clk_row) begin
+      mem[r] <= in_data;
     end
   end
 

@@ -2,7 +2,8 @@
 
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_cordic
-SOURCES := $(ROOT)/rtl/dml_pkg.sv $(ROOT)/rtl/dml_cordic.sv tb_cordic.sv
+SOURCES := $(ROOT)/rtl/dml_pkg.sv $(ROOT)/rtl/dml_clock_gate_scan.sv $(ROOT)/rtl/dml_cordic.sv tb_cordic.sv
+KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SEED ?= 1
 RANDOM ?= 500000
 SWEEP_LOW ?= -16380
@@ -22,10 +23,13 @@ sweep-%: $(BUILD)/Vtb_cordic
 	  +sweep_low=$(SWEEP_LOW) +sweep_high=$(SWEEP_HIGH)
 
 lint:
-	verilator --lint-only -Wall -Wno-fatal $(ROOT)/rtl/dml_pkg.sv $(ROOT)/rtl/dml_cordic.sv --top-module dml_cordic
+	verilator --lint-only -Wall -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= \
+	  -v $(KIT_MODELS)/primitives.v -v $(KIT_MODELS)/sky130_fd_sc_hd.v \
+	  $(ROOT)/rtl/dml_pkg.sv $(ROOT)/rtl/dml_clock_gate_scan.sv $(ROOT)/rtl/dml_cordic.sv --top-module dml_cordic
 
 $(BUILD)/Vtb_cordic: $(SOURCES)
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+	  -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_MODELS)/primitives.v -v $(KIT_MODELS)/sky130_fd_sc_hd.v \
 	  -O3 -CFLAGS -O2 --top-module tb_cordic --Mdir $(BUILD) $(SOURCES)
 
 clean:

@@ -16,6 +16,8 @@ module tb_cordic;
 
   dml_cordic dut (
     .clk      (clk),
+    .scan_en  (1'b0),
+    .stage_valid('1),
     .in_i     (in_i),
     .in_q     (in_q),
     .out_phase(out_phase),

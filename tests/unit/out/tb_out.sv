@@ -16,6 +16,7 @@ module tb_out;
   dml_out u_dut (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (1'b0),
     .in_valid (in_valid),
     .in_data  (in_data),
     .out_valid(out_valid),
