@@ -78,6 +78,7 @@ module bagley_dml (
   // Readout, CORDICs, unwrapper and output FIFO
   logic [47:0]           cordic_i;
   logic [47:0]           cordic_q;
+  logic [dml_pkg::CORDIC_LATENCY-1:0] cordic_valid;
   logic [47:0]           cordic_phase;
   logic [47:0]           cordic_mag;
   logic                  pixel_valid;
@@ -468,6 +469,7 @@ module bagley_dml (
     .pop             (pop),
     .cordic_i        (cordic_i),
     .cordic_q        (cordic_q),
+    .cordic_valid    (cordic_valid),
     .out_valid       (pixel_valid),
     .out_first       (pixel_first),
     .out_last        (pixel_last),
@@ -478,6 +480,7 @@ module bagley_dml (
   // CORDICs, one beside each slot
   dml_cordic u_cordic_0 (
     .clk       (core_gclk),
+    .stage_valid (cordic_valid),
     .in_i      (cordic_i[15:0]),
     .in_q      (cordic_q[15:0]),
     .out_phase (cordic_phase[15:0]),
@@ -486,6 +489,7 @@ module bagley_dml (
 
   dml_cordic u_cordic_1 (
     .clk       (core_gclk),
+    .stage_valid (cordic_valid),
     .in_i      (cordic_i[31:16]),
     .in_q      (cordic_q[31:16]),
     .out_phase (cordic_phase[31:16]),
@@ -494,6 +498,7 @@ module bagley_dml (
 
   dml_cordic u_cordic_2 (
     .clk       (core_gclk),
+    .stage_valid (cordic_valid),
     .in_i      (cordic_i[47:32]),
     .in_q      (cordic_q[47:32]),
     .out_phase (cordic_phase[47:32]),
