@@ -457,6 +457,7 @@ module bagley_dml (
   dml_readout u_readout (
     .clk             (core_gclk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .cfg_active      (cfg_active),
     .last_pass_op    (last_pass_op),
     .last_pass_start (last_pass_start),
@@ -480,6 +481,7 @@ module bagley_dml (
   // CORDICs, one beside each slot
   dml_cordic u_cordic_0 (
     .clk       (core_gclk),
+    .scan_en   (scan_en),
     .stage_valid (cordic_valid),
     .in_i      (cordic_i[15:0]),
     .in_q      (cordic_q[15:0]),
@@ -489,6 +491,7 @@ module bagley_dml (
 
   dml_cordic u_cordic_1 (
     .clk       (core_gclk),
+    .scan_en   (scan_en),
     .stage_valid (cordic_valid),
     .in_i      (cordic_i[31:16]),
     .in_q      (cordic_q[31:16]),
@@ -498,6 +501,7 @@ module bagley_dml (
 
   dml_cordic u_cordic_2 (
     .clk       (core_gclk),
+    .scan_en   (scan_en),
     .stage_valid (cordic_valid),
     .in_i      (cordic_i[47:32]),
     .in_q      (cordic_q[47:32]),
@@ -542,6 +546,7 @@ module bagley_dml (
   dml_out u_out (
     .clk       (core_gclk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (word_valid),
     .in_data   (word_data),
     .out_valid (out_valid),
