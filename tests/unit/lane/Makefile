@@ -4,6 +4,7 @@ ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_lane
 FOLDED ?= 124c716
 SEED ?= 1
+THREADS ?= 4
 KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 GATED := $(ROOT)/rtl/dml_pkg.sv $(ROOT)/rtl/dml_clock_gate_scan.sv $(ROOT)/rtl/dml_readout.sv \
   $(ROOT)/rtl/dml_cordic.sv $(ROOT)/rtl/dml_out.sv
@@ -24,7 +25,7 @@ $(BUILD)/folded.sv: Makefile
 	  | sed -E 's/\bdml_(readout|cordic|out)\b/folded_\1/' > $@
 
 $(BUILD)/Vtb_lane: $(GATED) $(BUILD)/folded.sv tb_lane.sv
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) \
 	  -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_MODELS)/primitives.v -v $(KIT_MODELS)/sky130_fd_sc_hd.v \
 	  --x-assign unique --x-initial unique --top-module tb_lane --Mdir $(BUILD) \
 	  $(GATED) $(BUILD)/folded.sv tb_lane.sv
@@ -36,7 +37,7 @@ duty: $(BUILD)/duty/Vtb
 	grep '^DUTY ' $(BUILD)/duty/$(DUTY_TEST).log | awk '{ printf "%-70s %6.2f%%\n", $$2, 100 * $$3 / $$5 }'
 
 $(BUILD)/duty/Vtb: $(addprefix $(ROOT)/,$(LANE_RTL)) $(ROOT)/rtl/dml_clock_gate_scan.sv $(ROOT)/tb/bagley_dml_tb.sv gate_duty.sv
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS) \
 	  -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_MODELS)/primitives.v -v $(KIT_MODELS)/sky130_fd_sc_hd.v -v $(SRAM_MODEL) \
 	  --x-assign unique --x-initial unique --top-module bagley_dml_tb --Mdir $(@D) -o Vtb -I$(ROOT)/rtl \
 	  $(addprefix $(ROOT)/,$(LANE_RTL)) $(ROOT)/tb/bagley_dml_tb.sv gate_duty.sv
