@@ -65,8 +65,10 @@ Unit                    Instance              Function
 ``dml_reset_sync``      per domain            Reset synchronizer with test bypass
 ======================  ====================  ==================================================
 
-SRAMs, clock gates (``dml_clock_gate``) and synchronizers (``dml_sync``) sit
-behind wrappers, so that the rest of the RTL holds no kit cell.
+SRAMs, clock gates (``dml_clock_gate`` in the controllers and
+``dml_clock_gate_scan`` for the functional gates, see "Clock gating") and
+synchronizers (``dml_sync``) sit behind wrappers, so that the rest of the RTL
+holds no kit cell.
 
 Ingest
 ~~~~~~
@@ -364,6 +366,69 @@ core_clk, one on fs_clk and one on hclk. Flops are swapped after the floorplan
 and stitched by location after the first global placement. No chain ends on
 the first stage of a synchronizer. The controllers' flops are not scanned.
 scan_en gets a buffer tree.
+
+Clock gating
+~~~~~~~~~~~~
+
+From release 2.0 the RTL holds functional clock gates, because most of the
+lane's flops work rarely (run record "Power of release 1.3"). Only data
+registers are gated, that is registers whose value matters only when a
+valid, write or update condition says so. Valid bits and lines, credits,
+counters, sequencer states, sticky status bits, event counters and busy flags
+stay on the free-running clock. Each gate is an instance of
+``dml_clock_gate_scan``, the kit's sdlclkp with its test enable on scan_en, so
+every flop shifts in shift mode and in capture the gates follow their enables
+as in func. The controllers' own gates keep their test enables tied low.
+Synthesis infers no gate.
+
+A group of pipeline stages is enabled by the OR of the valids entering any of
+its stages, so the gate stays open while a pixel is inside. The configuration
+copies are pipelines too (a weight reaches the last candidate NCAND + 2 edges
+after its write), so they are enabled by a one-bit update token that moves
+with the values, one stage per edge. The register file sets the token on every
+register access, on a lattice access and while the core reset is applied, and
+the accumulator and the unwrapper pass it on. The macro clock gate passes only
+the edges at which the slice selects its macro. The macro's read data are
+captured only after a read, and are used only two cycles after one.
+
+The expected duty is each enable's share of the core cycles in the bench's
+workload run (three bands with three frequencies, measured on the RTL by
+``make -C tests/duty run``, which holds every gate to this table). Savings are
+estimated at ss_100C_1v60 from release 1.3's power record: a flop on the
+free-running core clock costs about 46 fJ a cycle (30.5 fJ at its clock pin
+and 15.3 fJ of leaf-buffer switching), 5.15 uW at 112.5 MHz, and a bank macro
+3.11 mW in clock energy.
+
+=======================================  =====  ======  ==================================  =====  ======
+Group                                    Gates  Flops   Enable                              Duty   Saving
+=======================================  =====  ======  ==================================  =====  ======
+Macro clocks                             12     (12)    the slice selects its macro         0.166  31.1 mW
+Read-data capture, four per macro        48     384     a read at the last edge             0.083  1.8 mW
+Bank slice command registers             12     396     an operation taken or in the loop   0.186  1.7 mW
+Bank slice write registers               12     432     a write due                         0.083  2.0 mW
+Accumulator head, skid and bus           4      223     a pixel issued                      0.994  0.0 mW
+Accumulator readout reads                3      77      a readout read                      0.083  0.4 mW
+Accumulator schedule copies              2      63      the update token                    0.000  0.3 mW
+Ingest FIFO rows (fs_clk)                16     848     the row's write                     0.036  3.8 mW
+Readout flags and capture                8      142     a pixel entering the group          0.083  0.7 mW
+CORDIC stages, three CORDICs             36     1,605   a pixel entering the stage          0.083  7.6 mW
+Unwrapper head, reference line, tail     9      1,311   a pixel entering the group          0.083  6.2 mW
+Candidate stages, 13 candidates          26     8,243   a pixel entering the group          0.083  38.9 mW
+Head, tail and candidate copies          15     1,687   the update token                    0.000  8.7 mW
+Register file                            16     534     its bus write or access             0.000  2.8 mW
+Output data and prefetch registers       2      64      the word's load                     0.083  0.3 mW
+Output FIFO rows                         58     1,856   the row's write                     0.001  9.6 mW
+Total                                    279    17,865                                             115.9 mW
+=======================================  =====  ======  ==================================  =====  ======
+
+The gates' own clock pins, their copies and the tree above them cost back
+about 10 mW, so the workload is expected at about 106 mW against release
+1.3's 212.09 mW. The plan's limit is 160 mW, and the estimate of 106 mW is
+the aim. Of the remaining power, 60 mW is the fixed allowance of 5 mW for
+each macro. The gated-flop list (``make -C tests/gating netlist``, on the
+synthesized netlist) finds 17,008 of 17,667 core_clk flops (96.3%) and 848 of
+880 fs_clk flops behind a gate, and names the reason for each flop that is
+not. The 82 hclk flops of the bridge are not gated.
 
 Floorplan
 ---------
