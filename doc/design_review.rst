@@ -445,6 +445,96 @@ these.
      - The changed paths' slack before and after (``make eco2-paths``) and
        sign-off's slack group
 
+Release 2.0 clock gating
+------------------------
+
+Release 2.0 adds functional clock gates to release 1.3's function
+(specification, "Clock gating"). The plan's review of that release found
+three serious faults, each fixed in the plan before the RTL was written. The
+table names the run or test that covers each case now. "Locked bench" is the
+bench of release 1.3, which release 2.0 must pass unchanged, and "review
+checks" are ``make -C tests/review run``, two own runs at the lane's ports.
+``make -C tests/review faulty`` applies five patches to a copy of the RTL that
+gate as the findings describe, and the named run must fail on each; all five
+failed (last column).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - Id
+     - Case
+     - Covered by
+     - Seen to fail on
+   * - P1
+     - Weight, shift and reference-slot copies reach every candidate
+     - Locked bench, workload (every word of three bands) and three_freq
+       (weights, shift 5 and reference slot 1 written). The 15 edges
+       themselves cannot be seen at the ports, only the arrival before the
+       first pixel. The unit lockstep bench compares the gated register file
+       and unwrapper with release 1.3's in every cycle
+     - \-
+   * - P1
+     - A lattice read completes
+     - Locked bench, registers (lattice readback, fails after 64 waits) and
+       resets; review check copies_after_reset
+     - The lockstep bench's planted fault (a token that lattice reads do not
+       set): the ports differ from cycle 497
+   * - P1
+     - CTRL.enable checked against the new schedule after a write
+     - Locked bench, registers (24 write-then-enable cases)
+     - \-
+   * - P1
+     - CTRL.enable and the schedule copies after a core reset
+     - Review check copies_after_reset; no run of the locked bench writes a
+       schedule other than the reset one before a core reset
+     - Schedule flags refreshed only by writes: "enable after core reset"
+       answered ERROR
+   * - P2
+     - STATUS sticky bits and ABORT_COUNT
+     - Locked bench, tag_errors, registers, disable and resets
+     - \-
+   * - P2
+     - Stall count
+     - Locked bench, sink_third (rises, cleared mid-band, counts on); workload
+       and sink_half (stays 0)
+     - \-
+   * - P2
+     - Busy flags while the lane runs
+     - Locked bench, registers (STATUS while accumulating) and amplitude
+       (readout held, configuration writes refused)
+     - \-
+   * - P2
+     - Busy flags after a disable in pass 11
+     - Review check disable_pass_11; no run of the locked bench writes in that
+       window
+     - Busy flags enabled by a STATUS write: the write answered OKAY; the
+       unwrapper's busy flag so enabled: band 1 word 561 wrong
+   * - P3
+     - Last word of a band under back-pressure
+     - Locked bench, sink_third, sink_half, gaps, amplitude, two_freq, tie,
+       arbiter_sweep and workload
+     - A valid-only output register fails workload at band 1 word 0
+   * - P3
+     - Readout start
+     - Every run of the locked bench with output ("output incomplete")
+     - \-
+   * - P3
+     - Last pixels of a band through partly gated stage groups
+     - Locked bench, workload (every word), gaps and the sink runs; the unit
+       lane bench (gated readout, CORDICs and output beside release 1.3's,
+       56 bands)
+     - A valid-only head group fails workload at band 0 word 1916; two of the
+       lane bench's three planted faults fail on a band's last pixel
+
+The locked bench passes all 12 runs on two of the faulty gatings (the schedule
+flags refreshed only by writes, and the busy flags enabled by a STATUS
+write), which is why the review checks were written. The minor points Q1 to
+Q5 are in the plan: Q1 and Q2 in the clock tree (specification, "Clock
+tree"), Q3 in the gate wrapper, Q4 in the gating table (the idle bank
+slices, the unwrapper tail and the reference line are gated) and Q5 in the
+flop counts of the gated-flop list.
+
 Status on the release
 ---------------------
 
