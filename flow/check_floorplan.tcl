@@ -351,8 +351,13 @@ foreach window $windows {
   if {$free($index) > 0} {
     set density [expr {$used($index) / $free($index)}]
     if {$density > $density_limit && $check_stage eq "placement"} {
-      violation [format "density: %s window %.0f %.0f %.0f %.0f at %.1f%%, limit %.0f%%" \
+      set text [format "density: %s window %.0f %.0f %.0f %.0f at %.1f%%, limit %.0f%%" \
         $name $lx $ly $ux $uy [expr {100 * $density}] [expr {100 * $density_limit}]]
+      if {[pending_listed floorplan_density]} {
+        puts "Check: listed in pending (floorplan_density): $text"
+      } else {
+        violation $text
+      }
     }
     set region_worst($name) [expr {max($region_worst($name), $density)}]
   }

@@ -400,6 +400,37 @@ set_mode func
 set tree_nets $tap_nets
 lappend tree_nets [$fs_net getName] [$hclk_net getName]
 
+# With the leaf level, each tap's tree above the leaves is built by place, the same levels under every
+# tap: clusters of the last level's inputs on buffers at their centres, level by level, to one root
+# that the tap drives. The tree builder then builds only the fs and hclk trees.
+set tap_trees [flow_env FLOW_TAP_TREES [expr {$leaf_level ? "place" : "builder"}]]
+if {$tap_trees eq "place"} {
+  unset_dont_touch $leaf_buffers
+  set tap_tree_cells 0
+  set index 0
+  foreach tap $taps {
+    set tap_net [lindex $tap 0]
+    set loads {}
+    foreach iterm [$tap_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend loads [list $iterm {*}[inst_centre [$iterm getInst]]]
+      $iterm disconnect
+    }
+    set counts [build_location_tree $tap_net $loads core_tap_$index [master $tap_tree_leaf_master] \
+      [master $tap_tree_master] $tap_tree_leaf_limit $tap_tree_limit $tap_tree_roots]
+    incr tap_tree_cells [tcl::mathop::+ {*}$counts]
+    incr index
+  }
+  foreach net [$block getNets] {
+    if {[string match core_tap_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  set tree_nets [lrange $tree_nets end-1 end]
+  set_dont_touch $leaf_buffers
+  puts "CTS: trees by place under [llength $taps] taps, $tap_tree_cells buffers"
+}
+
 # Behind a functional gate the tree builder builds only on nets that it is given, so every gated net
 # is given with the taps; it then balances each gate's branch against the rest of its tree.
 set gated_nets {}
@@ -434,7 +465,7 @@ set handed 0
 foreach tap $taps {
   set tap_net [lindex $tap 0]
   set loads [lmap iterm [$tap_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  if {[llength $loads] != 1} {
+  if {[llength $loads] != 1 && $tap_trees ne "place"} {
     error "tap [$tap_net getName] drives [llength $loads] pins after the tree, not its root alone"
   }
   set tap_inst [[driver_of $tap_net] getInst]
@@ -442,9 +473,13 @@ foreach tap $taps {
   unset_dont_touch [$tap_inst getName]
   set trunk_insts [lsearch -all -inline -not -exact $trunk_insts [$tap_inst getName]]
   set trunk_nets [lsearch -all -inline -not -exact $trunk_nets [$tap_net getName]]
-  [lindex $loads 0] disconnect
+  foreach load $loads {
+    $load disconnect
+  }
   unset_dont_touch [$trunk_net getName]
-  [lindex $loads 0] connect $trunk_net
+  foreach load $loads {
+    $load connect $trunk_net
+  }
   odb::dbInst_destroy $tap_inst
   odb::dbNet_destroy $tap_net
   set_dont_touch [$trunk_net getName]

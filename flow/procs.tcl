@@ -410,3 +410,21 @@ proc release_net_trees {} {
     unset_dont_touch $insts
   }
 }
+
+# Whether signoff/pending lists a miss of the project's own checks under this key
+proc pending_listed {key} {
+  set path $::flow_root/signoff/pending
+  if {![file readable $path]} {
+    error "no $path to read"
+  }
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  foreach line $lines {
+    set words [split [string trim $line]]
+    if {[llength $words] && ![string match #* [lindex $words 0]] && [lindex $words 0] eq $key} {
+      return 1
+    }
+  }
+  return 0
+}

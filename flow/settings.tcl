@@ -75,9 +75,9 @@ set sram_north_drop 0.98
 # measured share of the cell area with scan flops (2.9% at NCAND 13, both repair passes, the timing
 # repair and the tie cells).
 set repair_growth 0.029
-# The spare islands that placement adds after global placement, at their share of the placed cells'
-# area (2.5% on the layout of release 1.3's function with the reach of 175 um)
-set spare_growth 0.025
+# The spare islands that placement adds after global placement, at about their share of the placed
+# cells' area (2.5% on the layout of release 1.3's function with the reach of 175 um, 3% planned)
+set spare_growth 0.03
 
 # Macro columns
 set sram_columns 6
@@ -87,10 +87,11 @@ set sram_halo_x 2.76
 set sram_halo_y 2.72
 
 # Density, from the region budget
-# The channel and the ends are planned at 60% after repair: repair and legalizing leave the worst
+# The channel and the ends are planned at 59% after repair: repair and legalizing leave the worst
 # window up to 5 points over its region's mean, where the bank slices crowd the macro pins, and the
-# check holds every window to 65%. The gaps take the rest, up to their cap.
-set density_plan 0.60
+# check holds every window to 65%. The gaps take the rest, up to their cap. The spare islands stand
+# fixed before the spreading, and two of them in one window of the east end took it to 65.9% at 60%.
+set density_plan 0.59
 set density_limit 0.65
 set density_window 100.0
 set gap_density_floor 0.10

@@ -21,6 +21,13 @@ set fs_controller_pattern {^u_occ_fs\.}
 # Functional clock gates of the RTL (the wrapper's cell); the controllers' own gates are not among them
 # Leaf buffer of registers without a gate, at about a gate's delay into the same load
 set leaf_buffer_master sky130_fd_sc_hd__clkbuf_4
+# Trees by place under the taps: the level above the leaves takes up to 12 inputs, the others up to 8,
+# and the trunk drives up to 4 roots of each tap's tree
+set tap_tree_roots [flow_env FLOW_TAP_TREE_ROOTS 4]
+set tap_tree_leaf_master [flow_env FLOW_TAP_TREE_LEAF_MASTER sky130_fd_sc_hd__clkbuf_8]
+set tap_tree_master sky130_fd_sc_hd__clkbuf_16
+set tap_tree_leaf_limit [flow_env FLOW_TAP_TREE_LEAF_LIMIT 12]
+set tap_tree_limit 8
 set functional_gate_pattern [flow_env FLOW_GATE_PATTERN {(^|\.)u_gate_[^.]*\.u_cell$}]
 
 # core_clk trunk: from the mux in the middle of the channel, one buffer each way, then the fanout of
