@@ -54,8 +54,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Clock gates
-# Only the controllers' own gates, which the RTL instantiates. An inferred gate would need its test
-# enable tied to scan_en at scan insertion, and it would gate no more than 32 bits here.
+# Only those that the RTL instantiates: the controllers' own and the functional gates, whose test
+# enables the RTL ties to scan_en. None is inferred.
 set_clock_gating -off
 
 read_sdc -read_dir /opt/signoff $sdc_file
