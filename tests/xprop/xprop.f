@@ -2,6 +2,7 @@
 ../../rtl/dml_sync.sv
 ../../rtl/dml_reset_sync.sv
 ../../rtl/dml_clock_gate.sv
+../../rtl/dml_clock_gate_scan.sv
 ../../rtl/dml_test_clock_mux.sv
 ../../rtl/dml_occ.sv
 ../../rtl/dml_ingest.sv
