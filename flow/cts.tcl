@@ -45,10 +45,8 @@ proc cells_in_gaps {} {
 source $results_dir/floorplan_plan.tcl
 set gap_cells_before [cells_in_gaps]
 set blockages [gap_blockages $gap_density_trees $plan_main_density]
-set gated_pins [hold_gated_clocks]
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -skip_routability \
   -density $plan_main_density -overflow $spreading_overflow
-release_gated_clocks $gated_pins
 remove_blockages $blockages
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement

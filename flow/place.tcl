@@ -213,10 +213,8 @@ lassign [cell_figures] count_repaired area_repaired
 # sixth of a window there against under a twentieth in the ends. The cells are spread again to the
 # planned densities, and the nets that this lengthens are repaired once more.
 set blockages [gap_blockages $plan_gap_density $plan_main_density]
-set gated_pins [hold_gated_clocks]
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -skip_routability \
   -density $plan_main_density -overflow $spreading_overflow
-release_gated_clocks $gated_pins
 remove_blockages $blockages
 # The trees are then held as built. Repair had restrung them, with slew buffers between levels and leaf
 # buffers in series behind one another, and shrunk their leaves to buf_2.
@@ -249,10 +247,8 @@ set final_channel_density [expr {$plan_main_density + $final_channel_offset}]
 set final_end_density [expr {$plan_main_density + $final_end_offset}]
 set blockages [concat [gap_blockages $plan_gap_density $final_end_density] \
   [channel_blockage $final_channel_density $final_end_density]]
-set gated_pins [hold_gated_clocks]
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -skip_routability \
   -density $final_end_density -overflow $spreading_overflow
-release_gated_clocks $gated_pins
 remove_blockages $blockages
 estimate_parasitics -placement
 repair_design

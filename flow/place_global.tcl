@@ -17,10 +17,6 @@ set_dont_use $dont_use_cells
 # stitching builds the trees by location, and the density plan keeps its room.
 # The gaps' density cap holds for global placement only, since the checker refuses the taps under it.
 set blockages [gap_blockages $plan_placement_gap_density $plan_placement_main_density]
-
-# A gated clock net of a few hundred registers pulls them together like any data net, and drew a
-# unit's registers off their data paths by up to 2 mm; the placer sees them on their gate's clock
-set gated_pins [hold_gated_clocks]
 global_placement -keep_resize_below_overflow 0 -density $plan_placement_main_density \
   -overflow $placement_overflow
 
@@ -33,7 +29,6 @@ global_placement -keep_resize_below_overflow 0 -density $plan_placement_main_den
 global_placement -timing_driven -skip_initial_place -keep_resize_below_overflow 0 \
   -density $plan_placement_main_density -overflow $placement_overflow
 remove_blockages $blockages
-release_gated_clocks $gated_pins
 
 write_db $results_dir/2_1_place_global.odb
 write_def $results_dir/2_1_place_global.def

@@ -428,29 +428,3 @@ proc pending_listed {key} {
   }
   return 0
 }
-
-# The registers behind each functional gate move onto the gate's own clock, a net of thousands of
-# pins that pulls nothing in placement, and back: hold returns what release takes
-proc hold_gated_clocks {} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {(^|\.)u_gate_[^.]*\.u_cell$} [$inst getName]] || [$inst findITerm GCLK] eq "NULL"} continue
-    set gated [net_of [$inst findITerm GCLK]]
-    set clock [net_of [$inst findITerm CLK]]
-    foreach iterm [$gated getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lappend held $iterm $gated
-      $iterm disconnect
-      $iterm connect $clock
-    }
-  }
-  puts "Placement: [expr {[llength $held] / 2}] gated clock pins held on their gates' clocks"
-  return $held
-}
-
-proc release_gated_clocks {held} {
-  foreach {iterm gated} $held {
-    $iterm disconnect
-    $iterm connect $gated
-  }
-}
