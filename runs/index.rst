@@ -36,6 +36,9 @@ Metal fix, all rerouted      scratch route   -          -           -      -    
 Metal fix, band_count[8]    scratch route   -          -           -      -         1    short at eco48020 B
 Metal fix, kept wires       sign-off PASS   +0.263     0           +0.10  -         0    0 added, 16 nets rerouted
 Release 1.3, fresh clone    release PASS    +0.263     0           +0.10  -         0    same DEF as the line above
+Gated, first                global route    +0.130     0           +0.10  8         -    east window 65.9% placed
+Gated, 59% plan (fp)        ECO             -1.365     -2.73       +0.10  0         0    96,856 cells at global route
+Gated, clocks held          global route    +0.292     0           +0.10  77        -    west mouth, step taken out
 ==========================  ==============  =========  ==========  =====  ========  ===  ============================
 
 WNS and TNS are func core_clk at ss: with 3.8 ns of ideal clock latency up
@@ -50,5 +53,7 @@ release-1.0.rst, handoff-arcs.rst for the Liberty models' port arcs
 against the flat netlist, eco-1.rst for release 1.1's ECO,
 release-1.1.rst, spares.rst for release 1.2's spare cells,
 release-1.2.rst, eco-2.rst for release 1.3's metal-only fix,
-release-1.3.rst, and power-1.3.rst for release 1.3's power by unit and
-kind, the reason for release 2.0's clock gating.
+release-1.3.rst, power-1.3.rst for release 1.3's power by unit and
+kind, the reason for release 2.0's clock gating, and gating.rst for release
+2.0's gated RTL and its first layouts (WNS of the gated rows is after the
+tree on placement parasitics until the routed stage).

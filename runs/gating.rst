@@ -1,0 +1,155 @@
+Release 2.0, clock gating
+=========================
+
+Release 2.0 is a new layout of release 1.3's function with functional clock
+gates in the RTL. The reason is release 1.3's power by unit (run record
+"Power of release 1.3"): about 140 mW of its 212.09 mW follow core_clk
+whatever the data does, and most of it reaches flops that work only in the
+readout window (8% of a band) or only while the lane is disabled. This
+record covers the first session of the release: the sources folded, the
+gated RTL with its checks, and the first layouts of it. Release 2.0 is not
+signed off yet, and its open items are listed at the end.
+
+Sources
+-------
+
+Release 1.3's two patches are folded into rtl/, tb/ and the bridge unit
+bench, so the bench equals the locked one of release 1.3 and ``signoff
+lock`` passes (LOCK PASS, 3 of 3 files). A fresh clone of that commit ran
+the CI target in 30 min 19 s on a machine shared with other work: layout to
+the final netlist, its proof (equal, 40 s), and the sign-off groups lock,
+design, bench (526 s), coverage and mutants. Release 1.3's layouts are now
+built from its commit by ``make release-1.3-layouts``, which has not been
+run yet.
+
+Gated RTL
+---------
+
+The gates follow the specification ("Clock gating"): 279 instances of
+``dml_clock_gate_scan`` in 16 groups. Synthesis (``make synth``, 8 threads)
+gives 83,090 cells, 18,629 of them registers, and 281 clock gates (the 279
+and the two controllers'). Its estimate meets the clock with 0.23 ns to
+spare.
+
+========================================  ==================================================================
+Check                                     Result on the gated RTL
+========================================  ==================================================================
+Locked bench, 12 runs                     all pass (``signoff run ... --only lock,design,bench -j 6``,
+                                          49 s of runs)
+Review checks (``make -C tests/review``)  REVIEW PASS, copies_after_reset and disable_pass_11
+Gated-flop list on the synthesized        GATE LIST PASS: 17,008 of 17,667 core_clk flops (96.3%) and 848
+netlist                                   of 880 fs_clk flops gated, 0 of 82 hclk; every other flop named
+                                          with its reason (tokens, valid lines, counters, the bridge)
+Enable duty in the workload               DUTY PASS, all 279 gates within the specification's table
+(``make -C tests/duty run``)
+Unit benches (``make unit``)              bank, bridge, cordic, ingest, lane, lockstep, memory, out and
+                                          unwrap pass, each in its own clone before integration
+========================================  ==================================================================
+
+The lockstep and lane benches run each gated unit beside release 1.3's
+unit and compare every port in every cycle, data under its valid. Each was
+seen to fail on planted faults (a token that lattice reads do not set; three
+enable faults in the readout, the CORDIC and the output).
+
+Proofs against release 1.3
+--------------------------
+
+Each gated unit was proved against release 1.3's unit with the gates read
+as enables, scan_en held low and a reset of two or three ticks (the make
+includes of tools/, one per group of units).
+
+======================================================  ====  =======  ============================
+Proof                                                   Exit  Wall     Verdict
+======================================================  ====  =======  ============================
+Bank slice, the macro wrapper as a box                  0     1 s      equivalent
+Ingest                                                  0     10 s     equivalent
+Accumulator, with the register file's stage and token   0     9 s      equivalent
+Macro wrapper with a 32-word model of port 0            0     34 s     equivalent
+Macro wrapper with the whole 512-word model             2     597 s    no answer (a miss)
+Readout                                                 0     59 s     equivalent
+Output FIFO                                             0     202 s    equivalent
+CORDIC                                                  2     1,127 s  no answer (a miss)
+Register file                                           0     66 s     equivalent
+Register file with the unwrapper                        2     1,556 s  no answer (a miss)
+Whole design, synthesized netlist against release       1     111 s    not equal at the macros'
+1.3's RTL (``make equivalence-release-1.3``)                           clk0 pins
+======================================================  ====  =======  ============================
+
+The whole-design proof compares each macro as a box at its pins, so a gated
+clk0 differs from release 1.3's free one by construction, and the checker
+reads only library clock gates as enables, not a macro's clock pin. The
+macro wrapper's own proof shows the gated clock equal in effect, with the
+macro's model cut to 32 words. Two further differences are intended and
+allowed by the interface: out_data and the unwrapper's data hold their last
+value while out_valid is low, where release 1.3 follows the prefetch
+register (the specification's output rules define out_data only while
+out_valid is high). The units' proofs compare data under its valid for that
+reason. The CORDIC and the unwrapper rest on their benches until a proof
+decides them.
+
+Clock tree with gates
+---------------------
+
+The tree builder balances only within each net that it is given. With the
+gated nets given beside the taps' nets, a trial on release 1.3's placement
+with 277 gates over 13,100 flops (in a scratch folder, not committed) spread
+the core_clk latency from 2.8 to 5.6 ns at ss. The flow therefore makes each
+gate a cell of the tree's last level. A gate is copied once for each cluster
+of its registers of at most 16 within 100 um, at the cluster's centre, and
+the registers that no gate clocks get leaf buffers (clkbuf_4) of the same
+load. Under each of the trunk's 16 taps, the inputs of that last level are
+then clustered by place onto clkbuf_8 and clkbuf_16 buffers, the same levels
+under every tap, and the trunk drives up to four roots of each. The tree
+builder then builds only the fs_clk and hclk trees. The trial's variants, by
+the own clock-tree check on placement parasitics at ss (no derates):
+
+=============================================  ==========  =========
+Trial on release 1.3's placement               core_clk    skew
+=============================================  ==========  =========
+Gates' copies, tap trees by the tree builder   3.95-4.51   0.555
+The same, 12 registers within 80 um            3.72-4.38   0.660
+Tap trees by place, one root a tap             not run     -
+Tap trees by place, up to four roots           3.69-4.37   0.678
+Up to eight roots, 24 inputs a buffer          3.99-4.49   0.500
+=============================================  ==========  =========
+
+None meets the 4.0 ns limit. On the trial, the last level's inputs arrive
+3.60 to 3.98 ns after the clock port with derates, and the gates take 0.27 to
+0.63 ns more to their registers, so both the levels above the gates and the
+gates themselves have to give back time. That is the next work on the tree.
+
+First layouts of the gated RTL
+------------------------------
+
+Three layouts were built from the gated RTL in the working copy, each at 8
+threads. The first kept release 1.3's density plan; the second, "fp" below,
+plans the channel and ends at 59% and counts the spares at 3% of the cell
+area; the third added a step that held each gated clock's registers on their
+gate's clock during global placement.
+
+==========================  ==============  ==============  ==============
+Figure                      first           fp              held clocks
+==========================  ==============  ==============  ==============
+Worst placed window         65.9% (east     64.8%           66.2%
+                            end, limit 65)  (channel)       (channel)
+Spare islands, cells        116, 1,972      109, 1,853      -
+Gate copies                 2,108           2,047           2,772
+core_clk at ss, tree check  3.853-4.653     3.621-4.427     3.836-4.463
+core_clk skew at ss         0.800           0.806           0.628
+Setup after the tree (ss)   +0.130          +0.510          +0.292
+Global route overflow       8 tracks        0 (second       77 tracks, the
+                            (gap mouth)     pass)           west mouth
+Routed: DRC, antennas       -               0, 0            -
+Routed setup at ss          -               -1.365 ns, 2    -
+                                            endpoints
+Routed hold at ff           -               +0.102          -
+==========================  ==============  ==============  ==============
+
+The fp layout routes with no router violation. Its two failing endpoints are
+u_accum.near_acc_term[28] and [15], from u_accum.head_negate, over nets that
+global routing's second pass rerouted long (1.3 and 2.3 ns of wire on two
+buffers). The timing ECO read those nets open at its start and repaired
+nothing, and the routed stage's check then found them. Both endpoints stand
+in signoff/pending. The held-clocks step moved the registers of the west end
+so that 767 nets had to cross 859 tracks at its mouth, and it was taken out.
+The fp layout's settings are the committed ones.
