@@ -513,7 +513,18 @@ longer than about 2.5 mm. fs_clk and hclk trees stay within their ends.
 Insertion delay on core_clk and fs_clk is at most 4.0 ns and skew at most
 0.6 ns per domain in every mode, macro clock pins included. About 1.1 ns is in
 the controller and about 2.7 ns in a 2.5 mm arm and two fan-out levels, so
-about 3.8 ns is expected.
+about 3.8 ns is expected, and 3.85 ns is the plan with the clock gates.
+
+Each functional clock gate is a cell of the tree's last level. A gate whose
+registers are more than 16, or spread over more than 100 um, is copied once
+for each such cluster of its registers, at the cluster's centre, and each
+copy shares the gate's clock, enable and test enable. A macro's clock gate
+drives its one clk0 pin. The registers that no gate clocks get leaf buffers
+of the same load. Under each of the trunk's 16 taps, the inputs of the last
+level are clustered by place onto buffers, with the same levels under every
+tap, so that gated and ungated registers are one gate or one leaf buffer
+behind the same tree. The first gated layouts miss the 4.0 ns limit (run
+record "Release 2.0, clock gating").
 
 Power grid
 ~~~~~~~~~~

@@ -116,7 +116,12 @@ Up to eight roots, 24 inputs a buffer          3.99-4.49   0.500
 None meets the 4.0 ns limit. On the trial, the last level's inputs arrive
 3.60 to 3.98 ns after the clock port with derates, and the gates take 0.27 to
 0.63 ns more to their registers, so both the levels above the gates and the
-gates themselves have to give back time. That is the next work on the tree.
+gates themselves have to give back time. That is the next work on the tree. On the layouts below, the committed flow
+also gives the tree builder each original gate's net (the setting
+``FLOW_GATED_TREES=first``), and it put one clkbuf behind each of the 279
+original gates but none behind their copies, a stage of about 0.3 ns on a
+part of the gated registers only. The trials above ran without it
+(``FLOW_GATED_TREES=none``), which is to be the flow's setting.
 
 First layouts of the gated RTL
 ------------------------------
