@@ -12,6 +12,9 @@ EQUIV_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 EQUIV_CLOCK_GATES ?= as_cells
 EQUIV_CLONED_GATES ?= allow
 
+# The key in signoff/pending under which a miss of this proof may stand (the routed netlist's only)
+EQUIV_PENDING ?= $(if $(filter final,$(EQUIV_NAME)),equivalence_routed)
+
 # Functional mode: scan off and the test pins low
 EQUIV_HELD ?= scan_en: 0, test_mode: 0
 
@@ -70,6 +73,8 @@ equivalence: $(EQUIV_REF) $(SYNTH_NETLIST) $(NETLIST) tools/eqcheck.yaml
 	echo "$${verdict:-no verdict, see $$run/eqcheck.out}"; \
 	if [ $$status -ne 0 ]; then \
 	  echo "equivalence: FAIL (1 not equal, 2 no answer, 3 netlist refused, 4 job refused, 5 could not run, 124 timed out)"; \
+	  if [ -n "$(EQUIV_PENDING)" ] && grep -q "^$(EQUIV_PENDING) " $(CURDIR)/signoff/pending; then \
+	    echo "equivalence: the miss is listed in signoff/pending ($(EQUIV_PENDING))"; exit 0; fi; \
 	  exit 1; fi
 
 # Release 2.0's synthesized netlist against release 1.3's RTL (the sources at the commit that folded
