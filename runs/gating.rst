@@ -158,3 +158,73 @@ nothing, and the routed stage's check then found them. Both endpoints stand
 in signoff/pending. The held-clocks step moved the registers of the west end
 so that 767 nets had to cross 859 tracks at its mouth, and it was taken out.
 The fp layout's settings are the committed ones.
+
+Power of the fp layout
+----------------------
+
+``signoff run signoff/bagley_dml.toml --only power,ir -j 8`` on the fp
+layout (run folder build/signoff/power-fp, 25 December 2026, 18:44 to 19:14
+UTC, beside other work) passed both groups::
+
+  PASS  power        5 of 5 items passed, 1576 s
+  PASS  ir           2 of 2 items passed, 1780 s
+  figures: power_mw=103.55
+
+==========================  ===========  ============
+Figure (mW, ss_100C_1v60)   Release 1.3  Release 2.0
+                                         (fp layout)
+==========================  ===========  ============
+Total in the workload       212.09       103.55
+Clock                       39.75        22.03
+Sequential                  69.20        9.79
+Combinational               5.58         5.38
+Macros (with 60 mW fixed)   97.55        66.35
+Leakage                     0.83         0.87
+Static drop, worse rail     1.42%        0.71%
+==========================  ===========  ============
+
+The workload takes 103.55 mW against the goal of at most 160 mW and the
+specification's estimate of about 106 mW. By cell, the 2,437 gate cells (the
+279 gates and their copies) draw 7.95 mW and the 1,970 clock buffers 12.89
+mW. The figure is from a layout that is not closed (two setup endpoints and
+the clock tree miss), so it will move with the next layout. The current step
+when the gated groups wake together is not estimated yet, and the power
+table by unit (``make power-groups``) does not yet know the gated units'
+names, so it stops on the first gate.
+
+Routed netlist's proof
+----------------------
+
+The proof of the fp layout's final netlist against the RTL gave no answer
+within its 900 s budget, with the gates as cells and their copies allowed
+(879 s; 2,614 registers without a partner, the gates' copies among them),
+and again with the gates read as enables (900 s). CI runs the same proof,
+and its miss stands in signoff/pending as equivalence_routed.
+
+Open items
+----------
+
+- Two setup endpoints at the routed stage, -1.365 ns at ss (pending).
+- The clock tree: core_clk insertion 4.427 ns and skew 0.806 ns at ss, over
+  4.0 and 0.6 ns; the output gates clocked up to 0.51 ns ahead of the port
+  registers' mean; the tree builder's buffer behind each original gate
+  (pending).
+- The proofs: the whole design against release 1.3 (not equal at the macros'
+  clk0 pins by construction), the CORDIC and the unwrapper against release
+  1.3, and the routed netlist against the RTL (no answer) (pending).
+- Mutants: the group passes, with survivors that need better tests: the
+  accumulator's skid register gate with its enable inverted, a bank's
+  acc_hit stuck at 1 in the loop's address, another slice's read valid
+  stuck at 1, a scan_en pin inverted at a gate, head_range[33] stuck at 0
+  and a CORDIC adder bit (signoff run build/signoff/int-mut).
+- Not run on release 2.0 yet: the gate-level bench (gatesim), scan shift
+  and the pulse simulation on the routed netlist, the whole sign-off run,
+  the hand-off views and ``make release-1.3-layouts``.
+- The fs reset tree stays in the west end by the placement step (one buffer
+  over x 303 to 310 um at placement, against five buffers over 295 to 2,449
+  um before, measured by ``make reset-path`` on today's RTL before gating);
+  the Liberty model's fs_clk minimum period is not yet reported.
+- The register file's gate enables are three levels deep, and the
+  unwrapper's arrival gate takes in_valid over a long wire.
+- CI now runs the proof to its 900 s budget, which takes CI over its 30
+  minutes.
