@@ -217,9 +217,13 @@ Open items
   acc_hit stuck at 1 in the loop's address, another slice's read valid
   stuck at 1, a scan_en pin inverted at a gate, head_range[33] stuck at 0
   and a CORDIC adder bit (signoff run build/signoff/int-mut).
-- Not run on release 2.0 yet: the gate-level bench (gatesim), scan shift
-  and the pulse simulation on the routed netlist, the whole sign-off run,
-  the hand-off views and ``make release-1.3-layouts``.
+- On the fp layout's routed netlist, scan shift through all 16 chains passes
+  (``make scan-sim``, 7 s), and the pulse simulation passes at ff and fails
+  at ss: the fs controller's last pulse comes 19.409 ns after test_mode
+  reaches its synchronizer, against two to three periods, because test_mode
+  arrives there 10.6 ns after its pin (``make pulse-netlist``; pending).
+- Not run on release 2.0 yet: the gate-level bench (gatesim), the whole
+  sign-off run, the hand-off views and ``make release-1.3-layouts``.
 - The fs reset tree stays in the west end by the placement step (one buffer
   over x 303 to 310 um at placement, against five buffers over 295 to 2,449
   um before, measured by ``make reset-path`` on today's RTL before gating);
