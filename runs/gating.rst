@@ -150,7 +150,11 @@ Routed setup at ss          -               -1.365 ns, 2    -
 Routed hold at ff           -               +0.102          -
 ==========================  ==============  ==============  ==============
 
-The fp layout routes with no router violation. Its two failing endpoints are
+.. image:: gated-routed.png
+   :width: 100%
+
+The fp layout (above, ``make route-picture`` from its final DEF) routes
+with no router violation. Its two failing endpoints are
 u_accum.near_acc_term[28] and [15], from u_accum.head_negate, over nets that
 global routing's second pass rerouted long (1.3 and 2.3 ns of wire on two
 buffers). The timing ECO read those nets open at its start and repaired
