@@ -26,7 +26,7 @@ Gated RTL
 ---------
 
 The gates follow the specification ("Clock gating"): 279 instances of
-``dml_clock_gate_scan`` in 16 groups. Synthesis (``make synth``, 8 threads)
+``dml_clock_gate_scan`` in 16 groups. Synthesis (``make synth``, 6 threads)
 gives 83,090 cells, 18,629 of them registers, and 281 clock gates (the 279
 and the two controllers'). Its estimate meets the clock with 0.23 ns to
 spare.
