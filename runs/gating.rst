@@ -234,5 +234,7 @@ Open items
   the Liberty model's fs_clk minimum period is not yet reported.
 - The register file's gate enables are three levels deep, and the
   unwrapper's arrival gate takes in_valid over a long wire.
-- CI now runs the proof to its 900 s budget, which takes CI over its 30
-  minutes.
+- CI now runs the proof to its budget: a fresh clone of 61d630b ran
+  ``.ci/run`` in 32 min 10 s (the proof 849 s, undecided and listed), over
+  the 30 minutes that CI is held to. Its layout equals the fp layout's
+  figures (-1.365 ns on the same two endpoints, listed).
