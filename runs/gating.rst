@@ -121,7 +121,11 @@ also gives the tree builder each original gate's net (the setting
 ``FLOW_GATED_TREES=first``), and it put one clkbuf behind each of the 279
 original gates but none behind their copies, a stage of about 0.3 ns on a
 part of the gated registers only. The trials above ran without it
-(``FLOW_GATED_TREES=none``), which is to be the flow's setting.
+(``FLOW_GATED_TREES=none``), which is to be the flow's setting. On the fp
+layout's placement, the tree without those buffers reaches 3.501 to 4.192
+ns with 0.691 ns of skew at ss by the same check (a scratch folder, not
+committed), against 3.621 to 4.427 and 0.806 ns with them: better, and
+still over both limits.
 
 First layouts of the gated RTL
 ------------------------------
