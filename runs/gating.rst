@@ -230,8 +230,12 @@ Open items
   at ss: the fs controller's last pulse comes 19.409 ns after test_mode
   reaches its synchronizer, against two to three periods, because test_mode
   arrives there 10.6 ns after its pin (``make pulse-netlist``; pending).
-- Not run on release 2.0 yet: the gate-level bench (gatesim), the whole
-  sign-off run, the hand-off views and ``make release-1.3-layouts``.
+- Sign-off's gatesim group (``signoff run ... --only gatesim -j 8``, from
+  19:50) ran the locked bench on the synthesized netlist: 48 of 48 runs
+  pass (12 tests from four start states each). Its runs on the fp layout's
+  final netlist had not ended when this record was written.
+- Not run on release 2.0 yet: the whole sign-off run, the hand-off views and
+  ``make release-1.3-layouts``.
 - The fs reset tree stays in the west end by the placement step (one buffer
   over x 303 to 310 um at placement, against five buffers over 295 to 2,449
   um before, measured by ``make reset-path`` on today's RTL before gating);
