@@ -230,10 +230,10 @@ Open items
   at ss: the fs controller's last pulse comes 19.409 ns after test_mode
   reaches its synchronizer, against two to three periods, because test_mode
   arrives there 10.6 ns after its pin (``make pulse-netlist``; pending).
-- Sign-off's gatesim group (``signoff run ... --only gatesim -j 8``, from
-  19:50) ran the locked bench on the synthesized netlist: 48 of 48 runs
-  pass (12 tests from four start states each). Its runs on the fp layout's
-  final netlist had not ended when this record was written.
+- Sign-off's gatesim group (``signoff run ... --only gatesim -j 8``, 19:50
+  to 20:38) ran the locked bench on the synthesized netlist and on the fp
+  layout's final netlist: ``PASS gatesim 24 of 24 items passed, 2844 s``,
+  48 of 48 runs on each netlist (12 tests from four start states each).
 - Not run on release 2.0 yet: the whole sign-off run, the hand-off views and
   ``make release-1.3-layouts``.
 - The fs reset tree stays in the west end by the placement step (one buffer
