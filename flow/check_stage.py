@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import pathlib
+import re
 import sys
 
 DESIGN = "bagley_dml"
@@ -14,16 +15,37 @@ ZERO = ("illegal_macros", "unconnected_supply_pins", "unrouted_nets")
 LISTABLE = ("drc_violations", "antenna_violations")
 
 
-def pending_keys(path):
-    keys = []
+def pending_rows(path):
+    rows = {}
     for line in path.read_text().splitlines():
         if line.strip() and not line.startswith("#"):
-            keys.append(line.split()[0])
-    return keys
+            key, _, reason = line.strip().partition(" ")
+            rows[key] = reason.strip()
+    return rows
 
 
 def listed(keys, *candidates):
     return any(fnmatch.fnmatchcase(candidate, key) for key in keys for candidate in candidates)
+
+
+# A listed slack miss holds the figure that its row gives, "-1.365 ns at ss on 2 endpoints": a worse
+# slack, more endpoints, another corner or a row without that figure is a miss again.
+LISTED_SLACK = re.compile(r"^(-?\d+\.\d+) ns at (ss|ff) on (\d+) endpoints?\b")
+CORNER_NAMES = {"slow": "ss", "fast": "ff"}
+
+
+def listed_slack(rows, candidates, corner, worst, failing):
+    keys = [key for key in rows if any(fnmatch.fnmatchcase(candidate, key) for candidate in candidates)]
+    if not keys:
+        return None
+    for key in keys:
+        figure = LISTED_SLACK.match(rows[key])
+        if not figure:
+            continue
+        listed_worst, listed_corner, listed_failing = float(figure[1]), figure[2], int(figure[3])
+        if listed_corner == CORNER_NAMES[corner] and worst >= listed_worst - 0.0005 and failing <= listed_failing:
+            return f"listed in pending ({key}, {listed_worst:.3f} ns on {listed_failing})"
+    return False
 
 
 def read_report(path, routed):
@@ -83,7 +105,8 @@ def main():
     for path in (arguments.report, arguments.slack, arguments.pending):
         if not path.is_file():
             raise SystemExit(f"{path}: missing")
-    keys = pending_keys(arguments.pending)
+    rows = pending_rows(arguments.pending)
+    keys = list(rows)
     figures = read_report(arguments.report, arguments.routed)
     misses = []
 
@@ -102,10 +125,15 @@ def main():
         if worst >= 0:
             continue
         item = f"{check}/{mode}/{CORNERS[corner]}"
-        if listed(keys, f"{DESIGN}:slack", f"{DESIGN}:slack:{item}", f"route_{check}_{mode}_{clock}"):
-            print(f"listed in pending: {check} {mode} {clock} {corner} {worst:.3f} ns")
+        text = f"{check} {mode} {clock} {corner}: {worst:.3f} ns, {total:.3f} ns over {failing} endpoints"
+        verdict = listed_slack(rows, (f"{DESIGN}:slack", f"{DESIGN}:slack:{item}", f"route_{check}_{mode}_{clock}"),
+                               corner, worst, failing)
+        if verdict:
+            print(f"{verdict}: {text}")
             continue
-        misses.append(f"{check} {mode} {clock} {corner}: {worst:.3f} ns, {total:.3f} ns over {failing} endpoints")
+        if verdict is False:
+            text += ", worse than or not as signoff/pending lists it"
+        misses.append(text)
 
     for text in misses:
         print(f"MISS {text}")
