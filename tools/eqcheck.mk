@@ -12,7 +12,8 @@ EQUIV_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 EQUIV_CLOCK_GATES ?= as_cells
 EQUIV_CLONED_GATES ?= allow
 
-# The key in signoff/pending under which a miss of this proof may stand (the routed netlist's only)
+# The key in signoff/pending under which a miss of this proof may stand (the routed netlist's only).
+# Only the exit status that the row names, as "(exit N)", passes under it.
 EQUIV_PENDING ?= $(if $(filter final,$(EQUIV_NAME)),equivalence_routed)
 
 # Functional mode: scan off and the test pins low
@@ -73,8 +74,11 @@ equivalence: $(EQUIV_REF) $(SYNTH_NETLIST) $(NETLIST) tools/eqcheck.yaml
 	echo "$${verdict:-no verdict, see $$run/eqcheck.out}"; \
 	if [ $$status -ne 0 ]; then \
 	  echo "equivalence: FAIL (1 not equal, 2 no answer, 3 netlist refused, 4 job refused, 5 could not run, 124 timed out)"; \
-	  if [ -n "$(EQUIV_PENDING)" ] && grep -q "^$(EQUIV_PENDING) " $(CURDIR)/signoff/pending; then \
-	    echo "equivalence: the miss is listed in signoff/pending ($(EQUIV_PENDING))"; exit 0; fi; \
+	  listed="$$(sed -n 's/^$(EQUIV_PENDING) .*(exit \([0-9]*\)).*/\1/p' $(CURDIR)/signoff/pending)"; \
+	  if [ -n "$(EQUIV_PENDING)" ] && [ "$$listed" = "$$status" ]; then \
+	    echo "equivalence: exit $$status is the miss that signoff/pending lists ($(EQUIV_PENDING))"; exit 0; fi; \
+	  if [ -n "$(EQUIV_PENDING)" ] && [ -n "$$listed" ]; then \
+	    echo "equivalence: signoff/pending lists exit $$listed under $(EQUIV_PENDING), not exit $$status"; fi; \
 	  exit 1; fi
 
 # Release 2.0's synthesized netlist against release 1.3's RTL (the sources at the commit that folded
