@@ -353,7 +353,7 @@ foreach window $windows {
     if {$density > $density_limit && $check_stage eq "placement"} {
       set text [format "density: %s window %.0f %.0f %.0f %.0f at %.1f%%, limit %.0f%%" \
         $name $lx $ly $ux $uy [expr {100 * $density}] [expr {100 * $density_limit}]]
-      if {[pending_listed floorplan_density]} {
+      if {[pending_listed floorplan_density [format %.1f [expr {100 * $density}]]]} {
         puts "Check: listed in pending (floorplan_density): $text"
       } else {
         violation $text

@@ -98,7 +98,7 @@ puts "Global route: overflow $overflow tracks after repair"
 puts "Global route: cells $count_cts after the clock tree, $count_repaired after repair, [cell_count] with diodes"
 source $flow_root/flow/spare_count.tcl
 # A route with overflow is kept under another name, so that make does not take it for the stage
-if {$overflow > 0 && [pending_listed route_overflow]} {
+if {$overflow > 0 && [pending_listed route_overflow $overflow]} {
   puts "Global route: overflow of $overflow tracks listed in pending (route_overflow)"
 } elseif {$overflow > 0} {
   write_db ${prefix}_overflow.odb

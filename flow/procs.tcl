@@ -411,8 +411,10 @@ proc release_net_trees {} {
   }
 }
 
-# Whether signoff/pending lists a miss of the project's own checks under this key
-proc pending_listed {key} {
+# Whether signoff/pending lists a miss of the project's own checks under this key at a figure no
+# better than this one. The row's reason starts with the listed figure ("412 tracks", "66.1%"), and a
+# row without one lists nothing, so that a miss cannot grow under its key.
+proc pending_listed {key figure} {
   set path $::flow_root/signoff/pending
   if {![file readable $path]} {
     error "no $path to read"
@@ -421,10 +423,15 @@ proc pending_listed {key} {
   set lines [split [read $file] \n]
   close $file
   foreach line $lines {
-    set words [split [string trim $line]]
-    if {[llength $words] && ![string match #* [lindex $words 0]] && [lindex $words 0] eq $key} {
-      return 1
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] < 2 || [lindex $words 0] ne $key} {
+      continue
     }
+    if {![regexp {^(-?[0-9]+(\.[0-9]+)?)} [lindex $words 1] -> listed]} {
+      puts "pending: the row $key gives no figure, so it lists nothing"
+      return 0
+    }
+    return [expr {$figure <= $listed}]
   }
   return 0
 }
