@@ -45,10 +45,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The bank macros have a typical view only, so their delays carry 10% each way.
+# The bank macros have a typical view only. Early delays carry 10%. The late read, clock to dout,
+# is budgeted at 1.8 times the view's (specification, "Budgets"), which leaves the half-cycle read
+# its planned wire time at ss.
 set sram_cell [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early 0.90 -cell_delay $sram_cell
-set_timing_derate -late 1.10 -cell_delay $sram_cell
+set_timing_derate -late 1.80 -cell_delay $sram_cell
 
 # Slew limit
 # Data nets are held to the library's own 1.5 ns. The bank macros' view holds their inputs to 0.5 ns

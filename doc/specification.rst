@@ -730,8 +730,9 @@ Logic per core_clk stage (ss)  (8.888 - 0.30 - 0.50) / 1.05 - 0.71 = about
 Macro read capture             Half a period, 4.44 ns, less the read delay,
                                uncertainty, setup and the controller's duty
                                cycle loss. The macro has a typical view only,
-                               derated by 10%; the plan budgets 1.8 times its
-                               0.53 ns and leaves about 2.5 ns for the wire.
+                               so its read delay is timed late at 1.8 times
+                               the view's 0.53 ns (and early at 0.9 times),
+                               which leaves about 2.5 ns for the wire.
                                Figures on this view are estimates.
 core_clk insertion, skew       4.0 ns and 0.6 ns in every mode
 Depth output                   3.2 ns of output delay leaves about 4 ns from

@@ -101,7 +101,32 @@ proc write_extracted_slack_table {file_name label} {
   foreach corner [dict keys $::corner_libs] {
     extract_parasitics -ext_model_file [dict get $::corner_rc_rules $corner] -for_timing
     write_slack_table $file_name $label $corner
+    if {$corner eq "slow"} {
+      write_macro_read_slack [regsub {_slack\.txt$} $file_name _macro_read.txt] $label
+    }
   }
+}
+
+# Half-cycle reads: the worst setup slack from the bank macros' clock pins in each mode at the slow
+# corner, the read delay at the specification's budget of 1.8 times the view's
+proc write_macro_read_slack {file_name label} {
+  set file [open $file_name w]
+  set pins [get_pins -hierarchical {*/clk0 */clk1}]
+  foreach mode $::timing_modes {
+    set_mode $mode
+    set paths [find_timing_paths -path_delay max -scenes [get_scenes ${mode}_slow] -from $pins \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      set row "$mode slow - no path from the macros"
+    } else {
+      set path [lindex $paths 0]
+      set row [format "%s slow %.3f %s" $mode [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+    puts $file $row
+    puts "$label: half-cycle read $row"
+  }
+  close $file
 }
 
 # Standard cells other than taps, fill and decap
