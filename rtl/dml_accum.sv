@@ -210,8 +210,14 @@ module dml_accum import dml_pkg::*; (
   end
 
   // Pixel intake
+  // A band ends here only with its last operation or with the ingest's abort.
+  // The ingest counts a band complete once it has taken the band's last beat,
+  // so a disable after that must not cut the two pixels still on their way. A
+  // first pixel that meets a disable begins nothing, and the ingest aborts its
+  // band at the same edge. A first pixel that meets the abort of the band
+  // before it waits a cycle in the skid register.
   assign start_px = cur_valid && cur_first && cur_pass == 4'd0 && enable;
-  assign drop = in_band && (band_abort || !enable || start_px);
+  assign drop = in_band && band_abort;
   assign band_px = cur_valid && in_band && !drop;
   assign begin_px = start_px && !in_band;
   assign want = band_px || begin_px;
@@ -232,7 +238,7 @@ module dml_accum import dml_pkg::*; (
   end
 
   assign issue = want && !interlock && !loop_busy;
-  assign take = cur_valid && !(want && (interlock || loop_busy)) && !(start_px && in_band);
+  assign take = cur_valid && !(want && (interlock || loop_busy)) && !(start_px && drop);
 
   // Arbiter: the readout read uses port 0 of its bank in every active slot
   // now, where loops issued now read and loops issued three cycles ago write.

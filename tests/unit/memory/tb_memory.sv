@@ -183,6 +183,11 @@ module tb_memory;
     if (disable_cycles > 0) begin
       disable_cycles <= disable_cycles - 1;
     end
+    // A disable ends the band through the ingest's abort, two edges after cfg_enable falls, when
+    // the ingest's copy of the enable has fallen too
+    if (disable_cycles == 4) begin
+      band_abort <= 1'b1;
+    end
     if (!rst_n) begin
       px_valid <= 1'b0;
     end else if (!px_valid || px_ready) begin
