@@ -66,6 +66,7 @@ set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks hclk]
 # the tester holds it high for the whole session.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports fs_rst_n] -to [get_clocks fs_clk]
 set_false_path -hold -from [get_ports fs_rst_n] -to [get_clocks fs_clk]
-# The same bypass takes fs_rst_n to the core side of the ingest FIFO.
+# fs_rst_n also reaches the first stage of the ingest's synchronizer on core_clk. It stays high in
+# test mode, so the func bound's order against the FIFO's write pointer does not matter here.
 set_max_delay 8.888 -ignore_clock_latency -from [get_ports fs_rst_n] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports fs_rst_n] -to [get_clocks core_clk]

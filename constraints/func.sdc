@@ -52,7 +52,7 @@ source [file join [file dirname [info script]] crossings.sdc]
 
 # Resets
 # core_rst_n is asserted asynchronously and released through the reset synchronizers of the core
-# domain, of its controller and of the core side of the ingest FIFO.
+# domain and of its controller.
 set_max_delay 8.888 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks core_clk]
 # core_rst_n into the fs side of the ingest FIFO, through its reset synchronizer.
@@ -65,6 +65,9 @@ set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks hclk]
 # controller and of the fs side of the ingest FIFO.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports fs_rst_n] -to [get_clocks fs_clk]
 set_false_path -hold -from [get_ports fs_rst_n] -to [get_clocks fs_clk]
-# fs_rst_n into the core side of the ingest FIFO, through its reset synchronizer.
-set_max_delay 8.888 -ignore_clock_latency -from [get_ports fs_rst_n] -to [get_clocks core_clk]
+# fs_rst_n reaches core_clk only as data, at the first stage of u_ingest.u_fifo_sync, which closes
+# the core side of the ingest FIFO. The bound is half the core period so that the pin is seen no later
+# than the edge after the fs side's write pointer, which the same pin clears, drops to 0. A beat
+# popped against the dropping pointer is then judged with the FIFO already closed.
+set_max_delay 4.444 -ignore_clock_latency -from [get_ports fs_rst_n] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports fs_rst_n] -to [get_clocks core_clk]

@@ -34,7 +34,8 @@ set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks scan_clk]
 # The same bypass takes core_rst_n to the core controller's own flops on core_clk.
 set_max_delay 8.888 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks core_clk]
-# The same bypass takes fs_rst_n to the scan flops of the fs domain and of the ingest FIFO.
+# The same bypass takes fs_rst_n to the scan flops of the fs domain, and fs_rst_n reaches the first
+# stage of the ingest's synchronizer on scan_clk as data.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports fs_rst_n] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_ports fs_rst_n] -to [get_clocks scan_clk]
 # The same bypass takes fs_rst_n to the fs controller's own flops on fs_clk.

@@ -153,11 +153,11 @@ proc tree_parts {prefixes} {
   return [list $nets $insts]
 }
 
-# The FIFO's reset synchronizers get trees as well, though their nets are short. Their inputs AND both
-# resets, and the placer left them beside core_rst_n's pin in the middle of the north edge, 2.1 mm
-# from the 21 registers that each resets at the west end, so that the fs side's recovery path ran
-# along the channel and back. The tree's move takes each to the centroid of its registers.
-set local_reset_syncs {u_rst_fifo_fs u_rst_fifo_core}
+# The reset synchronizer of the FIFO's fs side gets a tree as well, though its net is short. Its input
+# ANDs both resets, and the placer left it beside core_rst_n's pin in the middle of the north edge,
+# 2.1 mm from the 21 registers that it resets at the west end, so that the recovery path ran along the
+# channel and back. The tree's move takes it to the centroid of its registers.
+set local_reset_syncs {u_rst_fifo_fs}
 proc reset_sync_nets {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {

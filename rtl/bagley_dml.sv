@@ -37,7 +37,6 @@ module bagley_dml (
   logic                  fs_gclk;
   logic                  hclk_g;
   logic                  core_rst_sync_n;
-  logic                  fifo_core_rst_n;
   logic                  fifo_fs_rst_n;
   logic                  core_up;
   logic                  scan_hold;
@@ -148,20 +147,15 @@ module bagley_dml (
     .clk_out  (hclk_g)
   );
 
-  // Reset synchronizers. The FIFO resets take both domain resets, so that a
-  // reset of either side clears both sides of the ingest FIFO.
+  // Reset synchronizers. The fs side of the ingest FIFO takes both domain
+  // resets. Its core side takes the core reset and sees fs_rst_n only as a
+  // level, through the ingest's own synchronizer, so that no core flop is
+  // reset asynchronously from the fs side.
   dml_reset_sync u_rst_core (
     .clk       (core_gclk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_sync_n)
-  );
-
-  dml_reset_sync u_rst_fifo_core (
-    .clk       (core_gclk),
-    .rst_n_in  (core_rst_n & fs_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (fifo_core_rst_n)
   );
 
   dml_reset_sync u_rst_fifo_fs (
@@ -189,7 +183,7 @@ module bagley_dml (
     .clk        (core_gclk),
     .rst_n      (core_rst_sync_n),
     .scan_en    (scan_en),
-    .fifo_rst_n (fifo_core_rst_n),
+    .fifo_rst_n (fs_rst_n),
     .enable     (cfg_enable),
     .px_valid   (px_valid),
     .px_d       (px_d),

@@ -51,7 +51,6 @@ module dml_ingest import dml_pkg::*; (
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] write_gray_core;
   logic                    fifo_empty;
-  logic                    fifo_live;
   logic                    fifo_up;
   logic                    pop;
 
@@ -137,27 +136,26 @@ module dml_ingest import dml_pkg::*; (
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_write_sync
     dml_sync #(.RESET_VALUE(1'b0)) u_sync (
       .clk  (clk),
-      .rst_n(fifo_rst_n),
+      .rst_n(rst_n),
       .d    (write_gray[i]),
       .q    (write_gray_core[i])
     );
   end
 
-  // The band logic sees the FIFO reset through a synchronizer, since
-  // fifo_rst_n falls asynchronously. Pops wait for fifo_up, which comes
-  // through a cycle after the write pointer does.
-  always_ff @(posedge clk or negedge fifo_rst_n) begin
-    if (!fifo_rst_n) begin
-      fifo_live <= 1'b0;
-    end else begin
-      fifo_live <= 1'b1;
-    end
-  end
-
+  // FIFO reset on the core side
+  // fifo_rst_n resets no flop here. It arrives through a synchronizer as
+  // fifo_up, whose fall stops pops and the judgement at once, and the read
+  // pointer is cleared from the next edge on while fifo_up is low. fs_rst_n
+  // lasts at least 8 fs_clk cycles, so the fs side is still in reset then.
+  // The fs side's write pointer drops to 0 in several bits at once, and for
+  // one cycle the synchronized copy can hold a value it never had. A beat
+  // popped against it is popped at the latest at the edge where fifo_up
+  // falls, and so is judged with active low, as long as fifo_rst_n reaches
+  // u_fifo_sync within half a clk period of the pin (func constraints).
   dml_sync #(.RESET_VALUE(1'b0)) u_fifo_sync (
     .clk  (clk),
     .rst_n(rst_n),
-    .d    (fifo_live),
+    .d    (fifo_rst_n),
     .q    (fifo_up)
   );
 
@@ -166,8 +164,11 @@ module dml_ingest import dml_pkg::*; (
   assign read_binary_next = read_binary + 1'b1;
   assign pop = (!beat_valid || beat_done) && fifo_up && !fifo_empty;
 
-  always_ff @(posedge clk or negedge fifo_rst_n) begin
-    if (!fifo_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else if (!fifo_up) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (pop) begin

@@ -235,7 +235,7 @@ reason = "read data and error are held while the acknowledge is high"
 scheme = "reset"
 from = ["core_rst_n", "fs_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a reset synchronizer in each domain that sees it"
+reason = "core_rst_n is asserted asynchronously into the whole core domain and the fs side of the ingest FIFO. Every valid, pointer and state flop that reads a flop it clears is cleared with it, and data registers without a reset, the FIFO rows among them, are read only behind those. fs_rst_n is asserted asynchronously only into the fs domain, the fs side of the FIFO included. The core side takes it as data through the two-flop synchronizer u_ingest.u_fifo_sync, which stops pops and the tag check a cycle before the read pointer is cleared synchronously. Each reset is released through a reset synchronizer in every domain whose flops it resets"
 
 [[crossing]]
 scheme = "other"
