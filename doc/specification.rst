@@ -167,10 +167,13 @@ software clears the enable bit while the band is being accumulated. The
 accumulator then waits for the next start of pass 0. If the aborted band is
 already in readout (the abort falls in its pass 11), the readout gives up the
 rest of it and releases the interlock. Pixels already read still leave the
-lane. A band that is complete (its pass 11 finished) is never affected by a
-later abort. The output therefore shows an aborted band as a band-first word
-that is not followed by a band-last word before the next band-first word, or
-shows nothing of it, and never mixes words of two bands.
+lane. The ingest decides every abort, and the accumulator ends a band only
+with the ingest's abort or with the band's last operation. A band is complete
+once the ingest has accepted its last beat (the last beat of pass 11). A later
+abort never affects it, and its last two pixels still reach the accumulator.
+The output therefore shows an aborted band as a band-first word that is not
+followed by a band-last word before the next band-first word, or shows nothing
+of it, and never mixes words of two bands.
 
 CORDIC
 ~~~~~~
@@ -344,7 +347,9 @@ AHB bridge        Level request and acknowledge through two-flop synchronizers;
                   read data held while the acknowledge is high
 core reset        Seen by the fs side of the FIFO and by the hclk side of the
                   bridge through reset synchronizers
-fs reset          Seen by the core side of the FIFO through a reset synchronizer
+fs reset          Seen by the core side of the FIFO as a level through a
+                  two-flop synchronizer. Pops and the tag check stop at once,
+                  and the read pointer is cleared from the next edge on
 Lane enable       Not crossed: the core side discards beats while disabled
 Test pins         test_mode and scan_en into each controller's synchronizers
 ================  ==============================================================
@@ -353,6 +358,14 @@ Each crossing path has ``set_max_delay -ignore_clock_latency`` of at most the
 destination period together with ``set_false_path -hold``, with its reason
 written beside it. There are no multicycle paths and no false paths within a
 clock.
+
+No core flop is reset asynchronously from the fs side. fs_rst_n also clears
+the fs side's write pointer, which drops to 0 in several bits at once, so for
+one cycle the core side's copy can show a value that the fs side never held.
+The pin's path to the core side's synchronizer is bounded to half the core
+period, so that the synchronizer takes the reset no later than one edge after
+the pointer's synchronizers take the drop. A beat popped against such a value
+is then judged with the FIFO already closed.
 
 In test mode each reset synchronizer passes its pin straight through, so no
 scan flop drives a reset, and a scan pattern cannot clear a domain in the
@@ -426,7 +439,7 @@ about 10 mW, so the workload is expected at about 106 mW against release
 1.3's 212.09 mW. The plan's limit is 160 mW, and the estimate of 106 mW is
 the aim. Of the remaining power, 60 mW is the fixed allowance of 5 mW for
 each macro. The gated-flop list (``make -C tests/gating netlist``, on the
-synthesized netlist) finds 17,008 of 17,667 core_clk flops (96.3%) and 848 of
+synthesized netlist) finds 17,008 of 17,664 core_clk flops (96.3%) and 848 of
 880 fs_clk flops behind a gate, and names the reason for each flop that is
 not. The 82 hclk flops of the bridge are not gated.
 
