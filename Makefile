@@ -47,7 +47,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Unit benches of the RTL
-UNITS := bank bridge cordic ingest lane late_disable lockstep memory out unwrap
+UNITS := bank bridge cordic fs_reset ingest lane late_disable lockstep memory out unwrap
 unit:
 	for unit in $(UNITS); do $(MAKE) -C tests/unit/$$unit run || exit 1; done
 
