@@ -78,6 +78,24 @@ class Netlist:
                         queue.append(bit)
         return seen
 
+    # The bits that the pin changes at once: through logic, and through the asynchronous pins of
+    # flops that the skip test leaves in
+    def at_once(self, start, skip):
+        seen = set(start)
+        queue = deque(start)
+        while queue:
+            for name, pin in self.sinks.get(queue.popleft(), []):
+                cell = self.cells[name]
+                if cell["type"].startswith("$mem"):
+                    continue
+                if is_flop(cell) and (pin != self.reset_pin(name) or skip(name)):
+                    continue
+                for bit in self.pins(name, output=True):
+                    if bit not in seen:
+                        seen.add(bit)
+                        queue.append(bit)
+        return seen
+
     # The input ports behind a clock pin, through logic and clock gates
     def clock_ports(self, bit, cache):
         if bit not in cache:
@@ -147,6 +165,7 @@ def main():
     parser.add_argument("netlist", help="Yosys JSON of the top after proc and flatten")
     parser.add_argument("--top", required=True)
     parser.add_argument("--reset", required=True, help="reset pin whose assertion is modelled")
+    parser.add_argument("--reset-active", choices=("low", "high"), default="low")
     parser.add_argument("--clock", required=True, help="clock pin of the flops that are modelled")
     parser.add_argument("--instance", required=True, help="the top's instance in the bench")
     parser.add_argument("--output", required=True)
@@ -172,23 +191,30 @@ def main():
                 if cell["port_directions"].get(pin) != "output" for bit in bits_of(connection)):
             sys.exit(f"reset_tree: {name} ({cell['type']}) is reached by {args.reset} and cannot be modelled")
 
-    # Of those, the ones on the clock pin that feed logic outside the set. The reset
-    # synchronizers feed only reset pins and stay out.
     cache = {}
-    leaves = []
-    for name in sorted(cleared):
-        cell = netlist.cells[name]
-        if not any(args.clock in netlist.clock_ports(bit, cache) for bit in bits_of(cell["connections"]["CLK"])):
-            continue
-        if not netlist.feeds_live_logic(name, cleared):
-            continue
+
+    def on_clock(name):
+        return any(args.clock in netlist.clock_ports(bit, cache)
+                   for bit in bits_of(netlist.cells[name]["connections"]["CLK"]))
+
+    def variable_of(name):
         if not name.startswith(DRIVER_PREFIX):
             sys.exit(f"reset_tree: cannot name the variable of flop {name}")
         variable = name[len(DRIVER_PREFIX):]
-        width = len(cell["connections"]["Q"])
         net = module["netnames"].get(variable)
-        if net is None or net["bits"] != cell["connections"]["Q"]:
+        if net is None or net["bits"] != netlist.cells[name]["connections"]["Q"]:
             sys.exit(f"reset_tree: flop {name} drives only part of {variable}")
+        return variable
+
+    # Cleared: flops on the clock pin that the reset clears through their own asynchronous pin and
+    # that feed logic outside the set. The reset synchronizers feed only reset pins and stay out.
+    leaves = []
+    for name in sorted(cleared):
+        cell = netlist.cells[name]
+        if not on_clock(name) or not netlist.feeds_live_logic(name, cleared):
+            continue
+        variable = variable_of(name)
+        width = len(cell["connections"]["Q"])
         pin = netlist.reset_pin(name)
         control = bits_of(cell["connections"][pin])
         if len(control) != 1:
@@ -206,8 +232,23 @@ def main():
             sys.exit(f"reset_tree: no name for the {pin} of flop {name}")
         leaves.append((variable, width, value, watch, active_high))
 
+    # Sampling: flops on the clock pin outside the cleared set whose data the reset changes at once,
+    # through logic and the other domains' asynchronous clears, and that feed live logic. A late one
+    # takes that change an edge later.
+    changed = netlist.at_once(netlist.ports[args.reset], skip=on_clock)
+    for name in sorted(netlist.cells):
+        cell = netlist.cells[name]
+        if not is_flop(cell) or name in cleared or not on_clock(name):
+            continue
+        data = [bit for pin in ("D", "EN", "SRST") for bit in bits_of(cell["connections"].get(pin, []))]
+        if not any(bit in changed for bit in data) or not netlist.feeds_live_logic(name, cleared):
+            continue
+        leaves.append((variable_of(name), len(cell["connections"]["Q"]), None, args.reset,
+                       args.reset_active == "high"))
+
     lines = [
-        f"// Core-clock flops that {args.reset} clears through an asynchronous pin and that feed live logic",
+        f"// Core-clock flops that {args.reset} clears through an asynchronous pin, then those that",
+        "// sample its change at once, each feeding live logic",
         f"localparam int TREE_LEAVES = {len(leaves)};",
         "",
         "string tree_names [TREE_LEAVES > 0 ? TREE_LEAVES : 1] = '{"
@@ -216,6 +257,7 @@ def main():
     ]
     for index, (variable, width, value, watch, active_high) in enumerate(leaves):
         target = f"{args.instance}.{variable}"
+        settle = [f"    tree_value_{index} = {width}'b{value};", "    #(tree_hold);"] if value else []
         lines += [
             f"logic [{width - 1}:0] tree_value_{index};",
             "",
@@ -225,8 +267,7 @@ def main():
             f"    force {target} = tree_value_{index};",
             "    tree_held++;",
             "    #(tree_skew);",
-            f"    tree_value_{index} = {width}'b{value};",
-            "    #(tree_hold);",
+            *settle,
             f"    release {target};",
             "  end",
             "end",
@@ -235,9 +276,10 @@ def main():
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines))
 
-    print(f"reset tree: {len(leaves)} core-clock variables that {args.reset} clears through an asynchronous pin")
+    print(f"reset tree: {len(leaves)} core-clock variables")
     for variable, width, value, watch, active_high in leaves:
-        print(f"  {variable} ({width} bits, reset {value}) on {watch}, active {'high' if active_high else 'low'}")
+        how = f"cleared to {value} by {watch}" if value else f"sampling {watch} at once"
+        print(f"  {variable} ({width} bits), {how}, active {'high' if active_high else 'low'}")
 
 
 if __name__ == "__main__":

@@ -4,8 +4,9 @@
 // The RTL clears all flops behind a reset net at once; in silicon the tree reaches them a few
 // hundred ps apart, so a core_clk edge can fall between two clears while the logic that the reset
 // leaves alone runs on. reset_tree.svh lists the core_clk flops of the RTL under test that fs_rst_n
-// clears through an asynchronous pin and that feed such logic. A late one keeps its value for
-// tree_skew after its reset net falls, also where a core_clk flop launches that fall.
+// clears through an asynchronous pin, also where a core_clk flop launches the clear, and those
+// that sample its change at once, each feeding such logic. A late one keeps its value for
+// tree_skew after its reset net or fs_rst_n falls; a cleared one then clears.
 module tb_fs_reset;
 
   import dml_pkg::*;
@@ -192,12 +193,15 @@ module tb_fs_reset;
     fs_valid = 1'b0;
   endtask
 
-  // The fs reset falls offset after the first beat of the burst is taken
-  task automatic fs_reset_after_burst(input realtime offset);
+  // The fs reset falls offset after the first beat of the burst is taken, with the split's
+  // late flops armed for that fall alone
+  task automatic fs_reset_after_burst(input realtime offset, input int split);
     wait (burst_at > 0.0);
     #(burst_at + offset - $realtime);
+    set_split(split);
     fs_rst_n = 1'b0;
     #(FS_RESET_LENGTH);
+    set_split(-1);
     fs_rst_n = 1'b1;
   endtask
 
@@ -211,7 +215,6 @@ module tb_fs_reset;
     realtime     limit;
 
     reset_lane();
-    set_split(split);
     burst_at = 0.0;
     if (situation == BAND) begin
       // Band in pass 1, three beats in the FIFO after the first five of pass 1
@@ -220,7 +223,7 @@ module tb_fs_reset;
       repeat (40) @(posedge core_clk);
       fork
         send_beats(1, 0, BURST_BEATS, 1'b1);
-        fs_reset_after_burst(offset);
+        fs_reset_after_burst(offset, split);
       join
     end else begin
       // Start of pass 0 and four more beats discarded while disabled, then enabled and idle with
@@ -231,10 +234,9 @@ module tb_fs_reset;
       repeat (40) @(posedge core_clk);
       fork
         send_beats(0, 5, BURST_BEATS, 1'b1);
-        fs_reset_after_burst(offset);
+        fs_reset_after_burst(offset, split);
       join
     end
-    set_split(-1);
 
     wait (fs_ready === 1'b1);
     limit = $realtime + 20000.0;
