@@ -186,22 +186,33 @@ as a halfword with haddr[0] high, or of a size
 above a word (3'b011 and up)
 Write of a size other than a word, or at an       ERROR, nothing changes                   1.3
 address not word-aligned
-Any access while the core domain is in reset      ERROR                                    1.0, 1.1, 1.3
+Any access while the core domain is in reset      ERROR, nothing changes                   1.0, 1.1, 1.3
 (as the hclk side sees it)
 ================================================  =======================================  =============
 
 ERROR is the AHB-Lite two-cycle response (hresp high with hreadyout low, then
 hresp high with hreadyout high). An OKAY access has wait states (hreadyout
-low) while the request crosses to core_clk and back: about four hclk cycles.
-IDLE and BUSY transfers, and transfers with hsel low, get a zero-wait OKAY.
+low) while the request crosses to core_clk and back. Word reads take four or
+five wait states, by the phase of core_clk, and a LATTICE read takes
+NCAND + 2 core cycles more, 11 wait states at NCAND 13. Word writes take five
+or six, and a write that SCHED0, SCHED1 or REF_SLOT takes holds its answer two
+core cycles more (six or seven). IDLE and BUSY transfers, and transfers with
+hsel low, get a zero-wait OKAY.
+
+A transfer that starts within three hclk cycles of the previous one's end, or
+first after hresetn, waits up to three cycles more while the bridge's
+handshake returns to zero. After an hresetn that cut a LATTICE read short, the
+first transfer can also wait for that read to finish in the core domain.
+
 In release 1.3 the master takes the byte lanes of a byte or halfword read
 from the whole word, as AHB-Lite places them (a byte at haddr[1:0] = 2 is in
-hrdata[23:16], for example). The size and alignment rules come first: an
-access that they refuse gets ERROR at once, whatever its address, and so does
-any access while the hclk side sees the core in reset. A served size at an
-unmapped address gets ERROR after the wait states, as a word does. Word
-reads take four or five wait states, by the phase of core_clk, and a byte or
-halfword read takes those of a word read at the same phase.
+hrdata[23:16], for example), and the read takes the wait states of a word read
+at the same phase. The size and alignment rules come first: an access that
+they refuse gets ERROR at once, whatever its address, and so does any access
+while the hclk side sees the core in reset. An ERROR decided after the
+crossing (a served size at an unmapped address, a refused CTRL or CFG write,
+any write of ID) keeps hresp low for the wait states of that access, then
+gives the two-cycle ERROR.
 
 A status bit that is set by an event in the same cycle as software clears it
 stays set. The counters' rules for the same case are given with the registers
