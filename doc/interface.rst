@@ -7,6 +7,7 @@ address or resource, the outcome is stated, or the order is stated to be free.
 It covers releases 1.0 to 1.3, which differ only in register behaviours
 (see Registers). Release 1.2 adds spare cells to release 1.1's layout and has
 release 1.1's function, so the rows for release 1.1 hold for it too.
+Release 2.0 has release 1.3's function, and its ID gives version 3.
 
 Ports
 -----
@@ -107,9 +108,9 @@ Address         Name              Access     Reset          Fields
 0x000           ID                RO         0x444C_01nn    [31:16] 0x444C, [15:8] version,
                                              (1.0),         [7:0] NCAND. The version is 1 in
                                              0x444C_02nn    release 1.0, 2 in releases 1.1 and
-                                             (1.1, 1.2),    1.2, and 3 in release 1.3.
-                                             0x444C_03nn
-                                             (1.3)
+                                             (1.1, 1.2),    1.2, and 3 in releases 1.3 and
+                                             0x444C_03nn    2.0.
+                                             (1.3, 2.0)
 0x004           CTRL              RW         0x0000_0000    [0] enable
 0x008           STATUS            RO,        0x0000_0001    [0] idle, [1] accumulating a band,
                                   W1C                       [2] readout busy, [8] tag error
@@ -137,8 +138,8 @@ Address         Name              Access     Reset          Fields
 ==============  ================  =========  =============  ======================================
 
 With NCAND = 13, for example, ID reads 0x444C_010D in release 1.0,
-0x444C_020D in releases 1.1 and 1.2, and 0x444C_030D in release 1.3. The
-counters are WC from release 1.1 on.
+0x444C_020D in releases 1.1 and 1.2, and 0x444C_030D in releases 1.3 and
+2.0. The counters are WC from release 1.1 on.
 
 In SCHED0 and SCHED1 the nibble of pass p holds the slot in bits [1:0] (0 to
 2) and the phase in bits [3:2] (0 for 0 degrees, 1 for 90, 2 for 180, 3 for
