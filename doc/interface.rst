@@ -46,6 +46,9 @@ Port               Dir  Width  Clock     Function
 ``scan_out``       out  16     scan_clk  Scan chain outputs
 =================  ===  =====  ========  ==========================================================
 
+Each clock runs at the frequency given. At other frequencies the behaviour is
+not specified.
+
 Every port is on the west (frame-store side and fs_clk), east (output) or
 north (AHB-Lite, core_clk, hclk, test) edge. No port is on the south edge.
 
@@ -56,7 +59,9 @@ A beat is taken at each rising edge of fs_clk where fs_valid and fs_ready are
 both high. fs_valid may fall without a beat being taken, and fs_data may
 change while fs_valid is low. fs_ready is low while either the fs domain or
 the core domain is in reset and until both have been out of reset for the
-synchronizer delay, and while the ingest FIFO is full.
+synchronizer delay, and while the ingest FIFO is full. While the accumulator
+is held, fs_ready falls once the lane holds 18 beats that it has not
+accumulated (16 in the ingest FIFO, 2 in the core-side registers behind it).
 
 A pass is 960 beats of one subframe, in raster order. Its first beat carries
 start of pass, and every beat carries the pass index. A band is the twelve
