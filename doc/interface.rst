@@ -117,9 +117,14 @@ Address         Name              Access     Reset          Fields
                                              0x444C_03nn    2.0.
                                              (1.3, 2.0)
 0x004           CTRL              RW         0x0000_0000    [0] enable
-0x008           STATUS            RO,        0x0000_0001    [0] idle, [1] accumulating a band,
-                                  W1C                       [2] readout busy, [8] tag error
-                                                            (W1C), [9] band aborted (W1C)
+0x008           STATUS            RO,        0x0000_0001    [0] idle, [1] accumulating, from the
+                                  W1C                       accumulation of a band's first pixel
+                                                            to that of its last, or its abort,
+                                                            [2] readout busy, from the start of
+                                                            a band's pass 11 until the last read
+                                                            issued for it has left the CORDICs,
+                                                            [8] tag error (W1C), [9] band
+                                                            aborted (W1C)
 0x00C           BAND_COUNT        RO (1.0)   0              Bands read out completely
                                   WC (1.1)
 0x010           ABORT_COUNT       RO (1.0)   0              Bands aborted
