@@ -87,11 +87,10 @@ Bits    Field  Meaning
 15:0    dist   Distance in units of 0.25 mm, 0 to 65,535
 ======  =====  ===============================================================
 
-The sink window: a sink that takes the 1,920 words of a band within about
-3,800 core cycles of the start of that band's pass 11 never stalls the ingest.
-A sink that takes one word every two cycles meets the window. A slower sink
-stalls the ingest through the readout interlock, and a sink that stops holds
-the lane without loss.
+A sink that takes word p of a band (0 to 1,919) within 1,950 + p core cycles
+after the first beat of that band's pass 11 is taken, or one word every two
+cycles, never stalls the ingest. A slower sink stalls the ingest through the
+readout interlock, and a sink that stops holds the lane without loss.
 
 Registers
 ---------

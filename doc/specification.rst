@@ -145,10 +145,10 @@ read it before the next band's pass 0 writes p. The accumulator holds a pass 0
 operation for pixel q until the readout of the previous band has issued its
 read of q, or has finished or given up. No later pass needs the interlock,
 because it cannot start before pass 0 has finished. Each pixel therefore has a
-read window of one pass (1,920 cycles), and a sink that accepts the band's
-1,920 words within about 3,800 cycles of the start of its pass 11 never stalls
-the ingest. A slower sink stalls the ingest through the interlock, and a
-stopped sink holds the lane with no loss.
+read window of one pass (1,920 cycles), and a sink that keeps to the rule in
+the interface specification ("Output") never stalls the ingest. A slower sink
+stalls the ingest through the interlock, and a stopped sink holds the lane
+with no loss.
 
 The readout issues a read only when the output FIFO has a free credit for the
 word that the read will become. A credit returns two cycles after the sink
