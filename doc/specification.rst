@@ -197,7 +197,7 @@ A(i) = round(atan(2^-i) x 65,536 / 2 pi): 8192, 4836, 2555, 1297, 651, 326,
 38,200 before the guard bits, and the datapath is 20 bits signed. A zero
 vector gives magnitude 0 and the phase that the iterations leave (18,182),
 which the model copies. Its distance has no meaning, and the amplitude flag
-marks it.
+marks it when AMP_THRESHOLD is 1 or more.
 
 Unwrapper
 ~~~~~~~~~
