@@ -241,10 +241,13 @@ progress and no word inside the CORDICs or the unwrapper. Words in the output
 FIFO do not count. After enable is set, beats are discarded until a start of
 pass 0.
 
-Clearing enable while a band is being accumulated aborts that band. A band
-that has finished its pass 11 is still read out, so the lane becomes idle once
-the sink has taken enough of its words for the readout to finish. A sink that
-has stopped keeps the lane busy.
+Clearing enable while a band is being accumulated aborts that band. The last
+beat of a band can wait in the ingest FIFO for up to about 30 core cycles
+after the frame store delivers it, and a disable or fs reset before it leaves
+the FIFO still aborts the band in its pass 11. A band that has finished its
+pass 11 is still read out, so the lane becomes idle once the sink has taken
+enough of its words for the readout to finish. A sink that has stopped keeps
+the lane busy.
 
 A band abort sets STATUS bit 9 and counts in ABORT_COUNT. A tag error also sets
 bit 8. If the aborted band is in its pass 11, words already read still leave
