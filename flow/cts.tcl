@@ -404,6 +404,20 @@ lappend tree_nets [$fs_net getName] [$hclk_net getName]
 # tap: clusters of the last level's inputs on buffers at their centres, level by level, to one root
 # that the tap drives. The tree builder then builds only the fs and hclk trees.
 set tap_trees [flow_env FLOW_TAP_TREES [expr {$leaf_level ? "place" : "builder"}]]
+
+# Whether a cell's output clocks a macro
+proc drives_macro {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set tap_roots_on_trunk [flow_env FLOW_TAP_ROOTS_ON_TRUNK 1]
 if {$tap_trees eq "place"} {
   unset_dont_touch $leaf_buffers
   set tap_tree_cells 0
@@ -411,14 +425,46 @@ if {$tap_trees eq "place"} {
   foreach tap $taps {
     set tap_net [lindex $tap 0]
     set loads {}
+    set macro_gates {}
     foreach iterm [$tap_net getITerms] {
       if {![$iterm isInputSignal]} continue
-      lappend loads [list $iterm {*}[inst_centre [$iterm getInst]]]
+      set load [list $iterm {*}[inst_centre [$iterm getInst]]]
+      if {[drives_macro [$iterm getInst]]} {
+        lappend macro_gates $load
+      } else {
+        lappend loads $load
+      }
       $iterm disconnect
     }
     set counts [build_location_tree $tap_net $loads core_tap_$index [master $tap_tree_leaf_master] \
       [master $tap_tree_master] $tap_tree_leaf_limit $tap_tree_limit $tap_tree_roots]
+    # A macro's clock gate drives the macro's large clock pin, about 0.2 ns slower than a gate on
+    # registers, so it hangs one level higher, from the nearest root of the tap's tree.
+    set roots [lmap iterm [$tap_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    foreach load $macro_gates {
+      lassign $load iterm gate_x gate_y
+      set best $tap_net
+      set best_distance 1e30
+      foreach root [expr {[llength $counts] > 1 ? $roots : {}}] {
+        lassign [inst_centre $root] root_x root_y
+        set distance [expr {abs($root_x - $gate_x) + abs($root_y - $gate_y)}]
+        if {$distance < $best_distance} {
+          set best [net_of [$root findITerm X]]
+          set best_distance $distance
+        }
+      }
+      $iterm connect $best
+    }
     incr tap_tree_cells [tcl::mathop::+ {*}$counts]
+    # Roots above the leaf level stand on the trunk's line at their x. At their clusters' centres
+    # the trunk's last level drove a stub of up to 300 um to each, about half its load in all.
+    if {$tap_roots_on_trunk && [llength $counts] > 1} {
+      foreach iterm [$tap_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set root [$iterm getInst]
+        place_at $root [lindex [inst_centre $root] 0] $channel_y
+      }
+    }
     incr index
   }
   foreach net [$block getNets] {
@@ -431,8 +477,9 @@ if {$tap_trees eq "place"} {
   puts "CTS: trees by place under [llength $taps] taps, $tap_tree_cells buffers"
 }
 
-# Behind a functional gate the tree builder builds only on nets that it is given, so every gated net
-# is given with the taps; it then balances each gate's branch against the rest of its tree.
+# Behind a functional gate the tree builder builds only on nets that it is given. Each gate's copies
+# already drive at most a leaf's load within a leaf's span, so by default their nets are left as they
+# are: a buffer that the builder put behind each gate cost a level (0.11 ns of skew on the fp layout).
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![regexp $functional_gate_pattern [$inst getName]] || [$inst findITerm GCLK] eq "NULL"} continue
@@ -441,7 +488,7 @@ foreach inst [$block getInsts] {
     lappend gated_nets [$gated getName]
   }
 }
-set gated_trees [flow_env FLOW_GATED_TREES first]
+set gated_trees [flow_env FLOW_GATED_TREES none]
 puts "CTS: [llength $gated_nets] functional gates, their nets built $gated_trees"
 switch $gated_trees {
   first {
@@ -577,6 +624,70 @@ puts "CTS: scan_en network of [llength $enable_insts] buffers after its repair"
 # Repair with the trees
 read_scenes_propagated
 estimate_parasitics -placement
+
+# Leaf drivers that clock their registers early by more than the window are held back, so that the
+# spread of core_clk's arrivals closes from below. The earliest are gates and leaf buffers with one or
+# a few registers, whose light load makes them fast, and sizing a gate down makes it no slower. A leaf
+# buffer becomes a clock delay buffer, and a gate gets one at its clock pin. Arrivals are read at the
+# slow corner in func, at each driver's output.
+set balance_window [flow_env FLOW_BALANCE_WINDOW 0.45]
+set delay_buffers {sky130_fd_sc_hd__clkdlybuf4s15_1 0.2 sky130_fd_sc_hd__clkdlybuf4s25_1 0.35}
+proc leaf_driver_arrivals {} {
+  set arrivals {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![regexp $::functional_gate_pattern $name] && ![regexp {_copy_[0-9]+$} $name]
+        && ![string match core_leaf_* $name]} continue
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
+    if {[net_clock_domain [net_of [$inst findITerm $output]] 0] ne "core"} continue
+    with_output_to_variable text { report_arrival -scene func_slow -digits 4 [get_pins $name/$output] }
+    if {[regexp {\(core_clk \^\) r [0-9.]+:([0-9.]+)} $text -> late]} {
+      lappend arrivals [list $inst $late]
+    }
+  }
+  return $arrivals
+}
+if {$balance_window > 0} {
+  set_mode func
+  set arrivals [leaf_driver_arrivals]
+  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 1 }]]
+  set held 0
+  foreach entry $arrivals {
+    lassign $entry inst late
+    set short [expr {$latest - $balance_window - $late}]
+    set delay_master ""
+    foreach {master least} $delay_buffers {
+      if {$short >= $least} {
+        set delay_master $master
+      }
+    }
+    if {$delay_master eq ""} continue
+    set name [$inst getName]
+    if {[string match core_leaf_* $name]} {
+      unset_dont_touch $name
+      replace_cell $name $delay_master
+      set_dont_touch $name
+    } else {
+      set clock_pin [$inst findITerm CLK]
+      set clock_net [net_of $clock_pin]
+      set delay [odb::dbInst_create $block [master $delay_master] ${name}_hold_back]
+      set held_net [odb::dbNet_create $block ${name}_hold_back_clock]
+      $held_net setSigType CLOCK
+      $clock_pin disconnect
+      $clock_pin connect $held_net
+      [$delay findITerm A] connect $clock_net
+      [$delay findITerm X] connect $held_net
+      lassign [inst_centre $inst] x y
+      place_at $delay $x $y
+    }
+    incr held
+  }
+  puts [format "CTS: latest leaf driver output %.3f ns, %d drivers held back by a delay buffer" $latest $held]
+  if {$held} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
 write_slack_table $results_dir/3_cts_tree_slack.txt "CTS tree"
 repair_design
 repair_timing -setup -repair_tns 0
