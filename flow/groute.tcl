@@ -34,6 +34,7 @@ proc write_overflow {file_name} {
   set file [open $file_name w]
   puts $file [format "%-6s %10s %10s %8s %10s %8s" layer capacity usage "usage %" overflow gcells]
   set total 0
+  set places {}
   foreach name [lrange {met1 met2 met3 met4} 0 [lsearch {met1 met2 met3 met4} $::max_signal_layer]] {
     set layer [$tech findLayer $name]
     set capacity 0
@@ -49,12 +50,18 @@ proc write_overflow {file_name} {
         if {$cell_usage > $cell_capacity} {
           incr overflow [expr {$cell_usage - $cell_capacity}]
           incr over
+          lappend places [format "%s %.0f %.0f %d" $name [microns [lindex [$grid getGridX] $x]] \
+            [microns [lindex [$grid getGridY] $y]] [expr {$cell_usage - $cell_capacity}]]
         }
       }
     }
     incr total $overflow
     puts $file [format "%-6s %10d %10d %8.1f %10d %8d" $name $capacity $usage \
       [expr {100.0 * $usage / max(1, $capacity)}] $overflow $over]
+  }
+  # Where the overflow is: layer, gcell origin in um and tracks over
+  foreach place [lrange $places 0 49] {
+    puts $file "at $place"
   }
   close $file
   return $total
