@@ -367,6 +367,14 @@ proc build_trunk {input_net x lx ux level path} {
 set core_middle [expr {([dbu $core_lx] + [dbu $core_ux]) / 2}]
 build_trunk $core_net $core_middle [dbu $core_lx] $core_middle 1 _0
 build_trunk $core_net $core_middle $core_middle [dbu $core_ux] 1 _1
+
+# The core controller's gate and mux stand at the trunk's root, so that the mux drives the two
+# trunk buffers beside it and the port buffer's wire carries the clock down to them instead.
+if {[flow_env FLOW_CORE_GATE_AT_TRUNK 1]} {
+  set core_gate [driver_of [net_of [[$block findInst $core_mux] findITerm A0]]]
+  place_at [$core_gate getInst] $core_middle [expr {$channel_y + [dbu 8]}]
+  place_at [$block findInst $core_mux] [expr {$core_middle + [dbu 8]}] [expr {$channel_y + [dbu 8]}]
+}
 # The registers go to the taps in order of x, an equal count each: the ends are densest and would
 # otherwise give their taps a deeper tree than the channel's.
 set ordered [lsort -integer -index 1 [lmap iterm $core_sinks { list $iterm [lindex [inst_centre [$iterm getInst]] 0] }]]
