@@ -350,6 +350,7 @@ proc build_trunk {input_net x lx ux level path} {
   place_at $inst $x $::channel_y
   lappend ::trunk_insts $name
   lappend ::trunk_nets ${name}_clock
+  set ::trunk_spans($name) [list $lx $ux]
   if {$level > [llength $::trunk_fanouts]} {
     lappend ::taps [list $output $lx $ux]
     return
@@ -542,6 +543,42 @@ foreach tap $taps {
 }
 puts "CTS: $handed tap buffers taken out, the trunk drives the roots of the trees"
 
+# The taps take equal register counts, so the roots of the taps next to the dense east end stand
+# further east than the taps' planned spans: one buffer of the trunk's last level reached 1,690 um
+# (0.37 pF once routed) where its neighbour reached 270 um. Each root goes to the buffer of that level
+# whose planned span holds it, so that no spine is longer than its span.
+set last_level {}
+foreach name $trunk_insts {
+  set inst [$block findInst $name]
+  set net [net_of [$inst findITerm X]]
+  if {![llength [lmap iterm [$net getITerms] {
+         expr {[$iterm isInputSignal] && ![string match ${trunk_prefix}* [[$iterm getInst] getName]] ? $iterm : [continue]} }]]} {
+    continue
+  }
+  lappend last_level [list $net {*}$trunk_spans($name)]
+}
+set moved_roots 0
+foreach entry $last_level {
+  foreach iterm [[lindex $entry 0] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set x [lindex [inst_centre [$iterm getInst]] 0]
+    foreach other $last_level {
+      lassign $other net lx ux
+      if {$x >= $lx && $x < $ux && $net ne [lindex $entry 0]} {
+        unset_dont_touch [[lindex $entry 0] getName]
+        unset_dont_touch [$net getName]
+        $iterm disconnect
+        $iterm connect $net
+        set_dont_touch [[lindex $entry 0] getName]
+        set_dont_touch [$net getName]
+        incr moved_roots
+        break
+      }
+    }
+  }
+}
+puts "CTS: $moved_roots roots moved to the trunk buffer whose span holds them"
+
 # A net is behind a functional gate if the way up from its driver passes one
 proc behind_gate {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -633,68 +670,10 @@ puts "CTS: scan_en network of [llength $enable_insts] buffers after its repair"
 read_scenes_propagated
 estimate_parasitics -placement
 
-# Leaf drivers that clock their registers early by more than the window are held back, so that the
-# spread of core_clk's arrivals closes from below. The earliest are gates and leaf buffers with one or
-# a few registers, whose light load makes them fast, and sizing a gate down makes it no slower. A leaf
-# buffer becomes a clock delay buffer, and a gate gets one at its clock pin. Arrivals are read at the
-# slow corner in func, at each driver's output.
-set balance_window [flow_env FLOW_BALANCE_WINDOW 0.45]
-set delay_buffers {sky130_fd_sc_hd__clkdlybuf4s15_1 0.2 sky130_fd_sc_hd__clkdlybuf4s25_1 0.35}
-proc leaf_driver_arrivals {} {
-  set arrivals {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![regexp $::functional_gate_pattern $name] && ![regexp {_copy_[0-9]+$} $name]
-        && ![string match core_leaf_* $name]} continue
-    set output [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
-    if {[net_clock_domain [net_of [$inst findITerm $output]] 0] ne "core"} continue
-    with_output_to_variable text { report_arrival -scene func_slow -digits 4 [get_pins $name/$output] }
-    if {[regexp {\(core_clk \^\) r [0-9.]+:([0-9.]+)} $text -> late]} {
-      lappend arrivals [list $inst $late]
-    }
-  }
-  return $arrivals
-}
-if {$balance_window > 0} {
-  set_mode func
-  set arrivals [leaf_driver_arrivals]
-  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 1 }]]
-  set held 0
-  foreach entry $arrivals {
-    lassign $entry inst late
-    set short [expr {$latest - $balance_window - $late}]
-    set delay_master ""
-    foreach {master least} $delay_buffers {
-      if {$short >= $least} {
-        set delay_master $master
-      }
-    }
-    if {$delay_master eq ""} continue
-    set name [$inst getName]
-    if {[string match core_leaf_* $name]} {
-      unset_dont_touch $name
-      replace_cell $name $delay_master
-      set_dont_touch $name
-    } else {
-      set clock_pin [$inst findITerm CLK]
-      set clock_net [net_of $clock_pin]
-      set delay [odb::dbInst_create $block [master $delay_master] ${name}_hold_back]
-      set held_net [odb::dbNet_create $block ${name}_hold_back_clock]
-      $held_net setSigType CLOCK
-      $clock_pin disconnect
-      $clock_pin connect $held_net
-      [$delay findITerm A] connect $clock_net
-      [$delay findITerm X] connect $held_net
-      lassign [inst_centre $inst] x y
-      place_at $delay $x $y
-    }
-    incr held
-  }
-  puts [format "CTS: latest leaf driver output %.3f ns, %d drivers held back by a delay buffer" $latest $held]
-  if {$held} {
-    detailed_placement
-    estimate_parasitics -placement
-  }
+# Early leaf drivers held back (procs.tcl), on placement estimates here and again at global route
+if {[hold_back_early_leaves $hold_back_window]} {
+  detailed_placement
+  estimate_parasitics -placement
 }
 write_slack_table $results_dir/3_cts_tree_slack.txt "CTS tree"
 repair_design

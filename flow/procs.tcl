@@ -435,3 +435,72 @@ proc pending_listed {key figure} {
   }
   return 0
 }
+
+# Leaf drivers of core_clk that clock their registers early by more than the window, against the
+# latest, are held back, so that the spread of the arrivals closes from below. The earliest are gates
+# and leaf buffers with one or a few registers, whose light load makes them fast, and sizing a gate
+# down makes it no slower. A leaf buffer becomes a clock delay buffer, and a gate gets one at its
+# clock pin. Arrivals are read in func at the slow corner, derated, at each driver's output, on the
+# parasitics in place. Returns the count held back.
+proc hold_back_early_leaves {window} {
+  set block [ord::get_db_block]
+  set_mode func
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp $::functional_gate_pattern $name] && ![regexp {_copy_[0-9]+$} $name]
+        && ![string match core_leaf_* $name]} continue
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
+    if {[net_clock_domain [net_of [$inst findITerm $output]] 0] ne "core"} continue
+    with_output_to_variable text { report_arrival -scene func_slow -digits 4 [get_pins $name/$output] }
+    if {[regexp {\(core_clk \^\) r [0-9.]+:([0-9.]+)} $text -> late]} {
+      lappend arrivals [list $inst $late]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no leaf driver arrivals read"
+  }
+  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 1 }]]
+  set latest_name [[lindex [lsearch -inline -real -index 1 $arrivals $latest] 0] getName]
+  set held 0
+  foreach entry $arrivals {
+    lassign $entry inst late
+    set short [expr {$latest - $window - $late}]
+    set delay_master ""
+    foreach {master least} $::hold_back_buffers {
+      if {$short >= $least} {
+        set delay_master $master
+      }
+    }
+    if {$delay_master eq ""} continue
+    set name [$inst getName]
+    if {[string match core_leaf_* $name] && [[$inst getMaster] getName] ni $::hold_back_buffers} {
+      unset_dont_touch $name
+      replace_cell $name $delay_master
+      set_dont_touch $name
+    } elseif {![string match core_leaf_* $name]} {
+      set clock_pin [$inst findITerm CLK]
+      set clock_net [net_of $clock_pin]
+      set index 0
+      while {[$block findInst ${name}_hold_back_$index] ne "NULL"} {
+        incr index
+      }
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] ${name}_hold_back_$index]
+      set held_net [odb::dbNet_create $block ${name}_hold_back_${index}_clock]
+      $held_net setSigType CLOCK
+      $clock_pin disconnect
+      $clock_pin connect $held_net
+      [$delay findITerm A] connect $clock_net
+      [$delay findITerm X] connect $held_net
+      lassign [inst_centre $inst] x y
+      $delay setLocation [expr {$x - [[$delay getMaster] getWidth] / 2}] [expr {$y - [[$delay getMaster] getHeight] / 2}]
+      $delay setPlacementStatus PLACED
+    } else {
+      continue
+    }
+    incr held
+  }
+  puts [format "Hold back: latest leaf driver output %.3f ns at %s, %d drivers held back by a delay buffer" \
+    $latest $latest_name $held]
+  return $held
+}

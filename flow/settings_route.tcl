@@ -111,3 +111,8 @@ set view_rc_rules [dict create \
   ss $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
   tt $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
   ff $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+
+# Early leaf drivers of core_clk are held back by a clock delay buffer where they are short of the
+# latest less the window by at least the buffer's figure (ns, derated, at ss)
+set hold_back_window [flow_env FLOW_HOLD_BACK_WINDOW 0.38]
+set hold_back_buffers {sky130_fd_sc_hd__clkdlybuf4s15_1 0.2 sky130_fd_sc_hd__clkdlybuf4s25_1 0.35}
