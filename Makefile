@@ -130,5 +130,13 @@ power-groups:
 	@test -n "$(REPORT_DIR)" || { echo "power-groups: REPORT_DIR names no run folder"; exit 1; }
 	$(PYTHON) flow/power_groups.py $(REPORT_DIR) --liberty $(POWER_LIBERTY)
 
+# Decap of the final layout, and the droop of a supply step in mA (DROOP_STEP_MA, as power-groups
+# gives it) if the decap alone carried it for one core_clk period
+.PHONY: decap-droop
+DROOP_DEF ?= build/flow/final.def
+decap-droop:
+	@test -n "$(DROOP_STEP_MA)" || { echo "decap-droop: DROOP_STEP_MA gives no step"; exit 1; }
+	$(PYTHON) flow/decap_droop.py $(DROOP_DEF) --step-ma $(DROOP_STEP_MA) --time-ns 8.888
+
 clean:
 	rm -rf build/synth build/flow build/signoff build/handoff build/handoff_check build/handoff_arcs build/spares_check
