@@ -123,7 +123,7 @@ release-1.3-layouts:
 	diff $(RELEASE_1_3_OUTLINE) $(RELEASE_1_3_DIR)-outline.def
 
 # Power of a sign-off run by unit and by kind, checked against the run's figures (runs/power-1.3.rst).
-# REPORT_DIR names the run's folder; the cell Liberty only gives pin directions.
+# REPORT_DIR names the run's folder; the cell Liberty only gives pin directions and the supply.
 .PHONY: power-groups
 POWER_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 power-groups:

@@ -21,8 +21,8 @@ ROWS = (["ingest", "accumulator"]
         + [name for bank in BANKS for name in (bank, f"{bank} macro")]
         + ["readout", "u_cordic_0", "u_cordic_1", "u_cordic_2", "unwrapper head", "candidate array",
            "unwrapper tail and reference line", "output", "AHB bridge", "register file",
-           "clock controllers and reset synchronizers", "clock tree", "spare cells", "unloaded cells",
-           "fill, decap, tap and diodes"])
+           "clock controllers and reset synchronizers", "port buffers", "clock tree", "spare cells",
+           "unloaded cells", "fill, decap, tap and diodes"])
 
 HIERARCHY = {
     "u_ingest": "ingest",
@@ -44,10 +44,11 @@ HIERARCHY = {
     **{bank: bank for bank in BANKS},
 }
 
-# Unwrapper registers by stage (dml_unwrap.sv)
-UNWRAP_HEAD = re.compile(r"(head_|arrival_|turn|amplitude_|amp_low_|part|low_sum|high_sum|distance|base)")
+# Unwrapper registers and gates by stage (dml_unwrap.sv)
+UNWRAP_HEAD = re.compile(r"(head_|arrival_|turn|amplitude_|amp_low_|part|low_sum|high_sum|distance|base"
+                         r"|u_gate_(head_config|arrival|scale|distance)\.)")
 UNWRAP_TAIL = re.compile(r"(reference_line|valid_line|first_line|last_line|busy|tail_|near_distance"
-                         r"|resid_high|out_word)")
+                         r"|resid_high|out_word|reference_group\[[0-9]+\]\.u_gate_reference\.|u_gate_tail(_config)?\.)")
 CANDIDATE = re.compile(r"cand\[([0-9]+)\]\.")
 
 # Ports that stand for a unit when logic drives them or is driven by them alone
@@ -61,8 +62,20 @@ PORTS = [
 
 PHYSICAL = re.compile(r"sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd|diode)_[0-9]+$")
 CLOCK_NAME = re.compile(r"(clkbuf|clkinv|clknet)")
+
+# Cells that the clock tree stage adds, by their names (flow/cts.tcl)
+GATE = re.compile(r"(.*\.u_gate_[^.]*\.u_cell)(?:_copy_([0-9]+))?$")
+GATE_CELL = re.compile(r"sky130_fd_sc_hd__sdlclkp_[0-9]+$")
+LEAF_BUFFER = re.compile(r"core_leaf_[0-9]+$")
+TREE_BUFFER = re.compile(r"core_(trunk|tap)_[0-9_]+(_buffer)?$")
+HOLD_BACK = re.compile(r"(.+)_hold_back$")
+PORT_BUFFER = re.compile(r"(.+)_port_buffer$")
+CLOCK_PORTS = {"core_clk", "fs_clk", "hclk", "scan_clk"}
 # Pins that select or enable a clock rather than carry it
 CLOCK_CONTROL_PINS = {"S", "GATE", "SCE", "DE", "TE"}
+
+# Toggles a second and share of time high of each pin in the workload, as the run annotates them
+ACTIVITY = re.compile(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 
 
 class Failure(Exception):
@@ -144,6 +157,33 @@ def read_instances(run):
     if not instances:
         raise Failure(f"{path}: no instances")
     return instances
+
+
+def read_activity(run):
+    path = run / "activity" / "activity.tcl"
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        raise Failure(f"{path}: {error}")
+    activity = {}
+    for line in lines:
+        match = ACTIVITY.match(line)
+        if match:
+            pin = re.sub(r"\\(.)", r"\1", match.group(1))
+            activity[pin] = (float(match.group(2)), float(match.group(3)))
+    if not activity:
+        raise Failure(f"{path}: no pin activity")
+    return activity
+
+
+def nominal_voltage(path):
+    try:
+        match = re.search(r"\bnom_voltage\s*:\s*([0-9.]+)", pathlib.Path(path).read_text())
+    except OSError as error:
+        raise Failure(f"{path}: {error}")
+    if not match or not float(match.group(1)) > 0:
+        raise Failure(f"{path}: no nom_voltage")
+    return float(match.group(1))
 
 
 def liberty_pins(paths):
@@ -238,6 +278,13 @@ def unit_by_name(name, cell, kind, macro_cells):
         return "fill, decap, tap and diodes"
     if name.startswith("spare_"):
         return "spare cells"
+    if HOLD_BACK.match(name) or LEAF_BUFFER.match(name) or TREE_BUFFER.match(name):
+        return "clock tree"
+    if GATE.match(name) and not GATE_CELL.match(cell):
+        raise Failure(f"{name}: named as a clock gate, but is a {cell}")
+    port_buffer = PORT_BUFFER.match(name)
+    if port_buffer:
+        return "clock tree" if port_buffer.group(1) in CLOCK_PORTS else "port buffers"
     top = name.split(".", 1)[0]
     if cell in macro_cells:
         if top not in BANKS:
@@ -300,6 +347,36 @@ def assign_units(power, kinds, netlist, ports, directions, macro_cells):
         cell, pins = netlist[name]
         return [net for pin, nets in pins.items() if directions[cell][pin] != "output" for net in nets]
 
+    # Cells that the clock tree stage adds must be where their names put them
+    buffer_ports = {re.sub(r"[][]", "_", port): port for port in ports}
+    for name in units:
+        if name not in netlist:
+            continue
+        cell, pins = netlist[name]
+        gate = GATE.match(name)
+        if gate and gate.group(2) and gate.group(1) not in netlist:
+            raise Failure(f"{name}: a copy of the clock gate {gate.group(1)}, which the netlist lacks")
+        held = HOLD_BACK.match(name)
+        if held:
+            held_pins = [pin for pin, nets in netlist.get(held.group(1), (None, {}))[1].items()
+                         if pin == "CLK" and set(nets) & set(pins.get("X", []))]
+            if not held_pins:
+                raise Failure(f"{name}: does not drive the clock pin of {held.group(1)}")
+        if (gate or held or LEAF_BUFFER.match(name)) and kinds.get(name) != "clock":
+            raise Failure(f"{name}: a cell of the clock tree by its name, but the run found no clock on it")
+        port_buffer = PORT_BUFFER.match(name)
+        if port_buffer:
+            port = buffer_ports.get(port_buffer.group(1))
+            if port is None or not any(port in nets for nets in pins.values()):
+                raise Failure(f"{name}: a port buffer on no port of the block")
+
+    def stand_in(name, unit):
+        # A port buffer votes for its port's unit, and fill and decap for none
+        if unit == "port buffers":
+            port = buffer_ports[PORT_BUFFER.match(name).group(1)]
+            return port_unit(port)
+        return None if unit == "fill, decap, tap and diodes" else unit
+
     def vote(candidates):
         counts = collections.Counter(unit for unit in candidates if unit is not None)
         if not counts:
@@ -338,8 +415,7 @@ def assign_units(power, kinds, netlist, ports, directions, macro_cells):
                     if load is None:
                         votes.append(port_unit(pin))
                     else:
-                        unit = units[load] or settled[load]
-                        votes.append(None if unit == "fill, decap, tap and diodes" else unit)
+                        votes.append(stand_in(load, units[load] or settled[load]))
             settled[name] = vote(votes) or ""
     for _ in range(len(free)):
         changed = False
@@ -349,7 +425,8 @@ def assign_units(power, kinds, netlist, ports, directions, macro_cells):
             votes = []
             for net in inputs(name):
                 for driver, pin in drivers[net]:
-                    votes.append(port_unit(pin) if driver is None else units[driver] or settled[driver] or None)
+                    votes.append(port_unit(pin) if driver is None
+                                 else stand_in(driver, units[driver] or settled[driver] or None))
             unit = vote(votes)
             if unit:
                 settled[name] = unit
@@ -360,7 +437,7 @@ def assign_units(power, kinds, netlist, ports, directions, macro_cells):
         if not settled[name]:
             raise Failure(f"{name}: drives and is driven by nothing that belongs to a unit")
         units[name] = settled[name]
-    return units, drivers
+    return units, drivers, loads
 
 
 def row_order(unit):
@@ -395,6 +472,109 @@ def clock_roots(nets, netlist, drivers, directions, kinds, name):
     return functional[0] if functional else "none"
 
 
+# Supply step
+def supply_step(power, kinds, units, netlist, drivers, loads, kind_of, gates, duty, gate_clocks, flop_clocks,
+                flop_cycles, macro_clocks, energy, added, cycles, frequency):
+    """Each share's power with every functional gate closed and no data moving, and with every gate open on
+    every cycle of its clock and the data moving as in the workload's open cycles, in mW."""
+    behind = {}
+
+    def gate_above(net):
+        if net not in behind:
+            found = None
+            for driver, _ in drivers.get(net, []):
+                if driver is None:
+                    continue
+                if GATE.match(driver):
+                    found = driver
+                elif kinds.get(driver) == "clock" and netlist[driver][1].get("A"):
+                    found = gate_above(netlist[driver][1]["A"][0])
+            behind[net] = found
+        return behind[net]
+
+    labels = [("clock tree above the gates", "clock"), ("clock tree behind the gates", "clock"),
+              ("clock gates", "clock"), ("register clock pins", "sequential"), ("register data", "sequential"),
+              ("logic", "combinational"), ("macro clk0", "macro"), ("macro allowance", "macro"),
+              ("leakage", "each")]
+    shares = {label: [group, 0.0, 0.0] for label, group in labels}
+
+    def add(label, idle, full):
+        shares[label][1] += idle * 1e3
+        shares[label][2] += full * 1e3
+
+    def scaled(value, passed, rate):
+        # Power of a part that works only on the cycles it is clocked, on every cycle of its clock
+        return value * rate / passed if rate and passed > 0.01 * rate else value
+
+    # Logic works when the unit's registers are clocked
+    unit_duty = collections.defaultdict(list)
+    for name, clock in flop_clocks.items():
+        if frequency(clock):
+            unit_duty[units[name]].append(min(1.0, flop_cycles[name] / frequency(clock)))
+    unit_duty = {unit: statistics.mean(values) for unit, values in unit_duty.items()}
+
+    # A gate's internal energy a cycle grows with the share of cycles it passes; its switching is its
+    # output net's, taken per sink for gates that stayed closed
+    points = [(duty[name], power[name][1] / cycles(name, "CLK")) for name in gates if cycles(name, "CLK") > 0]
+    slope = 0.0
+    if len({point[0] for point in points}) > 1:
+        mean_duty = statistics.mean(point[0] for point in points)
+        mean_energy = statistics.mean(point[1] for point in points)
+        slope = (sum((point[0] - mean_duty) * (point[1] - mean_energy) for point in points)
+                 / sum((point[0] - mean_duty) ** 2 for point in points))
+
+    def sinks(name):
+        return max(1, sum(len(loads.get(net, [])) for net in netlist[name][1]["GCLK"]))
+
+    per_sink = [power[name][2] / (duty[name] * cycles(name, "CLK")) / sinks(name) for name in gates
+                if duty[name] > 0.01]
+    per_sink = statistics.median(per_sink) if per_sink else 0.0
+
+    for name, (cell, internal, switching, leakage) in power.items():
+        add("leakage", leakage, leakage)
+        kind = kind_of(name, cell)
+        if kind == "macro":
+            rate = frequency(macro_clocks[name])
+            if gate_above(netlist[name][1]["clk0"][0]):
+                add("macro clk0", 0.0, scaled(internal + switching, cycles(name, "clk0"), rate))
+            else:
+                add("macro clk0", internal + switching, internal + switching)
+            add("macro allowance", added[cell] / 1e3, added[cell] / 1e3)
+        elif name in duty:
+            rate = frequency(gate_clocks[name])
+            passed = cycles(name, "CLK")
+            per_cycle = internal / passed if passed else 0.0
+            idle_internal = max(0.0, per_cycle - slope * duty[name]) * rate
+            full_internal = (per_cycle + slope * (1 - duty[name])) * rate
+            if duty[name] > 0.01:
+                full_switching = switching / (duty[name] * passed) * rate
+            else:
+                full_switching = per_sink * sinks(name) * rate
+            add("clock gates", idle_internal, full_internal + full_switching)
+        elif name in flop_clocks:
+            rate = frequency(flop_clocks[name])
+            passed = flop_cycles[name]
+            pins = energy[cell] * 1e-15 * passed if cell in energy else 0.0
+            data = internal + switching - pins
+            if gate_above(netlist[name][1]["CLK"][0]):
+                add("register clock pins", 0.0, energy[cell] * 1e-15 * rate if cell in energy else 0.0)
+                add("register data", 0.0, scaled(data, passed, rate))
+            else:
+                add("register clock pins", pins, pins)
+                add("register data", 0.0, data)
+        elif kind == "clock":
+            input_net = netlist[name][1].get("A", [None])[0] if name in netlist else None
+            gate = gate_above(input_net) if input_net else None
+            if gate:
+                add("clock tree behind the gates", 0.0, scaled(internal + switching, duty[gate], 1.0))
+            else:
+                add("clock tree above the gates", internal + switching, internal + switching)
+        else:
+            unit_rate = unit_duty.get(units[name])
+            add("logic", 0.0, scaled(internal + switching, unit_rate, 1.0) if unit_rate else internal + switching)
+    return {label: tuple(values) for label, values in shares.items()}
+
+
 # Tables
 def milliwatts(value):
     return f"{round(value, 2) + 0.0:.2f}"
@@ -421,6 +601,7 @@ def main():
     figures = read_figures(args.run)
     kinds, clocks = read_clock_log(args.run)
     power = read_instances(args.run)
+    activity = read_activity(args.run)
     try:
         limits = tomllib.loads(args.limits.read_text())
         added = {cell: float(value) for cell, value in limits["power"]["macro_mw"].items()}
@@ -430,6 +611,7 @@ def main():
 
     libraries = list(args.liberty) + sorted((args.run / "power").glob("macro*.lib"))
     directions = liberty_pins(libraries)
+    supply = nominal_voltage(args.liberty[0])
     netlist, ports = read_netlist(args.run / "layout" / "final.v", directions)
 
     # Kind of each instance, as the run grouped them
@@ -438,10 +620,12 @@ def main():
             return "macro"
         return kinds.get(name, "combinational")
 
-    units, drivers = assign_units(power, kinds, netlist, ports, directions, macro_cells)
+    units, drivers, loads = assign_units(power, kinds, netlist, ports, directions, macro_cells)
+    gates = sorted(name for name in power if GATE.match(name))
 
     # Sums by unit and kind
-    columns = ["clock", "sequential internal", "sequential switching", "combinational", "macro", "leakage"]
+    columns = ["clock", "clock gates", "sequential internal", "sequential switching", "combinational", "macro",
+               "leakage"]
     sums = collections.defaultdict(lambda: dict.fromkeys(columns, 0.0))
     by_kind = collections.defaultdict(float)
     by_part = collections.defaultdict(float)
@@ -452,6 +636,8 @@ def main():
         if kind == "sequential":
             row["sequential internal"] += internal
             row["sequential switching"] += switching
+        elif GATE.match(name):
+            row["clock gates"] += internal + switching
         else:
             row[kind] += internal + switching
         row["leakage"] += leakage
@@ -482,11 +668,15 @@ def main():
         flop_clocks[name] = clock
         flops[units[name]][clock] += 1
     macros_by_clock = collections.Counter()
+    macro_clocks = {}
     for name, (cell, *_) in power.items():
         if cell in macro_cells:
             pins = netlist[name][1]
             nets = [net for pin in pins if pin.startswith("clk") for net in pins[pin]]
-            macros_by_clock[clock_roots(nets, netlist, drivers, directions, kinds, name)] += 1
+            macro_clocks[name] = clock_roots(nets, netlist, drivers, directions, kinds, name)
+            macros_by_clock[macro_clocks[name]] += 1
+    gate_clocks = {name: clock_roots(netlist[name][1]["CLK"], netlist, drivers, directions, kinds, name)
+                   for name in gates}
 
     # Checks against the run's own figures
     problems = []
@@ -503,7 +693,8 @@ def main():
             problems.append(f"{clock}: {counted} registers and macros traced, the run counted {clocks[clock][1]}")
 
     # Main table
-    header = ["Unit", "Cells", "Flops", "Clock tree", "Flop int.", "Flop sw.", "Logic", "Macro", "Leakage", "Total"]
+    header = ["Unit", "Cells", "Flops", "Clock tree", "Gates", "Flop int.", "Flop sw.", "Logic", "Macro", "Leakage",
+              "Total"]
     lines = []
     cells = collections.Counter(units.values())
 
@@ -537,47 +728,76 @@ def main():
         totals = [float(line[-1]) for line in lines]
         print(f"\n{len(lines)} candidates, {sum(totals):.2f} mW, {min(totals):.2f} to {max(totals):.2f} mW each")
 
-    # Clock energy of a flop, from core_clk flops whose output never switched
-    period = clocks["core_clk"][0]
+    # Clock cycles a second at a pin, from the workload's toggles
+    def cycles(name, pin):
+        key = f"{name}.{pin}"
+        if key not in activity:
+            raise Failure(f"{key}: no activity in the run")
+        return activity[key][0] / 2
+
+    def frequency(clock):
+        return 1 / clocks[clock][0] if clock in clocks else 0.0
+
+    # Clock energy of a flop, from flops whose output never switched
     idle = collections.defaultdict(list)
     clocked = collections.Counter()
+    flop_cycles = {}
     for name, clock in flop_clocks.items():
         cell, internal, switching, _ = power[name]
+        flop_cycles[name] = cycles(name, "CLK") if clock != "none" else 0.0
         if clock == "core_clk":
             clocked[cell] += 1
-            if switching == 0.0:
-                idle[cell].append(internal * period * 1e15)
+        if clock != "none" and switching == 0.0 and flop_cycles[name] > 0:
+            idle[cell].append(internal / flop_cycles[name] * 1e15)
     energy = {cell: statistics.median(energies) for cell, energies in idle.items() if energies}
+    pins_mw = {name: energy[power[name][0]] * 1e-15 * flop_cycles[name] * 1e3
+               for name in flop_clocks if power[name][0] in energy}
 
-    # Flops by clock, with the clock pins' share of the core_clk flops' internal power
+    # Flops by clock, with the clock pins' power of the core_clk flops
     print()
     lines = []
     for label in ROWS:
         counts = collections.Counter()
-        pins_mw = 0.0
         for unit in rows_units(label):
             counts.update(flops[unit])
-        for name, clock in flop_clocks.items():
-            if clock == "core_clk" and row_of(units[name]) == label:
-                pins_mw += energy.get(power[name][0], 0.0) * 1e-15 / period * 1e3
+        label_mw = sum(value for name, value in pins_mw.items()
+                       if flop_clocks[name] == "core_clk" and row_of(units[name]) == label)
         if sum(counts.values()):
-            lines.append([label] + [counts[clock] for clock in CLOCKS + ["none"]] + [milliwatts(pins_mw)])
-    estimate = sum(clocked[cell] * energy[cell] for cell in energy) * 1e-15 / period * 1e3
+            lines.append([label] + [counts[clock] for clock in CLOCKS + ["none"]] + [milliwatts(label_mw)])
+    core_pins_mw = sum(value for name, value in pins_mw.items() if flop_clocks[name] == "core_clk")
     lines.append(["Total"] + [sum(counts[clock] for counts in flops.values()) for clock in CLOCKS + ["none"]]
-                 + [milliwatts(estimate)])
+                 + [milliwatts(core_pins_mw)])
     print(rst_table(["Unit"] + CLOCKS + ["no clock", "core_clk pins"], lines))
     print("\nmacros: " + ", ".join(f"{macros_by_clock[clock]} on {clock}" for clock in CLOCKS))
     print("the run's register counts: " + ", ".join(f"{clocks[clock][1]} on {clock}" for clock in CLOCKS))
     without = sorted(cell.replace("sky130_fd_sc_hd__", "") for cell in clocked if cell not in energy)
-    print(f"core_clk pins: {sum(clocked[cell] for cell in energy)} of {sum(clocked.values())} core_clk flops"
-          f" at their cell's idle median" + (f", none for {', '.join(without)}" if without else ""))
+    counted = sum(1 for name in pins_mw if flop_clocks[name] == "core_clk")
+    print(f"core_clk pins: {counted} of {sum(clocked.values())} core_clk flops at their cell's idle median"
+          f" and their own clock's cycles" + (f", none for {', '.join(without)}" if without else ""))
 
-    # Clock tree by level
-    leaf = [name for name in units if units[name] == "clock tree" and name.startswith("clkbuf_leaf")]
-    leaf_mw = sum(sum(power[name][1:]) for name in leaf) * 1e3
-    tree_mw = sum(sums["clock tree"].values())
-    print(f"clock tree: {len(leaf)} leaf buffers {leaf_mw:.2f} mW, "
-          f"{cells['clock tree'] - len(leaf)} other cells {tree_mw - leaf_mw:.2f} mW")
+    # Clock tree by part
+    tree = collections.defaultdict(lambda: [0, 0.0])
+    for name, unit in units.items():
+        if unit != "clock tree":
+            continue
+        part = ("trunk" if name.startswith("core_trunk") else "tap trees" if name.startswith("core_tap_")
+                else "leaf buffers" if LEAF_BUFFER.match(name) else "delay buffers" if HOLD_BACK.match(name)
+                else "clock port buffers" if PORT_BUFFER.match(name) else "other")
+        tree[part][0] += 1
+        tree[part][1] += sum(power[name][1:]) * 1e3
+    print("clock tree: " + ", ".join(f"{part} {count} cells {value:.2f} mW"
+                                     for part, (count, value) in sorted(tree.items())))
+
+    # Gates, their copies and the share of their clock's cycles that each passes
+    duty = {}
+    for name in gates:
+        passed = cycles(name, "CLK")
+        duty[name] = cycles(name, "GCLK") / passed if passed else 0.0
+    if gates:
+        gate_mw = sum(sum(power[name][1:3]) for name in gates) * 1e3
+        copies = sum(1 for name in gates if GATE.match(name).group(2))
+        print(f"clock gates: {len(gates) - copies} gates and {copies} copies, {gate_mw:.2f} mW, passing "
+              f"{statistics.mean(duty.values()):.3f} of their clock's cycles on average")
 
     # Energy table
     lines = []
@@ -589,9 +809,45 @@ def main():
         else:
             lines.append([cell.replace("sky130_fd_sc_hd__", ""), clocked[cell], 0, "-", "-", "-"])
     print()
-    print(f"Internal energy per core_clk cycle ({period * 1e9:.3f} ns) of flops whose output never switched, fJ")
+    print("Internal energy per clock cycle of core_clk flops whose output never switched, fJ")
     print()
     print(rst_table(["Cell", "On core_clk", "Idle", "Median", "Lowest", "Highest"], lines))
+
+    # Shares
+    flop_mw = sum(row["sequential internal"] + row["sequential switching"] for row in sums.values())
+    macro_mw = sum(row["macro"] for row in sums.values())
+    allowance_mw = sum(added[power[name][0]] for name in power if power[name][0] in macro_cells)
+    all_pins_mw = sum(pins_mw.values())
+    shares = [
+        ("clock tree", sum(row["clock"] for row in sums.values())),
+        ("clock gates", sum(row["clock gates"] for row in sums.values())),
+        ("register clock pins", all_pins_mw),
+        ("register data and other flop power", flop_mw - all_pins_mw),
+        ("macro clk0", macro_mw - allowance_mw),
+        ("macro allowance", allowance_mw),
+        ("logic", sum(row["combinational"] for row in sums.values())),
+        ("leakage", sum(row["leakage"] for row in sums.values())),
+    ]
+    print()
+    print(rst_table(["Share", "mW", "%"], [[label, milliwatts(value), f"{100 * value / total:.1f}"]
+                                          for label, value in shares] + [["Total", milliwatts(total), "100.0"]]))
+
+    # Supply step when every functional gate opens at once
+    step = supply_step(power, kinds, units, netlist, drivers, loads, kind_of, gates, duty, gate_clocks, flop_clocks,
+                       flop_cycles, macro_clocks, energy, added, cycles, frequency)
+    lines = []
+    for label, (group, idle_mw, full_mw) in step.items():
+        lines.append([label, group, milliwatts(idle_mw), milliwatts(full_mw), milliwatts(full_mw - idle_mw),
+                      f"{(full_mw - idle_mw) / supply:.2f}"])
+    idle_total = sum(value[1] for value in step.values())
+    full_total = sum(value[2] for value in step.values())
+    lines.append(["Total", "", milliwatts(idle_total), milliwatts(full_total), milliwatts(full_total - idle_total),
+                  f"{(full_total - idle_total) / supply:.2f}"])
+    print()
+    print(f"Supply step from every gate closed and no data to every gate open, at {supply:.2f} V")
+    print()
+    print(rst_table(["Share", "Group", "Idle mW", "Open mW", "Step mW", "Step mA"], lines))
+    print(f"step: {full_total - idle_total:.2f} mW, {(full_total - idle_total) / supply:.2f} mA")
 
     print()
     if problems:

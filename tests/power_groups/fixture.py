@@ -4,10 +4,15 @@
 import argparse
 import json
 import pathlib
+import re
 
 CELLS = """library (cells) {
+  nom_voltage : 1.60 ;
   cell ("sky130_fd_sc_hd__clkbuf_16") { pin ("A") { direction : input ; } pin ("X") { direction : output ; } }
   cell ("sky130_fd_sc_hd__buf_16") { pin ("A") { direction : input ; } pin ("X") { direction : output ; } }
+  cell ("sky130_fd_sc_hd__clkdlybuf4s15_1") { pin ("A") { direction : input ; } pin ("X") { direction : output ; } }
+  cell ("sky130_fd_sc_hd__sdlclkp_4") { pin ("CLK") { direction : input ; } pin ("GATE") { direction : input ; }
+    pin ("SCE") { direction : input ; } pin ("GCLK") { direction : output ; } }
   cell ("sky130_fd_sc_hd__nand2_1") { pin ("A") { direction : input ; } pin ("B") { direction : input ; }
     pin ("Y") { direction : output ; } }
   cell ("sky130_fd_sc_hd__conb_1") { pin ("HI") { direction : output ; } pin ("LO") { direction : output ; } }
@@ -38,9 +43,18 @@ NETLIST = """module bagley_dml (core_clk, fs_clk, hclk, fs_data, out_data);
  sky130_fd_sc_hd__conb_1 _2_ (.LO(tie_lo));
  sky130_fd_sc_hd__sdfxtp_1 \\u_ingest.q_reg[0]$_DFF_P_  (.CLK(fs_clk), .D(fs_data[0]), .SCD(tie_lo),
     .SCE(tie_lo), .Q(\\u_ingest.q[0] ));
- sky130_fd_sc_hd__nand2_1 _1_ (.A(\\u_ingest.q[0] ), .B(fs_data[1]), .Y(n1));
- sky130_fd_sc_hd__sdfxtp_1 \\u_out.q_reg[0]$_DFF_P_  (.CLK(clknet_leaf_0), .D(n1), .SCD(tie_lo),
+ sky130_fd_sc_hd__buf_16 fs_data_1__port_buffer (.A(fs_data[1]), .X(fs_data_1__port_buffered));
+ sky130_fd_sc_hd__nand2_1 _1_ (.A(\\u_ingest.q[0] ), .B(fs_data_1__port_buffered), .Y(n1));
+ sky130_fd_sc_hd__clkbuf_16 core_leaf_0 (.A(clknet_leaf_0), .X(core_leaf_0_clock));
+ sky130_fd_sc_hd__sdfxtp_1 \\u_out.q_reg[0]$_DFF_P_  (.CLK(core_leaf_0_clock), .D(n1), .SCD(tie_lo),
     .SCE(tie_lo), .Q(out_data[0]));
+ sky130_fd_sc_hd__sdlclkp_4 \\GATE  (.CLK(clknet_leaf_0), .GATE(n1), .SCE(tie_lo), .GCLK(gated_0));
+ sky130_fd_sc_hd__clkdlybuf4s15_1 \\HELD_hold_back  (.A(clknet_leaf_0), .X(held));
+ sky130_fd_sc_hd__sdlclkp_4 \\COPY  (.CLK(held), .GATE(n1), .SCE(tie_lo), .GCLK(gated_1));
+ sky130_fd_sc_hd__sdfxtp_1 \\u_unwrap.reference_line[0][0]$_DFF_P_  (.CLK(gated_0), .D(n1), .SCD(tie_lo),
+    .SCE(tie_lo));
+ sky130_fd_sc_hd__sdfxtp_1 \\u_unwrap.reference_line[4][0]$_DFF_P_  (.CLK(gated_1), .D(n1), .SCD(tie_lo),
+    .SCE(tie_lo));
  sky130_fd_sc_hd__sdfxtp_1 \\u_ahb.q_reg$_DFF_P_  (.CLK(hclk), .D(tie_lo), .SCD(tie_lo), .SCE(tie_lo));
  sky130_sram_2kbyte_1rw1r_32x512_8 \\u_bank_0_0.u_sram.u_macro  (.clk0(clknet_leaf_0), .csb0(tie_lo),
     .dout0({m1, m0}));
@@ -53,15 +67,45 @@ INSTANCES = [
     ("clkbuf_leaf_0_core", "sky130_fd_sc_hd__buf_16", 4e-4, 5e-4, 1e-8, "clock"),
     ("_2_", "sky130_fd_sc_hd__conb_1", 0.0, 0.0, 1e-9, "combinational"),
     ("u_ingest.q_reg[0]$_DFF_P_", "sky130_fd_sc_hd__sdfxtp_1", 3.1e-6, 1e-7, 1e-9, "sequential"),
+    ("fs_data_1__port_buffer", "sky130_fd_sc_hd__buf_16", 1e-7, 1e-7, 1e-9, "combinational"),
     ("_1_", "sky130_fd_sc_hd__nand2_1", 1e-7, 2e-7, 1e-9, "combinational"),
+    ("core_leaf_0", "sky130_fd_sc_hd__clkbuf_16", 3e-5, 6e-5, 1e-9, "clock"),
     ("u_out.q_reg[0]$_DFF_P_", "sky130_fd_sc_hd__sdfxtp_1", 3.4e-6, 0.0, 1e-9, "sequential"),
+    ("GATE", "sky130_fd_sc_hd__sdlclkp_4", 2e-5, 1e-5, 1e-9, "clock"),
+    ("HELD_hold_back", "sky130_fd_sc_hd__clkdlybuf4s15_1", 1e-5, 2e-5, 1e-9, "clock"),
+    ("COPY", "sky130_fd_sc_hd__sdlclkp_4", 1.5e-5, 0.0, 1e-9, "clock"),
+    ("u_unwrap.reference_line[0][0]$_DFF_P_", "sky130_fd_sc_hd__sdfxtp_1", 1e-6, 0.0, 1e-9, "sequential"),
+    ("u_unwrap.reference_line[4][0]$_DFF_P_", "sky130_fd_sc_hd__sdfxtp_1", 0.0, 0.0, 1e-9, "sequential"),
     ("u_ahb.q_reg$_DFF_P_", "sky130_fd_sc_hd__sdfxtp_1", 1.7e-6, 0.0, 1e-9, "sequential"),
     ("u_bank_0_0.u_sram.u_macro", "sky130_sram_2kbyte_1rw1r_32x512_8", 3.1e-3, 4e-6, 1.8e-5, "macro"),
     ("FILLER_0_0", "sky130_fd_sc_hd__fill_1", 0.0, 0.0, 0.0, "combinational"),
 ]
 MACRO_MW = 5.0
+GATE = "u_unwrap.reference_group[0].u_gate_reference.u_cell"
+# Toggles a second of the clock pins: core_clk flops and gates, fs_clk and hclk flops
+CORE_TOGGLES = 2 / 8.888e-9
+TOGGLES = {"core_clk_port_buffer.A": CORE_TOGGLES, "clkbuf_leaf_0_core.A": CORE_TOGGLES,
+           "core_leaf_0.A": CORE_TOGGLES, "u_out.q_reg[0]$_DFF_P_.CLK": CORE_TOGGLES,
+           "GATE.CLK": CORE_TOGGLES, "GATE.GCLK": CORE_TOGGLES / 4, "HELD_hold_back.A": CORE_TOGGLES,
+           "COPY.CLK": CORE_TOGGLES, "COPY.GCLK": 0.0, "u_unwrap.reference_line[0][0]$_DFF_P_.CLK": CORE_TOGGLES / 4,
+           "u_unwrap.reference_line[4][0]$_DFF_P_.CLK": 0.0, "u_ingest.q_reg[0]$_DFF_P_.CLK": 2e8,
+           "u_ahb.q_reg$_DFF_P_.CLK": 1e8, "u_bank_0_0.u_sram.u_macro.clk0": CORE_TOGGLES}
 FAULTS = ["unparsed", "unknown-unit", "total", "clock-kind", "no-clock-log", "register-count",
-          "not-in-netlist", "no-macro-figure"]
+          "not-in-netlist", "no-macro-figure", "no-activity", "unwrap-stage", "gate-cell", "lost-gate",
+          "hold-back", "leaf-clock", "port-buffer"]
+
+# The gate, its copy and the copy's delay buffer, by the names that each case gives them
+NAMES = {
+    None: (GATE, GATE + "_copy_1", GATE + "_copy_1_hold_back"),
+    "unwrap-stage": ("u_unwrap.u_gate_reference.u_cell", "u_unwrap.u_gate_reference.u_cell_copy_1",
+                     "u_unwrap.u_gate_reference.u_cell_copy_1_hold_back"),
+    "lost-gate": ("u_unwrap.reference_group[1].u_gate_reference.u_cell", GATE + "_copy_1", GATE + "_copy_1_hold_back"),
+    "hold-back": (GATE, GATE + "_copy_1", GATE + "_hold_back"),
+}
+
+
+def escaped(name):
+    return "\\" + name + " " if any(mark in name for mark in ".[]$") else name
 
 
 def main():
@@ -79,8 +123,24 @@ def main():
         "[power]\n" + ("" if args.fault == "no-macro-figure"
                        else f"macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = {MACRO_MW}\n"))
 
-    instances = list(INSTANCES)
+    gate, copy, held = NAMES.get(args.fault, NAMES[None])
+    names = {"GATE": gate, "COPY": copy, "HELD_hold_back": held}
+    if args.fault == "port-buffer":
+        names["fs_data_1__port_buffer"] = "fs_date_1__port_buffer"
+    instances = [(names.get(name, name), cell, *values) for name, cell, *values in INSTANCES]
     netlist = NETLIST
+    for old, new in names.items():
+        netlist = netlist.replace(f"\\{old} ", escaped(new)).replace(f" {old} (", f" {escaped(new)} (")
+    toggles = {}
+    for pin, rate in TOGGLES.items():
+        instance, _, name = pin.rpartition(".")
+        toggles[f"{names.get(instance, instance)}.{name}"] = rate
+    if args.fault == "gate-cell":
+        instances = [(name, "sky130_fd_sc_hd__clkbuf_16" if name == gate else cell, *values)
+                     for name, cell, *values in instances]
+    if args.fault == "leaf-clock":
+        instances = [(name, cell, *values[:3], "combinational" if name == "core_leaf_0" else values[3])
+                     for name, cell, *values in instances]
     if args.fault == "unknown-unit":
         instances.append(("u_other.q_reg$_DFF_P_", "sky130_fd_sc_hd__nand2_1", 0.0, 0.0, 1e-9, "combinational"))
         netlist = netlist.replace("endmodule", " sky130_fd_sc_hd__nand2_1 \\u_other.q_reg$_DFF_P_  "
@@ -94,10 +154,17 @@ def main():
         lines[4] = lines[4].replace("\t", " ", 1)
     (power / "instances.tsv").write_text("\n".join(lines) + "\n")
     (layout / "final.v").write_text(netlist)
+    if args.fault != "no-activity":
+        (args.out / "activity").mkdir(exist_ok=True)
+        lines = []
+        for pin, rate in toggles.items():
+            quoted = re.sub(r"([][$])", r"\\\1", pin)
+            lines.append(f'set "::so::activity({quoted})" {{{rate:.6g} 0.5}}')
+        (args.out / "activity" / "activity.tcl").write_text("\n".join(lines) + "\n")
 
-    log = [f"GROUP {kind} {name}" for name, _, _, _, _, kind in INSTANCES if kind in ("sequential", "clock")]
+    log = [f"GROUP {kind} {name}" for name, _, _, _, _, kind in instances if kind in ("sequential", "clock")]
     log.append("GROUP sequential u_bank_0_0.u_sram.u_macro")
-    core_registers = 3 if args.fault == "register-count" else 2
+    core_registers = 5 if args.fault == "register-count" else 4
     log += [f"CLOCK core_clk 8.888e-9 {core_registers}", "CLOCK fs_clk 1e-8 1", "CLOCK hclk 2e-8 1",
             "SCRIPT FINISHED"]
     if args.fault != "no-clock-log":
@@ -106,7 +173,7 @@ def main():
     # Figures as the run would give them, in mW
     figures = dict.fromkeys(["internal", "switching", "leakage", "clock", "sequential", "combinational",
                              "macro"], 0.0)
-    for name, cell, internal, switching, leakage, kind in INSTANCES:
+    for name, cell, internal, switching, leakage, kind in instances:
         figures["internal"] += internal * 1e3
         figures["switching"] += switching * 1e3
         figures["leakage"] += leakage * 1e3
