@@ -347,6 +347,18 @@ def assign_units(power, kinds, netlist, ports, directions, macro_cells):
         cell, pins = netlist[name]
         return [net for pin, nets in pins.items() if directions[cell][pin] != "output" for net in nets]
 
+    # A port buffer reaches its port directly or through the buffers that hold repair put before it
+    def on_port(name, port):
+        for pin, forward in (("A", False), ("X", True)):
+            nets = list(netlist[name][1].get(pin, []))
+            for _ in range(8):
+                if port in nets:
+                    return True
+                nets = [net for other, _ in (loads if forward else drivers).get(nets[0] if nets else None, [])
+                        if other is not None and set(netlist[other][1]) == {"A", "X"}
+                        for net in netlist[other][1]["X" if forward else "A"]]
+        return False
+
     # Cells that the clock tree stage adds must be where their names put them
     buffer_ports = {re.sub(r"[][]", "_", port): port for port in ports}
     for name in units:
@@ -365,16 +377,14 @@ def assign_units(power, kinds, netlist, ports, directions, macro_cells):
         if (gate or held or LEAF_BUFFER.match(name)) and kinds.get(name) != "clock":
             raise Failure(f"{name}: a cell of the clock tree by its name, but the run found no clock on it")
         port_buffer = PORT_BUFFER.match(name)
-        if port_buffer:
-            port = buffer_ports.get(port_buffer.group(1))
-            if port is None or not any(port in nets for nets in pins.values()):
-                raise Failure(f"{name}: a port buffer on no port of the block")
+        if port_buffer and not on_port(name, buffer_ports.get(port_buffer.group(1))):
+            raise Failure(f"{name}: a port buffer on no port of the block")
 
     def stand_in(name, unit):
-        # A port buffer votes for its port's unit, and fill and decap for none
-        if unit == "port buffers":
-            port = buffer_ports[PORT_BUFFER.match(name).group(1)]
-            return port_unit(port)
+        # A port buffer votes for its port's unit, or for its own row on a test pin, and fill and decap
+        # for none
+        if PORT_BUFFER.match(name) and unit == "port buffers":
+            return port_unit(buffer_ports[PORT_BUFFER.match(name).group(1)]) or unit
         return None if unit == "fill, decap, tap and diodes" else unit
 
     def vote(candidates):
@@ -495,12 +505,13 @@ def supply_step(power, kinds, units, netlist, drivers, loads, kind_of, gates, du
     labels = [("clock tree above the gates", "clock"), ("clock tree behind the gates", "clock"),
               ("clock gates", "clock"), ("register clock pins", "sequential"), ("register data", "sequential"),
               ("logic", "combinational"), ("macro clk0", "macro"), ("macro allowance", "macro"),
-              ("leakage", "each")]
-    shares = {label: [group, 0.0, 0.0] for label, group in labels}
+              ("leakage", "leakage")]
+    shares = {label: [group, 0.0, 0.0, 0.0] for label, group in labels}
 
-    def add(label, idle, full):
+    def add(label, idle, full, workload):
         shares[label][1] += idle * 1e3
         shares[label][2] += full * 1e3
+        shares[label][3] += workload * 1e3
 
     def scaled(value, passed, rate):
         # Power of a part that works only on the cycles it is clocked, on every cycle of its clock
@@ -531,15 +542,16 @@ def supply_step(power, kinds, units, netlist, drivers, loads, kind_of, gates, du
     per_sink = statistics.median(per_sink) if per_sink else 0.0
 
     for name, (cell, internal, switching, leakage) in power.items():
-        add("leakage", leakage, leakage)
+        add("leakage", leakage, leakage, leakage)
         kind = kind_of(name, cell)
         if kind == "macro":
             rate = frequency(macro_clocks[name])
             if gate_above(netlist[name][1]["clk0"][0]):
-                add("macro clk0", 0.0, scaled(internal + switching, cycles(name, "clk0"), rate))
+                add("macro clk0", 0.0, scaled(internal + switching, cycles(name, "clk0"), rate),
+                    internal + switching)
             else:
-                add("macro clk0", internal + switching, internal + switching)
-            add("macro allowance", added[cell] / 1e3, added[cell] / 1e3)
+                add("macro clk0", internal + switching, internal + switching, internal + switching)
+            add("macro allowance", added[cell] / 1e3, added[cell] / 1e3, added[cell] / 1e3)
         elif name in duty:
             rate = frequency(gate_clocks[name])
             passed = cycles(name, "CLK")
@@ -550,28 +562,31 @@ def supply_step(power, kinds, units, netlist, drivers, loads, kind_of, gates, du
                 full_switching = switching / (duty[name] * passed) * rate
             else:
                 full_switching = per_sink * sinks(name) * rate
-            add("clock gates", idle_internal, full_internal + full_switching)
+            add("clock gates", idle_internal, full_internal + full_switching, internal + switching)
         elif name in flop_clocks:
             rate = frequency(flop_clocks[name])
             passed = flop_cycles[name]
             pins = energy[cell] * 1e-15 * passed if cell in energy else 0.0
             data = internal + switching - pins
             if gate_above(netlist[name][1]["CLK"][0]):
-                add("register clock pins", 0.0, energy[cell] * 1e-15 * rate if cell in energy else 0.0)
-                add("register data", 0.0, scaled(data, passed, rate))
+                add("register clock pins", 0.0, energy[cell] * 1e-15 * rate if cell in energy else 0.0, pins)
+                add("register data", 0.0, scaled(data, passed, rate), data)
             else:
-                add("register clock pins", pins, pins)
-                add("register data", 0.0, data)
+                add("register clock pins", pins, pins, pins)
+                add("register data", 0.0, data, data)
         elif kind == "clock":
             input_net = netlist[name][1].get("A", [None])[0] if name in netlist else None
             gate = gate_above(input_net) if input_net else None
             if gate:
-                add("clock tree behind the gates", 0.0, scaled(internal + switching, duty[gate], 1.0))
+                add("clock tree behind the gates", 0.0, scaled(internal + switching, duty[gate], 1.0),
+                    internal + switching)
             else:
-                add("clock tree above the gates", internal + switching, internal + switching)
+                add("clock tree above the gates", internal + switching, internal + switching,
+                    internal + switching)
         else:
             unit_rate = unit_duty.get(units[name])
-            add("logic", 0.0, scaled(internal + switching, unit_rate, 1.0) if unit_rate else internal + switching)
+            full = scaled(internal + switching, unit_rate, 1.0) if unit_rate else internal + switching
+            add("logic", 0.0, full, internal + switching)
     return {label: tuple(values) for label, values in shares.items()}
 
 
@@ -835,18 +850,26 @@ def main():
     # Supply step when every functional gate opens at once
     step = supply_step(power, kinds, units, netlist, drivers, loads, kind_of, gates, duty, gate_clocks, flop_clocks,
                        flop_cycles, macro_clocks, energy, added, cycles, frequency)
-    lines = []
-    for label, (group, idle_mw, full_mw) in step.items():
-        lines.append([label, group, milliwatts(idle_mw), milliwatts(full_mw), milliwatts(full_mw - idle_mw),
-                      f"{(full_mw - idle_mw) / supply:.2f}"])
-    idle_total = sum(value[1] for value in step.values())
-    full_total = sum(value[2] for value in step.values())
-    lines.append(["Total", "", milliwatts(idle_total), milliwatts(full_total), milliwatts(full_total - idle_total),
-                  f"{(full_total - idle_total) / supply:.2f}"])
+    def step_line(label, values):
+        workload_mw, idle_mw, full_mw = values
+        return [label, milliwatts(workload_mw), milliwatts(idle_mw), milliwatts(full_mw),
+                milliwatts(full_mw - idle_mw), f"{(full_mw - idle_mw) / supply:.2f}"]
+
+    header = ["Share", "Workload mW", "Idle mW", "Open mW", "Step mW", "Step mA"]
+    groups = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
+    for label, (group, idle_mw, full_mw, workload_mw) in step.items():
+        for index, value in enumerate((workload_mw, idle_mw, full_mw)):
+            groups[group][index] += value
+    totals = [sum(values[index] for values in groups.values()) for index in range(3)]
+    idle_total, full_total = totals[1], totals[2]
     print()
     print(f"Supply step from every gate closed and no data to every gate open, at {supply:.2f} V")
     print()
-    print(rst_table(["Share", "Group", "Idle mW", "Open mW", "Step mW", "Step mA"], lines))
+    print(rst_table(header, [step_line(label, (values[3], values[1], values[2])) for label, values in step.items()]
+                    + [step_line("Total", totals)]))
+    print()
+    print(rst_table(["Group"] + header[1:], [step_line(group, values) for group, values in groups.items()]
+                    + [step_line("Total", totals)]))
     print(f"step: {full_total - idle_total:.2f} mW, {(full_total - idle_total) / supply:.2f} mA")
 
     print()

@@ -25,7 +25,7 @@ run:
 	  | tee $(BUILD)/whole.log
 	grep -q '^PASS' $(BUILD)/whole.log
 	grep -Eq '^unwrapper tail and reference line +6 +2 +0.00 +0.04 ' $(BUILD)/whole.log
-	grep -Eq '^port buffers +1 +0 ' $(BUILD)/whole.log
+	grep -Eq '^port buffers +3 +0 ' $(BUILD)/whole.log
 	grep -Eq '^clock tree: .*delay buffers 1 cells.*leaf buffers 1 cells' $(BUILD)/whole.log
 	grep -Eq '^step: 0.13 mW' $(BUILD)/whole.log
 	$(call faulty,unparsed,unreadable line)
@@ -43,4 +43,5 @@ run:
 	$(call faulty,hold-back,does not drive the clock pin)
 	$(call faulty,leaf-clock,core_leaf_0: a cell of the clock tree by its name)
 	$(call faulty,port-buffer,a port buffer on no port)
+	$(call faulty,port-path,scan_in_0__port_buffer: a port buffer on no port)
 	@echo "power-groups: the whole run passes and every faulty copy fails"

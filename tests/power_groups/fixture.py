@@ -31,11 +31,12 @@ MACRO = """library (macro) {
 }
 """
 
-NETLIST = """module bagley_dml (core_clk, fs_clk, hclk, fs_data, out_data);
+NETLIST = """module bagley_dml (core_clk, fs_clk, hclk, fs_data, out_data, scan_in);
  input core_clk;
  input fs_clk;
  input hclk;
  input [1:0] fs_data;
+ input [0:0] scan_in;
  output [0:0] out_data;
  wire clk_core;
  sky130_fd_sc_hd__clkbuf_16 core_clk_port_buffer (.A(core_clk), .X(clk_core));
@@ -55,7 +56,10 @@ NETLIST = """module bagley_dml (core_clk, fs_clk, hclk, fs_data, out_data);
     .SCE(tie_lo));
  sky130_fd_sc_hd__sdfxtp_1 \\u_unwrap.reference_line[4][0]$_DFF_P_  (.CLK(gated_1), .D(n1), .SCD(tie_lo),
     .SCE(tie_lo));
- sky130_fd_sc_hd__sdfxtp_1 \\u_ahb.q_reg$_DFF_P_  (.CLK(hclk), .D(tie_lo), .SCD(tie_lo), .SCE(tie_lo));
+ sky130_fd_sc_hd__clkdlybuf4s15_1 hold1 (.A(scan_in[0]), .X(net1));
+ sky130_fd_sc_hd__buf_16 scan_in_0__port_buffer (.A(net1), .X(scan_in_0__port_buffered));
+ sky130_fd_sc_hd__sdfxtp_1 \\u_ahb.q_reg$_DFF_P_  (.CLK(hclk), .D(tie_lo), .SCD(scan_in_0__port_buffered),
+    .SCE(tie_lo));
  sky130_sram_2kbyte_1rw1r_32x512_8 \\u_bank_0_0.u_sram.u_macro  (.clk0(clknet_leaf_0), .csb0(tie_lo),
     .dout0({m1, m0}));
 endmodule
@@ -76,6 +80,8 @@ INSTANCES = [
     ("COPY", "sky130_fd_sc_hd__sdlclkp_4", 1.5e-5, 0.0, 1e-9, "clock"),
     ("u_unwrap.reference_line[0][0]$_DFF_P_", "sky130_fd_sc_hd__sdfxtp_1", 1e-6, 0.0, 1e-9, "sequential"),
     ("u_unwrap.reference_line[4][0]$_DFF_P_", "sky130_fd_sc_hd__sdfxtp_1", 0.0, 0.0, 1e-9, "sequential"),
+    ("hold1", "sky130_fd_sc_hd__clkdlybuf4s15_1", 1e-7, 1e-7, 1e-9, "combinational"),
+    ("scan_in_0__port_buffer", "sky130_fd_sc_hd__buf_16", 1e-7, 1e-7, 1e-9, "combinational"),
     ("u_ahb.q_reg$_DFF_P_", "sky130_fd_sc_hd__sdfxtp_1", 1.7e-6, 0.0, 1e-9, "sequential"),
     ("u_bank_0_0.u_sram.u_macro", "sky130_sram_2kbyte_1rw1r_32x512_8", 3.1e-3, 4e-6, 1.8e-5, "macro"),
     ("FILLER_0_0", "sky130_fd_sc_hd__fill_1", 0.0, 0.0, 0.0, "combinational"),
@@ -92,7 +98,7 @@ TOGGLES = {"core_clk_port_buffer.A": CORE_TOGGLES, "clkbuf_leaf_0_core.A": CORE_
            "u_ahb.q_reg$_DFF_P_.CLK": 1e8, "u_bank_0_0.u_sram.u_macro.clk0": CORE_TOGGLES}
 FAULTS = ["unparsed", "unknown-unit", "total", "clock-kind", "no-clock-log", "register-count",
           "not-in-netlist", "no-macro-figure", "no-activity", "unwrap-stage", "gate-cell", "lost-gate",
-          "hold-back", "leaf-clock", "port-buffer"]
+          "hold-back", "leaf-clock", "port-buffer", "port-path"]
 
 # The gate, its copy and the copy's delay buffer, by the names that each case gives them
 NAMES = {
@@ -135,6 +141,11 @@ def main():
     for pin, rate in TOGGLES.items():
         instance, _, name = pin.rpartition(".")
         toggles[f"{names.get(instance, instance)}.{name}"] = rate
+    if args.fault == "port-path":
+        netlist = netlist.replace("sky130_fd_sc_hd__clkdlybuf4s15_1 hold1 (.A(scan_in[0]), .X(net1))",
+                                  "sky130_fd_sc_hd__nand2_1 hold1 (.A(scan_in[0]), .B(tie_lo), .Y(net1))")
+        instances = [(name, "sky130_fd_sc_hd__nand2_1" if name == "hold1" else cell, *values)
+                     for name, cell, *values in instances]
     if args.fault == "gate-cell":
         instances = [(name, "sky130_fd_sc_hd__clkbuf_16" if name == gate else cell, *values)
                      for name, cell, *values in instances]
