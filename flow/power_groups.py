@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Power of a sign-off run by unit and by kind, with flop counts per unit and clock."""
+"""Power of a sign-off run by unit and by kind, with flop counts per unit and clock and the supply step when
+the clock gates open."""
 
 import argparse
 import collections
