@@ -181,6 +181,11 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# The paths from test_mode and scan_en, which the other three modes hold by case analysis
+[[mode]]
+name = "test_pins"
+sdc = ["constraints/test_pins.sdc"]
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
@@ -240,8 +245,21 @@ reason = "core_rst_n is asserted asynchronously into the whole core domain and t
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "fs_rst_n"]
-modes = ["shift", "capture"]
+modes = ["shift", "capture", "test_pins"]
 reason = "in test mode every reset synchronizer passes its pin straight through, and the tester holds the resets high for the whole session"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_mode", "scan_en"]
+to = ["u_occ_core.u_test_sync.stage_first", "u_occ_core.u_scan_sync.stage_first", "u_occ_fs.u_test_sync.stage_first", "u_occ_fs.u_scan_sync.stage_first"]
+modes = ["test_pins"]
+reason = "test pins into each controller's two-flop synchronizers on its ungated functional clock"
+
+[[crossing]]
+scheme = "other"
+from = ["test_mode", "scan_en"]
+modes = ["test_pins"]
+reason = "the scan enables, the clock gates' test enables, the macros' scan hold, the clock muxes' selects and the reset bypass change only in the tester's order (Interface, \"Test mode and the tester's order\"), while the clocks that they switch are stopped low or the controllers' gates are closed; the test_pins mode bounds each path within the tester's waits"
 
 # Scan
 
