@@ -170,7 +170,7 @@ if {![llength $sram_pins]} {
   miss "no bank macro clock pins found"
 }
 
-set format "%-8s %-9s %-12s %-6s %6s %9s %9s %9s %9s"
+set format "%-9s %-9s %-12s %-6s %6s %9s %9s %9s %9s"
 set report [open $report_file w]
 set parasitics_source [expr {$parasitics eq "spef" ? [file tail $spef_file] : $parasitics}]
 puts $report "Clock tree of [file tail $database], parasitics from $parasitics_source, no derates;\
@@ -270,7 +270,7 @@ foreach mode $timing_modes {
 # The port budgets count from the mean arrival at a clock's registers, so the registers behind each
 # port must be clocked near that mean, at every corner: within 2% of the period or 300 ps, whichever is
 # more (with macros on the path, 3% or 500 ps).
-set format "%-8s %-9s %-6s %6s %9s %9s %9s"
+set format "%-9s %-9s %-6s %6s %9s %9s %9s"
 puts $report ""
 puts $report [format $format mode clock corner ports "mean" "lowest" "highest"]
 foreach mode {func capture} {

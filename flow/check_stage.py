@@ -9,7 +9,7 @@ import sys
 
 DESIGN = "bagley_dml"
 CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
-MODES = ("func", "shift", "capture")
+MODES = ("func", "shift", "capture", "test_pins")
 ZERO_BY_MODE = ("unconstrained_endpoints", "unmatched_constraints")
 ZERO = ("illegal_macros", "unconnected_supply_pins", "unrouted_nets")
 LISTABLE = ("drc_violations", "antenna_violations")

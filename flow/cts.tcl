@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_root/flow/settings_route.tcl
 source $flow_root/flow/procs.tcl
 source $flow_root/flow/scenes.tcl
+source $flow_root/flow/spare_plan.tcl
 set_thread_count $thread_count
 set start [clock seconds]
 
@@ -54,7 +55,8 @@ check_placement
 puts "CTS: cells in the macro gaps $gap_cells_before before the spreading, [cells_in_gaps] after"
 
 # The scan_en tree stays as stitching built it until it is repaired in a mode of its own below, since
-# repair in the three modes would take its buffers, under case analysis, for free to rebuild.
+# repair in the timing modes would take its buffers, under case analysis in all but test_pins, for
+# free to rebuild.
 lassign [scan_enable_network] enable_nets enable_insts
 set_dont_touch $enable_nets
 set_dont_touch $enable_insts
@@ -171,12 +173,15 @@ proc mux_output {name} {
 
 # Port buffers
 # Every input that switches gets a buffer at its pin, the clocks a clock buffer, so that the ports'
-# loads are the buffers' own. Repair at placement takes some away; these are kept from it.
+# loads are the buffers' own. Repair at placement takes some away; these are kept from it. The
+# scan_en network is let go while its port buffer goes in, and then held again from the port.
+unset_dont_touch $enable_nets
+unset_dont_touch $enable_insts
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name in $held_ports} continue
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   set bare 0
   foreach iterm $loads {
@@ -232,6 +237,15 @@ foreach bterm [$block getBTerms] {
 }
 set_dont_touch $port_buffers
 puts "CTS: [llength $port_buffers] port buffers added: [lmap name $port_buffers { regsub {_port_buffer$} $name {} }]"
+lassign [scan_enable_network] enable_nets enable_insts
+set missed [scan_enables_missed]
+if {[llength $missed]} {
+  error "the scan_en network from [lindex $enable_insts 0] misses [llength $missed] scan enables, which\
+    hang behind other cells than buffers, such as [lrange $missed 0 2]"
+}
+set_dont_touch $enable_nets
+set_dont_touch $enable_insts
+puts "CTS: scan_en network from [lindex $enable_insts 0], [llength $enable_insts] buffers"
 
 # Controllers at their registers
 # The fs controller and the hclk mux go to the middle of the registers that they clock, so that their

@@ -11,8 +11,9 @@ read_db $results_dir/2_1_place_stitched.odb
 source $results_dir/floorplan_plan.tcl
 
 # Modes
-# Repair sees all three modes. With func alone it left the capture recovery from core_rst_n through
-# the reset synchronizer's test bypass 0.9 ns short.
+# Repair sees every mode. With func alone it left the capture recovery from core_rst_n through the
+# reset synchronizer's test bypass 0.9 ns short, and only test_pins times the paths from test_mode and
+# scan_en.
 foreach mode $timing_modes {
   set_mode $mode
   read_timing_setup $flow_root/constraints/$mode.sdc
@@ -184,8 +185,11 @@ proc reset_sync_nets {} {
 }
 
 # Slew and load repair
-# The scan_en tree stays as the stitching built it, and the nets that get trees wait for them.
-set kept_nets {}
+# The scan_en tree stays as the stitching built it, and the nets that get trees wait for them. The
+# port's own net is held as well. test_pins leaves scan_en free, and timing repair there put an
+# inverter pair between the port and the tree, and the tree's later repair and checks, which follow
+# buffers alone, then found none of it.
+set kept_nets [list [[net_of [$block findBTerm scan_en]] getName]]
 set kept_insts {}
 foreach net [$block getNets] {
   if {[string match scan_en_tree_* [$net getName]]} {

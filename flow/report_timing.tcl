@@ -11,7 +11,7 @@ read_db [flow_env FLOW_TIMING_DB $results_dir/2_2_place.odb]
 set prefix [flow_env FLOW_TIMING_PREFIX $results_dir/2_2_place_timing]
 
 # Modes
-# Each mode's constraints go into a mode of their own, so that one set of parasitics serves all three.
+# Each mode's constraints go into a mode of their own, so that one set of parasitics serves them all.
 foreach mode $timing_modes {
   set_mode $mode
   read_timing_setup $flow_root/constraints/$mode.sdc
@@ -50,7 +50,32 @@ proc worst_endpoints {clock scenes count} {
   return [lrange [lsort -real -index 0 $ends] 0 $count-1]
 }
 
+# Worst and total negative slack of the late paths from an input port, its endpoints and the worst
+# of them; empty where the port is held or reaches nothing timed
+proc port_slack {port scenes} {
+  set worst {}
+  set endpoint {}
+  set total 0.0
+  set failing 0
+  set count 0
+  foreach path [find_timing_paths -path_delay max -scenes $scenes -from [get_ports $port] \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    incr count
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set endpoint [get_property $path endpoint]
+    }
+  }
+  return [list $worst $total $failing $count $endpoint]
+}
+
 set summary {}
+set port_summary {}
 foreach mode $timing_modes {
   set_mode $mode
   set scenes [get_scenes -modes $mode]
@@ -85,16 +110,40 @@ foreach mode $timing_modes {
         -digits 3 >> $report
     }
   }
+
+  # Asynchronous inputs, each against its own bounds
+  foreach port $bounded_ports {
+    lassign [port_slack $port $scenes] worst total failing count endpoint
+    if {$worst eq ""} {
+      lappend port_summary [list $mode $port - - - - -]
+      continue
+    }
+    set name [get_full_name $endpoint]
+    lappend port_summary [list $mode $port [format %.3f $worst] [format %.3f $total] $failing $count $name]
+    set file [open $report a]
+    puts $file "\n==== $mode from $port: $count endpoints, worst $name"
+    close $file
+    report_checks -path_delay max -scenes $scenes -from [get_ports $port] -to $endpoint \
+      -fields {slew cap fanout} -digits 3 >> $report
+  }
 }
 
 # Summary over the modes
 set file [open $prefix.txt w]
-puts $file [format "%-8s %-10s %10s %12s %8s" mode clock "WNS (ns)" "TNS (ns)" failing]
+puts $file [format "%-9s %-10s %10s %12s %8s" mode clock "WNS (ns)" "TNS (ns)" failing]
 foreach entry $summary {
-  puts $file [format "%-8s %-10s %10s %12s %8s" {*}$entry]
+  puts $file [format "%-9s %-10s %10s %12s %8s" {*}$entry]
+}
+puts $file ""
+puts $file [format "%-9s %-10s %10s %12s %8s %9s  %s" mode from "WNS (ns)" "TNS (ns)" failing endpoints "worst endpoint"]
+foreach entry $port_summary {
+  puts $file [format "%-9s %-10s %10s %12s %8s %9s  %s" {*}$entry]
 }
 close $file
 foreach entry $summary {
-  puts [format "Timing: %-8s %-10s WNS %8s ns TNS %12s ns, %s failing" {*}$entry]
+  puts [format "Timing: %-9s %-10s WNS %8s ns TNS %12s ns, %s failing" {*}$entry]
+}
+foreach entry $port_summary {
+  puts [format "Timing: %-9s from %-10s WNS %8s ns TNS %12s ns, %s failing of %s endpoints, worst at %s" {*}$entry]
 }
 puts "Timing: [expr {[clock seconds] - $start}] s"

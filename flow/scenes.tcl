@@ -65,7 +65,7 @@ proc clock_slack {clock scenes delay} {
 
 # Setup and hold by mode, clock and corner, to a file and the log
 proc write_slack_table {file_name label {corners ""}} {
-  set format "%-8s %-9s %-6s %-6s %9s %11s %8s"
+  set format "%-9s %-9s %-6s %-6s %9s %11s %8s"
   if {$corners eq ""} {
     set corners [dict keys $::corner_libs]
     set file [open $file_name w]
@@ -96,7 +96,7 @@ proc write_slack_table {file_name label {corners ""}} {
 # Slack on extracted parasitics, one corner at a time with its own rules, as sign-off reads it
 proc write_extracted_slack_table {file_name label} {
   set file [open $file_name w]
-  puts $file [format "%-8s %-9s %-6s %-6s %9s %11s %8s" mode clock corner check "WNS (ns)" "TNS (ns)" failing]
+  puts $file [format "%-9s %-9s %-6s %-6s %9s %11s %8s" mode clock corner check "WNS (ns)" "TNS (ns)" failing]
   close $file
   foreach corner [dict keys $::corner_libs] {
     extract_parasitics -ext_model_file [dict get $::corner_rc_rules $corner] -for_timing
@@ -247,8 +247,9 @@ proc illegal_macros {} {
   return $faults
 }
 
-# Case analysis holds scan_en in every mode, so the timer gives its tree no slews. A mode of its own,
-# with the port's driver and the slew limit and nothing held, times it at the slow corner.
+# The timing modes keep the scan_en tree as built, and all but test_pins hold scan_en by case
+# analysis. A mode of its own, with the port's driver and the slew limit and nothing held, times and
+# repairs it at the slow corner.
 proc define_scan_enable_mode {{slew_limit ""}} {
   set_mode scan_enable
   set_driving_cell -lib_cell $::scan_buffer_master -pin X [get_ports scan_en]
@@ -273,4 +274,26 @@ proc scan_enable_network {} {
     }
   }
   return [list $nets $buffers]
+}
+
+# Scan enables that the network above leaves out; the spares keep theirs tied low
+proc scan_enables_missed {} {
+  set block [ord::get_db_block]
+  set reached {}
+  foreach name [lindex [scan_enable_network] 0] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCE"} {
+        dict set reached [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  set missed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst findITerm SCE] eq "NULL" || [scan_excluded $name] || [string match "${::spare_prefix}*" $name]} continue
+    if {![dict exists $reached $name]} {
+      lappend missed $name
+    }
+  }
+  return $missed
 }

@@ -163,7 +163,10 @@ set chains_file $results_dir/chains.txt
 set groute_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
 
 # Timing at placement
-set timing_modes {func shift capture}
+# Only test_pins times test_mode and scan_en, which the other modes hold by case analysis
+set timing_modes {func shift capture test_pins}
+# Inputs without an input delay, timed against their set_max_delay bounds alone
+set bounded_ports {core_rst_n fs_rst_n test_mode scan_en}
 set expected_insertion 3.8
 set derate_early 0.95
 set derate_late 1.05

@@ -43,6 +43,7 @@ set clock_groups {
   func {core_clk {core controllers} fs_clk {fs controllers} hclk {hclk}}
   shift {scan_clk {core fs hclk} core_clk {controllers} fs_clk {controllers}}
   capture {core_clk {core controllers} fs_clk {fs controllers} hclk {hclk} scan_clk {}}
+  test_pins {core_clk {core controllers} fs_clk {fs controllers} hclk {hclk}}
 }
 set insertion_limit 4.0
 # Ports of each clock whose registers are held near the clock's mean arrival
@@ -56,8 +57,7 @@ set skew_limit 0.6
 # its repair finds only the scan_en nets, which case analysis hides in the other modes.
 set scan_enable_slew_limit 1.5
 
-# Port buffers: inputs held by case analysis in every mode do not switch and get none
-set held_ports {scan_en test_mode}
+# Port buffers
 set clock_port_names {core_clk fs_clk hclk scan_clk}
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
 set data_port_buffer sky130_fd_sc_hd__buf_4
