@@ -149,7 +149,7 @@ $(FLOW_RESULTS)/final_%.sdf: $(FLOW_RESULTS)/6_final.odb $(FLOW_SDC) $(FLOW_COMM
 
 # Clock trees and repair with propagated clocks, then the tree check
 FLOW_ROUTE_COMMON = $(FLOW_COMMON) $(addprefix $(FLOW_ROOT)/flow/,settings_route.tcl scenes.tcl) $(FLOW_SPARES)
-FLOW_MODE_SDC = $(addprefix $(FLOW_ROOT)/constraints/,func.sdc shift.sdc capture.sdc common.sdc crossings.sdc)
+FLOW_MODE_SDC = $(addprefix $(FLOW_ROOT)/constraints/,func.sdc shift.sdc capture.sdc test_pins.sdc common.sdc crossings.sdc)
 
 .PHONY: cts check-clock-tree
 cts: $(FLOW_RESULTS)/3_cts.odb
