@@ -355,7 +355,9 @@ In shift every port is timed on scan_clk, a quarter of its 40 ns period each
 way. ``core_rst_n`` and ``fs_rst_n`` have no port budget. They are
 asynchronous, and the constraints bound each path from the pin to at most one
 period of the receiving clock. ``scan_en`` and ``test_mode`` are held by case
-analysis in every mode, so the tester's order below governs them instead.
+analysis in every mode of the hand-off, so the tester's order below governs
+them instead. Inside the block their paths are bounded in a timing mode of
+its own (specification, "Clock domain crossings").
 
 Resets
 ------

@@ -25,7 +25,8 @@ Item               Name
 Level              ``bagley_dml``
 Clocks             ``core_clk`` 8.888 ns, ``fs_clk`` 10.0 ns, ``hclk`` 20.0 ns,
                    ``scan_clk`` 40.0 ns
-Modes              ``func``, ``shift``, ``capture``
+Modes              ``func``, ``shift``, ``capture``, and ``test_pins`` for
+                   timing alone
 Resets             ``core_rst_n``, ``fs_rst_n`` (asserted asynchronously,
                    released through a synchronizer in their own domain),
                    ``hresetn`` (AHB-Lite reset, used as delivered)
@@ -308,21 +309,24 @@ Mode       test_mode  scan_en  core flops           fs flops            hclk flo
 func       0          0        core_clk             fs_clk              hclk          0.30 / 0.05
 shift      1          1        scan_clk             scan_clk            scan_clk      1.0 / 0.05
 capture    1          0        two core_clk pulses  two fs_clk pulses   hclk pulses   0.30 / 0.05
+test_pins  free       free     core_clk             fs_clk              hclk          0.30 / 0.05
 =========  =========  =======  ===================  ==================  ============  ==========
 
-Uncertainty is given as setup / hold in ns.
+Uncertainty is given as setup / hold in ns. test_pins is not an operating
+mode. It exists so that the paths from the two test pins are timed, and is
+described under "Clock domain crossings".
 
 Each controller (``dml_occ``) is a clock gate on its functional clock, with
 its test enable tied low, followed by a clock mux whose select is test_mode
 AND scan_en from the pins. Case analysis on those two pins therefore stops the
-unselected clock in each mode. The gate's enable is computed by a few
-non-scan flops on the ungated functional clock. In functional mode the gate is
-open. When test_mode rises, a synchronizer closes the gate within three
-functional cycles, and only then may scan_en rise (with scan_clk low), so that
-the mux switches while both of its inputs are low. When scan_en falls in test
-mode (scan_clk stopped low), a synchronizer sees it and the gate opens for
-exactly two functional cycles, then stays closed until scan_en has risen and
-fallen again. Leaving test mode reverses the order.
+unselected clock in func, shift and capture. The gate's enable is computed by
+a few non-scan flops on the ungated functional clock. In functional mode the
+gate is open. When test_mode rises, a synchronizer closes the gate within
+three functional cycles, and only then may scan_en rise (with scan_clk low),
+so that the mux switches while both of its inputs are low. When scan_en falls
+in test mode (scan_clk stopped low), a synchronizer sees it and the gate opens
+for exactly two functional cycles, then stays closed until scan_en has risen
+and fallen again. Leaving test mode reverses the order.
 
 The hclk domain has a plain mux (``u_tmux_h``) with the same select. In
 capture its flops take the hclk pulses that the tester gives; the tester holds
@@ -366,6 +370,49 @@ The pin's path to the core side's synchronizer is bounded to half the core
 period, so that the synchronizer takes the reset no later than one edge after
 the pointer's synchronizers take the drop. A beat popped against such a value
 is then judged with the FIFO already closed.
+
+The test pins are asynchronous, and func, shift and capture hold them by case
+analysis, so those modes time none of their paths. A fourth timing mode,
+``test_pins``, leaves both pins free and bounds every path from them. It has
+the clocks, port delays and crossings of func, and holds scan_clk low, as the
+tester does whenever a test pin changes. Layout repairs in all four modes, and
+each pin gets a buffer at its port like every other input.
+
+==========  ====================================  ======================  ========
+From        To                                    Bound                   Hold
+==========  ====================================  ======================  ========
+test_mode   Each controller's test synchronizer   half the period:        cut
+                                                  4.444 ns (core),
+                                                  5.0 ns (fs)
+scan_en     Each controller's scan synchronizer   the period:             cut
+                                                  8.888 ns (core),
+                                                  10.0 ns (fs)
+Both        The select of each clock mux          13.0 ns                 no check
+Both        Every other endpoint: scan enables,   the period of the       cut
+            the functional gates' test enables,   endpoint's clock
+            the macros' scan hold, the reset
+            bypass
+==========  ====================================  ======================  ========
+
+The half period on test_mode comes from the tester's four-cycle wait
+(interface specification, "Test mode and the tester's order"). A controller's
+gate passes its last pulse at the third edge after test_mode reaches its
+synchronizer, so at most three periods after that arrival. The pulse is high
+for up to half a period more. If test_mode arrives within half a period of its
+pin, the last pulse ends within four cycles of the pin, before the tester
+raises scan_en, and the mux then switches between two low inputs however early
+scan_en reaches it. For example, at fs_clk with test_mode 5 ns after its pin,
+the last pulse rises by 35 ns and falls by 40 ns. The first gated layout had
+no such bound, and test_mode reached the fs controller 10.6 ns after its pin
+(run record "Release 2.0, clock gating").
+
+scan_en is held to a period at the synchronizers, so both capture pulses fall
+within the eight cycles that the tester holds scan_en low. The selects are
+held to the 13 ns that the interface gives the tester's program, which lies
+inside the hclk period that the tester waits after scan_en changes and the
+three functional cycles before the first capture pulse. Every other path is
+held to one period of the clock it reaches, well inside the scan_clk period
+that the tester waits after scan_en changes.
 
 In test mode each reset synchronizer passes its pin straight through, so no
 scan flop drives a reset, and a scan pattern cannot clear a domain in the
