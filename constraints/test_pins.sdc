@@ -94,13 +94,14 @@ set_max_delay 13.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}] \
 # Scan enables, the macros' scan hold and the reset bypass
 # Every other path from the pins ends in the domain that it switches: SCE of the scan flops and of the
 # functional clock gates, the bank macros' select through scan_hold, and the test bypass of each reset
-# synchronizer. scan_en changes only with scan_clk and hclk low, a scan_clk period before the next
-# shift edge and three functional cycles before the first capture pulse. test_mode changes only with
-# scan_en low, and its bypass then switches between two high resets. One period of the domain's clock
-# keeps all of them settled in time.
-set_max_delay 8.888 -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to [get_clocks core_clk]
+# synchronizer. scan_en changes only with scan_clk and hclk low, and the tester then waits a scan_clk
+# period before the next shift edge and an hclk period before the next hclk edge. A controller's first
+# capture pulse comes at least three of its cycles after scan_en reaches its synchronizer. test_mode
+# changes only with scan_en low, when its bypass switches between two high resets. So the functional
+# domains take three periods and the hclk domain one.
+set_max_delay 26.664 -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports {test_mode scan_en}] -to [get_clocks core_clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to [get_clocks fs_clk]
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to [get_clocks fs_clk]
 set_false_path -hold -from [get_ports {test_mode scan_en}] -to [get_clocks fs_clk]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to [get_clocks hclk]
 set_false_path -hold -from [get_ports {test_mode scan_en}] -to [get_clocks hclk]
