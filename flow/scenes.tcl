@@ -158,6 +158,14 @@ proc write_stage_report {file_name {drc_report ""}} {
     puts -nonewline $text
     set count 0
     regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $text -> count
+    # check_setup lists every data pin that only an asynchronous input reaches, since no clock times
+    # it early. Those that the input's set_max_delay times late are constrained, and are taken off.
+    set bounded [bounded_endpoints]
+    foreach line [split $text \n] {
+      if {[regexp {^\s+(\S+)$} $line -> pin] && [dict exists $bounded $pin]} {
+        incr count -1
+      }
+    }
     puts $file "unconstrained_endpoints $mode $count"
     puts $file "unmatched_constraints $mode $::unmatched($mode)"
   }
@@ -201,6 +209,18 @@ proc write_stage_report {file_name {drc_report ""}} {
     puts $file "antenna_violations [check_antennas]"
   }
   close $file
+}
+
+# Endpoints of the late paths from the asynchronous inputs in the current mode
+proc bounded_endpoints {} {
+  set found {}
+  foreach port $::bounded_ports {
+    foreach path [find_timing_paths -path_delay max -from [get_ports $port] -group_path_count 1000000 \
+                    -endpoint_path_count 1] {
+      dict set found [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+  return $found
 }
 
 proc read_text {file_name} {
