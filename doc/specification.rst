@@ -388,10 +388,10 @@ scan_en     Each controller's scan synchronizer   the period:             cut
                                                   8.888 ns (core),
                                                   10.0 ns (fs)
 Both        The select of each clock mux          13.0 ns                 no check
-Both        Every other endpoint: scan enables,   the period of the       cut
-            the functional gates' test enables,   endpoint's clock
-            the macros' scan hold, the reset
-            bypass
+Both        Every other endpoint: scan enables,   three periods:          cut
+            the functional gates' test enables,   26.664 ns (core),
+            the macros' scan hold, the reset      30.0 ns (fs); one
+            bypass                                period: 20.0 ns (hclk)
 ==========  ====================================  ======================  ========
 
 The half period on test_mode comes from the tester's four-cycle wait
@@ -410,9 +410,12 @@ scan_en is held to a period at the synchronizers, so both capture pulses fall
 within the eight cycles that the tester holds scan_en low. The selects are
 held to the 13 ns that the interface gives the tester's program, which lies
 inside the hclk period that the tester waits after scan_en changes and the
-three functional cycles before the first capture pulse. Every other path is
-held to one period of the clock it reaches, well inside the scan_clk period
-that the tester waits after scan_en changes.
+three functional cycles before the first capture pulse. The scan enables and
+the other endpoints in the functional domains must settle before a
+controller's first capture pulse, which comes at least three of its cycles
+after scan_en reaches its synchronizer, and before the first shift edge, a
+scan_clk period after the change. In the hclk domain the tester's wait is one
+hclk period.
 
 In test mode each reset synchronizer passes its pin straight through, so no
 scan flop drives a reset, and a scan pattern cannot clear a domain in the
