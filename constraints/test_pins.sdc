@@ -62,7 +62,7 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_c
 set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks hclk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports fs_rst_n] -to [get_clocks fs_clk]
 set_false_path -hold -from [get_ports fs_rst_n] -to [get_clocks fs_clk]
-set_max_delay 8.888 -ignore_clock_latency -from [get_ports fs_rst_n] -to [get_clocks core_clk]
+set_max_delay 4.444 -ignore_clock_latency -from [get_ports fs_rst_n] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports fs_rst_n] -to [get_clocks core_clk]
 
 # test_mode into the controllers
