@@ -103,37 +103,43 @@ puts [format "Floorplan: macro span %.2f um from x %.2f, gaps %.2f and %.2f um" 
   $span [lindex $column_lx 0] $gap $gap_middle]
 
 # Pins
-set groups {west {} east {} ahb {} middle {} scan_in {} scan_out {}}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  dict lappend groups [port_group [$bterm getName]] [$bterm getName]
-}
-lassign [ahb_region] ahb_lx ahb_ux
-lassign [middle_region] middle_lx middle_ux
-set_io_pin_constraint -pin_names [dict get $groups west] -region left:*
-set_io_pin_constraint -pin_names [dict get $groups east] -region right:*
-set_io_pin_constraint -pin_names [dict get $groups ahb] -region top:$ahb_lx-$ahb_ux
-set_io_pin_constraint -pin_names [dict get $groups middle] -region top:$middle_lx-$middle_ux
-
-# Scan pins until the chains are ordered: core chains over even strips of the core, the fs chain at
-# the west end and the hclk chain at the east end
-set used_north {}
-set openings [scan_openings]
-for {set chain 0} {$chain < $scan_chains_core + 2} {incr chain} {
-  if {$chain == $scan_chain_fs} {
-    set x $core_lx
-  } elseif {$chain == $scan_chain_hclk} {
-    set x $core_ux
-  } else {
-    set x [expr {$core_lx + ($chain + 0.5) * ($core_ux - $core_lx) / $scan_chains_core}]
+# Release 2.0 keeps release 1.3's pins: with a frozen outline DEF they are placed as it gives them,
+# and otherwise by group along the edges.
+if {$frozen_pins ne ""} {
+  puts "Floorplan: [place_frozen_pins $frozen_pins] pins as [file tail $frozen_pins] places them"
+} else {
+  set groups {west {} east {} ahb {} middle {} scan_in {} scan_out {}}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    dict lappend groups [port_group [$bterm getName]] [$bterm getName]
   }
-  lassign [scan_opening_near $x $openings] name lx ux
-  place_north_pin "scan_in\[$chain\]" [north_pin_place $lx $ux used_north]
-  place_north_pin "scan_out\[$chain\]" [north_pin_place $lx $ux used_north]
-}
+  lassign [ahb_region] ahb_lx ahb_ux
+  lassign [middle_region] middle_lx middle_ux
+  set_io_pin_constraint -pin_names [dict get $groups west] -region left:*
+  set_io_pin_constraint -pin_names [dict get $groups east] -region right:*
+  set_io_pin_constraint -pin_names [dict get $groups ahb] -region top:$ahb_lx-$ahb_ux
+  set_io_pin_constraint -pin_names [dict get $groups middle] -region top:$middle_lx-$middle_ux
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude bottom:* -corner_avoidance 20
+  # Scan pins until the chains are ordered: core chains over even strips of the core, the fs chain at
+  # the west end and the hclk chain at the east end
+  set used_north {}
+  set openings [scan_openings]
+  for {set chain 0} {$chain < $scan_chains_core + 2} {incr chain} {
+    if {$chain == $scan_chain_fs} {
+      set x $core_lx
+    } elseif {$chain == $scan_chain_hclk} {
+      set x $core_ux
+    } else {
+      set x [expr {$core_lx + ($chain + 0.5) * ($core_ux - $core_lx) / $scan_chains_core}]
+    }
+    lassign [scan_opening_near $x $openings] name lx ux
+    place_north_pin "scan_in\[$chain\]" [north_pin_place $lx $ux used_north]
+    place_north_pin "scan_out\[$chain\]" [north_pin_place $lx $ux used_north]
+  }
+
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -exclude bottom:* -corner_avoidance 20
+}
 
 # Taps, also in the short rows of the macro gaps
 tapcell -distance $tap_distance -tapcell_master $tap_master \

@@ -504,3 +504,47 @@ proc hold_back_early_leaves {window} {
     $latest $latest_name $held]
   return $held
 }
+
+# Signal pins exactly as a DEF of a released outline places them: each pin's shapes and placement
+# status, so that a new layout keeps the released pins. Returns the count placed; every signal port
+# must be found there.
+proc place_frozen_pins {def_file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set file [open $def_file]
+  set text [read $file]
+  close $file
+  set count 0
+  foreach entry [regexp -all -inline {\n    - [^;]*;} $text] {
+    if {[regexp {USE (POWER|GROUND)} $entry]} continue
+    if {![regexp {^\s*- (\S+)} $entry -> name]
+        || ![regexp {\+ (PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) N ;} $entry -> status x y]} {
+      error "$def_file: pin entry not understood: [string range $entry 0 80]"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "$def_file: pin $name is no port of the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set shapes 0
+    foreach {- layer x1 y1 x2 y2} [regexp -all -inline {LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $entry] {
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+      incr shapes
+    }
+    if {!$shapes} {
+      error "$def_file: pin $name has no shape"
+    }
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+    incr count
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} {
+      error "$def_file: no pin for port [$bterm getName]"
+    }
+  }
+  return $count
+}

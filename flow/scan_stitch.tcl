@@ -162,15 +162,17 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $file
 
-# Scan pins over the openings nearest the chains' ends
-set used_north {}
-set openings [scan_openings]
-foreach chain [lsort -integer [dict keys $chains]] {
-  set flops [lindex [dict get $chains $chain] 1]
-  foreach {port inst} [list scan_in [lindex $flops 0] scan_out [lindex $flops end]] {
-    set x [microns [lindex [inst_centre $inst] 0]]
-    lassign [scan_opening_near $x $openings] name lx ux
-    place_north_pin "$port\[$chain\]" [north_pin_place $lx $ux used_north]
+# Scan pins over the openings nearest the chains' ends, unless the pins are frozen
+if {$frozen_pins eq ""} {
+  set used_north {}
+  set openings [scan_openings]
+  foreach chain [lsort -integer [dict keys $chains]] {
+    set flops [lindex [dict get $chains $chain] 1]
+    foreach {port inst} [list scan_in [lindex $flops 0] scan_out [lindex $flops end]] {
+      set x [microns [lindex [inst_centre $inst] 0]]
+      lassign [scan_opening_near $x $openings] name lx ux
+      place_north_pin "$port\[$chain\]" [north_pin_place $lx $ux used_north]
+    }
   }
 }
 

@@ -61,6 +61,8 @@ set max_signal_layer met4
 set min_clock_layer met3
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+# Release 2.0 keeps release 1.3's outline and pins (FLOW_FROZEN_PINS= places them anew)
+set frozen_pins [flow_env FLOW_FROZEN_PINS $flow_root/signoff/start/release-1.3-outline.def]
 
 # Outline
 # Frozen at RTL freeze (doc/specification.rst, "Floorplan"): 4.5:1, with 402 rows, so that the frozen
