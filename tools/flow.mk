@@ -30,7 +30,7 @@ FLOW_COMMON = $(addprefix $(FLOW_ROOT)/flow/,settings.tcl procs.tcl)
 floorplan: $(FLOW_RESULTS)/1_floorplan.odb
 
 $(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_RESULTS)/views/$(SRAM_NAME).lef $(FLOW_COMMON) \
-    $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pdn.tcl scan_swap.tcl)
+    $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pdn.tcl scan_swap.tcl) $(FLOW_ROOT)/signoff/start/release-1.3-outline.def
 	mkdir -p $(FLOW_RESULTS)/logs
 	$(FLOW_ENV) $(LAYPNR) -exit -no_init -log $(FLOW_RESULTS)/logs/1_floorplan.log $(FLOW_ROOT)/flow/floorplan.tcl
 
