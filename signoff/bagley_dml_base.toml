@@ -250,16 +250,16 @@ reason = "in test mode every reset synchronizer passes its pin straight through,
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["test_mode", "scan_en"]
-to = ["u_occ_core.u_test_sync.stage_first", "u_occ_core.u_scan_sync.stage_first", "u_occ_fs.u_test_sync.stage_first", "u_occ_fs.u_scan_sync.stage_first"]
+from = ["test_mode"]
+to = ["u_occ_core.u_test_sync.stage_first", "u_occ_fs.u_test_sync.stage_first"]
 modes = ["test_pins"]
-reason = "test pins into each controller's two-flop synchronizers on its ungated functional clock"
+reason = "test_mode into each controller's two-flop synchronizer on its ungated functional clock"
 
 [[crossing]]
 scheme = "other"
-from = ["test_mode", "scan_en"]
+from = ["test_mode"]
 modes = ["test_pins"]
-reason = "the scan enables, the clock gates' test enables, the macros' scan hold, the clock muxes' selects and the reset bypass change only in the tester's order (Interface, \"Test mode and the tester's order\"), while the clocks that they switch are stopped low or the controllers' gates are closed; the test_pins mode bounds each path within the tester's waits"
+reason = "test_mode reaches the registers of every domain through the test bypass of their reset synchronizers; it changes only with scan_en low and every reset held high (Interface, \"Test mode and the tester's order\"), so the bypass switches between two high levels, and the test_pins mode bounds each path within the tester's waits"
 
 # Scan
 
