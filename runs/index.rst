@@ -40,6 +40,7 @@ Gated, first                global route    +0.130     0           +0.10  8     
 Gated, 59% plan (fp)        ECO             -1.365     -2.73       +0.10  0         0    96,856 cells at global route
 Gated, clocks held          global route    +0.292     0           +0.10  77        -    west mouth, step taken out
 Gated, head 23c1b04         ECO             -2.326     -57.65      +0.10  17        0    congestion allowed, 103.77 mW
+Test pins, layout 4         ECO             -0.576     -4.43       +0.10  0         0    96,986 cells at detailed route
 ==========================  ==============  =========  ==========  =====  ========  ===  ============================
 
 WNS and TNS are func core_clk at ss: with 3.8 ns of ideal clock latency up
@@ -57,6 +58,7 @@ release-1.2.rst, eco-2.rst for release 1.3's metal-only fix,
 release-1.3.rst, power-1.3.rst for release 1.3's power by unit and
 kind, the reason for release 2.0's clock gating, and gating.rst for release
 2.0's gated RTL and its first layouts (WNS of the gated rows is after the
-tree on placement parasitics until the routed stage). The record "Power of
-the gated design, development layout" gives the head's layout in the
-workload by unit and kind, and the supply step when the gates open.
+tree on placement parasitics until the routed stage), and test-pins.rst for
+the timing mode of test_mode and scan_en. The record "Power of the gated
+design, development layout" gives the head's layout in the workload by unit
+and kind, and the supply step when the gates open.
