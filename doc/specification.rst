@@ -378,33 +378,44 @@ the clocks, port delays and crossings of func, and holds scan_clk low, as the
 tester does whenever a test pin changes. Layout repairs in all four modes, and
 each pin gets a buffer at its port like every other input.
 
-==========  ====================================  ======================  ========
-From        To                                    Bound                   Hold
-==========  ====================================  ======================  ========
-test_mode   Each controller's test synchronizer   half the period:        cut
-                                                  4.444 ns (core),
-                                                  5.0 ns (fs)
+==========  ====================================  ======================  ==============
+From        To                                    Late bound              Early bound
+==========  ====================================  ======================  ==============
+test_mode   The core controller's test            3.844 ns                cut
+            synchronizer
+test_mode   The fs controller's test              5.9 ns                  cut
+            synchronizer
 scan_en     Each controller's scan synchronizer   the period:             cut
                                                   8.888 ns (core),
                                                   10.0 ns (fs)
-Both        The select of each clock mux          13.0 ns                 no check
+Both        The select of each clock mux          13.0 ns                 none
+scan_en     The fs controller's select            13.0 ns                 1.5 ns
 Both        Every other endpoint: scan enables,   three periods:          cut
             the functional gates' test enables,   26.664 ns (core),
             the macros' scan hold, the reset      30.0 ns (fs); one
             bypass                                period: 20.0 ns (hclk)
-==========  ====================================  ======================  ========
+==========  ====================================  ======================  ==============
 
-The half period on test_mode comes from the tester's four-cycle wait
-(interface specification, "Test mode and the tester's order"). A controller's
-gate passes its last pulse at the third edge after test_mode reaches its
-synchronizer, so at most three periods after that arrival. The pulse is high
-for up to half a period more. If test_mode arrives within half a period of its
-pin, the last pulse ends within four cycles of the pin, before the tester
-raises scan_en, and the mux then switches between two low inputs however early
-scan_en reaches it. For example, at fs_clk with test_mode 5 ns after its pin,
-the last pulse rises by 35 ns and falls by 40 ns. The first gated layout had
-no such bound, and test_mode reached the fs controller 10.6 ns after its pin
-(run record "Release 2.0, clock gating").
+The bounds on test_mode come from the tester's four-cycle wait (interface
+specification, "Test mode and the tester's order"). A controller's gate passes
+its last pulse at the third edge after test_mode reaches its synchronizer, so
+at most three periods after that arrival, and the pulse is high for up to half
+a period more. It must end before scan_en, raised four cycles after test_mode,
+switches the mux. So test_mode's latest arrival at the synchronizer, less
+scan_en's earliest arrival at the mux's select, is held under half a period
+less 0.6 ns, which the gate and the mux take beyond the synchronizer's own
+clock. The core controller stands by the pins and gives all of it to test_mode
+(3.844 ns). The fs controller stands at the west end, 3.3 mm from the pins,
+where test_mode takes 5 to 6 ns at ss, so scan_en is held to 1.5 ns or more at
+the fs select and test_mode may take 5.9 ns. For example, with test_mode at
+the fs synchronizer 5.9 ns after its pin, the last fs pulse reaches the mux by
+36.5 ns and ends by 41.5 ns, and scan_en, raised at 40 ns, reaches the select
+no sooner than 41.5 ns. A floor of 2.0 ns took three delay cells on one
+layout, which at ss pushed the select past its 13 ns (run record "Test pins in
+a timing mode of their own"). The late bounds are checked at the slow corner
+and the early one at the fast corner, which only adds margin. The first gated
+layout had no such bounds, and test_mode reached the fs controller 10.6 ns
+after its pin (run record "Release 2.0, clock gating").
 
 scan_en is held to a period at the synchronizers, so both capture pulses fall
 within the eight cycles that the tester holds scan_en low. The selects are
