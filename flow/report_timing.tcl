@@ -50,8 +50,8 @@ proc worst_endpoints {clock scenes count} {
   return [lrange [lsort -real -index 0 $ends] 0 $count-1]
 }
 
-# Worst and total negative slack of the late paths from an input port, its endpoints and the worst
-# of them; empty where the port is held or reaches nothing timed
+# Worst and total negative slack of the late paths from an input port, with its endpoint count and
+# worst endpoint, or nothing where the port is held or reaches nothing timed
 proc port_slack {port scenes} {
   set worst {}
   set endpoint {}

@@ -296,7 +296,7 @@ proc scan_enable_network {} {
   return [list $nets $buffers]
 }
 
-# Scan enables that the network above leaves out; the spares keep theirs tied low
+# Scan enables that the network above leaves out, apart from the spares, whose enables are tied low
 proc scan_enables_missed {} {
   set block [ord::get_db_block]
   set reached {}
