@@ -392,7 +392,7 @@ Both        The select of each clock mux          13.0 ns                 none
 scan_en     The fs controller's select            13.0 ns                 1.5 ns
 Both        Every other endpoint: scan enables,   three periods:          cut
             the functional gates' test enables,   26.664 ns (core),
-            the macros' scan hold, the reset      30.0 ns (fs); one
+            the macros' scan hold, the reset      30.0 ns (fs), one
             bypass                                period: 20.0 ns (hclk)
 ==========  ====================================  ======================  ==============
 

@@ -259,7 +259,7 @@ reason = "test_mode into each controller's two-flop synchronizer on its ungated 
 scheme = "other"
 from = ["test_mode"]
 modes = ["test_pins"]
-reason = "test_mode reaches the registers of every domain through the test bypass of their reset synchronizers; it changes only with scan_en low and every reset held high (Interface, \"Test mode and the tester's order\"), so the bypass switches between two high levels, and the test_pins mode bounds each path within the tester's waits"
+reason = "test_mode reaches the registers of every domain through the test bypass of their reset synchronizers. It changes only with scan_en low and every reset held high (Interface, \"Test mode and the tester's order\"), so the bypass switches between two high levels, and the test_pins mode bounds each path within the tester's waits"
 
 # Scan
 
