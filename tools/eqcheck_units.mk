@@ -9,6 +9,12 @@ PDK_ROOT ?= /opt/pdk
 # The commit that holds the folded sources, without clock gates
 EQUNIT_FOLDED ?= 124c716
 EQUNIT_DIR ?= build/equivalence_units
+
+# The head's two mends of the ingest and the accumulator, applied to a copy of the folded sources, so
+# that those units' proofs judge the clock gates alone
+EQUNIT_MENDS ?= tests/equivalence/release_1_3_mends.patch
+EQUNIT_SOURCES := $(EQUNIT_DIR)/folded
+
 EQUNIT_THREADS ?= 4
 EQUNIT_WALL ?= 900
 EQUNIT_MEMORY ?= 8
@@ -93,15 +99,21 @@ units-equivalence:
 	  $(MAKE) -f tools/eqcheck_units.mk unit-equivalence-$$unit || status=1; done; \
 	cat $(addsuffix /run/result.txt,$(addprefix $(EQUNIT_DIR)/,$(EQUNIT_NAMES))); exit $$status
 
-$(addprefix unit-equivalence-,$(EQUNIT_NAMES)): unit-equivalence-%:
+$(EQUNIT_SOURCES)/.written: $(EQUNIT_MENDS) tools/eqcheck_units.mk
+	rm -rf $(EQUNIT_SOURCES) && mkdir -p $(EQUNIT_SOURCES)
+	git archive --format=tar $(EQUNIT_FOLDED) rtl | tar -x -C $(EQUNIT_SOURCES)
+	patch -d $(EQUNIT_SOURCES) -p1 --forward --no-backup-if-mismatch --reject-file=- < $(EQUNIT_MENDS)
+	touch $@
+
+$(addprefix unit-equivalence-,$(EQUNIT_NAMES)): unit-equivalence-%: $(EQUNIT_SOURCES)/.written
 	@set -e; \
 	unit=$*; dir="$$(mkdir -p $(EQUNIT_DIR)/$$unit && cd $(EQUNIT_DIR)/$$unit && pwd -P)"; \
 	rm -rf "$$dir/golden" "$$dir/synth" "$$dir/reference" "$$dir/run"; \
 	mkdir -p "$$dir/golden" "$$dir/synth" "$$dir/reference" "$$dir/run/in"; \
 	for file in $($*_GOLDEN); do \
-	  git show $(EQUNIT_FOLDED):rtl/$$file | $(EQUNIT_PORTS) > "$$dir/golden/$$file"; done; \
+	  $(EQUNIT_PORTS) $(EQUNIT_SOURCES)/rtl/$$file > "$$dir/golden/$$file"; done; \
 	$(if $($*_PREPARE),$($*_PREPARE);) \
-	echo "unit $$unit: reference of the folded sources at $(EQUNIT_FOLDED)"; \
+	echo "unit $$unit: reference of the folded sources at $(EQUNIT_FOLDED) with $(EQUNIT_MENDS)"; \
 	$(GATESYN) ref --top $($*_TOP) $($*_FLAGS) $(addprefix --lib ,$(or $($*_LIBERTY),$(EQUNIT_LIBERTY))) --threads $(EQUNIT_THREADS) \
 	  --findings "$$dir/reference/ref.v.findings" -o "$$dir/reference/ref.v" \
 	  $(addprefix "$$dir/golden/,$(addsuffix ",$($*_GOLDEN))) $($*_OBSERVER) \
