@@ -686,6 +686,7 @@ estimate_parasitics -placement
 
 # Early leaf drivers held back (procs.tcl), on placement estimates here and again at global route
 if {[hold_back_early_leaves $hold_back_window]} {
+  global_connect
   detailed_placement
   estimate_parasitics -placement
 }

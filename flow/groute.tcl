@@ -23,7 +23,8 @@ set prefix $results_dir/4_groute
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations $groute_iterations -congestion_report_file $prefix.congestion.rpt -verbose
+# The first route is kept with a few tracks of overflow, since repair routes its nets again
+global_route -congestion_iterations $groute_iterations -congestion_report_file $prefix.congestion.rpt -allow_congestion -verbose
 
 # Overflow by layer from the gcells, blockages counted as usage
 proc write_overflow {file_name} {

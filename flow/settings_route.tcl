@@ -80,6 +80,7 @@ set setup_margin_eco 0.1
 # Share of the slew limit kept in hand by the ECO's repair, against the small differences between
 # the flow's extraction and sign-off's
 set eco_slew_margin 5
+set eco_rounds [flow_env FLOW_ECO_ROUNDS 2]
 
 # Global routing
 # No layer is derated: the router already counts the straps, the macros' blockages and the cells'
@@ -116,3 +117,8 @@ set view_rc_rules [dict create \
 # latest less the window by at least the buffer's figure (ns, derated, at ss)
 set hold_back_window [flow_env FLOW_HOLD_BACK_WINDOW 0.38]
 set hold_back_buffers {sky130_fd_sc_hd__clkdlybuf4s15_1 0.2 sky130_fd_sc_hd__clkdlybuf4s25_1 0.35}
+
+# Port registers clocked apart from the mean on purpose, as signoff/bagley_dml_base.toml lists them
+# under [[timing.offset]]: a clock gate's latch takes its enable at the gate's own clock pin, a level
+# ahead of the registers that it clocks, and the output's two gates read out_ready.
+set port_register_offsets {u_out.u_gate_output.u_cell*/CLK u_out.u_gate_prefetch.u_cell*/CLK}
