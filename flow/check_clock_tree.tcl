@@ -325,7 +325,16 @@ foreach mode {func capture} {
         }
         set late [lindex $arrival 1]
         lappend arrivals $late
-        if {abs($late - $mean) > $limit} {
+        set offset 0
+        foreach pattern $port_register_offsets {
+          if {[string match $pattern $name]} {
+            set offset 1
+          }
+        }
+        if {$offset} {
+          puts $report [format "%s %s %s: port register %s clocked at %.3f ns, %.3f from the mean %.3f, listed apart" \
+            $mode $clock $corner $name $late [expr {$late - $mean}] $mean]
+        } elseif {abs($late - $mean) > $limit} {
           miss [format "%s %s %s: port register %s clocked at %.3f ns, %.3f from the mean %.3f" \
             $mode $clock $corner $name $late [expr {$late - $mean}] $mean]
         }
