@@ -89,11 +89,13 @@ spares-plan-check: $(FLOW_RESULTS)/final.def
 handoff: views
 
 # The layout from a clean checkout to GDS with the project's own checks, then the whole sign-off run.
+# Release 1.3's layouts come first: sign-off's frozen group compares the outline and pins with its
+# final DEF.
 # The queue records the memory in use in build/signoff/queue/memory.txt.
 SIGNOFF_QUEUE = $(PYTHON) flow/signoff_queue.py --logs build/signoff/queue --signoff $(SIGNOFF) --make "$(MAKE)"
 signoff:
 	$(SIGNOFF_QUEUE) \
-	  --step "gds check-floorplan check-floorplan-routed check-clock-tree-routed check-route equivalence route-sdf xprop scan-sim pulse-netlist:$(CONFIG)"
+	  --step "release-1.3-layouts gds check-floorplan check-floorplan-routed check-clock-tree-routed check-route equivalence route-sdf xprop scan-sim pulse-netlist:$(CONFIG)"
 
 # The released layouts are built from their release commits. Release 1.3's chain (release 1.0's
 # layout, its ECO, the spare islands and the metal-only fix) is taken from the release commit's

@@ -7,10 +7,12 @@ def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 # Release 2.0 is a new layout of release 1.3's function: the outline, ports, pins and pin order stay
-# as released. The start holds release 1.3's outline and pins alone (make release-1.3-layouts writes
-# it again from release 1.3's rebuilt layout and compares).
+# as released. The start is release 1.3's final DEF as make release-1.3-layouts rebuilds it from the
+# release commit and checks its digest; the check reads a start with its cells, and only the four
+# items below are compared. The floorplan places the pins from signoff/start/release-1.3-outline.def,
+# which the same target writes again from that DEF and compares.
 [frozen]
-start = "signoff/start/release-1.3-outline.def"
+start = "build/release-1.3/build/eco2/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # The specification's power plan ("Clock gating"): at most 160 mW in the workload at the power corner
