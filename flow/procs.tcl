@@ -460,8 +460,14 @@ proc hold_back_early_leaves {window} {
   if {![llength $arrivals]} {
     error "no leaf driver arrivals read"
   }
-  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 1 }]]
-  set latest_name [[lindex [lsearch -inline -real -index 1 $arrivals $latest] 0] getName]
+  set latest -1.0
+  set latest_name ""
+  foreach entry $arrivals {
+    if {[lindex $entry 1] > $latest} {
+      set latest [lindex $entry 1]
+      set latest_name [[lindex $entry 0] getName]
+    }
+  }
   set held 0
   foreach entry $arrivals {
     lassign $entry inst late
