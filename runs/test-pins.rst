@@ -112,7 +112,15 @@ stage's check passes on it with the two test_pins rows in signoff/pending.
 On layout 4, sign-off's crossings check passes (17 of 17 items, test_mode
 into both test synchronizers verified), and its early check passes sdc,
 constrained and exceptions on the placed layout (75 exceptions, each matching
-paths).
+paths). Its slack group (``--only slack``) agrees with the flow. test_pins
+misses setup at ss on 13 endpoints, func's 12 and test_mode into the fs
+synchronizer, and passes every other item, hold at ff included:
+
+.. code-block:: text
+
+   setup/test_pins/ss_100C_1v60 fail -0.5793 ns ... 13 of 61570 endpoints miss, by 4.547 ns in all
+   test_mode to u_occ_fs.u_test_sync.stage_first   5.8640 ns against 5.9000 - 0.1879 setup, -0.1519 ns
+   hold/test_pins/ff_n40C_1v95  pass 0.095438 ns
 
 Open
 ----
