@@ -206,8 +206,104 @@ Routed netlist's proof
 The proof of the fp layout's final netlist against the RTL gave no answer
 within its 900 s budget, with the gates as cells and their copies allowed
 (879 s; 2,614 registers without a partner, the gates' copies among them),
-and again with the gates read as enables (900 s). CI runs the same proof,
-and its miss stands in signoff/pending as equivalence_routed.
+and again with the gates read as enables (900 s).
+
+The 2,614 are the 2,047 copies that the clock tree makes of the gates, the
+545 registers of the 109 spare islands (four flip-flops and a gate each) and
+22 bits of the RTL's registers that the netlist does not keep. Against the
+RTL the registers are matched by behaviour, and the checker takes a copy as
+a clone of its gate only where registers are paired one to one by name.
+Naming the resets (four ticks) or letting one tick pass after power-up did
+not help: both still ended without an answer after 486 s and 600 s. A copy
+differs from its gate only by its clock pin's place in the tree and by
+buffers on its enable and test enable, and layout keeps every register of
+synthesis under its own name.
+
+The proof of the routed netlist therefore runs in two steps: the
+synthesized netlist against the RTL, as before, and the routed netlist
+against the synthesized one, register by register, with each copy paired as
+a clone of its gate. The tools' README ("Routed netlist") gives the job and
+its verdict. Both runs were made on the netlists of c28f736 (the fp layout),
+the RTL taken from a work tree of that commit, at 4 threads:
+
+==============================  ==========================  ==========================
+Figure                          Before, against the RTL     Through synthesis
+==============================  ==========================  ==========================
+Answer                          no answer (exit 2)          equal (exit 0)
+Wall time                       879 s, budget 900 s         28 s, then 2 s
+Registers paired                none one to one             18,910 by name, 2,047
+                                                            copies as clones
+Registers left without partner  2,614                       545, the spare cells
+Points compared                 -                           41,039
+==============================  ==========================  ==========================
+
+Two planted faults were rejected (``make equivalence-faulty``). A register of
+the AHB read data (u_ahb.hrdata[0]) fed from its neighbour's output in the
+synthesized netlist gave not equal against the RTL (exit 1, 83 s). A copy of
+u_accum.u_gate_bus_acc fed from u_accum.u_gate_bus_read's enable in the
+routed netlist gave no answer (exit 2, 4 s), with the two bus_acc_term
+registers behind that copy as the points that differ and the copy as the
+suspect. The second step cannot answer not equal, because with copies the
+registers do not pair one to one, and it proves a difference only with a
+trace. Only an equal answer passes, so the fault still fails the target.
+
+The new routed netlist of the head (with the tree's core_leaf buffers and
+its hold_back delay buffers) has not been proved yet. The step through
+synthesis needs the routed netlist to come from the synthesized netlist in
+build/synth, as it does in CI.
+
+Unit proofs after the ingest and accumulator mends
+--------------------------------------------------
+
+The ingest's FIFO reset (7418300) and the accumulator's band end (0de71fe)
+changed both units after the proofs above, so the ingest and accumulator
+proofs answered not equal against release 1.3's units (exit 1, at px_valid
+and at accumulating). Release 1.3's sources now take the same two mends
+from ``tests/equivalence/release_1_3_mends.patch`` before the reference is
+written, in the unit proofs and in the whole-design proof, so that they
+judge the gating alone. Runs on the head, at 4 threads:
+
+======================================================  ====  =======  ============================
+Proof                                                   Exit  Wall     Verdict
+======================================================  ====  =======  ============================
+Bank slice, the macro wrapper as a box                  0     1 s      equivalent
+Ingest                                                  0     4 s      equivalent
+Accumulator, with the register file's stage and token   0     16 s     equivalent
+Macro wrapper with a 32-word model of port 0            0     10 s     equivalent
+Synthesized netlist against the head's RTL              0     27 s     equivalent
+Whole design, synthesized netlist against release       1     79 s     not equal at the macros'
+1.3's RTL with the mends                                               clk0 pins, as before
+======================================================  ====  =======  ============================
+
+The 512-word macro wrapper, the readout, the output FIFO and the register
+file were not run again, since the mends touch none of them.
+
+The CORDIC and the register file with the unwrapper still give no answer.
+Their gated stages hold their last word between valids, so each stage
+equals release 1.3's only while its valid is set, and the checker has to
+find that relation for every stage. The trials on the CORDIC, each with a
+budget of 600 or 900 s:
+
+=================================================  ====  =======  =====================================
+Trial                                              Exit  Wall     Answer
+=================================================  ====  =======  =====================================
+As committed                                       2     388 s    no relation found in its share
+Magnitude alone (phase tied to 0 on both sides)    2     273 s    no relation found, search ended
+Phase alone (magnitude tied to 0)                  2     551 s    no relation found in its share
+14 ticks unseen after power-up, no reset           2     316 s    no relation found
+Release 1.3's side fed a word held between         2     590 s    no relation found in its share
+valids, every stage open in reset
+=================================================  ====  =======  =====================================
+
+The last trial was meant to make every stage register equal to its partner
+outright. It does not: the input register then equals release 1.3's only
+through a multiplexer of two registers, and each later stage equals it only
+if its input has not moved since the last valid, which is the same relation
+again. The register file with the unwrapper and in_valid held low
+(config_path_idle) gave no answer after 709 s of a 900 s budget with
+registers without a reset fixed at power-up, against 738 s with them chosen
+after the reset in the earlier session. Both blocks rest on the lane and
+lockstep benches.
 
 Open items
 ----------
@@ -218,8 +314,9 @@ Open items
   registers' mean; the tree builder's buffer behind each original gate
   (pending).
 - The proofs: the whole design against release 1.3 (not equal at the macros'
-  clk0 pins by construction), the CORDIC and the unwrapper against release
-  1.3, and the routed netlist against the RTL (no answer) (pending).
+  clk0 pins by construction), and the CORDIC and the unwrapper against
+  release 1.3 (no answer) (pending). The routed netlist is proved through
+  the synthesized one on the fp layout, and not yet on the head's layout.
 - Mutants: the group passes, with survivors that need better tests: the
   accumulator's skid register gate with its enable inverted, a bank's
   acc_hit stuck at 1 in the loop's address, another slice's read valid
@@ -242,7 +339,9 @@ Open items
   the Liberty model's fs_clk minimum period is not yet reported.
 - The register file's gate enables are three levels deep, and the
   unwrapper's arrival gate takes in_valid over a long wire.
-- CI now runs the proof to its budget: a fresh clone of 61d630b ran
-  ``.ci/run`` in 32 min 10 s (the proof 849 s, undecided and listed), over
-  the 30 minutes that CI is held to. Its layout equals the fp layout's
-  figures (-1.365 ns on the same two endpoints, listed).
+- CI ran the proof to its budget: a fresh clone of 61d630b ran ``.ci/run``
+  in 32 min 10 s (the proof 849 s, undecided and listed), over the 30
+  minutes that CI is held to. Its layout equals the fp layout's figures
+  (-1.365 ns on the same two endpoints, listed). The proof through synthesis
+  takes about 30 s on that layout, which should bring CI to about 19 minutes;
+  a CI run has not been made since.
