@@ -120,7 +120,14 @@ foreach inst [$block getInsts] {
   set loads {}
   foreach iterm [$gated getITerms] {
     if {![$iterm isInputSignal]} continue
-    lappend loads [list $iterm {*}[inst_centre [$iterm getInst]]]
+    # A macro's clock pin counts where it stands: at the macro's centre the gate was legalized
+    # beside the macro far from the pin, and its net took 0.27 pF (0.35 ns of wire) once routed.
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lappend loads [list $iterm $pin_x $pin_y]
+    } else {
+      lappend loads [list $iterm {*}[inst_centre [$iterm getInst]]]
+    }
   }
   if {![llength $loads]} continue
   set clusters [split_by_span $loads $gate_leaf_limit $gate_leaf_span]
