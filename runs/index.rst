@@ -41,6 +41,7 @@ Gated, 59% plan (fp)        ECO             -1.365     -2.73       +0.10  0     
 Gated, clocks held          global route    +0.292     0           +0.10  77        -    west mouth, step taken out
 Gated, head 23c1b04         ECO             -2.326     -57.65      +0.10  17        0    congestion allowed, 103.77 mW
 Test pins, layout 4         ECO             -0.576     -4.43       +0.10  0         0    96,986 cells at detailed route
+Head, five faults mended    ECO             +0.189     0           +0.10  1         0    frozen pins, 97,898 cells at groute
 ==========================  ==============  =========  ==========  =====  ========  ===  ============================
 
 WNS and TNS are func core_clk at ss: with 3.8 ns of ideal clock latency up
@@ -59,6 +60,8 @@ release-1.3.rst, power-1.3.rst for release 1.3's power by unit and
 kind, the reason for release 2.0's clock gating, and gating.rst for release
 2.0's gated RTL and its first layouts (WNS of the gated rows is after the
 tree on placement parasitics until the routed stage), and test-pins.rst for
-the timing mode of test_mode and scan_en. The record "Power of the gated
+the timing mode of test_mode and scan_en, and faults-2.0.rst for the five
+faults of the head mended after the RTL freeze and the layout that takes
+them. The record "Power of the gated
 design, development layout" gives the head's layout in the workload by unit
 and kind, and the supply step when the gates open.
