@@ -197,7 +197,11 @@ Routed netlist against the RTL         equal (26 s against the synthesized netli
                                        proof, 3 s register by register)
 =====================================  ==================================================
 
-The own clock-tree check on the routed layout also finds the scan_en
+The own checks on the routed layout: the floorplan check passes (59.7%
+utilization of cells and taps, worst window 80.4% at the east end), scan
+shift through all 16 chains passes, the pulse simulation of the routed
+netlist passes at ss and ff, and the four-state reset simulation passes
+(6 of 6). The own clock-tree check on the routed layout also finds the scan_en
 network's slew at 1.825 ns at one buffer input against 1.5 ns, which is
 listed. The output's two clock gates stand about 0.5 ns before the port
 registers' mean, as a gate's latch must, and are listed under
