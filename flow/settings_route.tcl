@@ -118,7 +118,7 @@ set view_rc_rules [dict create \
 set hold_back_window [flow_env FLOW_HOLD_BACK_WINDOW 0.38]
 set hold_back_buffers {sky130_fd_sc_hd__clkdlybuf4s15_1 0.2 sky130_fd_sc_hd__clkdlybuf4s25_1 0.35}
 
-# Port registers clocked apart from the mean on purpose, as signoff/bagley_dml_base.toml lists them
-# under [[timing.offset]]: a clock gate's latch takes its enable at the gate's own clock pin, a level
-# ahead of the registers that it clocks, and the output's two gates read out_ready.
+# Clock gates on port paths, which the check lists apart from the port registers: a gate's latch takes
+# its enable at the gate's own clock pin, a level ahead of the registers that it clocks, and the
+# output's two gates read out_ready. Sign-off counts flops alone as port registers.
 set port_register_offsets {u_out.u_gate_output.u_cell*/CLK u_out.u_gate_prefetch.u_cell*/CLK}

@@ -193,11 +193,6 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 name = ["u_bank_*addr0", "u_bank_*wmask0", "u_bank_*addr1"]
 reason = "the bank macro's view limits address and mask slew to 0.04 ns, which no cell meets at the slow corner; its tables do not change with slew. The layout repairs them to the 0.5 ns that the view gives its other inputs, and the SDC holds data nets to 1.5 ns"
 
-# Port registers clocked apart
-[[timing.offset]]
-name = ["u_out.u_gate_output.u_cell*", "u_out.u_gate_prefetch.u_cell*"]
-reason = "the output's two clock gates take out_ready into their latches at their own clock pins, one level of the tree ahead of the registers that they clock, so they stand about 0.5 ns before the port registers' mean by construction; the out_ready paths into them are timed with that arrival"
-
 # Inputs that nothing reads
 [[allow]]
 what = "unread_input"
