@@ -206,3 +206,43 @@ network's slew at 1.825 ns at one buffer input against 1.5 ns, which is
 listed. The output's two clock gates stand about 0.5 ns before the port
 registers' mean, as a gate's latch must, and are listed under
 [[timing.offset]] with that reason.
+
+Sign-off run
+------------
+
+``signoff run signoff/bagley_dml.toml -j 8`` on the head's layout, built from this
+commit's sources (26 December 2026, 08:18 to 09:05 UTC), ended SIGNOFF FAIL:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 579 s
+   PASS  slack        93 of 93 items passed, 765 s
+   PASS  power        5 of 5 items passed, 1791 s
+   PASS  ir           2 of 2 items passed, 2427 s
+   PASS  gatesim      24 of 24 items passed, 2810 s
+   PASS  goals        3 of 3 items passed, 0 s
+   ERROR rtl          0 of 1 items passed, 344 s
+   ERROR clocks       0 of 1 items passed, 720 s
+   FAIL  electrical   21 of 37 items passed, 735 s
+   FAIL  drc          3 of 4 items passed, 2787 s
+   FAIL  record       9 of 16 items passed, 0 s
+   SIGNOFF FAIL bagley_dml (not signed off): 26 passed; failed: rtl, drc,
+   clocks, electrical, record; not applicable: rebuilt, levels, faults
+
+Its figures: power_mw 103.06 (goal at most 160), setup_slack_ns 0.2125,
+and release 1.3's ports, pins, pin order and outline unchanged in the frozen
+group. The clocks group stopped on a [[timing.offset]] entry for the output's
+clock gates, which matched no register since sign-off counts flops alone;
+the entry was taken out, and ``--only clocks`` then failed on the clock
+pins' slew at tt (282.05 ps at ``u_out.mem[51][31]``, 3,391 of 18,626 pins
+over 150 ps). Each miss stands in signoff/pending with its figure:
+
+- rtl: the check's reader makes the ingest FIFO's 16 rows, each written on
+  its own gated clock, one memory cell that it does not map.
+- clocks: a gate copy drives up to 16 registers within 100 um with an
+  sdlclkp_4, whose edge at tt is slower than release 1.3's clkbuf_8 leaves.
+- electrical: four slew pins (1.919 ns at an antenna repair buffer and
+  1.749 ns on the scan_en network) and two capacitance pins, one a macro
+  output.
+- drc: two ct.1_b shapes at (1309.97, 502.10).
+- record: the figures differ from release 1.3's row, as they must.
