@@ -207,6 +207,13 @@ listed. The output's two clock gates stand about 0.5 ns before the port
 registers' mean, as a gate's latch must, and are listed under
 [[timing.offset]] with that reason.
 
+.. image:: head-routed.png
+   :width: 100%
+
+The routed layout of the head (``make route-picture``): the west end holds
+the ingest, the east end the output and the registers, the channel the
+trunk and the unwrapper.
+
 Sign-off run
 ------------
 
