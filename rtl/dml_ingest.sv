@@ -33,7 +33,7 @@ module dml_ingest import dml_pkg::*; (
   localparam int LAST_PASS = PASSES - 1;
 
   // fs side
-  logic [WORD_BITS-1:0]    mem [DEPTH];
+  logic [DEPTH-1:0][WORD_BITS-1:0] mem;
   logic [POINTER_BITS-1:0] write_binary;
   logic [POINTER_BITS-1:0] write_binary_next;
   logic [POINTER_BITS-1:0] write_gray;

@@ -22,7 +22,7 @@ module dml_out import dml_pkg::*; (
   localparam int POINTER_BITS = $clog2(STORE_DEPTH);
   localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
 
-  logic [31:0]             mem [STORE_DEPTH];
+  logic [STORE_DEPTH-1:0][31:0] mem;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   stored;
