@@ -5,17 +5,23 @@ import sys
 
 import pya
 
+
+# KLayout ends a script with status 0 on sys.exit("text"): a failure prints its reason and exits 1
+def fail(text):
+    print(text, file=sys.stderr)
+    sys.exit(1)
+
 names = {}
 for key in ("gds", "top", "out"):
     if key not in globals():
-        sys.exit(f"gds_check: -rd {key}= missing")
+        fail(f"gds_check: -rd {key}= missing")
     names[key] = globals()[key]
 
 layout = pya.Layout()
 layout.read(names["gds"])
 tops = [cell.name for cell in layout.top_cells()]
 if tops != [names["top"]]:
-    sys.exit(f"gds_check: top cells are {tops}, not {names['top']} alone")
+    fail(f"gds_check: top cells are {tops}, not {names['top']} alone")
 
 top = layout.cell(names["top"])
 box = top.dbbox()

@@ -7,10 +7,16 @@ import sys
 
 import pya
 
+
+# KLayout ends a script with status 0 on sys.exit("text"): a failure prints its reason and exits 1
+def fail(text):
+    print(text, file=sys.stderr)
+    sys.exit(1)
+
 names = {}
 for key in ("def", "out", "tech", "lefs", "gds", "top"):
     if key not in globals():
-        sys.exit(f"gds_merge: -rd {key}= missing")
+        fail(f"gds_merge: -rd {key}= missing")
     names[key] = globals()[key]
 
 technology = pya.Technology()
@@ -25,7 +31,7 @@ layout = pya.Layout()
 layout.read(names["def"], options)
 top = layout.cell(names["top"])
 if top is None:
-    sys.exit(f"gds_merge: no cell {names['top']} in {names['def']}")
+    fail(f"gds_merge: no cell {names['top']} in {names['def']}")
 
 # Each cell that the DEF placed takes its drawn layout from the GDS libraries
 placed = {cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index()}
@@ -44,7 +50,7 @@ for library_file in names["gds"].split():
 # Via cells that the DEF reader makes have no GDS of their own
 missing = sorted(name for name in placed - found if not name.startswith("VIA_"))
 if missing:
-    sys.exit(f"gds_merge: no GDS for {len(missing)} cells, the first {missing[:5]}")
+    fail(f"gds_merge: no GDS for {len(missing)} cells, the first {missing[:5]}")
 
 # Top-level pin shapes are copied from the pin datatype (16) to drawing (20), so that the wires of the
 # chip top join them
