@@ -20,7 +20,9 @@ set thread_count [flow_env FLOW_THREADS 8]
 # Platform
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+# A run-time copy of the cell LEF with the contacts that the cells' GDS holds and their LEF leaves
+# out, as obstructions on mcon (flow/cell_views.py)
+set cell_lef $views_dir/sky130_fd_sc_hd_merged.lef
 set tracks_tcl $platform_dir/make_tracks.tcl
 set rc_tcl $platform_dir/setRC.tcl
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -31,7 +33,8 @@ set manufacturing_grid 0.005
 
 # Bank macro
 # The flow reads run-time copies of the macro's views: the LEF with antenna gate area on its inputs
-# and the Liberty without the 0.04 ns slew limit on address and mask, which no cell meets.
+# and the Liberty without the 0.04 ns slew limit on address and mask, which no cell meets, and with the
+# read data outputs held to three quarters of their capacitance limit (flow/sram_views.py).
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef $views_dir/$sram_master.lef
 set sram_lib $views_dir/${sram_master}_TT_1p8V_25C.lib
