@@ -93,8 +93,7 @@ proc place_at {inst x y} {
 # registers are more than a leaf's load, or spread wider than a leaf's span, is copied, one copy for
 # each cluster of its registers by place, at the cluster's centre; the copies share the gate's clock,
 # enable and test enable. The trees above then take each gate's clock pin as a sink.
-set gate_leaf_limit [flow_env FLOW_GATE_LEAF_LIMIT 16]
-set gate_leaf_span [dbu [flow_env FLOW_GATE_LEAF_SPAN 100]]
+set gate_leaf_span [dbu $gate_leaf_span]
 
 # Clusters of at most the count, each within the span in x and in y, halved across the longer side
 proc split_by_span {loads limit span} {
@@ -332,7 +331,7 @@ if {$leaf_level} {
   }
   set leaf_master [master [flow_env FLOW_LEAF_BUFFER $leaf_buffer_master]]
   set index 0
-  foreach cluster [split_by_span $free_pins $gate_leaf_limit $gate_leaf_span] {
+  foreach cluster [split_by_span $free_pins $leaf_buffer_limit $gate_leaf_span] {
     set x 0
     set y 0
     set name core_leaf_$index
@@ -397,6 +396,38 @@ if {[flow_env FLOW_CORE_GATE_AT_TRUNK 1]} {
   place_at [$core_gate getInst] $core_middle [expr {$channel_y + [dbu 8]}]
   place_at [$block findInst $core_mux] [expr {$core_middle + [dbu 8]}] [expr {$channel_y + [dbu 8]}]
 }
+# The core controller's registers take a leaf buffer of their own at their centre, as strong as the
+# root's. On the port buffer's wire from the north edge down to the gate at the trunk's root they had
+# up to 163 ps of clock slew at tt at placement, against sign-off's 150 ps, and a clkbuf_4 over their
+# 260 um in a macro gap gave 185 ps.
+set controller_gate [[driver_of [net_of [[$block findInst $core_mux] findITerm A0]]] getInst]
+set controller_net [net_of [$controller_gate findITerm CLK]]
+set controller_loads {}
+foreach iterm [$controller_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+  lappend controller_loads $iterm
+}
+if {[llength $controller_loads]} {
+  set controller_leaf [odb::dbInst_create $block [master $clock_root_buffer] core_controller_leaf]
+  set controller_leaf_net [odb::dbNet_create $block core_controller_leaf_clock]
+  $controller_leaf_net setSigType CLOCK
+  [$controller_leaf findITerm A] connect $controller_net
+  [$controller_leaf findITerm X] connect $controller_leaf_net
+  set x 0
+  set y 0
+  foreach iterm $controller_loads {
+    $iterm disconnect
+    $iterm connect $controller_leaf_net
+    lassign [inst_centre [$iterm getInst]] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  place_at $controller_leaf [expr {$x / [llength $controller_loads]}] [expr {$y / [llength $controller_loads]}]
+  set_dont_touch core_controller_leaf
+}
+puts "CTS: core controller's [llength $controller_loads] registers behind a leaf buffer"
+
 # The registers go to the taps in order of x, an equal count each: the ends are densest and would
 # otherwise give their taps a deeper tree than the channel's.
 set ordered [lsort -integer -index 1 [lmap iterm $core_sinks { list $iterm [lindex [inst_centre [$iterm getInst]] 0] }]]
@@ -425,7 +456,7 @@ set_dont_touch [lmap name $trunk_nets { expr {$name in $tap_nets ? [continue] : 
 
 # Trees
 # Built in func mode on the trunk's taps and behind the fs and hclk muxes. The clock ports drive the
-# controllers' few registers and their gates directly, which keeps a buffer off the way into the trees.
+# controllers' gates directly, which keeps a buffer off the way into the trees.
 set_mode func
 set tree_nets $tap_nets
 lappend tree_nets [$fs_net getName] [$hclk_net getName]
@@ -691,7 +722,7 @@ puts "CTS: scan_en network of [llength $enable_insts] buffers after its repair"
 read_scenes_propagated
 estimate_parasitics -placement
 
-# Early leaf drivers held back (procs.tcl), on placement estimates here and again at global route
+# Early leaf drivers held back (procs.tcl), on placement estimates
 if {[hold_back_early_leaves $hold_back_window]} {
   global_connect
   detailed_placement

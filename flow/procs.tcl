@@ -439,8 +439,9 @@ proc pending_listed {key figure} {
 # Leaf drivers of core_clk that clock their registers early by more than the window, against the
 # latest, are held back, so that the spread of the arrivals closes from below. The earliest are gates
 # and leaf buffers with one or a few registers, whose light load makes them fast, and sizing a gate
-# down makes it no slower. A leaf buffer becomes a clock delay buffer, and a gate gets one at its
-# clock pin. Arrivals are read in func at the slow corner, derated, at each driver's output, on the
+# down makes it no slower. A gate or a leaf buffer gets a clock delay buffer at its clock input, so
+# that its own output edge stays sharp: a leaf buffer made into a delay buffer drove its registers'
+# clock pins at up to 215 ps at tt, against sign-off's 150. Arrivals are read in func at the slow corner, derated, at each driver's output, on the
 # parasitics in place. Returns the count held back.
 proc hold_back_early_leaves {window} {
   set block [ord::get_db_block]
@@ -480,30 +481,29 @@ proc hold_back_early_leaves {window} {
     }
     if {$delay_master eq ""} continue
     set name [$inst getName]
-    if {[string match core_leaf_* $name] && [[$inst getMaster] getName] ni $::hold_back_buffers} {
-      unset_dont_touch $name
-      replace_cell $name $delay_master
-      set_dont_touch $name
-    } elseif {![string match core_leaf_* $name]} {
-      set clock_pin [$inst findITerm CLK]
-      set clock_net [net_of $clock_pin]
-      set index 0
-      while {[$block findInst ${name}_hold_back_$index] ne "NULL"} {
-        incr index
-      }
-      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] ${name}_hold_back_$index]
-      set held_net [odb::dbNet_create $block ${name}_hold_back_${index}_clock]
-      $held_net setSigType CLOCK
-      $clock_pin disconnect
-      $clock_pin connect $held_net
-      [$delay findITerm A] connect $clock_net
-      [$delay findITerm X] connect $held_net
-      lassign [inst_centre $inst] x y
-      $delay setLocation [expr {$x - [[$delay getMaster] getWidth] / 2}] [expr {$y - [[$delay getMaster] getHeight] / 2}]
-      $delay setPlacementStatus PLACED
-    } else {
-      continue
+    set clock_pin [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "CLK" : "A"}]]
+    set clock_net [net_of $clock_pin]
+    set index 0
+    while {[$block findInst ${name}_hold_back_$index] ne "NULL"} {
+      incr index
     }
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] ${name}_hold_back_$index]
+    set held_net [odb::dbNet_create $block ${name}_hold_back_${index}_clock]
+    $held_net setSigType CLOCK
+    set leaf [string match core_leaf_* $name]
+    if {$leaf} {
+      unset_dont_touch $name
+    }
+    $clock_pin disconnect
+    $clock_pin connect $held_net
+    if {$leaf} {
+      set_dont_touch $name
+    }
+    [$delay findITerm A] connect $clock_net
+    [$delay findITerm X] connect $held_net
+    lassign [inst_centre $inst] x y
+    $delay setLocation [expr {$x - [[$delay getMaster] getWidth] / 2}] [expr {$y - [[$delay getMaster] getHeight] / 2}]
+    $delay setPlacementStatus PLACED
     incr held
   }
   puts [format "Hold back: latest leaf driver output %.3f ns at %s, %d drivers held back by a delay buffer" \

@@ -18,15 +18,24 @@ set core_mux u_occ_core.u_mux.u_cell
 set fs_mux u_occ_fs.u_mux.u_cell
 set hclk_mux u_tmux_h.u_cell
 set fs_controller_pattern {^u_occ_fs\.}
+# Last level of core_clk. Sign-off holds every register's clock pin to 150 ps of slew at tt. An
+# sdlclkp_4 gate reaches that at about 48 fF: with 16 registers within 100 um, 3,391 pins were over
+# (282 ps at worst) on the routed layout. With 10 within 60 um, 10 pins stayed over 135 ps at
+# placement, the worst on a leaf buffer of 10 registers, so leaf buffers take 8.
+set gate_leaf_limit [flow_env FLOW_GATE_LEAF_LIMIT 10]
+set gate_leaf_span [flow_env FLOW_GATE_LEAF_SPAN 60]
 # Functional clock gates of the RTL (the wrapper's cell); the controllers' own gates are not among them
 # Leaf buffer of registers without a gate, at about a gate's delay into the same load
 set leaf_buffer_master sky130_fd_sc_hd__clkbuf_4
-# Trees by place under the taps: the level above the leaves takes up to 12 inputs, the others up to 8,
-# and the trunk drives up to 4 roots of each tap's tree
+set leaf_buffer_limit [flow_env FLOW_LEAF_BUFFER_LIMIT 8]
+# Trees by place under the taps: the level above the leaves takes up to 8 inputs, the others up to 8,
+# and the trunk drives up to 4 roots of each tap's tree. At 12 inputs above the gates' copies, 1,989
+# of 3,459 gate clock pins had over 150 ps at placement and the gates' delays put core_clk's latest
+# register at 4.105 ns; at 8, 33 pins and 3.921 ns.
 set tap_tree_roots [flow_env FLOW_TAP_TREE_ROOTS 4]
 set tap_tree_leaf_master [flow_env FLOW_TAP_TREE_LEAF_MASTER sky130_fd_sc_hd__clkbuf_8]
 set tap_tree_master sky130_fd_sc_hd__clkbuf_16
-set tap_tree_leaf_limit [flow_env FLOW_TAP_TREE_LEAF_LIMIT 12]
+set tap_tree_leaf_limit [flow_env FLOW_TAP_TREE_LEAF_LIMIT 8]
 set tap_tree_limit 8
 set functional_gate_pattern [flow_env FLOW_GATE_PATTERN {(^|\.)u_gate_[^.]*\.u_cell$}]
 
