@@ -85,6 +85,97 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       -droute_end_iter $droute_end_iteration -output_drc $prefix.drc.rpt -verbose 1
   }
 }
+
+# Closing rounds for slew and load alone. The last round's buffers, and the repeaters that the antenna
+# repair put on long nets after it, were repaired while their nets were open: once routed, one of them
+# drove 388 fF against a limit of 353 fF and the scan_en network reached 1.92 ns of slew at the slow
+# corner. Repair with buffers here made it worse: each new net was routed round the crowded channel
+# (a 208 um net took 2.5 mm of wire) and one closing round of it took setup from +0.058 to -0.634 ns.
+# A closing round therefore only sizes up the buffers and inverters that drive a net over its slew or
+# load limit, on the routed nets' parasitics, in the scan_en network's mode and in func, and routes
+# again the nets whose pins moved. The rounds stop at the first that changes nothing.
+set upsizes [dict create]
+foreach family {buf inv clkbuf clkinv} sizes {{1 2 4 6 8 12 16} {1 2 4 6 8 12 16} {1 2 4 8 16} {1 2 4 8 16}} {
+  for {set index 0} {$index < [llength $sizes] - 1} {incr index} {
+    set larger [lindex $sizes [expr {min($index + 2, [llength $sizes] - 1)}]]
+    dict set upsizes sky130_fd_sc_hd__${family}_[lindex $sizes $index] sky130_fd_sc_hd__${family}_$larger
+  }
+}
+
+# Buffers and inverters that drive a net over a slew or load limit in the current mode, on signal
+# nets; a clock net's limits are the tree's
+proc limit_drivers {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq ""} continue
+    set driver_name [[$driver getInst] getName]
+    if {[dict exists $::upsizes [[[$driver getInst] getMaster] getName]] && $driver_name ni $drivers} {
+      lappend drivers $driver_name
+    }
+  }
+  return $drivers
+}
+
+for {set round 1} {$round <= $eco_closing_rounds} {incr round} {
+  set before [net_pins]
+  global_route -start_incremental
+  lassign [scan_enable_network] enable_nets enable_insts
+  unset_dont_touch $enable_nets
+  unset_dont_touch $enable_insts
+  define_scan_enable_mode
+  extract_parasitics -ext_model_file [dict get $corner_rc_rules slow] -for_timing
+  set drivers [limit_drivers]
+  set_mode func
+  foreach name [limit_drivers] {
+    if {$name ni $drivers} {
+      lappend drivers $name
+    }
+  }
+  set sized 0
+  foreach name $drivers {
+    set master [[[$block findInst $name] getMaster] getName]
+    if {[catch {replace_cell $name [dict get $upsizes $master]} message]} {
+      puts "ECO: $name ($master) not sized up: $message"
+      continue
+    }
+    puts "ECO: $name from $master to [dict get $upsizes $master]"
+    incr sized
+  }
+  lassign [scan_enable_network] enable_nets enable_insts
+  set_dont_touch $enable_nets
+  set_dont_touch $enable_insts
+  detailed_placement
+  check_placement
+
+  set changed 0
+  set after [net_pins]
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  global_route -end_incremental
+  puts "ECO: closing round $round, $sized drivers sized up, $changed nets routed again"
+  if {$changed == 0} break
+  detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -droute_end_iter $droute_end_iteration -output_drc $prefix.drc.rpt -verbose 1
+  if {[repair_antennas $antenna_diode -ratio_margin $antenna_margin -diode_only]} {
+    detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+      -droute_end_iter $droute_end_iteration -output_drc $prefix.drc.rpt -verbose 1
+  }
+}
 check_antennas -report_file $prefix.antenna.txt
 
 write_extracted_slack_table ${prefix}_slack.txt "ECO"

@@ -90,6 +90,8 @@ set setup_margin_eco 0.1
 # the flow's extraction and sign-off's
 set eco_slew_margin 5
 set eco_rounds [flow_env FLOW_ECO_ROUNDS 2]
+# Closing rounds of slew and load repair by sizing after the ECO's rounds
+set eco_closing_rounds [flow_env FLOW_ECO_CLOSING_ROUNDS 4]
 
 # Global routing
 # No layer is derated: the router already counts the straps, the macros' blockages and the cells'
