@@ -14,6 +14,7 @@ export PDK_ROOT FLOW_HOME
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 PYTHON ?= python3
+KLAYOUT ?= klayout
 
 SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -25,11 +26,18 @@ FLOW_ENV = FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) FLOW_NETLIST=$(abspath $(FLOW
 $(FLOW_RESULTS)/views/$(SRAM_NAME).lef: $(FLOW_ROOT)/flow/sram_views.py
 	$(PYTHON) $< $(SRAM_KIT)/lef/$(SRAM_NAME).lef $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib $(FLOW_RESULTS)/views
 
+CELL_KIT = $(FLOW_HOME)/platforms/sky130hd
+$(FLOW_RESULTS)/views/sky130_fd_sc_hd_merged.lef: $(FLOW_ROOT)/flow/cell_views.py
+	mkdir -p $(FLOW_RESULTS)/views
+	$(KLAYOUT) -zz -r $< -rd lef=$(CELL_KIT)/lef/sky130_fd_sc_hd_merged.lef -rd gds=$(CELL_KIT)/gds/sky130_fd_sc_hd.gds \
+	  -rd out=$(abspath $@)
+
 FLOW_COMMON = $(addprefix $(FLOW_ROOT)/flow/,settings.tcl procs.tcl)
 
 floorplan: $(FLOW_RESULTS)/1_floorplan.odb
 
-$(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_RESULTS)/views/$(SRAM_NAME).lef $(FLOW_COMMON) \
+$(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_RESULTS)/views/$(SRAM_NAME).lef \
+    $(FLOW_RESULTS)/views/sky130_fd_sc_hd_merged.lef $(FLOW_COMMON) \
     $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pdn.tcl scan_swap.tcl) $(FLOW_ROOT)/signoff/start/release-1.3-outline.def
 	mkdir -p $(FLOW_RESULTS)/logs
 	$(FLOW_ENV) $(LAYPNR) -exit -no_init -log $(FLOW_RESULTS)/logs/1_floorplan.log $(FLOW_ROOT)/flow/floorplan.tcl
@@ -222,13 +230,12 @@ check-route: $(FLOW_RESULTS)/5_eco_checks.txt $(FLOW_RESULTS)/5_eco_slack.txt
 	$(PYTHON) $(FLOW_ROOT)/flow/check_stage.py --routed $^
 
 # KLayout merges the cells' and the macro's GDS into the final DEF
-KLAYOUT ?= klayout
 gds: $(FLOW_RESULTS)/final.gds
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.def $(FLOW_ROOT)/flow/gds_merge.py
 	$(KLAYOUT) -zz -r $(FLOW_ROOT)/flow/gds_merge.py -rd def=$(abspath $<) -rd out=$(abspath $@) -rd top=bagley_dml \
 	  -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
-	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(FLOW_RESULTS)/views/$(SRAM_NAME).lef)" \
+	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(abspath $(FLOW_RESULTS)/views/sky130_fd_sc_hd_merged.lef) $(abspath $(FLOW_RESULTS)/views/$(SRAM_NAME).lef)" \
 	  -rd gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM_NAME).gds" \
 	  > $(FLOW_RESULTS)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW_RESULTS)/logs/gds.log; exit 1; }
 	tail -n 1 $(FLOW_RESULTS)/logs/gds.log
