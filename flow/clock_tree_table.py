@@ -11,6 +11,9 @@ PORT_HEADER = ["mode", "clock", "corner", "ports", "mean", "lowest", "highest"]
 NUMBER = r"-?[0-9]+\.[0-9]+"
 TREE_ROW = re.compile(rf"(\S+) +(\S+) +(\S+) +(\S+) +([0-9]+) +({NUMBER}) +({NUMBER}) +({NUMBER}) +([0-9]+)")
 PORT_ROW = re.compile(rf"(\S+) +(\S+) +(\S+) +([0-9]+) +({NUMBER}) +({NUMBER}) +({NUMBER})")
+# A port register that the check lists apart (a gate on a port path) and does not hold to the mean
+PORT_APART = re.compile(rf"(\S+) (\S+) (\S+): port register (\S+) clocked at ({NUMBER}) ns, ({NUMBER}) from "
+                        rf"the mean ({NUMBER}), listed apart")
 CORNER_LINE = re.compile(r"Corner (\S+): (?:.* )?sky130_fd_sc_hd__(\S+)(?: .*)?")
 
 
@@ -68,7 +71,7 @@ def read_report(path):
     if ports[0][1].split() != PORT_HEADER:
         raise Unreadable(f"{path}:{ports[0][0]}: not the port register table")
     for number, line in ports[1:]:
-        if not PORT_ROW.fullmatch(line.strip()):
+        if not PORT_ROW.fullmatch(line.strip()) and not PORT_APART.fullmatch(line.strip()):
             raise Unreadable(f"{path}:{number}: line not understood: {line}")
     if len(scan_enable) != 1 or not scan_enable[0][1].startswith("scan_en tree: "):
         raise Unreadable(f"{path}:{scan_enable[0][0]}: not the scan_en line")
