@@ -92,8 +92,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # corner. Repair with buffers here made it worse: each new net was routed round the crowded channel
 # (a 208 um net took 2.5 mm of wire) and one closing round of it took setup from +0.058 to -0.634 ns.
 # A closing round therefore only sizes up the buffers and inverters that drive a net over its slew or
-# load limit, on the routed nets' parasitics, in the scan_en network's mode and in func, and routes
-# again the nets whose pins moved. The rounds stop at the first that changes nothing.
+# load limit, on the routed nets' parasitics, in the scan_en network's mode and in every timing mode
+# (test_mode's nets are timed only where no case analysis holds it: a 2.4 mm net to the fs
+# controller's synchronizer had 1.67 ns of slew in shift, capture and test_pins), and routes again
+# the nets whose pins moved. The rounds stop at the first that changes nothing. The slew limits are
+# read with a margin: sign-off read 1.672 ns on a net that the flow's extraction put under 1.5.
 set upsizes [dict create]
 foreach family {buf inv clkbuf clkinv} sizes {{1 2 4 6 8 12 16} {1 2 4 6 8 12 16} {1 2 4 8 16} {1 2 4 8 16}} {
   for {set index 0} {$index < [llength $sizes] - 1} {incr index} {
@@ -124,22 +127,103 @@ proc limit_drivers {} {
   return $drivers
 }
 
+# Gate copies whose registers' clock pins are slower than sign-off allows are split in two. Sign-off
+# holds clock pins to 150 ps at tt; on these nets the slew at tt is the slew at ss over 1.67 to 1.78,
+# and routed, 72 pins behind copies of 7 to 10 registers on more than 100 um of wire were over
+# (162 ps). A copy with a clock pin over the limit at ss gets a second copy beside it, on the same
+# clock, enable and test enable, which takes the half of its registers across the longer side of
+# their spread. Returns the count of copies added.
+proc split_slow_gate_copies {limit} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst findITerm GCLK] eq "NULL"} continue
+    if {![regexp $::functional_gate_pattern $name] && ![regexp {_copy_[0-9]+$} $name]} continue
+    set gated [net_of [$inst findITerm GCLK]]
+    set loads {}
+    set worst 0.0
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+      lappend loads [list $iterm {*}[inst_centre [$iterm getInst]]]
+    }
+    if {$worst <= $limit || [llength $loads] < 2} continue
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    regsub {_copy_[0-9]+$} $name {} base
+    set index 1
+    while {[$block findInst ${base}_copy_$index] ne "NULL"} {
+      incr index
+    }
+    set nets [lmap pin {CLK GATE SCE} { net_of [$inst findITerm $pin] }]
+    foreach net [concat $nets [list $gated]] {
+      unset_dont_touch [$net getName]
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] ${base}_copy_$index]
+    foreach pin {CLK GATE SCE} net $nets {
+      [$copy findITerm $pin] connect $net
+    }
+    set copy_net [odb::dbNet_create $block [$gated getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    set x 0
+    set y 0
+    foreach load $moved {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    set x [expr {$x / [llength $moved]}]
+    set y [expr {$y / [llength $moved]}]
+    set master [$copy getMaster]
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    foreach net [concat $nets [list $gated $copy_net]] {
+      set_dont_touch [$net getName]
+    }
+    puts [format "ECO: %s split at %.3f ns of clock-pin slew, %d of %d registers to %s" $name $worst \
+      [llength $moved] [llength $loads] [$copy getName]]
+    incr added
+  }
+  return $added
+}
+
 for {set round 1} {$round <= $eco_closing_rounds} {incr round} {
   set before [net_pins]
   global_route -start_incremental
   lassign [scan_enable_network] enable_nets enable_insts
   unset_dont_touch $enable_nets
   unset_dont_touch $enable_insts
-  define_scan_enable_mode
+  define_scan_enable_mode [expr {$scan_enable_slew_limit * (1 - $eco_slew_check_margin / 100.0)}]
   extract_parasitics -ext_model_file [dict get $corner_rc_rules slow] -for_timing
   set drivers [limit_drivers]
-  set_mode func
-  foreach name [limit_drivers] {
-    if {$name ni $drivers} {
-      lappend drivers $name
+  foreach mode $timing_modes {
+    set_mode $mode
+    set_max_transition [expr {$max_slew_limit * (1 - $eco_slew_check_margin / 100.0)}] [current_design]
+    foreach name [limit_drivers] {
+      if {$name ni $drivers} {
+        lappend drivers $name
+      }
     }
   }
+  set_mode func
   set sized 0
+  if {$round == 1} {
+    set_mode func
+    incr sized [split_slow_gate_copies $gate_copy_slew_limit]
+    global_connect
+  }
   foreach name $drivers {
     set master [[[$block findInst $name] getMaster] getName]
     if {[catch {replace_cell $name [dict get $upsizes $master]} message]} {
@@ -167,7 +251,7 @@ for {set round 1} {$round <= $eco_closing_rounds} {incr round} {
     }
   }
   global_route -end_incremental
-  puts "ECO: closing round $round, $sized drivers sized up, $changed nets routed again"
+  puts "ECO: closing round $round, $sized gate copies added and drivers sized up, $changed nets routed again"
   if {$changed == 0} break
   detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
     -droute_end_iter $droute_end_iteration -output_drc $prefix.drc.rpt -verbose 1

@@ -90,8 +90,13 @@ set setup_margin_eco 0.1
 # the flow's extraction and sign-off's
 set eco_slew_margin 5
 set eco_rounds [flow_env FLOW_ECO_ROUNDS 2]
-# Closing rounds of slew and load repair by sizing after the ECO's rounds
+# Closing rounds of slew and load repair by sizing after the ECO's rounds, and the slew at ss of a
+# register's clock pin above which its gate copy is split (150 ps at tt is about 0.255 ns at ss)
 set eco_closing_rounds [flow_env FLOW_ECO_CLOSING_ROUNDS 4]
+set gate_copy_slew_limit 0.235
+# Data slew limit of the SDCs (common.sdc), and the share of it that the closing rounds keep in hand
+set max_slew_limit 1.5
+set eco_slew_check_margin 15
 
 # Global routing
 # No layer is derated: the router already counts the straps, the macros' blockages and the cells'
