@@ -330,7 +330,7 @@ module dml_unwrap
   // One gate for every four stages, open while a valid pixel enters any of them
   localparam int REFERENCE_GROUPS = (ARRAY_DELAY + 3) / 4;
 
-  logic [28:0]                 reference_line [ARRAY_DELAY];
+  logic [ARRAY_DELAY-1:0][28:0] reference_line;
   logic [REFERENCE_GROUPS-1:0] clk_reference;
 
   for (genvar g = 0; g < REFERENCE_GROUPS; g++) begin : reference_group
