@@ -53,8 +53,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   lassign [scan_enable_network] enable_nets enable_insts
   set_dont_touch $enable_nets
   set_dont_touch $enable_insts
-  set_mode func
-  repair_timing -setup -setup_margin $setup_margin_eco -repair_tns 100
+  # Setup in every mode: the test pins' bounds are timed only in test_pins, where a round that
+  # repaired func alone left test_mode's 4.5 mm way to the fs controller 0.024 ns over its 5.9 ns
+  foreach mode [lreverse $timing_modes] {
+    set_mode $mode
+    repair_timing -setup -setup_margin $setup_margin_eco -repair_tns 100
+  }
   extract_parasitics -ext_model_file [dict get $corner_rc_rules fast] -for_timing
   repair_timing -hold -hold_margin $hold_margin_route
   release_net_trees
@@ -106,7 +110,7 @@ foreach family {buf inv clkbuf clkinv} sizes {{1 2 4 6 8 12 16} {1 2 4 6 8 12 16
 }
 
 # Buffers and inverters that drive a net over a slew or load limit in the current mode, on signal
-# nets; a clock net's limits are the tree's
+# nets; a clock net's limits are the tree's. One of the largest size gets a repeater instead.
 proc limit_drivers {} {
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
   set block [ord::get_db_block]
@@ -120,7 +124,9 @@ proc limit_drivers {} {
     set driver [driver_of [$iterm getNet]]
     if {$driver eq ""} continue
     set driver_name [[$driver getInst] getName]
-    if {[dict exists $::upsizes [[[$driver getInst] getMaster] getName]] && $driver_name ni $drivers} {
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {([dict exists $::upsizes $driver_master] || [regexp {__(clk)?(buf|inv)_16$} $driver_master])
+        && $driver_name ni $drivers} {
       lappend drivers $driver_name
     }
   }
@@ -199,6 +205,47 @@ proc split_slow_gate_copies {limit} {
   return $added
 }
 
+# A driver of the largest size that still misses a limit gets a buf_16 halfway to its loads' centre,
+# which takes over all its loads: test_mode's 2.4 mm net along the north edge to the fs controller,
+# on a buf_16, read 1.34 ns in the flow and 1.67 ns in sign-off, and missed its 5.9 ns bound by
+# 0.024 ns in test_pins. Returns 1 if a repeater went in.
+proc add_repeater {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$output getNet]
+  set loads {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lassign [inst_centre [$iterm getInst]] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  if {![llength $loads]} {
+    return 0
+  }
+  lassign [inst_centre $inst] driver_x driver_y
+  set x [expr {($driver_x + $x / [llength $loads]) / 2}]
+  set y [expr {($driver_y + $y / [llength $loads]) / 2}]
+  unset_dont_touch [$net getName]
+  set repeater [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins [get_pins $loads] \
+    -location [list [microns $x] [microns $y]] -buffer_name closing_repeater -net_name closing_repeater]
+  puts [format "ECO: %s (%s) takes a repeater at %.1f %.1f for %d loads" $name [[$inst getMaster] getName] \
+    [microns $x] [microns $y] [llength $loads]]
+  return 1
+}
+
 for {set round 1} {$round <= $eco_closing_rounds} {incr round} {
   set before [net_pins]
   global_route -start_incremental
@@ -226,6 +273,10 @@ for {set round 1} {$round <= $eco_closing_rounds} {incr round} {
   }
   foreach name $drivers {
     set master [[[$block findInst $name] getMaster] getName]
+    if {![dict exists $upsizes $master]} {
+      incr sized [add_repeater $name]
+      continue
+    }
     if {[catch {replace_cell $name [dict get $upsizes $master]} message]} {
       puts "ECO: $name ($master) not sized up: $message"
       continue
@@ -236,6 +287,12 @@ for {set round 1} {$round <= $eco_closing_rounds} {incr round} {
   lassign [scan_enable_network] enable_nets enable_insts
   set_dont_touch $enable_nets
   set_dont_touch $enable_insts
+  # Setup that the rounds' new routes took below zero, in every mode, with a small margin: the
+  # closing rounds' routes left test_mode's way to the fs controller 0.024 ns over its bound
+  foreach mode [lreverse $timing_modes] {
+    set_mode $mode
+    repair_timing -setup -setup_margin $setup_margin_closing -repair_tns 100
+  }
   detailed_placement
   check_placement
 

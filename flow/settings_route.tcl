@@ -97,6 +97,8 @@ set gate_copy_slew_limit 0.235
 # Data slew limit of the SDCs (common.sdc), and the share of it that the closing rounds keep in hand
 set max_slew_limit 1.5
 set eco_slew_check_margin 15
+# Setup margin of the closing rounds' repair
+set setup_margin_closing 0.03
 
 # Global routing
 # No layer is derated: the router already counts the straps, the macros' blockages and the cells'
