@@ -209,6 +209,50 @@ proc split_slow_gate_copies {limit} {
 # which takes over all its loads: test_mode's 2.4 mm net along the north edge to the fs controller,
 # on a buf_16, read 1.34 ns in the flow and 1.67 ns in sign-off, and missed its 5.9 ns bound by
 # 0.024 ns in test_pins. Returns 1 if a repeater went in.
+# Registers that a clock port's buffer drives directly, the controllers' own, get a clkbuf_16 at their
+# centre where any of their clock pins is slower than the same limit: on the head's layout the fs
+# controller stood 1.15 mm from fs_clk's port buffer and its nine registers had 230 ps at tt. Off
+# unless FLOW_ECO_PORT_LEAVES is 1: on the head's routed database it took setup at ss from +0.251
+# to +0.030 ns through the closing rounds' other routes, and that layout has had no sign-off run.
+# Returns the count of buffers added.
+proc buffer_slow_port_registers {limit} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL" || [$port_net getSigType] ne "CLOCK"} continue
+    foreach iterm [$port_net getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match *_port_buffer [$buffer getName]]} continue
+      set net [net_of [$buffer findITerm X]]
+      set pins {}
+      set worst 0.0
+      set x 0
+      set y 0
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]
+            || ![[$inst getMaster] isSequential]} continue
+        set pin [get_pins [$inst getName]/[[$load getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lappend pins [$inst getName]/[[$load getMTerm] getName]
+        lassign [inst_centre $inst] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      if {![llength $pins] || $worst <= $limit} continue
+      unset_dont_touch [$net getName]
+      set leaf [insert_buffer -buffer_cell $::clock_root_buffer -load_pins [get_pins $pins] \
+        -location [list [microns [expr {$x / [llength $pins]}]] [microns [expr {$y / [llength $pins]}]]] \
+        -buffer_name [$buffer getName]_leaf -net_name [$buffer getName]_leaf]
+      puts [format "ECO: %d registers on %s at %.3f ns of clock-pin slew take a %s" [llength $pins] \
+        [$net getName] $worst $::clock_root_buffer]
+      incr added
+    }
+  }
+  return $added
+}
+
 proc add_repeater {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -269,6 +313,9 @@ for {set round 1} {$round <= $eco_closing_rounds} {incr round} {
   if {$round == 1} {
     set_mode func
     incr sized [split_slow_gate_copies $gate_copy_slew_limit]
+    if {$eco_port_leaves} {
+      incr sized [buffer_slow_port_registers $gate_copy_slew_limit]
+    }
     global_connect
   }
   foreach name $drivers {
