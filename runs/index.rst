@@ -42,6 +42,7 @@ Gated, clocks held          global route    +0.292     0           +0.10  77    
 Gated, head 23c1b04         ECO             -2.326     -57.65      +0.10  17        0    congestion allowed, 103.77 mW
 Test pins, layout 4         ECO             -0.576     -4.43       +0.10  0         0    96,986 cells at detailed route
 Head, five faults mended    ECO             +0.189     0           +0.10  1         0    frozen pins, 97,898 cells at groute
+Head, sign-off misses       sign-off        +0.333     0           +0.10  2         0    99,572 placed cells
 ==========================  ==============  =========  ==========  =====  ========  ===  ============================
 
 WNS and TNS are func core_clk at ss: with 3.8 ns of ideal clock latency up
@@ -62,6 +63,7 @@ kind, the reason for release 2.0's clock gating, and gating.rst for release
 tree on placement parasitics until the routed stage), and test-pins.rst for
 the timing mode of test_mode and scan_en, and faults-2.0.rst for the five
 faults of the head mended after the RTL freeze and the layout that takes
-them. The record "Power of the gated
+them, and misses-2.0.rst for the sign-off misses of that layout and the
+layout that answers them. The record "Power of the gated
 design, development layout" gives the head's layout in the workload by unit
 and kind, and the supply step when the gates open.
