@@ -215,11 +215,15 @@ record has its row. The clock pins now miss only at the fs controller's nine
 registers: the tree's step that places the fs controller put it at the
 middle of the fs registers, 1.15 mm from fs_clk's port buffer, which drives
 them directly, and they have 229.79 ps at tt. An ECO step that gives such
-registers a clkbuf_16 of their own is written (``FLOW_ECO_PORT_LEAVES=1``);
-on this layout's routed database it added one buffer and the ECO ended at
-+0.030 ns of setup at ss in the flow, 0 DRC and 0 antennas, but that layout
-had no sign-off run in this session, so the step is off and the miss is
-listed in signoff/pending with its figure.
+registers a clkbuf_16 of their own is written (``FLOW_ECO_PORT_LEAVES=1``).
+On this layout's routed database it added one buffer, and the ECO ended at
++0.030 ns of setup at ss in the flow, with 0 DRC and 0 antennas. On that
+layout ``signoff run --only slack,electrical,clocks`` (26 December, 14:21
+to 14:42 UTC) passed slack (93 of 93; setup +0.154 ns, hold +0.1005 ns),
+electrical (37 of 37) and every clock item. Only its check of the
+pending list failed, since the clocks row then listed nothing. That layout
+has had no whole sign-off run, so the step is off, and the miss is listed in
+signoff/pending with its figure.
 
 Not run on this layout: the hand-off views and their read-back, and the
 release run; the Liberty models' fs_clk minimum period before and after is
