@@ -257,6 +257,19 @@ remove_blockages $blockages
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+# Last spreading
+# The timing repair after the spreading sizes up cells where the paths are late, in the unwrapper's and
+# the CORDICs' datapaths: 5,269 cells on the layout of the packed-array RTL, which took two windows to
+# 66.0% and 65.9% against the limit of 65% with the channel and the ends at 59.9% and 60.8%. The cells
+# are spread once more to the same densities, and only slew and load are repaired after it; the tree
+# stage repairs setup again. That layout's worst windows came out at 63.0% and 62.6%.
+set blockages [concat [gap_blockages $plan_gap_density $final_end_density] \
+  [channel_blockage $final_channel_density $final_end_density]]
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -skip_routability \
+  -density $final_end_density -overflow $spreading_overflow
+remove_blockages $blockages
+estimate_parasitics -placement
+repair_design
 unset_dont_touch $kept_nets
 unset_dont_touch $kept_insts
 if {[llength $tree_nets]} {
