@@ -211,10 +211,8 @@ proc split_slow_gate_copies {limit} {
 # 0.024 ns in test_pins. Returns 1 if a repeater went in.
 # Registers that a clock port's buffer drives directly, the controllers' own, get a clkbuf_16 at their
 # centre where any of their clock pins is slower than the same limit: on the head's layout the fs
-# controller stood 1.15 mm from fs_clk's port buffer and its nine registers had 230 ps at tt. Off
-# unless FLOW_ECO_PORT_LEAVES is 1: on the head's routed database it took setup at ss from +0.251
-# to +0.030 ns through the closing rounds' other routes, and that layout has had no sign-off run.
-# Returns the count of buffers added.
+# controller stood 1.15 mm from fs_clk's port buffer and its nine registers had 230 ps at tt. On
+# unless FLOW_ECO_PORT_LEAVES is 0. Returns the count of buffers added.
 proc buffer_slow_port_registers {limit} {
   set block [ord::get_db_block]
   set added 0

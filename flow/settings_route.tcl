@@ -100,7 +100,7 @@ set eco_slew_check_margin 15
 # Setup margin of the closing rounds' repair
 set setup_margin_closing 0.03
 # Leaf buffers for a clock port's own registers in the ECO (eco.tcl, buffer_slow_port_registers)
-set eco_port_leaves [flow_env FLOW_ECO_PORT_LEAVES 0]
+set eco_port_leaves [flow_env FLOW_ECO_PORT_LEAVES 1]
 
 # Global routing
 # No layer is derated: the router already counts the straps, the macros' blockages and the cells'
