@@ -33,6 +33,78 @@ proc net_pins {} {
   }
   return $pins
 }
+# Sizing up: two steps of a family, as far as its largest
+set upsizes [dict create]
+foreach family {buf inv clkbuf clkinv} sizes {{1 2 4 6 8 12 16} {1 2 4 6 8 12 16} {1 2 4 8 16} {1 2 4 8 16}} {
+  for {set index 0} {$index < [llength $sizes] - 1} {incr index} {
+    set larger [lindex $sizes [expr {min($index + 2, [llength $sizes] - 1)}]]
+    dict set upsizes sky130_fd_sc_hd__${family}_[lindex $sizes $index] sky130_fd_sc_hd__${family}_$larger
+  }
+}
+
+# Late branches of core_clk's tree
+# On the routed layout 289 of core_clk's 17,667 sinks were over the 4.0 ns insertion limit at ss, up to
+# 4.070 ns, and the spread was 0.621 ns against 0.6. All of them sat below the last level of a tap
+# tree, on clkbuf_8 buffers that each drive 8 to 10 gate copies, whose own sinks came no earlier than
+# 3.83 ns against the earliest of all at 3.448 ns. A last-level tap buffer whose latest leaf driver
+# (gate, gate copy or leaf buffer) is within the window of the latest of all is sized up, if its
+# earliest leaf driver stays more than the floor above the earliest of all, so that the spread cannot
+# grow from below. Arrivals are read in func at the slow corner on the parasitics in place. Returns
+# the count sized up.
+proc speed_late_clock_branches {window floor} {
+  set block [ord::get_db_block]
+  set_mode func
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp $::functional_gate_pattern $name] && ![regexp {_copy_[0-9]+$} $name]
+        && ![string match core_leaf_* $name]} continue
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
+    if {[net_clock_domain [net_of [$inst findITerm $output]] 0] ne "core"} continue
+    with_output_to_variable text { report_arrival -scene func_slow -digits 4 [get_pins $name/$output] }
+    if {![regexp {\(core_clk \^\) r [0-9.]+:([0-9.]+)} $text -> late]} {
+      error "no core_clk arrival read at $name/$output"
+    }
+    lappend arrivals [list $inst $late]
+  }
+  if {![llength $arrivals]} {
+    error "no leaf driver arrivals read"
+  }
+  set lates [lmap entry $arrivals { lindex $entry 1 }]
+  set latest [tcl::mathfunc::max {*}$lates]
+  set earliest [tcl::mathfunc::min {*}$lates]
+  # Each leaf driver's parent: the driver of its clock input, where that is a tap buffer
+  set parents [dict create]
+  foreach entry $arrivals {
+    lassign $entry inst late
+    set clock_pin [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "CLK" : "A"}]]
+    set driver [driver_of [net_of $clock_pin]]
+    if {$driver eq ""} continue
+    set parent [[$driver getInst] getName]
+    if {![string match core_tap_*_buffer $parent]} continue
+    if {![dict exists $parents $parent]} {
+      dict set parents $parent [list $late $late]
+    } else {
+      lassign [dict get $parents $parent] low high
+      dict set parents $parent [list [expr {min($low, $late)}] [expr {max($high, $late)}]]
+    }
+  }
+  set sized 0
+  dict for {parent span} $parents {
+    lassign $span low high
+    if {$high < $latest - $window || $low - $floor < $earliest} continue
+    set master [[[$block findInst $parent] getMaster] getName]
+    if {![dict exists $::upsizes $master]} continue
+    replace_cell $parent [dict get $::upsizes $master]
+    puts [format "ECO: late clock branch %s from %s to %s, its leaf drivers at %.3f to %.3f ns" \
+      $parent $master [dict get $::upsizes $master] $low $high]
+    incr sized
+  }
+  puts [format "ECO: core_clk's leaf drivers at %.3f to %.3f ns, %d late tap buffers sized up" \
+    $earliest $latest $sized]
+  return $sized
+}
+
 # A round repairs on extracted parasitics and routes the nets that it changed again. Extraction reads
 # those nets open until they are routed, so a buffer that the first round puts on a long net is only
 # seen on its real wire in the second: one round left a buf_2 on 0.38 pF (2.9 ns of slew).
@@ -49,6 +121,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   unset_dont_touch $enable_insts
   define_scan_enable_mode
   extract_parasitics -ext_model_file [dict get $corner_rc_rules slow] -for_timing
+  if {$round == 1 && $late_branch_window > 0} {
+    speed_late_clock_branches $late_branch_window $late_branch_floor
+  }
+  set_mode func
   repair_design -slew_margin $eco_slew_margin
   lassign [scan_enable_network] enable_nets enable_insts
   set_dont_touch $enable_nets
@@ -101,13 +177,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # controller's synchronizer had 1.67 ns of slew in shift, capture and test_pins), and routes again
 # the nets whose pins moved. The rounds stop at the first that changes nothing. The slew limits are
 # read with a margin: sign-off read 1.672 ns on a net that the flow's extraction put under 1.5.
-set upsizes [dict create]
-foreach family {buf inv clkbuf clkinv} sizes {{1 2 4 6 8 12 16} {1 2 4 6 8 12 16} {1 2 4 8 16} {1 2 4 8 16}} {
-  for {set index 0} {$index < [llength $sizes] - 1} {incr index} {
-    set larger [lindex $sizes [expr {min($index + 2, [llength $sizes] - 1)}]]
-    dict set upsizes sky130_fd_sc_hd__${family}_[lindex $sizes $index] sky130_fd_sc_hd__${family}_$larger
-  }
-}
 
 # Buffers and inverters that drive a net over a slew or load limit in the current mode, on signal
 # nets; a clock net's limits are the tree's. One of the largest size gets a repeater instead.

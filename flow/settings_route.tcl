@@ -99,6 +99,13 @@ set max_slew_limit 1.5
 set eco_slew_check_margin 15
 # Setup margin of the closing rounds' repair
 set setup_margin_closing 0.03
+# Late branches of core_clk's tree in the ECO's first round (eco.tcl, speed_late_clock_branches): the
+# last-level tap buffers whose latest leaf driver is within the window of the latest of all are sized
+# up, where their earliest stays more than the floor above the earliest of all. The window takes in
+# every branch over the insertion limit on the layout that it was written for (0.070 ns over at most);
+# the floor is about twice the most that a clkbuf_8 sized to clkbuf_16 gains.
+set late_branch_window [flow_env FLOW_LATE_BRANCH_WINDOW 0.10]
+set late_branch_floor 0.2
 # Leaf buffers for a clock port's own registers in the ECO (eco.tcl, buffer_slow_port_registers)
 set eco_port_leaves [flow_env FLOW_ECO_PORT_LEAVES 1]
 
