@@ -223,7 +223,8 @@ to 14:42 UTC) passed slack (93 of 93; setup +0.154 ns, hold +0.1005 ns),
 electrical (37 of 37) and every clock item. Only its check of the
 pending list failed, since the clocks row then listed nothing. That layout
 has had no whole sign-off run, so the step is off, and the miss is listed in
-signoff/pending with its figure.
+signoff/pending with its figure. (The step is on by default since; run
+record "Release 2.0, closure of the head's layout".)
 
 Not run on this layout: the hand-off views and their read-back, and the
 release run; the Liberty models' fs_clk minimum period before and after is
