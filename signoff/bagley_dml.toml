@@ -19,3 +19,15 @@ keep = ["ports", "pins", "pin_order", "outline"]
 [[goal]]
 figure = "power_mw"
 max = 160
+
+# Benches beside the locked one, for mutants that it leaves: three frequencies with slot 2's range
+# and reference, the CORDIC's widest inputs, and the accumulator's and bank slices' interlocks
+[[extra_bench]]
+top = "bagley_dml_unwrap_tb"
+files = ["tests/extra/unwrap_tb.sv"]
+plusargs = ["+test=range", "+test=cordic"]
+
+[[extra_bench]]
+top = "bagley_dml_slice_tb"
+files = ["tests/extra/slice_tb.sv"]
+plusargs = ["+test=interlock", "+test=readout_overlap"]
