@@ -391,3 +391,26 @@ liberty-trace:
 	  FLOW_TRACE_REPORT=$(abspath $(FLOW_RESULTS))/liberty_trace_$(TRACE_NAME).txt \
 	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/liberty_trace_$(TRACE_NAME).log \
 	  $(FLOW_ROOT)/flow/liberty_trace.tcl > /dev/null || { tail -n 20 $(FLOW_RESULTS)/logs/liberty_trace_$(TRACE_NAME).log; exit 1; }
+
+# The clock-path slew check on the final database: the SDCs' clock-path limit on every pin of the
+# clock network, in every timing mode, one session per Liberty corner. By default each corner reads
+# the hand-off parasitics of its extraction corner; CLOCK_SLEW_PARASITICS=flow reads the final
+# stage's own SPEFs instead, which exist for ss and ff only. Every session runs, so that a miss at one
+# corner still leaves the others' figures.
+CLOCK_SLEW_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_SLEW_PARASITICS ?= handoff
+clock_slew_rc = $(if $(findstring ss_,$(1)),slow,$(if $(findstring tt_,$(1)),typical,fast))
+clock_slew_spef = $(if $(filter flow,$(CLOCK_SLEW_PARASITICS)),$(FLOW_RESULTS)/final_$(call clock_slew_rc,$(1)).spef,$(HANDOFF_VIEWS)/bagley_dml_$(call clock_slew_rc,$(1)).spef)
+
+.PHONY: check-clock-slew
+check-clock-slew: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/check_clock_slew.tcl \
+    $(if $(filter flow,$(CLOCK_SLEW_PARASITICS)),,$(foreach corner,$(CLOCK_SLEW_CORNERS),$(call clock_slew_spef,$(corner))))
+	rm -f $(foreach corner,$(CLOCK_SLEW_CORNERS),$(FLOW_RESULTS)/6_final_clock_slew_$(corner).txt)
+	status=0; \
+	$(foreach corner,$(CLOCK_SLEW_CORNERS),$(FLOW_ENV) FLOW_CHECK_SLEW_DB=$(abspath $<) FLOW_CHECK_SLEW_CORNER=$(corner) \
+	  FLOW_CHECK_SLEW_SPEF=$(abspath $(call clock_slew_spef,$(corner))) \
+	  FLOW_CHECK_SLEW_REPORT=$(abspath $(FLOW_RESULTS))/6_final_clock_slew_$(corner).txt \
+	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_RESULTS)/logs/6_final_clock_slew_$(corner).log \
+	  $(FLOW_ROOT)/flow/check_clock_slew.tcl || status=1;) \
+	cat $(foreach corner,$(CLOCK_SLEW_CORNERS),$(FLOW_RESULTS)/6_final_clock_slew_$(corner).txt) || status=1; \
+	exit $$status
