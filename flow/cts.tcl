@@ -286,6 +286,44 @@ place_at [$block findInst $hclk_mux] $hclk_x $hclk_y
 puts [format "CTS: fs controller (%d cells) to %.0f %.0f, hclk mux to %.0f %.0f, %d scan clock buffers removed" \
   $moved [microns $fs_x] [microns $fs_y] [microns $hclk_x] [microns $hclk_y] [llength $scan_buffers]]
 
+# A logic cell whose every load is in the fs controller goes with it: the controller's reset mux
+# (test_mode selects fs_rst_n or the synchronized reset) is named by synthesis, stayed in the middle
+# of the strip, and the reset ran from the synchronizer in the west 2.3 mm to it and 2.3 mm back, a
+# recovery path of about 10.9 ns at ss against fs_clk's 10 ns. The buffers that placement repair put
+# on its inputs' single-load ways come out, and the repair after the tree buffers those nets again.
+set followers {}
+set follower_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp $fs_controller_pattern [$inst getName]] || [[$inst getMaster] isBlock]
+      || [$inst isDoNotTouch] || [$inst findITerm GCLK] ne "NULL" || [$inst findITerm CLK] ne "NULL"} continue
+  set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} continue
+  set loads [lmap iterm [[[lindex $outputs 0] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+  if {![llength $loads] || [llength [lmap load $loads {
+        expr {[regexp $fs_controller_pattern [$load getName]] ? [continue] : $load} }]]} continue
+  lappend followers $inst
+}
+foreach inst $followers {
+  place_at $inst $fs_x $fs_y
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    while {1} {
+      set driver [driver_of $net]
+      if {$driver eq "" || [llength [$net getITerms]] != 2 || [[$driver getInst] isDoNotTouch]
+          || ![regexp {__buf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} break
+      lappend follower_buffers [[$driver getInst] getName]
+      set net [net_of [[$driver getInst] findITerm A]]
+    }
+  }
+}
+if {[llength $follower_buffers]} {
+  remove_buffers $follower_buffers
+}
+puts "CTS: [llength $followers] cells that only drive the fs controller moved with it\
+  ([join [lmap inst $followers { $inst getName }] {, }]), [llength $follower_buffers] buffers on their inputs removed"
+
 # core_clk trunk
 # A tree from the channel's middle, so that every tap is the same wire and cell count from the mux.
 # Where a level branches in two, both buffers below it stand at the middle of its span, so that each
@@ -366,7 +404,7 @@ proc build_trunk {input_net x lx ux level path} {
   [$inst findITerm A] connect $input_net
   set output [odb::dbNet_create $::block ${name}_clock]
   $output setSigType CLOCK
-  [$inst findITerm X] connect $output
+  [output_pin $inst] connect $output
   place_at $inst $x $::channel_y
   lappend ::trunk_insts $name
   lappend ::trunk_nets ${name}_clock
@@ -442,7 +480,7 @@ for {set index 0} {$index < [llength $taps]} {incr index} {
   set first [expr {$last + 1}]
 }
 set_dont_touch $leaf_buffers
-puts "CTS: core_clk trunk of [llength $trunk_insts] buffers, [llength $taps] taps of\
+puts "CTS: core_clk trunk of [llength $trunk_insts] drivers, [llength $taps] taps of\
   [expr {[llength $ordered] / [llength $taps]}] registers, spans in x: $tap_loads"
 
 # The trunk's long nets keep twice the spacing from their neighbours
@@ -602,7 +640,7 @@ puts "CTS: $handed tap buffers taken out, the trunk drives the roots of the tree
 set last_level {}
 foreach name $trunk_insts {
   set inst [$block findInst $name]
-  set net [net_of [$inst findITerm X]]
+  set net [net_of [output_pin $inst]]
   if {![llength [lmap iterm [$net getITerms] {
          expr {[$iterm isInputSignal] && ![string match ${trunk_prefix}* [[$iterm getInst] getName]] ? $iterm : [continue]} }]]} {
     continue
@@ -630,6 +668,77 @@ foreach entry $last_level {
   }
 }
 puts "CTS: $moved_roots roots moved to the trunk buffer whose span holds them"
+
+# A last-level driver with more roots than the limit keeps the nearest share, and drivers of the same
+# master beside it, on its input net, take the farther shares, in equal counts by distance. At the
+# dense east end one driver took 26 roots over 1.1 mm (settings_route.tcl, trunk).
+set split_drivers 0
+foreach entry $last_level {
+  set net [lindex $entry 0]
+  set driver [[driver_of $net] getInst]
+  set roots [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $roots] <= $trunk_root_limit} continue
+  lassign [inst_centre $driver] driver_x driver_y
+  set roots [lsort -integer -index 1 [lmap iterm $roots {
+    lassign [inst_centre [$iterm getInst]] x y
+    list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  }]]
+  set shares [expr {([llength $roots] + $trunk_root_limit - 1) / $trunk_root_limit}]
+  set input_net [net_of [$driver findITerm A]]
+  unset_dont_touch [$driver getName]
+  unset_dont_touch [$net getName]
+  unset_dont_touch [$input_net getName]
+  for {set share 1} {$share < $shares} {incr share} {
+    set name [$driver getName]_share$share
+    set inst [odb::dbInst_create $block [$driver getMaster] $name]
+    [$inst findITerm A] connect $input_net
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    [output_pin $inst] connect $output
+    place_at $inst $driver_x [expr {$driver_y + $share * [[$driver getMaster] getHeight]}]
+    set first [expr {$share * [llength $roots] / $shares}]
+    set last [expr {($share + 1) * [llength $roots] / $shares - 1}]
+    foreach root [lrange $roots $first $last] {
+      [lindex $root 0] disconnect
+      [lindex $root 0] connect $output
+    }
+    assign_ndr -ndr clock_trunk -net ${name}_clock
+    lappend trunk_insts $name
+    lappend trunk_nets ${name}_clock
+    set_dont_touch $name
+    set_dont_touch ${name}_clock
+    incr split_drivers
+    puts [format "CTS: %s takes %d of %s's roots, %d to %d by distance" $name [expr {$last - $first + 1}] \
+      [$driver getName] $first $last]
+  }
+  set_dont_touch [$driver getName]
+  set_dont_touch [$net getName]
+  set_dont_touch [$input_net getName]
+}
+puts "CTS: $split_drivers trunk drivers added beside last-level drivers of over $trunk_root_limit roots"
+
+# Every way from the core mux to a root of a tap's tree passes an even count of inverters, so that
+# the registers keep their edge
+set root_ways 0
+foreach name $trunk_insts {
+  set net [net_of [output_pin [$block findInst $name]]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match ${trunk_prefix}* [[$iterm getInst] getName]]} continue
+    set inverters 0
+    set inst [[driver_of $net] getInst]
+    while {[$inst getName] ne $core_mux} {
+      if {[$inst findITerm Y] ne "NULL"} {
+        incr inverters
+      }
+      set inst [[driver_of [net_of [$inst findITerm A]]] getInst]
+    }
+    if {$inverters % 2} {
+      error "[[$iterm getInst] getName] is behind an odd count of trunk inverters ($inverters)"
+    }
+    incr root_ways
+  }
+}
+puts "CTS: $root_ways roots behind an even count of trunk inverters"
 
 # A net is behind a functional gate if the way up from its driver passes one
 proc behind_gate {net} {

@@ -320,6 +320,47 @@ proc buffer_slow_port_registers {limit} {
   return $added
 }
 
+# A clock port whose own net is slower than the limit at any load, in any timing mode, gets a clock
+# buffer at its pin, which takes all of the net's loads. The scan clock's port buffer goes at the
+# tree step with the buffers on its way to the fs mux, and the tree builder puts the scan tree's root
+# where it balances the three ways: on the head's layout 1,089 um from the pin, where the port's wire
+# read 0.54 to 0.56 ns at ss in shift and capture against the SDCs' clock-path limit of 0.5 ns.
+# Returns the count of buffers added.
+proc buffer_slow_clock_ports {limit} {
+  set block [ord::get_db_block]
+  lassign [core_box] core_lx core_ly core_ux core_uy
+  set master [[ord::get_db] findMaster $::clock_root_buffer]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name ni $::clock_port_names} continue
+    set pins [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]} }]
+    if {![llength $pins]} continue
+    set worst 0.0
+    foreach mode $::timing_modes {
+      set_mode $mode
+      foreach pin $pins {
+        set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+      }
+    }
+    set_mode func
+    if {$worst <= $limit} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [dbu $core_lx] + [$master getWidth]), [dbu $core_ux] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [dbu $core_ly] + [$master getHeight]), [dbu $core_uy] - [$master getHeight])}]
+    unset_dont_touch $name
+    insert_buffer -buffer_cell $::clock_root_buffer -load_pins [get_pins $pins] \
+      -location [list [microns $x] [microns $y]] -buffer_name ${name}_port_buffer -net_name ${name}_port_buffered
+    set_dont_touch ${name}_port_buffer
+    puts [format "ECO: clock port %s at %.3f ns on %s takes a %s at its pin" $name $worst [join $pins {, }] \
+      $::clock_root_buffer]
+    incr added
+  }
+  return $added
+}
+
 proc add_repeater {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -383,6 +424,7 @@ for {set round 1} {$round <= $eco_closing_rounds} {incr round} {
     if {$eco_port_leaves} {
       incr sized [buffer_slow_port_registers $gate_copy_slew_limit]
     }
+    incr sized [buffer_slow_clock_ports [expr {$clock_slew_limit * (1 - $eco_slew_check_margin / 100.0)}]]
     global_connect
   }
   foreach name $drivers {

@@ -213,6 +213,17 @@ proc net_of {object} {
   return $net
 }
 
+# Output pin of a buffer (X) or an inverter (Y)
+proc output_pin {inst} {
+  foreach name {X Y} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output X or Y"
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -39,12 +39,22 @@ set tap_tree_leaf_limit [flow_env FLOW_TAP_TREE_LEAF_LIMIT 8]
 set tap_tree_limit 8
 set functional_gate_pattern [flow_env FLOW_GATE_PATTERN {(^|\.)u_gate_[^.]*\.u_cell$}]
 
-# core_clk trunk: from the mux in the middle of the channel, one buffer each way, then the fanout of
+# core_clk trunk: from the mux in the middle of the channel, one driver each way, then the fanout of
 # each level below them, 16 taps in all, each serving the registers and macros nearest to it in x.
-# Each level's wire stays within about 1,250 um, which a clkbuf_16 drives within the 0.5 ns slew limit.
+# Once the tap drivers are taken out, two levels remain, each with about 1,250 um of wire, and the last
+# drives the roots of the taps' trees. The SDCs hold clock nets to 0.5 ns of slew (constraints, "Slew
+# limit"). At ss, 0.35 ns of input slew and 0.3 pF, a clkbuf_16 gives 0.47 ns and a clkinv_16 0.34 ns
+# (Liberty, the worse edge): with clkbuf_16 the routed last level reached 0.779 ns at the 26 roots of
+# the east end, and 68 clock pins were over the limit at ss and 12 at tt. The trunk's drivers are
+# therefore clkinv_16, an even count of them on every way from the mux to a root, which the tree step
+# checks.
 set trunk_fanouts [flow_env FLOW_TRUNK_FANOUTS {2 4}]
-set trunk_master sky130_fd_sc_hd__clkbuf_16
+set trunk_master [flow_env FLOW_TRUNK_MASTER sky130_fd_sc_hd__clkinv_16]
 set trunk_prefix core_trunk
+# A last-level driver takes at most this many roots: above it, the farther roots go to a second driver
+# of the same level beside it, on the same input. With clkinv_16, the east end's 26 roots on one
+# driver read 0.475 ns at ss on placement estimates, and 0.33 and 0.38 ns split in two.
+set trunk_root_limit [flow_env FLOW_TRUNK_ROOT_LIMIT 16]
 
 # Limits of the clock tree check, and the domains that each clock reaches in each mode; the
 # controllers' own registers run on the clock ports ahead of the gates
@@ -97,6 +107,8 @@ set gate_copy_slew_limit 0.235
 # Data slew limit of the SDCs (common.sdc), and the share of it that the closing rounds keep in hand
 set max_slew_limit 1.5
 set eco_slew_check_margin 15
+# The SDCs' slew limit on clock nets (constraints, "Slew limit"), for the ECO's clock-port buffers
+set clock_slew_limit 0.5
 # Setup margin of the closing rounds' repair
 set setup_margin_closing 0.03
 # Late branches of core_clk's tree in the ECO's first round (eco.tcl, speed_late_clock_branches): the
