@@ -11,7 +11,9 @@ include tools/flow.mk
 .PHONY: test ci model-test cases unit pulse bench early signoff handoff clean
 
 # What CI runs, and the README's test command: the layout goes through detailed routing, the routed
-# stage's report is held to what signoff/pending lists, and the routed netlist is proved equal to the RTL
+# stage's report is held to what signoff/pending lists, the routed netlist is proved equal to the RTL,
+# and the clock network's slew is held to the SDCs' clock-path limit at ss on the final stage's own
+# parasitics
 test: ci
 
 # The bench groups run beside the layout, in a folder of their own, so that CI stays within its time
@@ -37,7 +39,13 @@ ci-layout:
 	cat build/signoff/ci-early.log build/signoff/ci-references.log; \
 	echo "ci: layout exit $$layout, early check exit $$status, reference exit $$written"; \
 	test $$layout -eq 0 && test $$status -eq 0 && test $$written -eq 0
-	$(MAKE) equivalence
+	$(MAKE) check-clock-slew CLOCK_SLEW_PARASITICS=flow CLOCK_SLEW_CORNERS=ss_100C_1v60 \
+	  > build/signoff/ci-clock-slew.log 2>&1 & slew=$$!; \
+	$(MAKE) equivalence; proved=$$?; \
+	wait $$slew; status=$$?; \
+	cat build/signoff/ci-clock-slew.log; \
+	echo "ci: equivalence exit $$proved, clock-path slew exit $$status"; \
+	test $$proved -eq 0 && test $$status -eq 0
 
 # Reference model
 model-test:
@@ -95,7 +103,7 @@ handoff: views
 SIGNOFF_QUEUE = $(PYTHON) flow/signoff_queue.py --logs build/signoff/queue --signoff $(SIGNOFF) --make "$(MAKE)"
 signoff:
 	$(SIGNOFF_QUEUE) \
-	  --step "release-1.3-layouts gds check-floorplan check-floorplan-routed check-clock-tree-routed check-route equivalence route-sdf xprop scan-sim pulse-netlist:$(CONFIG)"
+	  --step "release-1.3-layouts gds check-floorplan check-floorplan-routed check-clock-tree-routed check-clock-slew check-route equivalence route-sdf xprop scan-sim pulse-netlist:$(CONFIG)"
 
 # The released layouts are built from their release commits. Release 1.3's chain (release 1.0's
 # layout, its ECO, the spare islands and the metal-only fix) is taken from the release commit's
