@@ -286,11 +286,12 @@ place_at [$block findInst $hclk_mux] $hclk_x $hclk_y
 puts [format "CTS: fs controller (%d cells) to %.0f %.0f, hclk mux to %.0f %.0f, %d scan clock buffers removed" \
   $moved [microns $fs_x] [microns $fs_y] [microns $hclk_x] [microns $hclk_y] [llength $scan_buffers]]
 
-# A logic cell whose every load is in the fs controller goes with it: the controller's reset mux
-# (test_mode selects fs_rst_n or the synchronized reset) is named by synthesis, stayed in the middle
-# of the strip, and the reset ran from the synchronizer in the west 2.3 mm to it and 2.3 mm back, a
-# recovery path of about 10.9 ns at ss against fs_clk's 10 ns. The buffers that placement repair put
-# on its inputs' single-load ways come out, and the repair after the tree buffers those nets again.
+# A logic cell whose every load is in the fs controller goes with it. The controller's reset mux
+# (test_mode selects fs_rst_n or the synchronized reset) has a name from synthesis; left in the middle
+# of the strip, where placement puts it, it makes the reset run 2.3 mm from the synchronizer in the
+# west and 2.3 mm back, a recovery path of about 10.9 ns at ss against fs_clk's 10 ns. The buffers
+# that placement repair put on its inputs' single-load ways come out, and the repair after the tree
+# buffers those nets again.
 set followers {}
 set follower_buffers {}
 foreach inst [$block getInsts] {
@@ -670,8 +671,8 @@ foreach entry $last_level {
 puts "CTS: $moved_roots roots moved to the trunk buffer whose span holds them"
 
 # A last-level driver with more roots than the limit keeps the nearest share, and drivers of the same
-# master beside it, on its input net, take the farther shares, in equal counts by distance. At the
-# dense east end one driver took 26 roots over 1.1 mm (settings_route.tcl, trunk).
+# master beside it, on its input net, take the farther shares, in equal counts by distance. The dense
+# east end gives one driver 26 roots over 1.1 mm (settings_route.tcl, trunk).
 set split_drivers 0
 foreach entry $last_level {
   set net [lindex $entry 0]

@@ -321,11 +321,11 @@ proc buffer_slow_port_registers {limit} {
 }
 
 # A clock port whose own net is slower than the limit at any load, in any timing mode, gets a clock
-# buffer at its pin, which takes all of the net's loads. The scan clock's port buffer goes at the
-# tree step with the buffers on its way to the fs mux, and the tree builder puts the scan tree's root
-# where it balances the three ways: on the head's layout 1,089 um from the pin, where the port's wire
-# read 0.54 to 0.56 ns at ss in shift and capture against the SDCs' clock-path limit of 0.5 ns.
-# Returns the count of buffers added.
+# buffer at its pin, which takes all of the net's loads. The tree step takes the scan clock's port
+# buffer out with the buffers on its way to the fs mux, and the tree builder puts the scan tree's root
+# where it balances the three ways, which can be over 1 mm from the pin; at 1,089 um the port's own net
+# reads 0.54 ns at ss in shift and capture, against the SDCs' clock-path limit of 0.5 ns. Returns the
+# count of buffers added.
 proc buffer_slow_clock_ports {limit} {
   set block [ord::get_db_block]
   lassign [core_box] core_lx core_ly core_ux core_uy

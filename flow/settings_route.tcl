@@ -44,16 +44,15 @@ set functional_gate_pattern [flow_env FLOW_GATE_PATTERN {(^|\.)u_gate_[^.]*\.u_c
 # Once the tap drivers are taken out, two levels remain, each with about 1,250 um of wire, and the last
 # drives the roots of the taps' trees. The SDCs hold clock nets to 0.5 ns of slew (constraints, "Slew
 # limit"). At ss, 0.35 ns of input slew and 0.3 pF, a clkbuf_16 gives 0.47 ns and a clkinv_16 0.34 ns
-# (Liberty, the worse edge): with clkbuf_16 the routed last level reached 0.779 ns at the 26 roots of
-# the east end, and 68 clock pins were over the limit at ss and 12 at tt. The trunk's drivers are
-# therefore clkinv_16, an even count of them on every way from the mux to a root, which the tree step
-# checks.
+# (Liberty, the worse edge), and a routed last-level net of 26 roots carries about 0.48 pF. The
+# trunk's drivers are clkinv_16, an even count of them on every way from the mux to a root, which the
+# tree step checks.
 set trunk_fanouts [flow_env FLOW_TRUNK_FANOUTS {2 4}]
 set trunk_master [flow_env FLOW_TRUNK_MASTER sky130_fd_sc_hd__clkinv_16]
 set trunk_prefix core_trunk
 # A last-level driver takes at most this many roots: above it, the farther roots go to a second driver
-# of the same level beside it, on the same input. With clkinv_16, the east end's 26 roots on one
-# driver read 0.475 ns at ss on placement estimates, and 0.33 and 0.38 ns split in two.
+# of the same level beside it, on the same input. The east end's 26 roots read 0.475 ns at ss on one
+# clkinv_16 on placement estimates, and 0.33 and 0.38 ns split in two.
 set trunk_root_limit [flow_env FLOW_TRUNK_ROOT_LIMIT 16]
 
 # Limits of the clock tree check, and the domains that each clock reaches in each mode; the
