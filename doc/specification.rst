@@ -589,6 +589,19 @@ Insertion delay on core_clk and fs_clk is at most 4.0 ns and skew at most
 the controller and about 2.7 ns in a 2.5 mm arm and two fan-out levels, so
 about 3.8 ns is expected, and 3.85 ns is the plan with the clock gates.
 
+Every clock net, the trunk's included, is held to 0.5 ns of slew at every
+corner (the SDCs' clock-path limit), and every register clock pin to 150 ps
+at tt. Each of the trunk's two levels drives about 1.25 mm of wire, and the
+last level also drives the roots of the taps' trees; at ss a clkbuf_16
+reaches 0.5 ns of slew at about 0.32 pF, a clkinv_16 at about 0.47 pF (the
+Liberty tables at 0.35 ns of input slew, the worse edge). The trunk's
+drivers are therefore clkinv_16, two on every way from the controller's mux
+to a root, so that the registers keep their edge, and a last-level driver
+takes at most 16 roots, the farther ones going to a second driver beside it.
+A clock pin whose own net would be over the limit gets a clock buffer at the
+pin; on the present layout scan_clk's pin has one, which drives the scan
+clock's tree.
+
 Each functional clock gate is a cell of the tree's last level. A gate whose
 registers are more than 16, or spread over more than 100 um, is copied once
 for each such cluster of its registers, at the cluster's centre, and each

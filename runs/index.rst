@@ -44,6 +44,7 @@ Test pins, layout 4         ECO             -0.576     -4.43       +0.10  0     
 Head, five faults mended    ECO             +0.189     0           +0.10  1         0    frozen pins, 97,898 cells at groute
 Head, sign-off misses       sign-off        +0.333     0           +0.10  2         0    99,572 placed cells
 Head, closure               sign-off PASS   +0.235     0           +0.10  8         0    98,693 placed cells
+Head, clock-path slew       sign-off PASS   +0.188     0           +0.10  0         0    98,472 placed cells
 ==========================  ==============  =========  ==========  =====  ========  ===  ============================
 
 WNS and TNS are func core_clk at ss: with 3.8 ns of ideal clock latency up
@@ -67,6 +68,8 @@ faults of the head mended after the RTL freeze and the layout that takes
 them, and misses-2.0.rst for the sign-off misses of that layout and the
 layout that answers them, and closure-2.0.rst for the placed windows, the
 fs controller's leaf buffer and core_clk's late branches, and the layout
-signed off with them. The record "Power of the gated
+signed off with them, and clock-slew-2.0.rst for the own check of the SDCs'
+clock-path slew limit, the trunk of clkinv_16 that meets it, and the layout
+signed off with it. The record "Power of the gated
 design, development layout" gives the head's layout in the workload by unit
 and kind, and the supply step when the gates open.

@@ -1,18 +1,18 @@
 name,figure,value
 bagley_dml,bench_pairs_per_cycle,1
-bagley_dml,cell_area_um2,1.18823e+06
+bagley_dml,cell_area_um2,1.1821e+06
 bagley_dml,core_area_um2,5.42366e+06
 bagley_dml,die_area_um2,5.48779e+06
 bagley_dml,excepted_endpoints,56850
 bagley_dml,exceptions,75
-bagley_dml,hold_slack_ns,0.099205
+bagley_dml,hold_slack_ns,0.099407
 bagley_dml,max_delays_ns,162.74
 bagley_dml,period_ns,8.888
-bagley_dml,power_mw,111.016
-bagley_dml,setup_slack_ns,0.234597
+bagley_dml,power_mw,111.068
+bagley_dml,setup_slack_ns,0.188259
 bagley_dml,synth_cells,83059
 bagley_dml,timed_endpoints,194357
-bagley_dml,wire_length_um,5.48246e+06
+bagley_dml,wire_length_um,5.41207e+06
 bagley_dml-eco1,bench_pairs_per_cycle,1
 bagley_dml-eco1,cell_area_um2,1.10496e+06
 bagley_dml-eco1,core_area_um2,5.42366e+06
