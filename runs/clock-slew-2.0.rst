@@ -62,7 +62,9 @@ Trunk drivers (flow/settings_route.tcl, flow/cts.tcl). The trunk's drivers
 are clkinv_16, which reaches 0.5 ns at ss at about 0.47 pF. Every way from the
 mux to a root passes two of them, so the registers keep their edge; the tree
 step counts the inverters on every way and stops on an odd count (64 ways
-on the layout below). A last-level driver takes at most 16 roots; above that
+on the layout below). Run with ``FLOW_TRUNK_FANOUTS=2``, which leaves one
+trunk level, the tree step stopped there: core_tap_0_2_0_buffer was behind
+one inverter. A last-level driver takes at most 16 roots; above that
 the farther roots go to a driver of the same master beside it, on the same
 input, so the east spine's 26 roots are split 13 and 13
 (core_trunk_11_share1). On placement estimates at the tree step the east
